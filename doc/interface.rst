@@ -1,0 +1,387 @@
+Heliotrope-SCE interface
+========================
+
+Heliotrope-SCE is seen by three neighbors. The FTL, to the north, sends copy
+descriptors and receives read requests and map updates. The flash backend, to
+the south, delivers read returns and receives program units. Software
+configures the engine and reads its status over APB3. This page defines every
+port, every transfer format and every register, and states the outcome
+wherever two requests meet on one address or resource.
+
+Conventions
+-----------
+
+Every bus is little-endian: byte ``k`` of a 256-bit beat is ``data[8k+7:8k]``
+and holds the lower address. An LBA is 48 bits and addresses a 512-byte block.
+A map unit is 4 KiB, eight consecutive blocks, and is addressed by
+``LBA[47:3]`` (45 bits). A program unit holds up to four map units, called
+frames. Reserved fields are driven as 0 by the engine and must be 0 in
+descriptors.
+
+All streaming ports use valid/ready. A transfer happens on a rising edge of
+the core clock where both are high. Once valid is high, the sender holds valid
+and every data bit stable until the transfer. Ready may change at any time and
+may depend on valid. No port of the engine transfers while the core is in
+reset (``cmd_ready``, ``rret_ready``, ``rreq_valid``, ``prog_valid`` and
+``mupd_valid`` are low).
+
+Ports
+-----
+
+The core clock is ``clk_a`` in FULL and ``clk_b`` in LOW. Every ``cmd_``,
+``rreq_``, ``mupd_``, ``rret_`` and ``prog_`` signal is timed against the core
+clock of the mode.
+
+========================= ===== ===== ==================================================
+Port                      Dir   Width Function
+========================= ===== ===== ==================================================
+``clk_a``                 in    1     PLL A, 1.2 GHz, core clock in FULL
+``clk_b``                 in    1     PLL B, 800 MHz, core clock in LOW
+``rst_n``                 in    1     core reset, active low
+``pclk``                  in    1     APB clock, 200 MHz
+``presetn``               in    1     APB reset, active low
+``scan_clk``              in    1     scan shift clock, 100 MHz, SHIFT only
+``scan_mode``             in    1     1 selects the scan clock for every flop
+``scan_en``               in    1     1 shifts the scan chains
+``scan_in``               in    16    scan chain inputs
+``scan_out``              out   16    scan chain outputs
+``cmd_valid``             in    1     descriptor beat valid
+``cmd_ready``             out   1     descriptor beat accepted
+``cmd_first``             in    1     beat is a command header
+``cmd_data``              in    128   descriptor beat
+``rreq_valid``            out   1     read request valid
+``rreq_ready``            in    1     read request accepted
+``rreq_data``             out   72    read request
+``mupd_valid``            out   1     map update valid
+``mupd_ready``            in    1     map update accepted
+``mupd_data``             out   96    map update
+``rret_valid``            in    1     read return beat valid
+``rret_ready``            out   1     read return beat accepted
+``rret_data``             in    256   read return beat
+``rret_tag``              in    5     tag of the read request being returned
+``rret_last``             in    1     last beat of a map unit
+``rret_error``            in    1     uncorrectable read error on this beat
+``prog_valid``            out   1     program beat valid
+``prog_ready``            in    1     program beat accepted
+``prog_data``             out   256   program beat
+``prog_first``            out   1     first beat of a program unit
+``prog_last``             out   1     last beat of a program unit
+``apb_psel``              in    1     APB3 select
+``apb_penable``           in    1     APB3 enable
+``apb_pwrite``            in    1     APB3 write
+``apb_paddr``             in    12    APB3 byte address
+``apb_pwdata``            in    32    APB3 write data
+``apb_prdata``            out   32    APB3 read data
+``apb_pready``            out   1     APB3 ready
+``apb_pslverr``           out   1     APB3 error
+========================= ===== ===== ==================================================
+
+Copy descriptor
+---------------
+
+A command is one header beat with ``cmd_first`` high, followed by one range
+beat for each source range with ``cmd_first`` low.
+
+Header beat:
+
+======== ========================= =====================================================
+Bits     Field                     Meaning
+======== ========================= =====================================================
+47:0     ``SDLBA``                 first destination LBA
+54:48    ``NR``                    number of source ranges minus 1 (1 to 128 ranges)
+55       reserved
+58:56    ``PRCHK``                 checks requested: bit 56 guard, 57 application tag,
+                                   58 reference tag
+63:59    reserved
+79:64    ``CID``                   command identifier, returned in the map updates
+127:80   reserved
+======== ========================= =====================================================
+
+Range beat:
+
+======== ========================= =====================================================
+Bits     Field                     Meaning
+======== ========================= =====================================================
+47:0     ``SLBA``                  first source LBA of the range
+63:48    ``NLB``                   number of blocks minus 1
+79:64    ``ELBAT``                 expected application tag
+95:80    ``ELBATM``                application tag mask (1 compares the bit)
+127:96   reserved
+======== ========================= =====================================================
+
+The destination is contiguous. Range ``i`` is copied to the LBAs that follow
+those of range ``i-1``, starting at ``SDLBA``. Ranges may overlap each other
+and the destination, and are read in descriptor order.
+
+A descriptor is malformed when a reserved bit is set in any of its beats, or
+when a header arrives before the previous command's last range beat. A
+malformed command is rejected whole: no read is issued for it, and it gets one
+map update with ``status`` = 2 (rejected). A header that interrupts a command
+rejects the interrupted command and starts a new one. A range beat that
+arrives while a header is expected is accepted and discarded, and sets
+``STATUS.REJECT``.
+
+The engine accepts a whole descriptor before it issues the first read of the
+command, so a command is accepted in at most 129 cycles of the core clock.
+
+Read request
+------------
+
+Every read covers one map unit. ``rreq_data``:
+
+======== ========================= =====================================================
+Bits     Field                     Meaning
+======== ========================= =====================================================
+3:0      ``SLOT``                  reorder slot (0 to 7)
+4        ``GEN``                   generation of the engine's core reset
+12:5     ``MASK``                  blocks that the engine will use (bit ``b`` is block
+                                   ``b`` of the map unit)
+13       ``OLD``                   1 for a read of the old contents of a destination
+                                   map unit
+58:14    ``UNIT``                  map unit address
+71:59    reserved
+======== ========================= =====================================================
+
+``{GEN, SLOT}`` is the request's tag. The backend returns every accepted
+request exactly once, whole, and also across a core reset of the engine. It
+may return requests in any order.
+
+For each command the engine issues, in this order:
+
+1. when ``SDLBA`` is not the first block of a map unit, a read of the first
+   destination map unit with ``OLD`` = 1 and a mask of the blocks before
+   ``SDLBA``; when the whole destination lies inside that map unit, the mask
+   also holds the blocks after the last destination LBA;
+2. for each range in order, one read for each map unit that the range touches,
+   with a mask of the range's blocks in it;
+3. when the destination ends before the last block of a map unit that
+   step 1 did not read, a read of that map unit with ``OLD`` = 1 and a mask of
+   the blocks after the last destination LBA.
+
+A read with ``OLD`` = 1 is issued only after every map update of every
+earlier command has been accepted on ``mupd_``. Back-to-back commands that
+share a destination map unit therefore see each other's data. (This is a
+stricter form of the rule that only earlier updates of the same map unit must
+have been accepted.)
+
+While a command's destination has a partly covered first or last map unit,
+the FTL must hold every other write to that map unit from the acceptance of
+the command's header until the map update of that map unit is accepted. The
+engine merges the old blocks of such a map unit with the copied ones, and a
+write by another agent in between would be overwritten.
+
+Read return
+-----------
+
+A map unit returns as 130 beats that carry its tag on ``rret_tag`` and arrive
+without beats of another map unit in between. ``rret_last`` is high on the
+last beat only.
+
+========= =====================================================================
+Beat      Content
+========= =====================================================================
+0         protection fields of blocks 0 to 3, block ``i`` in bits
+          ``64i+63:64i``
+1         protection fields of blocks 4 to 7, block ``4+i`` in bits
+          ``64i+63:64i``
+2 to 129  data, block ``b`` in beats ``2+16b`` to ``17+16b``, in address order
+========= =====================================================================
+
+A protection field holds the guard in bits 63:48, the application tag in bits
+47:32 and the reference tag in bits 31:0. ``rret_error`` on any beat marks all
+eight blocks of the map unit as read in error. Such blocks are still moved.
+
+A return is accepted and dropped when its tag names no outstanding request of
+the current generation. ``DROPPED`` counts dropped map units. A dropped return
+whose tag names no outstanding request at all also sets ``STATUS.PROTOCOL``.
+
+Protection information
+----------------------
+
+The guard is CRC-16 with polynomial 0x8BB7, initial value 0 and no final
+inversion, over the 512 data bytes of the block in address order, each byte
+most significant bit first. (The string "123456789" gives 0xD0DB.) Protection
+is Type 1, so the expected reference tag of a source block is its source
+``LBA[31:0]``.
+
+The checks that run on a source block are ``PRCHK`` of its command ANDed with
+``CONTROL.PRCHK_MASK``. A block whose application tag is 0xFFFF is not
+checked. The application tag check compares ``(tag ^ ELBAT) & ELBATM`` with 0.
+Blocks of reads with ``OLD`` = 1 are never checked.
+
+Every source block leaves with its reference tag replaced by its destination
+``LBA[31:0]``. The guard and the application tag are unchanged, because the
+guard covers the data only. Blocks of reads with ``OLD`` = 1 keep their
+protection field unchanged.
+
+Program unit
+------------
+
+A program unit holds the frames of up to four consecutive destination map
+units of one command. A command's first program unit starts at the map unit
+of ``SDLBA``, and each following one four map units later. The last program
+unit of a command may hold fewer than four frames, and holds only frames that
+received data. For a unit of ``F`` frames, ``prog_`` carries ``130F`` beats:
+
+=================== ===========================================================
+Beat                Content
+=================== ===========================================================
+0 to 128F-1         data, frame ``f`` block ``b`` in beats ``128f+16b`` to
+                    ``128f+16b+15``
+128F to 130F-1      protection fields, frame ``f`` in beats ``128F+2f`` (blocks
+                    0 to 3) and ``128F+2f+1`` (blocks 4 to 7), laid out as in
+                    a read return
+=================== ===========================================================
+
+``prog_first`` is high on beat 0 and ``prog_last`` on the last beat. A backend
+that sees ``prog_first`` before the ``prog_last`` of the previous unit
+abandons the previous unit. This happens only when the engine's core reset
+interrupts a program unit.
+
+Map update
+----------
+
+One map update is sent for each destination map unit of a command, in
+ascending map unit order. ``mupd_data``:
+
+======== ========================= =====================================================
+Bits     Field                     Meaning
+======== ========================= =====================================================
+44:0     ``UNIT``                  destination map unit
+52:45    ``MASK``                  blocks of the map unit that were copied from a
+                                   source range
+68:53    ``PU``                    program unit number, counted from 0 at the core
+                                   reset
+70:69    ``FRAME``                 frame of the map unit in its program unit
+71       ``ERROR``                 a block of this map unit was read in error or
+                                   failed a check
+72       ``LAST``                  last map update of the command
+74:73    ``STATUS``                with ``LAST``: 0 success, 1 data error in the
+                                   command, 2 rejected
+79:75    reserved
+95:80    ``CID``                   command identifier from the header
+======== ========================= =====================================================
+
+The map updates of a program unit are sent only after the program unit's
+``prog_last`` beat has been accepted on ``prog_``. A rejected command's only
+update has ``UNIT`` = ``SDLBA[47:3]``, ``MASK`` = 0, ``LAST`` = 1 and
+``STATUS`` = 2, and follows the updates of every earlier command.
+
+Registers
+---------
+
+The registers lie in the pclk domain, or in the core domain behind a
+handshake. An access to a core register (marked core) holds ``apb_pready``
+low until the core has answered. Such an access waits while the core is in
+reset. An address that is not listed ends with ``apb_pslverr`` high, and a read
+of it returns 0.
+
+====== ============== ====== ===== =================================================
+Offset Name           Access Where Fields
+====== ============== ====== ===== =================================================
+0x000  ``ID``         RO     pclk  0x5CE0_0100
+0x004  ``CONTROL``    RW     pclk  bits 2:0 ``PRCHK_MASK``, reset 0b111
+0x008  ``RATE``       RW     both  bit 0 ``LOW`` (write: requested rate, read:
+                                   rate in force), bit 1 ``DONE`` (RO)
+0x00C  ``STATUS``     RO     core  bit 0 ``IDLE``, bit 1 ``ERROR``, bit 2
+                                   ``REJECT``, bit 3 ``PROTOCOL``
+0x010  ``ERR_LBA_LO`` RO     core  first failing LBA, bits 31:0
+0x014  ``ERR_LBA_HI`` RO     core  bits 15:0 first failing LBA bits 47:32, bit 31
+                                   ``VALID``
+0x018  ``ERR_CAUSE``  RO     core  bit 0 read error, 1 guard, 2 application tag, 3
+                                   reference tag
+0x01C  ``ERR_CLEAR``  WO     core  writing 1 to bit 0 clears ``ERR_*`` and
+                                   ``STATUS`` bits 3:1
+0x020  ``COMMANDS``   RO     core  commands whose last map update was accepted
+0x024  ``BLOCKS``     RO     core  blocks copied from source ranges
+0x028  ``DROPPED``    RO     core  map units of read returns that were dropped
+====== ============== ====== ===== =================================================
+
+``CONTROL.PRCHK_MASK`` is sampled by the core at each command header.
+Software changes it only while ``STATUS.IDLE`` is 1.
+
+The first failing LBA is that of the first block, in the order in which blocks
+leave the realigner, that was read in error or failed a check. For a read of
+the old contents of a destination map unit it is that block's destination LBA.
+Later failures do not overwrite it until ``ERR_CLEAR``. Counters wrap at
+2\ :sup:`32` and are cleared by the core reset.
+
+Rate switch
+-----------
+
+A write to ``RATE`` requests a rate: ``LOW`` = 0 selects ``clk_a`` (FULL) and 1
+selects ``clk_b`` (LOW). The request crosses into the core. In the cycle it
+arrives, the core drops every ready and stops issuing, checks that no command,
+read, program unit or map update is in progress, and only then moves the
+clock selection. The access then ends with ``apb_pslverr`` low and, once the
+new clock runs at the root, ``RATE.DONE`` is set. If the core was busy, the
+access ends with ``apb_pslverr`` high and the selection unchanged. A write of
+the rate in force ends without a switch and without error. ``DONE`` is cleared
+by the next write to ``RATE``.
+
+With traffic paused, the first full-width edge of the new clock reaches the
+core within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` edge that starts
+the access, and the root output has no high or low pulse shorter than half the
+``clk_a`` period. Software selects only a running PLL.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` low together are the power-on reset. It clears every
+flop of the engine, selects ``clk_a`` and starts the read tag generation at 0.
+
+``rst_n`` low alone is a core reset. Its assertion is synchronized to the core
+clock, so every output changes on a clock edge. It clears the command unit,
+the reorder buffer, the realigner, the packer and the core registers, and
+abandons the command, the program unit and the map updates in progress. It
+leaves the clock selection, the APB registers and the following alone:
+
+* The tag generation bit toggles at each core reset.
+* Each reorder slot keeps an outstanding flag, set when its read request is
+  accepted and cleared when the return's last beat arrives. A slot whose read
+  was outstanding at the core reset is not reused until that return has
+  arrived, and that return is dropped. So a return is never taken for a later
+  request, however many core resets come between.
+
+After a core reset the engine accepts a descriptor beat only with
+``cmd_first`` high, and its first program unit starts with ``prog_first``.
+Beats that arrive in the first cycle after the reset ends are accepted.
+
+``presetn`` low alone resets the APB registers and the pclk side of the
+crossings. The clock selection, the core and the traffic are not affected.
+``RATE.LOW`` reads the selection in force after the reset, and an access in the
+first pclk cycle after the reset is served.
+
+Where requests meet
+-------------------
+
+================================ ==================================================
+Case                             Outcome
+================================ ==================================================
+Two commands share a destination The second command's old-data read waits until
+map unit                         the first's map updates are accepted, so the unit
+                                 holds the data of both
+A source range overlaps the      Sources are read before their destination unit is
+destination                      programmed, so the source data is the old data
+Two ranges touch one source map  Each range gets its own read
+unit
+Rate switch while a command is   The switch is refused with ``apb_pslverr``; the
+in progress                      command continues
+Rate switch and a header in the  The switch is decided in the core: either the
+same cycle                       header is accepted and the switch refused, or the
+                                 switch is taken and ``cmd_ready`` stays low until
+                                 the new clock runs
+``rst_n`` alone in mid-traffic   See Resets; returns of earlier requests are
+                                 accepted and dropped
+``presetn`` alone in mid-traffic Traffic continues; a core register access in
+                                 progress is abandoned by the pclk side
+APB write and core update of an  ``ERR_CLEAR`` takes effect first; a failure in the
+error record in one cycle        same cycle is recorded after it
+================================ ==================================================
+
+Throughput
+----------
+
+While returns keep the reorder slots busy and neither neighbor holds ready
+low, the engine takes one ``rret_`` beat and sends one ``prog_`` beat in every
+cycle, protection beats included.
