@@ -1,0 +1,440 @@
+module sce_reorder_buffer
+  import sce_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 por,
+  input  logic                 hold,
+  input  logic                 test_enable,
+  input  logic                 rret_valid,
+  output logic                 rret_ready,
+  input  logic [255:0]         rret_data,
+  input  logic [4:0]           rret_tag,
+  input  logic                 rret_last,
+  input  logic                 rret_error,
+  input  logic                 issue_valid,
+  input  logic [SLOT_BITS-1:0] issue_slot,
+  output logic                 generation,
+  output logic [SLOTS-1:0]     slot_free,
+  output logic                 release_valid,
+  input  logic                 release_ready,
+  output logic [255:0]         release_data,
+  output logic                 release_pi,
+  output logic                 release_first,
+  output logic                 release_last,
+  output logic                 release_error,
+  output logic                 return_dropped,
+  output logic                 protocol_error,
+  output logic                 idle
+);
+
+  localparam int LINE_BITS = 6;
+  localparam int QUEUE_ENTRIES = 3;
+  localparam int BEAT_BITS = 8;
+
+  // port register
+  logic port_valid;
+  logic [255:0] port_data;
+  logic [SLOT_BITS-1:0] port_slot;
+  logic port_generation;
+  logic port_last;
+  logic port_error;
+  logic port_outstanding;
+  logic port_stale;
+  logic [SLOTS-1:0] outstanding;
+  logic [SLOTS-1:0] stale;
+  logic [SLOTS-1:0] outstanding_next;
+  logic [SLOTS-1:0] stale_next;
+  logic rret_in_range;
+
+  // the top closes this port during reset; the buffer itself never needs to stall it
+  assign rret_ready = ~hold;
+
+  // the slot flags are looked up from their next state, so the lookup is exact in the port cycle
+  assign rret_in_range = rret_tag[3:0] < 4'(SLOTS);
+
+  always_ff @(posedge clk) begin
+    port_valid <= rret_valid & ~hold & ~reset;
+    port_data <= rret_data;
+    port_slot <= rret_tag[SLOT_BITS-1:0];
+    port_generation <= rret_tag[4];
+    port_last <= rret_last;
+    port_error <= rret_error;
+    port_outstanding <= rret_in_range & outstanding_next[rret_tag[SLOT_BITS-1:0]];
+    port_stale <= rret_in_range & stale_next[rret_tag[SLOT_BITS-1:0]];
+  end
+
+  // position in the return
+  logic [BEAT_BITS-1:0] beat_index;
+  logic return_error;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_index <= '0;
+      return_error <= 1'b0;
+    end else if (port_valid) begin
+      if (port_last) begin
+        beat_index <= '0;
+        return_error <= 1'b0;
+      end else begin
+        beat_index <= beat_index + 1'b1;
+        return_error <= return_error | port_error;
+      end
+    end
+  end
+
+  // acceptance
+  logic tag_current;
+  logic beat_accepted;
+  logic return_end;
+  logic return_complete;
+  logic return_stale_end;
+  logic return_discarded;
+
+  assign tag_current = port_generation == generation;
+  assign beat_accepted = port_valid & port_outstanding & ~port_stale & tag_current;
+  assign return_end = port_valid & port_last;
+  assign return_complete = beat_accepted & port_last;
+  assign return_stale_end = return_end & port_stale;
+  assign return_discarded = return_end & ~beat_accepted;
+
+  // generation toggles in the first cycle of each core reset
+  logic reset_delayed;
+  logic reset_start;
+
+  always_ff @(posedge clk) begin
+    reset_delayed <= reset;
+  end
+
+  assign reset_start = reset & ~reset_delayed;
+
+  always_ff @(posedge clk) begin
+    if (por) begin
+      generation <= 1'b0;
+    end else if (reset_start) begin
+      generation <= ~generation;
+    end
+  end
+
+  // outstanding and stale flags survive the core reset
+  logic [SLOTS-1:0] issue_hit;
+  logic [SLOTS-1:0] return_hit;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : slot_event
+    assign issue_hit[s] = issue_valid & ~reset & (issue_slot == SLOT_BITS'(s));
+    assign return_hit[s] = (return_complete | return_stale_end) & (port_slot == SLOT_BITS'(s));
+  end
+
+  // a beat still in the port register at reset is counted, so its slot is not lost
+  always_comb begin
+    if (por) begin
+      outstanding_next = '0;
+      stale_next = '0;
+    end else begin
+      outstanding_next = (outstanding | issue_hit) & ~return_hit;
+      stale_next = (stale | (outstanding & {SLOTS{reset_start}})) & ~return_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outstanding <= outstanding_next;
+    stale <= stale_next;
+  end
+
+  // dropped returns
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_dropped <= 1'b0;
+      protocol_error <= 1'b0;
+    end else begin
+      return_dropped <= return_discarded;
+      protocol_error <= return_discarded & ~port_outstanding;
+    end
+  end
+
+  // completion
+  logic [SLOTS-1:0] complete;
+  logic [SLOTS-1:0] slot_error;
+  logic [SLOT_BITS-1:0] head;
+  logic start;
+  logic readout_active;
+  logic [SLOT_BITS-1:0] readout_slot;
+
+  assign start = ~readout_active & complete[head] & ~hold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      complete <= '0;
+      slot_error <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (return_complete && port_slot == SLOT_BITS'(s)) begin
+          complete[s] <= 1'b1;
+          slot_error[s] <= return_error | port_error;
+        end else if (start && head == SLOT_BITS'(s)) begin
+          complete[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : slot_state
+    assign slot_free[s] = ~outstanding[s] & ~complete[s] & ~(readout_active & readout_slot == SLOT_BITS'(s));
+  end
+
+  // phase of the data banks: the next edge writes when set
+  logic write_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_next <= 1'b0;
+    end else begin
+      write_next <= ~write_next;
+    end
+  end
+
+  // read-out of the head slot
+  logic [1:0] credit;
+  logic pi_first_pending;
+  logic pi_second_pending;
+  logic [LINE_BITS-1:0] line_index;
+  logic readout_error;
+  logic issue_pi_first;
+  logic issue_pi_second;
+  logic issue_line;
+  logic last_line;
+  logic entry_freed;
+
+  assign issue_pi_first = readout_active & pi_first_pending & (credit != 2'd0);
+  assign issue_pi_second = readout_active & pi_second_pending;
+  assign issue_line = readout_active & ~pi_first_pending & ~pi_second_pending & ~write_next & (credit != 2'd0);
+  assign last_line = &line_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      readout_active <= 1'b0;
+      pi_first_pending <= 1'b0;
+      pi_second_pending <= 1'b0;
+      line_index <= '0;
+    end else begin
+      if (start) begin
+        head <= head + 1'b1;
+        readout_active <= 1'b1;
+        pi_first_pending <= 1'b1;
+        line_index <= '0;
+      end else if (issue_line && last_line) begin
+        readout_active <= 1'b0;
+      end
+      if (issue_pi_first) begin
+        pi_first_pending <= 1'b0;
+      end
+      pi_second_pending <= issue_pi_first;
+      if (issue_line) begin
+        line_index <= line_index + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      readout_slot <= head;
+      readout_error <= slot_error[head];
+    end
+  end
+
+  // credits for free queue entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit <= 2'(QUEUE_ENTRIES);
+    end else begin
+      case ({issue_pi_first | issue_line, entry_freed})
+        2'b10: credit <= credit - 2'd1;
+        2'b01: credit <= credit + 2'd1;
+        default: credit <= credit;
+      endcase
+    end
+  end
+
+  // read tokens, aligned with the read registers
+  logic [2:0] token_valid;
+  logic [2:0] token_pi_first;
+  logic [2:0] token_pi_second;
+  logic [2:0] token_last;
+  logic [2:0] token_error;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_valid <= '0;
+    end else begin
+      token_valid <= {token_valid[1:0], issue_pi_first | issue_pi_second | issue_line};
+    end
+    token_pi_first <= {token_pi_first[1:0], issue_pi_first};
+    token_pi_second <= {token_pi_second[1:0], issue_pi_second};
+    token_last <= {token_last[1:0], issue_line & last_line};
+    token_error <= {token_error[1:0], readout_error};
+  end
+
+  // return beats into lines
+  logic data_beat;
+  logic even_strobe;
+  logic line_strobe;
+  logic pi_strobe;
+  logic [LINE_BITS-1:0] beat_line;
+  logic [SLOT_BITS+LINE_BITS-2:0] strobe_address;
+  logic low_clk;
+  logic [255:0] low_beat;
+
+  assign data_beat = |beat_index[BEAT_BITS-1:1];
+  // writes go on during a reset; the slots they fill are discarded with it
+  assign even_strobe = beat_accepted & data_beat & ~beat_index[0];
+  assign line_strobe = beat_accepted & data_beat & beat_index[0];
+  assign pi_strobe = beat_accepted & ~data_beat;
+  assign beat_line = LINE_BITS'(beat_index[BEAT_BITS-1:1] - 1'b1);
+  assign strobe_address = {port_slot[SLOT_BITS-1:1], beat_line};
+
+  sce_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(even_strobe),
+    .test_enable(test_enable),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_beat <= port_data;
+  end
+
+  // a line waits at most one cycle for a write edge
+  logic write_pending;
+  logic [7:0] pending_address;
+  logic pending_bank;
+  logic write_launch;
+  logic [7:0] write_address;
+  logic write_bank;
+
+  assign write_launch = write_next & (write_pending | line_strobe);
+  assign write_address = write_pending ? pending_address : strobe_address;
+  assign write_bank = write_pending ? pending_bank : port_slot[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= line_strobe & ~write_next;
+    end
+    if (line_strobe) begin
+      pending_address <= strobe_address;
+      pending_bank <= port_slot[0];
+    end
+  end
+
+  // data bank operation for the next edge
+  logic [7:0] read_address;
+  logic read_bank;
+  logic op_enable0;
+  logic op_enable1;
+  logic [7:0] op_address;
+
+  assign read_address = {readout_slot[SLOT_BITS-1:1], line_index};
+  assign read_bank = readout_slot[0];
+  assign op_enable0 = (write_launch & ~write_bank) | (issue_line & ~read_bank);
+  assign op_enable1 = (write_launch & write_bank) | (issue_line & read_bank);
+  assign op_address = write_next ? write_address : read_address;
+
+  // four mirrored pairs, 128 bits of the line each
+  logic [511:0] line_read_data;
+  logic [511:0] line_write_data;
+
+  assign line_write_data = {port_data, low_beat};
+
+  for (genvar p = 0; p < 4; p++) begin : pair
+    sce_reorder_pair u_pair (
+      .clk(clk),
+      .test_enable(test_enable),
+      .op_enable0(op_enable0),
+      .op_enable1(op_enable1),
+      .op_write(write_launch),
+      .op_address(op_address),
+      .write_load(line_strobe),
+      .write_data(line_write_data[128*p+:128]),
+      .read_data(line_read_data[128*p+:128])
+    );
+  end
+
+  // protection fields
+  logic [255:0] pi_read_data;
+  logic pi_busy;
+
+  sce_reorder_pi_store u_pi_store (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .read_request(issue_pi_first | issue_pi_second),
+    .read_address({2'b00, readout_slot, issue_pi_second}),
+    .write_request(pi_strobe),
+    .write_address({2'b00, port_slot, beat_index[0]}),
+    .write_data(port_data),
+    .read_data(pi_read_data),
+    .busy(pi_busy)
+  );
+
+  // output queue toward the realigner
+  logic token_pi;
+  logic queue_empty;
+
+  assign token_pi = token_pi_first[2] | token_pi_second[2];
+
+  sce_reorder_output_queue u_queue (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .write_low(token_valid[2] & ~token_pi_second[2]),
+    .write_high(token_valid[2] & ~token_pi_first[2]),
+    .write_pi(token_pi_first[2]),
+    .write_last(token_last[2]),
+    .write_error(token_error[2]),
+    .low_data(token_pi ? pi_read_data : line_read_data[255:0]),
+    .high_data(token_pi ? pi_read_data : line_read_data[511:256]),
+    .release_valid(release_valid),
+    .release_ready(release_ready),
+    .release_data(release_data),
+    .release_pi(release_pi),
+    .release_first(release_first),
+    .release_last(release_last),
+    .release_error(release_error),
+    .entry_freed(entry_freed),
+    .empty(queue_empty)
+  );
+
+  assign idle = ~|outstanding & ~|complete & ~readout_active & ~port_valid & ~write_pending & ~|token_valid & queue_empty & ~pi_busy;
+
+  // release bound: an uncontended head slot sends its first beat within 8 cycles of its last return beat
+  logic head_return_end;
+  logic readout_clear;
+  logic release_taken;
+  logic [3:0] release_wait;
+
+  assign head_return_end = rret_valid & rret_ready & rret_last & (rret_tag == {generation, 1'b0, head}) & outstanding[head] & ~stale[head];
+  assign readout_clear = ~readout_active & ~|token_valid & queue_empty;
+  assign release_taken = (release_valid & release_ready & release_first) | ~release_ready | hold;
+
+  // counts the cycles since the last return beat; only the assertion reads it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_wait <= '0;
+    end else if (head_return_end && readout_clear) begin
+      release_wait <= 4'd1;
+    end else if (release_wait != 4'd0) begin
+      release_wait <= release_taken ? 4'd0 : release_wait + 4'd1;
+    end
+  end
+
+  release_bound: assert property (@(posedge clk) disable iff (reset) release_wait == 4'd8 |-> release_taken);
+
+  // invariants
+  issue_to_free_slot: assert property (@(posedge clk) disable iff (reset) issue_valid |-> slot_free[issue_slot]);
+  stale_is_outstanding: assert property (@(posedge clk) disable iff (reset) (stale & ~outstanding) == '0);
+  return_length: assert property (@(posedge clk) disable iff (reset) beat_accepted |-> (port_last == (beat_index == BEAT_BITS'(PI_BEATS_PER_UNIT + DATA_BEATS_PER_UNIT - 1))));
+  credit_range: assert property (@(posedge clk) disable iff (reset) credit <= 2'(QUEUE_ENTRIES));
+
+endmodule
