@@ -311,9 +311,11 @@ Rate switch
 
 A write to ``RATE`` requests a rate: ``LOW`` = 0 selects ``clk_a`` (FULL) and 1
 selects ``clk_b`` (LOW). The request crosses into the core. In the cycle it
-arrives, the core drops every ready and stops issuing, checks that no command,
-read, program unit or map update is in progress, and only then moves the
-clock selection. The access then ends with ``apb_pslverr`` low and, once the
+arrives, the core drops every ready and stops issuing. In the next cycle it
+checks that no command, read, program unit or map update is in progress, and
+only then moves the clock selection. (A unit that registers its ready can
+still complete one transfer in the first cycle, which the second cycle then
+sees.) The access then ends with ``apb_pslverr`` low and, once the
 new clock runs at the root, ``RATE.DONE`` is set. If the core was busy, the
 access ends with ``apb_pslverr`` high and the selection unchanged. A write of
 the rate in force ends without a switch and without error. ``DONE`` is cleared
@@ -347,10 +349,14 @@ After a core reset the engine accepts a descriptor beat only with
 ``cmd_first`` high, and its first program unit starts with ``prog_first``.
 Beats that arrive in the first cycle after the reset ends are accepted.
 
-``presetn`` low alone resets the APB registers and the pclk side of the
-crossings. The clock selection, the core and the traffic are not affected.
-``RATE.LOW`` reads the selection in force after the reset, and an access in the
-first pclk cycle after the reset is served.
+``presetn`` is sampled on ``pclk``: it must be asserted and released
+synchronously to ``pclk``, as the APB3 reset is. Low alone, it resets the APB
+registers and the pclk side of the crossings. The clock selection, the core
+and the traffic are not affected. ``RATE.LOW`` reads the selection in force
+after the reset, and an access in the first pclk cycle after the reset is
+served. A core register access or a rate switch that the reset interrupts may
+still be carried out by the core. Its answer is discarded, and the next access
+that needs the core waits until the core has finished the interrupted one.
 
 Where requests meet
 -------------------
@@ -373,8 +379,9 @@ same cycle                       header is accepted and the switch refused, or t
                                  the new clock runs
 ``rst_n`` alone in mid-traffic   See Resets; returns of earlier requests are
                                  accepted and dropped
-``presetn`` alone in mid-traffic Traffic continues; a core register access in
-                                 progress is abandoned by the pclk side
+``presetn`` alone in mid-traffic Traffic continues; a core register access or
+                                 rate switch in progress is abandoned by the pclk
+                                 side and may still take effect in the core
 APB write and core update of an  ``ERR_CLEAR`` takes effect first; a failure in the
 error record in one cycle        same cycle is recorded after it
 ================================ ==================================================

@@ -1,0 +1,8 @@
+module OR2x4_ASAP7_75t_SL (Y, A, B);
+  output Y;
+  input A;
+  input B;
+
+  assign Y = A | B;
+
+endmodule

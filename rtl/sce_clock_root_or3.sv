@@ -1,0 +1,15 @@
+module sce_clock_root_or3 (
+  input  logic a,
+  input  logic b,
+  input  logic c,
+  output logic y
+);
+
+  OR3x4_ASAP7_75t_SL u_cell (
+    .A(a),
+    .B(b),
+    .C(c),
+    .Y(y)
+  );
+
+endmodule
