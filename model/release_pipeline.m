@@ -12,8 +12,8 @@ const
   -- in which its first beat may be transferred to the realigner
   BOUND: 8;
 
-  -- a waiting protection write goes first when another protection beat arrives
-  PI_WRITE_FIRST: true;
+  -- a holding word behind the protection write register (false: the write register alone)
+  PI_HOLDING_WORD: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -92,6 +92,9 @@ var
   port: beat_register_t;
   low_half: line_register_t;
   line_write: line_register_t;
+
+  -- protection write queue: the write register, then the holding word
+  word_write: word_register_t;
   word_hold: word_register_t;
 
   -- release read-out
@@ -190,6 +193,7 @@ begin
   clear_beat(port);
   clear_line(low_half);
   clear_line(line_write);
+  clear_word(word_write);
   clear_word(word_hold);
   decision.valid := false;
   undefine decision.slot;
@@ -221,10 +225,9 @@ var
   position: fifo_t;
   in_flight: fifo_t;
   pi_read: boolean;
-  pi_write_hold: boolean;
-  pi_write_port: boolean;
-  pi_port_to_hold: boolean;
-  port_is_word: boolean;
+  pi_write: boolean;
+  write_free: boolean;
+  word_waiting: boolean;
   read_done: boolean;
   data_beat: 0..DATA_BEATS-1;
   line_written: boolean;
@@ -273,40 +276,18 @@ begin
   -- macro output into the read register
   read_data := macro_out;
 
-  -- protection macro: one access per cycle
-  port_is_word := port.valid & port.beat < PI_BEATS;
+  -- protection macro: a read always takes it, and the write register waits
   pi_read := address.valid & address.item < PI_BEATS;
-  pi_write_hold := false;
-  pi_write_port := false;
-  pi_port_to_hold := false;
-  if word_hold.valid & port_is_word & PI_WRITE_FIRST then
-    pi_read := false;
-    pi_write_hold := true;
-    pi_port_to_hold := true;
-  elsif pi_read then
-    if port_is_word then
-      assert !word_hold.valid "protection holding register overflow: return beat lost";
-      pi_port_to_hold := true;
-    end;
-  elsif word_hold.valid then
-    pi_write_hold := true;
-    if port_is_word then
-      pi_port_to_hold := true;
-    end;
-  elsif port_is_word then
-    pi_write_port := true;
-  end;
+  pi_write := word_write.valid & !pi_read;
 
   -- macro read
   read_done := false;
   if address.valid then
     if address.item < PI_BEATS then
-      read_done := pi_read;
-      if read_done then
-        assert !isundefined(slots[address.slot].words[address.item])
-          & slots[address.slot].words[address.item] = address.occupant
-          "data: protection word read before its write";
-      end;
+      read_done := true;
+      assert !isundefined(slots[address.slot].words[address.item])
+        & slots[address.slot].words[address.item] = address.occupant
+        "data: protection word read before its write";
     else
       read_done := true;
       assert !phase_write "bank: line read on a write cycle";
@@ -401,15 +382,28 @@ begin
     head := (head + 1) % SLOTS;
   end;
 
-  -- protection writes
-  if pi_write_hold then
-    write_word(word_hold.slot, word_hold.word, word_hold.occupant);
+  -- protection macro write
+  if pi_write then
+    write_word(word_write.slot, word_write.word, word_write.occupant);
+  end;
+
+  -- protection write queue: the holding word drains before a new beat
+  word_waiting := port.valid & port.beat < PI_BEATS;
+  write_free := !word_write.valid | pi_write;
+  if write_free & word_hold.valid then
+    word_write := word_hold;
     clear_word(word_hold);
+  elsif write_free & word_waiting then
+    word_write.valid := true;
+    word_write.slot := port.slot;
+    word_write.word := port.beat;
+    word_write.occupant := port.occupant;
+    word_waiting := false;
+  elsif write_free then
+    clear_word(word_write);
   end;
-  if pi_write_port then
-    write_word(port.slot, port.beat, port.occupant);
-  end;
-  if pi_port_to_hold then
+  if word_waiting then
+    assert PI_HOLDING_WORD & !word_hold.valid "protection write queue overflow: return beat lost";
     word_hold.valid := true;
     word_hold.slot := port.slot;
     word_hold.word := port.beat;
@@ -512,4 +506,5 @@ invariant "ownership: a slot being released is held by the decision register or 
 
 liveness "release drains"
   fifo = 0 & !reader.active & !decision.valid & !read_data.valid
+  & !word_write.valid & !word_hold.valid
   & forall s: slot_t do slots[s].state = Free endforall;

@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan of Heliotrope-SCE was reviewed against the requirements before design
+work began, by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below is a concrete case worked
+through the plan. A second review of the plan added the cases S1 to S6. The
+table gives the fix that the specification adopted and the test or run that
+covers it. The status of each test is in the testbench's pending list and in
+the run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A copy of 8 blocks to destination LBA 1003 fills map unit 125 from
+       block 3 and map unit 126 up to block 2. The other blocks of both units
+       are never read, so the FTL, which maps whole map units, loses them.
+       Back-to-back commands that share a map unit overwrite each other.
+     - serious
+     - A partly covered first or last destination map unit gets one more read
+       of its old contents with the complementary mask, in sequence order.
+       Such a read waits until every earlier command's map updates have been
+       accepted. The packer sends a partly filled program unit at the end of a
+       command.
+     - Bench run ``test=unaligned``, checked against the reference model
+   * - R2
+     - The four reorder pairs span about 166 um west of the central gap. With
+       three transport stages each way the first beat reaches the realigner
+       after 11 or 12 cycles instead of 9.
+     - serious
+     - The release logic and the realigner input register are placed under
+       the middle of the reorder row. The realigner-to-packer path takes the
+       extra stages. Protection beats come first in a return, so a slot is
+       complete with its last data beat.
+     - Assertion in the reorder buffer on every uncontended release, placed
+       timing of the release path at SS
+   * - R3
+     - Protection macros on the write/read phase give one protection beat
+       every two cycles. A program unit's 520 beats then take 527 cycles, and
+       the return port drops ready once per map unit.
+     - serious
+     - Only the 512-bit data banks follow the phase bit. Protection macros are
+       read on demand, and a write waits in a two-word queue while a read is
+       served.
+     - Bench run ``test=workload`` (``beats_per_kcycle`` at least 990)
+   * - R4
+     - 128 one-block ranges in consecutive LBAs cost 128 map-unit reads for
+       2,048 data beats out.
+     - minor
+     - None. Ranges are not merged. A short range costs a whole map-unit read,
+       and the throughput target applies while returns keep the slots busy.
+     - Bench run ``test=large``, data checked only
+   * - R5
+     - The core reset closed both clock gates, so flops with a synchronous
+       reset saw no edge, handshake outputs stayed high and the backend took
+       one beat many times.
+     - serious
+     - The core reset never closes a clock gate. The reset synchronizer's
+       output gates every valid and ready output.
+     - Bench run ``test=reset``, four-state simulation of the outputs after
+       reset
+   * - R6
+     - The rate selection lived in both reset domains. A core reset alone in
+       LOW moved the core to ``clk_a``, and an APB reset alone reset the
+       register to FULL while the core stayed on ``clk_b``.
+     - serious
+     - One selection flop, loaded only by an accepted switch and reset only by
+       the power-on reset, read back through a synchronizer.
+     - Bench run ``test=rate``
+   * - R7
+     - The idle flag reached the APB clock 5 to 10 ns late, so a switch could
+       be accepted after a descriptor had started.
+     - serious
+     - The request is synchronized into the core, which drops every ready,
+       checks its own idle state and only then moves the selection. The access
+       waits for the answer and ends with an error when the core is busy.
+     - Bench run ``test=rate`` (switch racing a descriptor, switch right after
+       the APB reset), clock-root bench
+   * - R8
+     - With eight requests outstanding across a core reset, an old return
+       landed in a new slot and later commands in that slot copied stale
+       data.
+     - serious
+     - The tag carries a generation bit that survives the core reset and
+       toggles at each. See also S1.
+     - Bench run ``test=reset``
+   * - R9
+     - The pulse limit was written as 416 ps, which is not half the 1.2 GHz
+       period, and 1 ps resolution cannot represent ``clk_a``.
+     - minor
+     - Measured at 1 fs resolution against half the generated ``clk_a``
+       period.
+     - Clock-root bench, figure ``narrowest_pulse_ps``
+   * - R10
+     - A clock gate, an OR2 and a scan mux at the root cost 125 to 170 ps at
+       SS and leave about 140 ps for a tree that reaches 420 um.
+     - serious
+     - One gating level at the root: each clock through a clock gate into one
+       OR3, SLVT root and tree cells, trunk on M6, a stage budget of 70, 170
+       and 100 ps.
+     - Insertion and skew script at SS in FULL and LOW, from the first tree
+       build
+   * - R11
+     - Port registers at both ends and in the middle can meet the 80 ps skew
+       limit and still lie 51 ps from their own mean, beyond the sign-off
+       window of 41.7 ps.
+     - minor
+     - Registers on port paths form one group within 30 ps of its mean at
+       every corner.
+     - Sign-off clock check and the skew script's port group
+   * - R12
+     - The macros have 2,882 input pins that need about 50 ps of hold at
+       every corner, about 9,000 to 14,000 buffers not in the estimate.
+     - minor
+     - The two macros of a pair share write-data and address nets, the
+       estimate carries about 9,000 hold buffers, and each channel leaves room
+       for them.
+     - Cell count at the first placement, hold at FF in sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A read on slot 3 with generation 0 is slow to return. Two core resets
+       bring the generation back to 0, and a new read on slot 3 carries the
+       same tag. The old return fills the slot and its data is copied to the
+       new destination.
+     - serious
+     - Each slot keeps an outstanding flag and a stale flag that survive the
+       core reset. A slot is not reused while its old return is outstanding,
+       and a return to a stale slot is dropped.
+     - Bench run ``test=reset`` (two core resets before the old returns
+       arrive), release-protocol model
+   * - S2
+     - After a core reset in mid-descriptor the next range beat is decoded as
+       a header, and after a core reset in mid-program-unit the backend joins
+       two program units.
+     - serious
+     - ``cmd_first`` marks a header, and the engine discards beats until one
+       arrives after a core reset. ``prog_first`` marks the first beat of a
+       program unit, and the backend abandons an unfinished unit when it sees
+       one.
+     - Bench run ``test=reset``
+   * - S3
+     - A map update is accepted before its program unit has reached the
+       backend. A later core reset loses the unit while the FTL already maps
+       it, and a following old-contents read is served stale data.
+     - serious
+     - The map updates of a program unit are sent only after its last beat
+       has been accepted.
+     - Check on every map update in every bench run
+   * - S4
+     - A host write to block 0 of a map unit whose blocks 4 to 7 are being
+       copied is overwritten by the engine's merged update.
+     - serious
+     - The interface requires the FTL to hold other writes to a partly
+       covered first or last destination map unit from command acceptance
+       until that unit's map update is accepted. The engine cannot see other
+       writers.
+     - The bench's FTL model keeps the rule. Not checkable at the engine's
+       ports.
+   * - S5
+     - The core reset asserts asynchronously and drops ``cmd_ready`` inside
+       the FTL's setup window, so the FTL's own flops disagree on whether a
+       beat was taken.
+     - serious
+     - The assertion of a core reset alone is synchronized to the core clock.
+       Asynchronous assertion is kept for the power-on reset only.
+     - Bench run ``test=reset``, crossing check of the reset
+   * - S6
+     - Case analysis that holds ``scan_mode`` and ``scan_en`` stops ``pclk``
+       in FULL and LOW and ``scan_clk`` in SHIFT at the clock gates, so their
+       registers are not timed.
+     - serious
+     - The mode constraints hold the unused root clock gates' enables at 0 and
+       leave ``scan_mode`` and ``scan_en`` free.
+     - Sign-off timing in each mode, with a check that no register lacks its
+       mode's clock

@@ -1,0 +1,606 @@
+Heliotrope-SCE specification
+============================
+
+Heliotrope-SCE is the simple-copy offload engine of an NVMe SSD controller. It
+executes NVMe Copy commands without host transfer. The FTL sends one
+descriptor for each command, with up to 128 source ranges of 512-byte LBAs.
+Every block carries 8 bytes of Type 1 protection information. The engine reads
+the source as 4 KiB map units from the flash backend, puts the returns back in
+request order, checks the protection information, rewrites the reference tag
+to the destination LBA and packs the blocks into 16 KiB program units for the
+backend. It reports every destination map unit that it programmed to the FTL,
+in LBA order.
+
+The block is one flat level, ``heliotrope_sce``, in ASAP7 with 20 SRAM
+macros. It runs at 1.2 GHz from ``clk_a`` (FULL) or at 800 MHz from ``clk_b``
+(LOW), from one layout, and shifts its scan chains at 100 MHz (SHIFT). Ports,
+transfer formats and registers are defined in the Heliotrope-SCE interface.
+
+Data flow
+---------
+
+A command passes through the units in order.
+
+=================== ================================================ ==================
+Unit                Function                                         Macros
+=================== ================================================ ==================
+command unit        accepts descriptors, holds the ranges, splits    2 x 128x64
+                    them into map-unit reads, allocates reorder
+                    slots in sequence order
+reorder buffer      writes returns into their slots, tracks          8 x 256x128,
+                    completion, releases the head slot in order      1 x 64x256
+realigner           drops blocks outside the ranges, checks guard,   none
+                    application tag and reference tag, rewrites the
+                    reference tag, gives each block its destination
+packer              assembles program units in a double buffer,      8 x 256x128,
+                    streams them to the backend, sends map updates   1 x 64x256
+control             clock root, resets, rate switch, APB registers   none
+=================== ================================================ ==================
+
+Every unit runs on the core clock, which is ``clk_a`` in FULL and ``clk_b`` in
+LOW. Only the APB registers run on ``pclk``.
+
+Command unit
+------------
+
+The command unit loads a whole descriptor into its range table before it
+issues the first read, so it knows the destination length and whether the
+first and last destination map units are partly covered. The range table is
+two 128x64 macros side by side, one 128-bit entry for each range. The next
+descriptor is accepted once every range of the current command has been read
+out of the table, which hides the load behind the reads in flight.
+
+Each range is split into map-unit reads. The mask of a read holds the range's
+blocks in that map unit. The destination is contiguous, so each read also
+carries the destination LBA of its first kept block. A partly covered first
+destination map unit is read before the first source read, and a partly
+covered last one after the last source read, each with the complementary
+mask. Where the whole destination lies inside one map unit, a single read of
+it, before the source reads, carries both the head and the tail blocks. Such a
+read of old contents waits until every earlier command has retired, that is
+until its last map update has been accepted. This is stricter than the rule
+that only updates of the same map unit must be accepted, and costs throughput
+only for unaligned commands that follow each other closely.
+
+Request ``n`` of the core reset period uses reorder slot ``n mod 8``. Slots
+are therefore freed and reused in sequence order. The request's tag is the
+slot and the generation bit.
+
+A malformed descriptor issues no read. It leaves the command unit as a reject
+token that follows the reads of earlier commands through the realigner, so its
+map update keeps the order of the updates.
+
+Reorder buffer
+--------------
+
+The reorder buffer holds eight slots of 4 KiB in two banks of four 256x128
+macros. Each bank is 512 bits wide and 256 lines deep. Slot ``s`` uses bank
+``s mod 2`` from line ``64 x (s div 2)``. Macro ``i`` of bank 0 and macro
+``i`` of bank 1 hold the same 128 bits of a line and stand as a mirrored pair
+around one pin channel, so the bank select is a local 128-bit multiplexer in
+that channel. A free-running phase bit divides the cycles into write cycles
+and read cycles for the data banks. Two return beats are assembled into one
+512-bit line and written on the next write cycle, and one line is read on each
+read cycle and sent as two beats. One beat per cycle enters and one leaves.
+
+The protection fields of a slot, two 256-bit words, are kept in a 64x256 macro.
+It does not follow the phase bit. It is read on demand, and a write waits in a
+two-word write queue while a read is served.
+
+A return's protection beats come first, so a slot is complete with its last
+data beat. The release decision takes one cycle: the head sequence number
+selects the head slot's completion flag, and a set flag starts the slot's
+read-out in its bank.
+
+Release path
+~~~~~~~~~~~~
+
+From the cycle in which the head slot's last beat is accepted at ``rret_``,
+its first beat reaches the realigner input register within 9 cycles when no
+other slot is being read out. The budget is:
+
+===== ==========================================================================
+Cycle Step
+===== ==========================================================================
+0     last beat accepted into the port register
+1     completion flag set
+2     release decision on the head slot
+3     address transport to the pair channels
+4     at most one wait for a read cycle
+5     macro read
+6     read register in the channel
+7     transport to the realigner
+8     realigner input register
+===== ==========================================================================
+
+The budget holds only if no address or read-data path crosses more than about
+one pair. The release logic and the realigner input register are therefore
+placed under the middle of the reorder row, and the path from the realigner to
+the packer takes the extra pipeline stages. An assertion in the reorder buffer
+checks the bound on every uncontended release.
+
+Generation and stale returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generation bit survives a core reset, toggles at each one and is cleared
+only by the power-on reset. A generation bit alone fails after two core
+resets, because the bit returns to its old value while a slow return is still
+in flight. Each slot therefore also keeps an outstanding flag and a stale flag,
+both cleared only by the power-on reset. The outstanding flag is set when the
+slot's request is accepted and cleared by the last beat of its return. A core
+reset marks every outstanding slot stale. A stale slot is not reused until its
+return has arrived, and that return is accepted and dropped. At most one
+request is outstanding on a slot at any time, across any number of core
+resets.
+
+Realigner
+---------
+
+The realigner takes one read context from the command unit for each released
+map unit, in request order. It captures the eight protection fields, drops the
+blocks outside the mask and gives every kept block its destination LBA. A
+source block takes the next destination LBA of its command. A block of an
+old-contents read keeps its own LBA and its protection field.
+
+The guard is computed at 256 bits per cycle. The contribution of each beat is
+computed in a pipelined XOR network and folded into the running CRC with a
+16 by 16 matrix that advances it over 256 bits, so the loop through the
+running CRC is one short XOR level. The check result and the rewritten
+protection field travel with the block's last beat. A failing block is still
+moved, and its map unit's update carries the error flag.
+
+The packer sits about 250 um east of the realigner, so the realigner's output
+passes through plain register stages that the placer spreads along the band.
+
+Packer
+------
+
+The packer assembles program units in a double buffer of eight 256x128 macros,
+two halves of four, each half 512 bits by 256 lines, which is one 16 KiB
+program unit. The halves pair like the reorder banks, and the two macros of a
+pair share their write-data and address nets, so they follow a phase bit. The
+protection fields of a half are eight words of a 64x256 macro.
+
+A block is written at its position in the unit, so blocks of an old-contents
+read can arrive before or after the copied blocks of the same map unit. A unit
+is closed when all 32 of its blocks have arrived or when the last block of its
+command has arrived. It is then sent as data beats followed by protection
+beats, while the other half fills. The map updates of the unit are sent after
+its last beat has been accepted, one for each frame in ascending order.
+
+Memories
+--------
+
+=============== ================= ===== ========================================
+Role            Macro             Count Organization
+=============== ================= ===== ========================================
+range table     fakeram7_128x64   2     128 entries, one 128-bit range each
+reorder data    fakeram_256x128   8     two banks of four, 512 bits by 256 lines
+reorder PI      fakeram7_64x256   1     two words for each slot
+packer data     fakeram_256x128   8     two halves of four, 512 bits by 256
+                                        lines
+packer PI       fakeram7_64x256   1     eight words for each half
+=============== ================= ===== ========================================
+
+All macros are single-port. Eight slots is the only accepted value that fills
+the twenty macros exactly. The kit provides typical Liberty views only. Timing
+derates them by 10%, and every timing and power figure that rests on them is
+an estimate.
+
+Clocking
+--------
+
+============ ========= ===================== ================= ===============
+Clock        Period    Setup uncertainty     Hold uncertainty  Pin
+============ ========= ===================== ================= ===============
+``clk_a``    0.8333 ns 25 ps                 8 ps              north, middle
+``clk_b``    1.25 ns   38 ps                 8 ps              north, middle
+``pclk``     5.0 ns    150 ps                8 ps              west
+``scan_clk`` 10.0 ns   300 ps                8 ps              west
+============ ========= ===================== ================= ===============
+
+The core clock root has one gating level, because the 350 ps insertion budget
+cannot pay for a multiplexer and a scan multiplexer in series. ``clk_a``,
+``clk_b`` and ``scan_clk`` each pass through a kit clock-gate cell into one
+OR3, and the root cells are SLVT. The kit has no MUX2. The enables of the
+``clk_a`` and ``clk_b`` gates come from two-stage synchronizers in their own
+clocks, and each side opens only after the closed state of the other side has
+reached it. ``scan_mode`` opens the scan clock gate and closes the other two.
+``pclk`` and ``scan_clk`` reach the APB registers through the same structure
+with an OR2. ``clk_a``, ``clk_b`` and ``pclk`` are asynchronous to each other,
+and ``clk_a`` and ``clk_b`` are exclusive behind the root.
+
+============ ============ ===================================================
+Mode         Core clock   Selected by
+============ ============ ===================================================
+FULL         ``clk_a``    the ``clk_b`` and ``scan_clk`` root gates held closed
+LOW          ``clk_b``    the ``clk_a`` and ``scan_clk`` root gates held closed
+SHIFT        ``scan_clk`` the ``clk_a`` and ``clk_b`` root gates held closed
+============ ============ ===================================================
+
+The mode constraints hold the unused gates' enables at 0 and leave
+``scan_mode`` and ``scan_en`` free. A clock-gate cell whose enable is held at
+1 passes no clock edge in static timing, so holding ``scan_mode`` would stop
+``pclk`` in FULL and LOW and ``scan_clk`` in SHIFT.
+
+Rate switch
+~~~~~~~~~~~
+
+A rate switch is an APB write to ``RATE``. The request crosses into the core
+by a four-phase handshake. In the cycle it arrives the core drops every ready
+and stops issuing. It checks its own idle state in the next cycle, because a
+unit that registers its ready can still take one transfer in the first, and
+only if idle loads the selection flop. The access ends with an error if the engine was busy, and the
+selection stays. The selection flop is loaded only by an accepted switch and
+reset only by the power-on reset.
+
+With traffic paused, the first full-width edge of the new clock must reach the
+root output within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` edge that
+starts the access. No high or low pulse at the root output may be shorter than
+half the ``clk_a`` period. Both figures are measured at 1 fs resolution in the
+clock-root bench, which drives the control unit alone, because the top-level
+testbench may not look inside the design. Over 40 seeds the worst switch took
+8.97 cycles of ``clk_b``, and the narrowest pulse was 416.667 ps (clock-root
+bench, Verilator, seeds 1 to 40).
+
+Resets
+------
+
+``rst_n`` and ``presetn`` low together are the power-on reset, which clears
+everything and selects ``clk_a``. ``rst_n`` alone resets the core. Its
+assertion is synchronized to the core clock, so no output changes between
+clock edges, and only the power-on reset asserts asynchronously. The core
+reset synchronizer is built from the kit's resettable flops and kept out of
+the scan chains. Core flops use a synchronous reset from it, because the kit's
+scan flops have no reset pin, and they see clock edges throughout the reset,
+because no reset closes a clock gate. Every valid and ready output is gated by
+the synchronizer's output. ``presetn`` alone resets the APB registers and their
+side of the crossings, and leaves the clock selection and the traffic alone.
+
+Scan
+----
+
+Scan uses 16 chains of at most 800 flops, stitched by location after the first
+global placement. The APB domain has its own chain, so no chain crosses from
+the core tree to the ``pclk`` tree. The clock-root control flops and the reset
+synchronizers are the only flops outside the chains. Clock gates on the wide
+data registers are kit clock-gate cells behind a wrapper, with the test enable
+on ``scan_en``.
+
+Floorplan
+---------
+
+The block is a strip between the FTL to the north and the flash backend to the
+south, with the outline 4:1 and the long side east-west.
+
+The macros cover 26,306 um\ :sup:`2`: sixteen 256x128 of 16.72 by 84 um
+(1,404.5 um\ :sup:`2` each), two 64x256 of 33.25 by 46.8 um (1,556.1 each) and
+two 128x64 of 16.72 by 21.6 um (361.2 each). With the cell area of the
+synthesized netlist, the core is sized for 53% utilization of cells, taps and
+macros. The 84 um macros stand in one row flush with the north edge of the
+core, which leaves a logic band about 40 um high along the south edge, where
+the wide ports enter.
+
+From west to east the row holds the two 128x64 macros with the command unit,
+the reorder protection macro, the four reorder pairs, a gap of about 30 um
+under the clock pins for the clock root, the four packer pairs and the packer
+protection macro. A macro's pins are all on M4 along one long side. The two
+macros of a pair are mirrored about a channel of about 8 um, and flipped so
+that their clock and address pins lie nearest the logic band.
+
+=================== ======= ==================================================
+Ports               Edge    Position
+=================== ======= ==================================================
+``cmd_``, ``rreq_`` north   west half
+``clk_a``, ``clk_b``,
+``rst_n``           north   middle
+``mupd_``           north   east half
+``rret_``           south   under the reorder buffer
+``prog_``           south   under the packer
+``apb_``, ``scan_``,
+``pclk``,
+``presetn``,
+``scan_clk``        west
+=================== ======= ==================================================
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
+M6, with M5 over every macro to reach its M4 supply pins, and a mesh on M8 and
+M9, whose M9 straps are the block's supply pins. The static drop limit is 3%
+of each rail. Macro power is taken as 4 mW for each 256x128, 3 mW for each
+64x256 and 1.5 mW for each 128x64 at 1.2 GHz, so the drop figure is an
+estimate.
+
+Timing budgets
+--------------
+
+================================ ====================== ============= ============
+Ports                            Input and output delay Inside, FULL  Inside, LOW
+================================ ====================== ============= ============
+south (``rret_``, ``prog_``)     40% of the period      500 ps        750 ps
+north (``cmd_``, ``rreq_``,      45% of the period      458 ps        687 ps
+``mupd_``)
+APB                              2.0 ns                 3.0 ns        3.0 ns
+scan, and every port in SHIFT    4 ns                   6 ns          6 ns
+================================ ====================== ============= ============
+
+Port delays count from the mean clock arrival at the registers, because both
+neighbors are balanced to the same capped insertion delay. Every port is
+registered next to its pin. A macro read costs about 240 ps of the 833 ps
+period after derating, so every macro output is registered in its channel.
+Transport along the strip gets its own pipeline stage wherever a path crosses
+more than about one pair. At most 35% of instances are SLVT.
+
+The clock tree starts at the root beside the clock pins and reaches about
+420 um, down to the band, 250 um along it and up the channels, within 350 ps
+of insertion delay and 80 ps of skew in FULL and LOW, root included. The stage
+budget at SS with derating is 70 ps for the root, 170 ps for the trunk and
+100 ps for the leaves. Registers on port paths form one group within 30 ps of
+its mean arrival at every corner.
+
+Protocol models
+---------------
+
+The in-order release of out-of-order read returns is model-checked with two
+Murphi models in ``model/``, checked with Rumur (Debian package ``rumur``,
+version 2025.02.02). ``make model`` translates each model, compiles the
+verifier with ``-O2 -mcx16`` and runs it with four threads. It fails on an
+assertion, an invariant, a deadlock (a state without an enabled rule), a
+liveness failure, or a run longer than five minutes. The models are run
+outside CI.
+
+Both models are written at the smallest size at which requests meet on one
+slot. Fields that hold no information in a state (an empty register, a free
+slot, a request that has returned) are undefined, so that equal situations
+are one state.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/release_messages.m`` follows the read requests, the return beats, the
+releases and the core resets one message at a time. The command unit issues
+request ``n`` on slot ``n mod SLOTS`` with the tag ``{generation, slot}``
+when the slot is free. The backend returns every accepted request exactly
+once, in any order, whole and without beats of another map unit in between,
+and also across core resets. The reorder buffer classifies every beat by its
+tag and the slot's flags, writes or drops it, sets the completion flag at the
+last beat and releases the head slot. The data of a request is represented by
+its sequence number.
+
+A beat that the buffer cannot expect in its state is an error. These are a
+beat for a slot that is not outstanding, and a beat of the other generation
+for an outstanding slot that is not stale.
+
+=========================== ======================================================
+Check                       Condition
+=========================== ======================================================
+Ownership                   An accepted beat belongs to the live request of its
+                            slot. At most one request issued since the last core
+                            reset is in flight on a slot.
+Flag consistency            A slot is outstanding exactly when a request on it is
+                            in flight.
+Data                        Both beats of a released slot hold the data of the
+                            request that was issued on it.
+Order                       Slots are released in issue order, counted from the
+                            first request after the last core reset.
+Deadlock                    A state without an enabled rule is reached only when
+                            every request has returned and been released.
+Liveness                    From every state a state is reachable in which no slot
+                            is outstanding or holds data.
+=========================== ======================================================
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/release_pipeline.m`` advances every register of the return write
+path and of the release read-out by one core clock cycle in each step. The
+inputs of a cycle are chosen freely: a read request issued or not, a return
+beat or none (a new map unit starts only between map units), and
+``release_ready``. The model holds the port register, the register that
+keeps the first half of a 512-bit line, the line write register, the
+protection holding register, the completion flags, the free-running phase
+bit, the decision register, the reader, the address register, the macro
+output, the read register and the output FIFO with its occupancy. The banks
+and the protection macro are tables of the request that last wrote each line
+and word.
+
+============================== ======================================================
+Check                          Condition
+============================== ======================================================
+Beats                          Beats enter the output FIFO in release order, each
+                               exactly once. No register of the write path, the
+                               protection write queue or the FIFO overflows.
+Read after write               A line or protection word is read only after the
+                               return of the request being released has written it.
+Bank phase                     Lines are written on write cycles and read on read
+                               cycles only.
+Ownership                      A slot in read-out is held by the decision register
+                               or the reader, and its lines are not overwritten by
+                               the slot's next request before they are read.
+Order                          Releases follow issue order.
+Bound                          With the head slot's last beat transferred at
+                               ``rret_`` in cycle 0, no read-out in progress and
+                               ``release_ready`` high throughout, the first beat is
+                               transferred to the realigner in cycle 8 or earlier
+                               (a cycle counter and an invariant).
+Liveness                       From every state a state is reachable in which every
+                               slot is free and the read-out is empty.
+============================== ======================================================
+
+Sizes and runs
+~~~~~~~~~~~~~~
+
+The figures are from ``make model`` on the development machine with four
+verifier threads.
+
+=================== =============================================== ========= ==========
+Model               Size                                            States    Time
+=================== =============================================== ========= ==========
+release_messages    3 slots, 1-bit generation, 6 requests,          4,693     below 1 s
+                    3 core resets, 2 beats per return
+release_pipeline    3 slots, 2 protection beats and 4 data beats    66,522    3 s
+                    per return (2 lines), output FIFO of 4 beats
+=================== =============================================== ========= ==========
+
+Larger sizes were run once by hand and passed: the message model with 4 slots,
+8 requests and 3 core resets (21,588 states, below 1 s), and the pipeline
+model with 4 slots (238,392 states, 14 s), with a FIFO of 6 beats (70,932
+states, 3 s) and, at 2 slots, with 6 data beats per return (13,320 states).
+None of them is part of ``make model``.
+
+Every check was seen to fail once on a changed copy of a model. Changes of
+the message model: the head pointer kept across a core reset (order), a stale
+return written into its slot (ownership), the first beat never written (data),
+a stale return that leaves its slot outstanding (flag consistency, and a
+deadlock with that invariant removed), and an issue that ignores the
+outstanding flag (flag consistency). Changes of the pipeline model: a bound
+of 6 cycles (bound), line reads issued on either phase (bank phase), no
+credits (FIFO overflow), the completion flag at the second-to-last beat
+(read after write), the slot freed at the release decision (ownership), and a
+reader that never finds room for a line read (liveness).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both models: 3 slots instead of 8, the error flag ``rret_error``, the
+  ``hold`` input of the rate switch, the read contexts and everything after
+  the realigner input.
+* Message model: 2 beats per return instead of 130, a release as one step,
+  the command unit as a request counter without descriptors, a bounded number
+  of requests (6) and core resets (3), and no timing.
+* Pipeline model: 4 data beats (2 lines) per return instead of 128 (64 lines),
+  no core reset (its semantics are checked in the message model, the flush of
+  the pipeline at a core reset is not checked), no distinction of the two
+  banks (both follow one phase bit and at most one line is read or written in
+  a cycle), an output FIFO of 4 beats, and no throughput check.
+
+Decisions
+~~~~~~~~~
+
+The models fix the following rules, which the reorder buffer must follow.
+
+* The outstanding and stale flags of a slot are reset only by the power-on
+  reset. An issue sets the outstanding flag, also while the core reset is
+  asserted. The last beat of a return to the slot clears both flags, whether
+  the return is written or dropped.
+* Each core reset sets the stale flag of every outstanding slot and of the
+  slot whose issue has not yet reached its flag (when ``issue_valid`` passes a
+  register). Without the second term, the return of a request issued in the
+  cycle before the core reset arrives for an outstanding slot that is not
+  stale (counterexample 2).
+* A beat for a stale slot is dropped whatever its generation. The stale test
+  comes before the generation test, because after an even number of core
+  resets an old return carries the current generation (counterexample 1).
+* A beat is classified by its own tag and the flags at the time it arrives.
+  When a core reset falls inside a map unit, the remaining beats are dropped
+  and the last one clears the flags.
+* The generation toggles once per core reset, however long the reset is
+  asserted. The head pointer and the issue counter restart at slot 0, and the
+  command unit waits until slot 0 is free.
+* The pipeline of the release is: port register (cycle 0), completion flag
+  (1), release decision into the decision register (2), reader into the
+  address register (3), protection macro read (4), read register (5), output
+  FIFO (6) and transfer to the realigner (7). The first beat is a protection
+  word, which does not wait for a read cycle, so the bound holds with one
+  cycle to spare (a bound of 7 passes and 6 fails).
+* A line read enters the address register only on a write cycle, so that it
+  reaches the banks on a read cycle. A line waits for the next write cycle in
+  one line register, and one register holds the first half of a line.
+* The protection macro serves a pending read in every cycle. A protection
+  return beat goes from the port register into a write queue of two words,
+  the write register and one holding word, and the write register writes the
+  macro in every cycle without a read. A beat enters the write register when
+  that register is empty or is written in the same cycle, and otherwise the
+  holding word. The holding word moves into the write register ahead of a new
+  beat. The pipeline model follows this queue cycle by cycle and checks that
+  it never overflows, that a protection word is read only after its write has
+  reached the macro, and that the queue drains. Two words are enough because
+  a return carries two protection beats followed by its data beats, and the
+  release reads the protection macro in at most two consecutive cycles. With
+  the write register alone, a return whose protection beats meet the
+  release's two protection reads loses a beat (counterexample 3).
+* The reader issues a read only when the FIFO occupancy after this cycle's
+  transfer, the beats in the address, macro output and read registers and the
+  beats of the new read fit in the FIFO.
+* A slot becomes free when its last line read has entered the address
+  register. The next request's return cannot reach the slot's lines before
+  that read.
+
+Throughput is not a property of the models. A changed copy of the pipeline
+model that forbids a gap inside an uncontended release fails for every FIFO
+depth from 3 to 6. When the reader's first line read falls on the wrong
+phase, one cycle passes without a read after the two protection reads. Back
+to back releases do not have this gap, and the workload run on the testbench
+measures the rate.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample is the trace that the verifier printed for the changed
+model, run with one thread so that the search is breadth-first and the trace
+is a shortest one. Each one is described as a testbench scenario in
+``tests/cases/``.
+
+Counterexample 1, generation bit alone (``FLAGS`` false in the message
+model, where the flags are cleared by the core reset):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      request 0 issued on slot 0       tag {0, 0}, slot 0 owned by request 0
+2      core reset                       generation 1, every slot free
+3      core reset                       generation 0, every slot free
+4      request 1 issued on slot 0       tag {0, 0}, slot 0 owned by request 1
+5      issue of request 1 reaches flag  slot 0 outstanding
+6      return beat of request 0         tag {0, 0} matches, beat written into
+                                        slot 0: ownership assertion fails
+====== ================================ =========================================
+
+The stale data would then be released as the data of request 1. The fixed
+model keeps slot 0 outstanding and stale from step 2 on, so request 1 waits
+until request 0 has returned and been dropped. (Trace: the message model with
+``FLAGS: false``, 107 states explored, assertion "ownership: return written
+into another request's slot".)
+
+Counterexample 2, stale flag without the issue in flight
+(``STALE_AT_ISSUE`` false):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      request 0 issued on slot 0       tag {0, 0}, issue on its way to the flag
+2      core reset                       generation 1, slot 0 not outstanding, so
+                                        not stale
+3      issue of request 0 reaches flag  slot 0 outstanding, not stale
+4      return beat of request 0         generation 0 for a live slot: error
+====== ================================ =========================================
+
+A changed copy that drops such a beat by its generation, as the contract
+says, shows both outcomes. With one core reset the dropped return leaves
+slot 0 outstanding, and the command unit waits for slot 0 forever (deadlock
+after 5 steps, 45 states explored). When the issue reaches the flag only
+after two core resets, the generation matches again and the return is
+written into slot 0, which holds no live request (ownership assertion after
+5 steps). (Trace above: the message model with ``STALE_AT_ISSUE: false``, 22
+states explored, error "return of an earlier generation to a live slot".)
+
+Counterexample 3, a write queue of one word (``PI_HOLDING_WORD`` false in
+the pipeline model):
+
+====== ======================================================================
+Cycle  Event
+====== ======================================================================
+0      last beat of slot 0 transferred at ``rret_``
+1      completion flag of slot 0 set
+2      release decision for slot 0, and protection beat 0 of slot 1's return
+       transferred
+3      slot 1's protection beat 0 enters the write register, the read of slot
+       0's protection word 0 enters the read address register, and protection
+       beat 1 is transferred
+4      word 0 is read, so the write register waits and protection beat 1 has
+       no place: assertion fails
+====== ======================================================================
+
+With the holding word, beat 1 waits there through the read of word 1 in
+cycle 5, and the two words are written in cycles 6 and 7. (Trace: the
+pipeline model with ``PI_HOLDING_WORD: false``, 444 states explored,
+assertion "protection write queue overflow: return beat lost".)
