@@ -159,7 +159,10 @@ The packer assembles program units in a double buffer of eight 256x128 macros,
 two halves of four, each half 512 bits by 256 lines, which is one 16 KiB
 program unit. The halves pair like the reorder banks, and the two macros of a
 pair share their write-data and address nets, so they follow a phase bit. The
-protection fields of a half are eight words of a 64x256 macro.
+protection fields of a program unit are eight words of a 64x256 macro. The
+macro holds four sets of eight words, used in turn by successive program
+units, so the protection write of a new unit never lands before a delayed
+read of an older one.
 
 A block is written at its position in the unit, so blocks of an old-contents
 read can arrive before or after the copied blocks of the same map unit. A unit
@@ -179,7 +182,8 @@ reorder data    fakeram_256x128   8     two banks of four, 512 bits by 256 lines
 reorder PI      fakeram7_64x256   1     two words for each slot
 packer data     fakeram_256x128   8     two halves of four, 512 bits by 256
                                         lines
-packer PI       fakeram7_64x256   1     eight words for each half
+packer PI       fakeram7_64x256   1     eight words for each program unit,
+                                        four sets in turn
 =============== ================= ===== ========================================
 
 All macros are single-port. Eight slots is the only accepted value that fills
@@ -397,7 +401,7 @@ inputs of a cycle are chosen freely: a read request issued or not, a return
 beat or none (a new map unit starts only between map units), and
 ``release_ready``. The model holds the port register, the register that
 keeps the first half of a 512-bit line, the line write register, the
-protection holding register, the completion flags, the free-running phase
+protection write queue, the completion flags, the free-running phase
 bit, the decision register, the reader, the address register, the macro
 output, the read register and the output FIFO with its occupancy. The banks
 and the protection macro are tables of the request that last wrote each line
