@@ -332,8 +332,12 @@ Resets
 ``rst_n`` and ``presetn`` low together are the power-on reset. It clears every
 flop of the engine, selects ``clk_a`` and starts the read tag generation at 0.
 
-``rst_n`` low alone is a core reset. Its assertion is synchronized to the core
-clock, so every output changes on a clock edge. It clears the command unit,
+``rst_n`` low alone is a core reset. It passes a two-stage synchronizer in
+the core clock, in both directions, so every output changes on a clock edge.
+Transfers can still complete at the first two rising edges of the core clock
+after ``rst_n`` falls, and they belong to the traffic that the reset abandons.
+From the third edge on, no transfer completes until the reset ends, two edges
+after ``rst_n`` rises. It clears the command unit,
 the reorder buffer, the realigner, the packer and the core registers, and
 abandons the command, the program unit and the map updates in progress. It
 leaves the clock selection, the APB registers and the following alone:
