@@ -116,7 +116,13 @@ Cycle Step
 The budget holds only if no address or read-data path crosses more than about
 one pair. The release logic and the realigner input register are therefore
 placed under the middle of the reorder row, and the path from the realigner to
-the packer takes the extra pipeline stages. An assertion in the reorder buffer
+the packer takes the extra pipeline stages.
+
+The design takes fewer cycles than the budget. The first beat of a released
+slot is a protection word, which does not wait for a read cycle, and the
+protection macro's output is written straight into the output queue. The
+first beat is transferred to the realigner 6 cycles after the last return beat
+(reorder buffer unit bench, every uncontended release). An assertion in the reorder buffer
 checks the bound on every uncontended release.
 
 Generation and stale returns

@@ -6,7 +6,8 @@ const
   LINES: DATA_BEATS / 2;
   BEATS: PI_BEATS + DATA_BEATS;
   ITEMS: PI_BEATS + LINES;
-  FIFO_DEPTH: 4;
+  -- output queue in beats; a beat popped in a cycle is credited in that cycle
+  FIFO_DEPTH: 5;
 
   -- last cycle, counted from the port transfer of the head slot's last beat,
   -- in which its first beat may be transferred to the realigner
@@ -97,7 +98,8 @@ var
   word_write: word_register_t;
   word_hold: word_register_t;
 
-  -- release read-out
+  -- release read-out: a protection word goes from the macro output into the queue,
+  -- a line through the read register of its pairs
   decision: decision_t;
   reader: reader_t;
   address: read_register_t;
@@ -239,7 +241,11 @@ var
   last_item: boolean;
   released: slot_t;
   released_occupant: boolean;
+  reader_was_active: boolean;
+  line_pushed: boolean;
 begin
+  reader_was_active := reader.active;
+
   -- release port
   pop := ready & fifo > 0;
   if !isundefined(timed_position) & pop then
@@ -261,20 +267,25 @@ begin
   if pop then
     position := fifo - 1;
   end;
+  line_pushed := read_data.valid;
   if read_data.valid then
     assert position + item_beats(read_data) <= FIFO_DEPTH "fifo overflow: release beat lost";
-    if read_data.item < PI_BEATS then
-      push_beat(read_data.slot, read_data.item, position);
-    else
-      push_beat(read_data.slot, PI_BEATS + 2 * (read_data.item - PI_BEATS), position);
-      push_beat(read_data.slot, PI_BEATS + 2 * (read_data.item - PI_BEATS) + 1, position + 1);
-    end;
+    push_beat(read_data.slot, PI_BEATS + 2 * (read_data.item - PI_BEATS), position);
+    push_beat(read_data.slot, PI_BEATS + 2 * (read_data.item - PI_BEATS) + 1, position + 1);
     position := position + item_beats(read_data);
   end;
-  fifo := position;
 
-  -- macro output into the read register
-  read_data := macro_out;
+  -- protection word from the macro output into the fifo, line into the read register
+  if macro_out.valid & macro_out.item < PI_BEATS then
+    assert !line_pushed "fifo: a protection word and a line written in one cycle";
+    assert position + 1 <= FIFO_DEPTH "fifo overflow: release beat lost";
+    push_beat(macro_out.slot, macro_out.item, position);
+    position := position + 1;
+    clear_read(read_data);
+  else
+    read_data := macro_out;
+  end;
+  fifo := position;
 
   -- protection macro: a read always takes it, and the write register waits
   pi_read := address.valid & address.item < PI_BEATS;
@@ -373,8 +384,8 @@ begin
     end;
   end;
 
-  -- release decision: the head slot's completion flag
-  if !decision.valid & !take & slots[head].state = Complete then
+  -- release decision: the head slot's completion flag, once the previous read-out has issued its last item
+  if !decision.valid & !take & !reader_was_active & slots[head].state = Complete then
     decision.valid := true;
     decision.slot := head;
     decision.occupant := slots[head].occupant;

@@ -29,7 +29,7 @@ module sce_reorder_buffer
 );
 
   localparam int LINE_BITS = 6;
-  localparam int QUEUE_ENTRIES = 3;
+  localparam int QUEUE_BEATS = 5;
   localparam int BEAT_BITS = 8;
 
   // port register
@@ -46,12 +46,19 @@ module sce_reorder_buffer
   logic [SLOTS-1:0] outstanding_next;
   logic [SLOTS-1:0] stale_next;
   logic rret_in_range;
+  logic [SLOT_BITS-1:0] tag_slot;
+  logic tag_issued;
+  logic tag_returning;
+  logic reset_delayed;
+  logic reset_start;
 
   // the top closes this port during reset; the buffer itself never needs to stall it
   assign rret_ready = ~hold;
 
-  // the slot flags are looked up from their next state, so the lookup is exact in the port cycle
+  // the slot flags are looked up with this cycle's updates, so the lookup is exact in the port cycle
   assign rret_in_range = rret_tag[3:0] < 4'(SLOTS);
+  assign tag_slot = rret_tag[SLOT_BITS-1:0];
+  assign tag_issued = issue_valid & ~reset & (issue_slot == tag_slot);
 
   always_ff @(posedge clk) begin
     port_valid <= rret_valid & ~hold & ~reset;
@@ -60,8 +67,8 @@ module sce_reorder_buffer
     port_generation <= rret_tag[4];
     port_last <= rret_last;
     port_error <= rret_error;
-    port_outstanding <= rret_in_range & outstanding_next[rret_tag[SLOT_BITS-1:0]];
-    port_stale <= rret_in_range & stale_next[rret_tag[SLOT_BITS-1:0]];
+    port_outstanding <= rret_in_range & ~por & (outstanding[tag_slot] | tag_issued) & ~tag_returning;
+    port_stale <= rret_in_range & ~por & (stale[tag_slot] | (outstanding[tag_slot] & reset_start)) & ~tag_returning;
   end
 
   // position in the return
@@ -98,9 +105,10 @@ module sce_reorder_buffer
   assign return_stale_end = return_end & port_stale;
   assign return_discarded = return_end & ~beat_accepted;
 
+  // the port lookup takes the return end last, because it is the late signal
+  assign tag_returning = (return_complete | return_stale_end) & (port_slot == tag_slot);
+
   // generation toggles in the first cycle of each core reset
-  logic reset_delayed;
-  logic reset_start;
 
   always_ff @(posedge clk) begin
     reset_delayed <= reset;
@@ -194,20 +202,28 @@ module sce_reorder_buffer
   end
 
   // read-out of the head slot
-  logic [1:0] credit;
+  logic [QUEUE_BEATS-1:0] credit;
+  logic pop;
+  logic take_one;
+  logic take_two;
   logic pi_first_pending;
   logic pi_second_pending;
   logic [LINE_BITS-1:0] line_index;
   logic readout_error;
   logic issue_pi_first;
   logic issue_pi_second;
+  logic issue_pi;
   logic issue_line;
   logic last_line;
-  logic entry_freed;
 
-  assign issue_pi_first = readout_active & pi_first_pending & (credit != 2'd0);
-  assign issue_pi_second = readout_active & pi_second_pending;
-  assign issue_line = readout_active & ~pi_first_pending & ~pi_second_pending & ~write_next & (credit != 2'd0);
+  // credits count free queue beats as a thermometer code (bit k set: more than k free)
+  // a beat popped in this cycle frees its entry for this cycle's read
+  assign take_one = credit[0] | pop;
+  assign take_two = credit[1] | (credit[0] & pop);
+  assign issue_pi_first = readout_active & pi_first_pending & take_one;
+  assign issue_pi_second = readout_active & pi_second_pending & take_one;
+  assign issue_pi = issue_pi_first | issue_pi_second;
+  assign issue_line = readout_active & ~pi_first_pending & ~pi_second_pending & ~write_next & take_two;
   assign last_line = &line_index;
 
   always_ff @(posedge clk) begin
@@ -228,8 +244,10 @@ module sce_reorder_buffer
       end
       if (issue_pi_first) begin
         pi_first_pending <= 1'b0;
+        pi_second_pending <= 1'b1;
+      end else if (issue_pi_second) begin
+        pi_second_pending <= 1'b0;
       end
-      pi_second_pending <= issue_pi_first;
       if (issue_line) begin
         line_index <= line_index + 1'b1;
       end
@@ -243,47 +261,48 @@ module sce_reorder_buffer
     end
   end
 
-  // credits for free queue entries
+  // credits for free queue beats
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit <= 2'(QUEUE_ENTRIES);
+      credit <= '1;
     end else begin
-      case ({issue_pi_first | issue_line, entry_freed})
-        2'b10: credit <= credit - 2'd1;
-        2'b01: credit <= credit + 2'd1;
+      case ({pop, issue_pi, issue_line})
+        3'b100: credit <= {credit[QUEUE_BEATS-2:0], 1'b1};
+        3'b010: credit <= {1'b0, credit[QUEUE_BEATS-1:1]};
+        3'b001: credit <= {2'b00, credit[QUEUE_BEATS-1:2]};
+        3'b101: credit <= {1'b0, credit[QUEUE_BEATS-1:1]};
         default: credit <= credit;
       endcase
     end
   end
 
-  // read tokens, aligned with the read registers
-  logic [2:0] token_valid;
-  logic [2:0] token_pi_first;
-  logic [2:0] token_pi_second;
+  // read tokens, aligned with the read data: a protection word arrives one cycle before a line
+  logic [1:0] token_pi;
+  logic [1:0] token_first;
+  logic [2:0] token_line;
   logic [2:0] token_last;
   logic [2:0] token_error;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      token_valid <= '0;
+      token_pi <= '0;
+      token_line <= '0;
     end else begin
-      token_valid <= {token_valid[1:0], issue_pi_first | issue_pi_second | issue_line};
+      token_pi <= {token_pi[0], issue_pi};
+      token_line <= {token_line[1:0], issue_line};
     end
-    token_pi_first <= {token_pi_first[1:0], issue_pi_first};
-    token_pi_second <= {token_pi_second[1:0], issue_pi_second};
+    token_first <= {token_first[0], issue_pi_first};
     token_last <= {token_last[1:0], issue_line & last_line};
     token_error <= {token_error[1:0], readout_error};
   end
 
-  // return beats into lines
+  // return beats into line halves
   logic data_beat;
   logic even_strobe;
   logic line_strobe;
   logic pi_strobe;
   logic [LINE_BITS-1:0] beat_line;
   logic [SLOT_BITS+LINE_BITS-2:0] strobe_address;
-  logic low_clk;
-  logic [255:0] low_beat;
 
   assign data_beat = |beat_index[BEAT_BITS-1:1];
   // writes go on during a reset; the slots they fill are discarded with it
@@ -293,70 +312,82 @@ module sce_reorder_buffer
   assign beat_line = LINE_BITS'(beat_index[BEAT_BITS-1:1] - 1'b1);
   assign strobe_address = {port_slot[SLOT_BITS-1:1], beat_line};
 
-  sce_clock_gate u_low_gate (
-    .clk(clk),
-    .enable(even_strobe),
-    .test_enable(test_enable),
-    .gated_clk(low_clk)
-  );
+  // each half of a line is written from its own write registers, and waits at most one cycle for a write edge
+  // the low half (pairs 0 and 1) takes the even beat and the high half (pairs 2 and 3) the odd beat, so in one
+  // write cycle the two halves may write different lines
+  logic low_pending;
+  logic high_pending;
+  logic [7:0] low_pending_address;
+  logic [7:0] high_pending_address;
+  logic low_pending_bank;
+  logic high_pending_bank;
+  logic low_launch;
+  logic high_launch;
+  logic [7:0] low_write_address;
+  logic [7:0] high_write_address;
+  logic low_write_bank;
+  logic high_write_bank;
 
-  always_ff @(posedge low_clk) begin
-    low_beat <= port_data;
-  end
-
-  // a line waits at most one cycle for a write edge
-  logic write_pending;
-  logic [7:0] pending_address;
-  logic pending_bank;
-  logic write_launch;
-  logic [7:0] write_address;
-  logic write_bank;
-
-  assign write_launch = write_next & (write_pending | line_strobe);
-  assign write_address = write_pending ? pending_address : strobe_address;
-  assign write_bank = write_pending ? pending_bank : port_slot[0];
+  assign low_launch = write_next & (low_pending | even_strobe);
+  assign high_launch = write_next & (high_pending | line_strobe);
+  assign low_write_address = low_pending ? low_pending_address : strobe_address;
+  assign high_write_address = high_pending ? high_pending_address : strobe_address;
+  assign low_write_bank = low_pending ? low_pending_bank : port_slot[0];
+  assign high_write_bank = high_pending ? high_pending_bank : port_slot[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pending <= 1'b0;
+      low_pending <= 1'b0;
+      high_pending <= 1'b0;
     end else begin
-      write_pending <= line_strobe & ~write_next;
+      low_pending <= even_strobe & ~write_next;
+      high_pending <= line_strobe & ~write_next;
+    end
+    if (even_strobe) begin
+      low_pending_address <= strobe_address;
+      low_pending_bank <= port_slot[0];
     end
     if (line_strobe) begin
-      pending_address <= strobe_address;
-      pending_bank <= port_slot[0];
+      high_pending_address <= strobe_address;
+      high_pending_bank <= port_slot[0];
     end
   end
 
-  // data bank operation for the next edge
+  // data bank operations for the next edge
   logic [7:0] read_address;
   logic read_bank;
-  logic op_enable0;
-  logic op_enable1;
-  logic [7:0] op_address;
+  logic [1:0] op_enable0;
+  logic [1:0] op_enable1;
+  logic [1:0] op_write;
+  logic [7:0] op_address [2];
+  logic [1:0] write_load;
 
   assign read_address = {readout_slot[SLOT_BITS-1:1], line_index};
   assign read_bank = readout_slot[0];
-  assign op_enable0 = (write_launch & ~write_bank) | (issue_line & ~read_bank);
-  assign op_enable1 = (write_launch & write_bank) | (issue_line & read_bank);
-  assign op_address = write_next ? write_address : read_address;
+  assign op_enable0[0] = (low_launch & ~low_write_bank) | (issue_line & ~read_bank);
+  assign op_enable1[0] = (low_launch & low_write_bank) | (issue_line & read_bank);
+  assign op_enable0[1] = (high_launch & ~high_write_bank) | (issue_line & ~read_bank);
+  assign op_enable1[1] = (high_launch & high_write_bank) | (issue_line & read_bank);
+  assign op_write[0] = low_launch;
+  assign op_write[1] = high_launch;
+  assign op_address[0] = write_next ? low_write_address : read_address;
+  assign op_address[1] = write_next ? high_write_address : read_address;
+  assign write_load[0] = even_strobe;
+  assign write_load[1] = line_strobe;
 
   // four mirrored pairs, 128 bits of the line each
   logic [511:0] line_read_data;
-  logic [511:0] line_write_data;
-
-  assign line_write_data = {port_data, low_beat};
 
   for (genvar p = 0; p < 4; p++) begin : pair
     sce_reorder_pair u_pair (
       .clk(clk),
       .test_enable(test_enable),
-      .op_enable0(op_enable0),
-      .op_enable1(op_enable1),
-      .op_write(write_launch),
-      .op_address(op_address),
-      .write_load(line_strobe),
-      .write_data(line_write_data[128*p+:128]),
+      .op_enable0(op_enable0[p/2]),
+      .op_enable1(op_enable1[p/2]),
+      .op_write(op_write[p/2]),
+      .op_address(op_address[p/2]),
+      .write_load(write_load[p/2]),
+      .write_data(port_data[128*(p%2)+:128]),
       .read_data(line_read_data[128*p+:128])
     );
   end
@@ -369,7 +400,7 @@ module sce_reorder_buffer
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .read_request(issue_pi_first | issue_pi_second),
+    .read_request(issue_pi),
     .read_address({2'b00, readout_slot, issue_pi_second}),
     .write_request(pi_strobe),
     .write_address({2'b00, port_slot, beat_index[0]}),
@@ -379,22 +410,22 @@ module sce_reorder_buffer
   );
 
   // output queue toward the realigner
-  logic token_pi;
   logic queue_empty;
-
-  assign token_pi = token_pi_first[2] | token_pi_second[2];
 
   sce_reorder_output_queue u_queue (
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .write_low(token_valid[2] & ~token_pi_second[2]),
-    .write_high(token_valid[2] & ~token_pi_first[2]),
-    .write_pi(token_pi_first[2]),
+    .next_pi(token_pi[0]),
+    .next_line(token_line[1]),
+    .write_pi(token_pi[1]),
+    .write_first(token_first[1]),
+    .pi_data(pi_read_data),
+    .write_line(token_line[2]),
     .write_last(token_last[2]),
-    .write_error(token_error[2]),
-    .low_data(token_pi ? pi_read_data : line_read_data[255:0]),
-    .high_data(token_pi ? pi_read_data : line_read_data[511:256]),
+    .write_error(token_pi[1] ? token_error[1] : token_error[2]),
+    .low_data(line_read_data[255:0]),
+    .high_data(line_read_data[511:256]),
     .release_valid(release_valid),
     .release_ready(release_ready),
     .release_data(release_data),
@@ -402,11 +433,11 @@ module sce_reorder_buffer
     .release_first(release_first),
     .release_last(release_last),
     .release_error(release_error),
-    .entry_freed(entry_freed),
+    .pop(pop),
     .empty(queue_empty)
   );
 
-  assign idle = ~|outstanding & ~|complete & ~readout_active & ~port_valid & ~write_pending & ~|token_valid & queue_empty & ~pi_busy;
+  assign idle = ~|outstanding & ~|complete & ~readout_active & ~port_valid & ~low_pending & ~high_pending & ~|token_pi & ~|token_line & queue_empty & ~pi_busy;
 
   // release bound: an uncontended head slot sends its first beat within 8 cycles of its last return beat
   logic head_return_end;
@@ -415,7 +446,7 @@ module sce_reorder_buffer
   logic [3:0] release_wait;
 
   assign head_return_end = rret_valid & rret_ready & rret_last & (rret_tag == {generation, 1'b0, head}) & outstanding[head] & ~stale[head];
-  assign readout_clear = ~readout_active & ~|token_valid & queue_empty;
+  assign readout_clear = ~readout_active & ~|token_pi & ~|token_line & queue_empty;
   assign release_taken = (release_valid & release_ready & release_first) | ~release_ready | hold;
 
   // counts the cycles since the last return beat; only the assertion reads it
@@ -435,6 +466,6 @@ module sce_reorder_buffer
   issue_to_free_slot: assert property (@(posedge clk) disable iff (reset) issue_valid |-> slot_free[issue_slot]);
   stale_is_outstanding: assert property (@(posedge clk) disable iff (reset) (stale & ~outstanding) == '0);
   return_length: assert property (@(posedge clk) disable iff (reset) beat_accepted |-> (port_last == (beat_index == BEAT_BITS'(PI_BEATS_PER_UNIT + DATA_BEATS_PER_UNIT - 1))));
-  credit_range: assert property (@(posedge clk) disable iff (reset) credit <= 2'(QUEUE_ENTRIES));
+  credit_code: assert property (@(posedge clk) disable iff (reset) (credit & ~{credit[QUEUE_BEATS-2:0], 1'b1}) == '0);
 
 endmodule

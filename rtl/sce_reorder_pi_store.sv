@@ -94,36 +94,15 @@ module sce_reorder_pi_store (
     holding_register <= write_data;
   end
 
-  // macro
-  logic [255:0] macro_data;
-
+  // macro, its output is registered in the output queue
   sce_sram_64x256 u_macro (
     .clk(clk),
     .enable(read_pending | write_valid),
     .write(~read_pending),
     .address(read_pending ? read_word : write_word),
     .write_data(write_register),
-    .read_data(macro_data)
+    .read_data(read_data)
   );
-
-  // read register
-  logic read_done;
-  logic read_clk;
-
-  always_ff @(posedge clk) begin
-    read_done <= read_pending;
-  end
-
-  sce_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_done),
-    .test_enable(test_enable),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= macro_data;
-  end
 
   assign busy = read_pending | write_valid | holding_valid;
 
