@@ -47,13 +47,14 @@ module sce_realigner_context_queue
   assign store_write = push & ~bypass;
 
   // ring
+  // a push always writes the free entry at write_index, so the gate enables do not wait for a pop
   for (genvar index = 0; index < STORE; index++) begin : g_entry
     logic entry_clk;
     read_context_t stored;
 
     sce_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(store_write & (write_index == INDEX_BITS'(index))),
+      .enable(push & (write_index == INDEX_BITS'(index))),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );

@@ -4,11 +4,10 @@ module sce_realigner_guard
   input  logic         clk,
   input  logic         test_enable,
   input  logic [255:0] data,
-  input  logic         partial_load,
   input  logic         contribution_load,
   input  logic         guard_load,
   input  logic         guard_start,
-  output logic [15:0]  guard
+  output logic [15:0]  block_guard
 );
 
   // one step of the serial crc with a zero input bit
@@ -44,37 +43,17 @@ module sce_realigner_guard
     return mask;
   endfunction
 
-  logic [255:0] partial_next;
-  logic [255:0] partial;
   logic [15:0] contribution_next;
   logic [15:0] contribution;
+  logic [15:0] guard;
   logic [15:0] advanced;
 
   for (genvar row = 0; row < 16; row++) begin : g_row
     localparam logic [255:0] DATA_MASK = data_mask(4'(row));
     localparam logic [15:0] ADVANCE_MASK = advance_mask(4'(row));
 
-    // partial sums over 16-bit groups of the beat
-    for (genvar group = 0; group < 16; group++) begin : g_group
-      assign partial_next[16 * row + group] = ^(data[16 * group +: 16] & DATA_MASK[16 * group +: 16]);
-    end
-
-    assign contribution_next[row] = ^partial[16 * row +: 16];
+    assign contribution_next[row] = ^(data & DATA_MASK);
     assign advanced[row] = ^(guard & ADVANCE_MASK);
-  end
-
-  // partial sums
-  logic partial_clk;
-
-  sce_clock_gate u_partial_gate (
-    .clk(clk),
-    .enable(partial_load),
-    .test_enable(test_enable),
-    .gated_clk(partial_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    partial <= partial_next;
   end
 
   // beat contribution
@@ -91,7 +70,9 @@ module sce_realigner_guard
     contribution <= contribution_next;
   end
 
-  // running crc of the block
+  // running crc of the block, through the beat of the contribution
+  assign block_guard = (advanced & {16{~guard_start}}) ^ contribution;
+
   logic guard_clk;
 
   sce_clock_gate u_guard_gate (
@@ -102,7 +83,7 @@ module sce_realigner_guard
   );
 
   always_ff @(posedge guard_clk) begin
-    guard <= (advanced & {16{~guard_start}}) ^ contribution;
+    guard <= block_guard;
   end
 
 endmodule
