@@ -118,7 +118,7 @@ when a header arrives before the previous command's last range beat. A
 malformed command is rejected whole: no read is issued for it, and it gets one
 map update with ``status`` = 2 (rejected). A header that interrupts a command
 rejects the interrupted command and starts a new one. A range beat that
-arrives while a header is expected is accepted and discarded, and sets
+arrives while a header is expected is accepted and discarded. Both set
 ``STATUS.REJECT``.
 
 The engine accepts a whole descriptor before it issues the first read of the
@@ -264,8 +264,9 @@ Bits     Field                     Meaning
 
 The map updates of a program unit are sent only after the program unit's
 ``prog_last`` beat has been accepted on ``prog_``. A rejected command's only
-update has ``UNIT`` = ``SDLBA[47:3]``, ``MASK`` = 0, ``LAST`` = 1 and
-``STATUS`` = 2, and follows the updates of every earlier command.
+update has ``UNIT`` = ``SDLBA[47:3]``, ``MASK`` = 0, ``PU`` = the number that
+the next program unit will carry, ``FRAME`` = 0, ``ERROR`` = 0, ``LAST`` = 1
+and ``STATUS`` = 2, and follows the updates of every earlier command.
 
 Registers
 ---------
@@ -371,8 +372,12 @@ Case                             Outcome
 Two commands share a destination The second command's old-data read waits until
 map unit                         the first's map updates are accepted, so the unit
                                  holds the data of both
-A source range overlaps the      Sources are read before their destination unit is
-destination                      programmed, so the source data is the old data
+A source range overlaps the      The engine does not order the read of an
+destination                      overlapping source block against the program of
+                                 its destination unit, so the block copied is the
+                                 old or the new contents. The FTL holds a command
+                                 whose sources overlap the destination of an
+                                 earlier command until that command has retired
 Two ranges touch one source map  Each range gets its own read
 unit
 Rate switch while a command is   The switch is refused with ``apb_pslverr``; the

@@ -1,0 +1,288 @@
+package sce_reference_model;
+  import sce_tb_pkg::*;
+
+  typedef struct {
+    longint unit;
+    logic [7:0] mask;
+    bit old;
+  } read_t;
+
+  typedef struct {
+    logic [95:0] value;
+    logic [95:0] care;
+    int program_index;
+  } update_t;
+
+  // one expected program unit: frames of eight blocks in destination order
+  class program_unit;
+    int frames;
+    longint first_unit;
+    block_t blocks[32];
+
+    function int beats();
+      return RETURN_BEATS * frames;
+    endfunction
+
+    function logic [255:0] beat(int index);
+      int frame;
+      int half;
+      logic [255:0] value;
+      if (index < 128 * frames)
+        return block_beat(blocks[index / 16], index % 16);
+      frame = (index - 128 * frames) / 2;
+      half = (index - 128 * frames) % 2;
+      for (int field = 0; field < 4; field++)
+        value[64*field +: 64] = blocks[8*frame + 4*half + field].pi;
+      return value;
+    endfunction
+  endclass
+
+  // everything a command is expected to produce at the ports
+  class command_result;
+    bit rejected;
+    logic [15:0] cid;
+    longint dest_lba;
+    read_t reads[$];
+    program_unit programs[$];
+    update_t updates[$];
+    failure_t failures[$];
+    int copied_blocks;
+    bit data_error;
+  endclass
+
+  // the copy engine as the specification describes it, one command at a time
+  class reference_model;
+    block_store memory;
+    logic [2:0] prchk_mask;
+    bit in_command;
+    logic [127:0] header;
+    logic [127:0] ranges[$];
+    int stray_beats;
+    command_result done[$];
+
+    // work space of the command being predicted
+    block_t work_blocks[];
+    bit work_copied[];
+    bit work_unit_error[];
+    longint work_first_unit;
+
+    function new(block_store memory);
+      this.memory = memory;
+      prchk_mask = 3'b111;
+      in_command = 0;
+      stray_beats = 0;
+    endfunction
+
+    // a core reset abandons the descriptor being received
+    function void core_reset();
+      in_command = 0;
+      ranges.delete();
+    endfunction
+
+    // one descriptor beat, in the order the engine accepted them
+    function void accept_beat(bit first, logic [127:0] data);
+      if (first) begin
+        if (in_command)
+          done.push_back(reject(header));
+        header = data;
+        ranges.delete();
+        in_command = 1;
+      end else if (!in_command) begin
+        stray_beats++;
+      end else begin
+        ranges.push_back(data);
+        if (ranges.size() == int'(header[54:48]) + 1) begin
+          in_command = 0;
+          done.push_back(execute(header, ranges));
+        end
+      end
+    endfunction
+
+    function bit malformed(logic [127:0] header, logic [127:0] ranges[$]);
+      if (header[55] || header[63:59] != 0 || header[127:80] != 0)
+        return 1;
+      foreach (ranges[index])
+        if (ranges[index][127:96] != 0)
+          return 1;
+      return 0;
+    endfunction
+
+    function command_result reject(logic [127:0] header);
+      command_result result;
+      update_t update;
+      result = new;
+      result.rejected = 1;
+      result.cid = header[79:64];
+      result.dest_lba = longint'(header[47:0]);
+      update.value = update_fields(longint'(header[47:3]), 8'h00, 0, 0, 0, 1, 2'd2, header[79:64]);
+      update.care = update_care(0, 0, 0, 1);
+      update.program_index = 0;
+      result.updates.push_back(update);
+      return result;
+    endfunction
+
+    function void old_read(command_result result, longint unit, logic [7:0] mask);
+      read_t read;
+      block_t block;
+      longint lba;
+      int position;
+      read.unit = unit;
+      read.mask = mask;
+      read.old = 1;
+      result.reads.push_back(read);
+      for (int index = 0; index < UNIT_BLOCKS; index++) begin
+        if (mask[index]) begin
+          lba = unit * 8 + index;
+          block = memory.read_block(lba);
+          position = int'(lba - work_first_unit * 8);
+          work_blocks[position] = block;
+          if (memory.unit_in_error(unit)) begin
+            work_unit_error[position / 8] = 1;
+            result.failures.push_back('{lba, CAUSE_READ});
+          end
+        end
+      end
+    endfunction
+
+    function void source_block(command_result result, longint lba, longint dest, logic [2:0] prchk,
+                               logic [15:0] app_tag, logic [15:0] app_mask);
+      block_t block;
+      logic [3:0] cause;
+      int index;
+      block = memory.read_block(lba);
+      cause = 4'b0000;
+      if (memory.unit_in_error(lba >> 3))
+        cause = cause | CAUSE_READ;
+
+      // an application tag of all ones turns every check off
+      if (block.pi[47:32] != 16'hFFFF) begin
+        if (prchk[0] && guard_of(block) != block.pi[63:48])
+          cause = cause | CAUSE_GUARD;
+        if (prchk[1] && ((block.pi[47:32] ^ app_tag) & app_mask) != 0)
+          cause = cause | CAUSE_APP;
+        if (prchk[2] && block.pi[31:0] != 32'(lba))
+          cause = cause | CAUSE_REF;
+      end
+
+      block.pi[31:0] = 32'(dest);
+      index = int'(dest - work_first_unit * 8);
+      work_blocks[index] = block;
+      work_copied[index] = 1;
+      if (cause != 0) begin
+        work_unit_error[index / 8] = 1;
+        result.failures.push_back('{lba, cause});
+      end
+    endfunction
+
+    function command_result execute(logic [127:0] header, logic [127:0] ranges[$]);
+      command_result result;
+      longint dest_first;
+      longint dest_last;
+      longint total;
+      longint last_unit;
+      longint dest;
+      longint source;
+      longint count;
+      int unit_count;
+      int first_offset;
+      int last_offset;
+      logic [2:0] prchk;
+      logic [7:0] mask;
+      read_t read;
+      program_unit pending_program;
+      update_t update;
+      bit last;
+
+      if (malformed(header, ranges))
+        return reject(header);
+
+      result = new;
+      result.cid = header[79:64];
+      result.dest_lba = longint'(header[47:0]);
+      prchk = header[58:56] & prchk_mask;
+      total = 0;
+      foreach (ranges[index])
+        total += longint'(ranges[index][63:48]) + 1;
+      dest_first = longint'(header[47:0]);
+      dest_last = dest_first + total - 1;
+      work_first_unit = dest_first >> 3;
+      last_unit = dest_last >> 3;
+      unit_count = int'(last_unit - work_first_unit + 1);
+      first_offset = int'(dest_first & 7);
+      last_offset = int'(dest_last & 7);
+      work_blocks = new[unit_count * 8];
+      work_copied = new[unit_count * 8];
+      work_unit_error = new[unit_count];
+
+      // old blocks ahead of the destination
+      if (first_offset != 0) begin
+        mask = 8'hFF >> (8 - first_offset);
+        if (unit_count == 1)
+          mask = mask | (8'hFF << (last_offset + 1));
+        old_read(result, work_first_unit, mask);
+      end
+
+      // source ranges in descriptor order
+      dest = dest_first;
+      foreach (ranges[index]) begin
+        source = longint'(ranges[index][47:0]);
+        count = longint'(ranges[index][63:48]) + 1;
+        for (longint unit = source >> 3; unit <= (source + count - 1) >> 3; unit++) begin
+          mask = 8'h00;
+          for (int block = 0; block < UNIT_BLOCKS; block++)
+            if (unit * 8 + block >= source && unit * 8 + block < source + count)
+              mask[block] = 1'b1;
+          read.unit = unit;
+          read.mask = mask;
+          read.old = 0;
+          result.reads.push_back(read);
+          for (int block = 0; block < UNIT_BLOCKS; block++) begin
+            if (mask[block]) begin
+              source_block(result, unit * 8 + block, dest, prchk, ranges[index][79:64], ranges[index][95:80]);
+              dest++;
+            end
+          end
+        end
+      end
+
+      // old blocks behind the destination
+      if (last_offset != 7 && !(unit_count == 1 && first_offset != 0))
+        old_read(result, last_unit, 8'hFF << (last_offset + 1));
+
+      // program units of four frames from the first destination unit
+      for (int first = 0; first < unit_count; first += FRAMES) begin
+        pending_program = new;
+        pending_program.frames = (unit_count - first < FRAMES) ? unit_count - first : FRAMES;
+        pending_program.first_unit = work_first_unit + first;
+        for (int index = 0; index < 8 * pending_program.frames; index++)
+          pending_program.blocks[index] = work_blocks[8 * first + index];
+        result.programs.push_back(pending_program);
+      end
+
+      result.data_error = 0;
+      for (int unit = 0; unit < unit_count; unit++)
+        if (work_unit_error[unit])
+          result.data_error = 1;
+
+      // map updates in ascending unit order
+      for (int unit = 0; unit < unit_count; unit++) begin
+        mask = 8'h00;
+        for (int block = 0; block < UNIT_BLOCKS; block++)
+          mask[block] = work_copied[8 * unit + block];
+        last = (unit == unit_count - 1);
+        update.value = update_fields(work_first_unit + unit, mask, 0, unit % FRAMES, work_unit_error[unit], last,
+                                     (last && result.data_error) ? 2'd1 : 2'd0, result.cid);
+        update.care = update_care(1, 1, 1, last);
+        update.program_index = unit / FRAMES;
+        result.updates.push_back(update);
+      end
+      result.copied_blocks = int'(total);
+
+      // the destination units now hold the copy
+      for (int index = 0; index < unit_count * 8; index++)
+        memory.write_block(work_first_unit * 8 + index, work_blocks[index]);
+      return result;
+    endfunction
+  endclass
+
+endpackage
