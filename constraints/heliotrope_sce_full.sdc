@@ -1,0 +1,4 @@
+# FULL: clk_a drives the core
+set sce_mode FULL
+source [file join [file dirname [info script]] heliotrope_sce_clocks.sdc]
+source [file join [file dirname [info script]] heliotrope_sce_ports.sdc]

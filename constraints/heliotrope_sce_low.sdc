@@ -1,0 +1,4 @@
+# LOW: clk_b drives the core
+set sce_mode LOW
+source [file join [file dirname [info script]] heliotrope_sce_clocks.sdc]
+source [file join [file dirname [info script]] heliotrope_sce_ports.sdc]

@@ -1,0 +1,78 @@
+# core and APB clocks of the mode
+switch $sce_mode {
+  FULL {
+    set core_clock clk_a
+    set apb_clock pclk
+  }
+  LOW {
+    set core_clock clk_b
+    set apb_clock pclk
+  }
+  SHIFT {
+    set core_clock scan_clk
+    set apb_clock scan_clk
+  }
+}
+set core_period [get_property [get_clocks $core_clock] period]
+
+# port groups
+set north_inputs [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set north_outputs [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set south_inputs [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set south_outputs [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set static_inputs [get_ports {rst_n presetn scan_mode}]
+
+# neighbors' drivers and loads, loads in fF
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival $core_clock]
+set apb [at_mean_arrival $apb_clock]
+
+# budgets in picoseconds, rounded up to the femtosecond
+proc budget {share period} {
+  expr {ceil($share * $period * 1000.0) / 1000.0}
+}
+
+if {$sce_mode eq "SHIFT"} {
+  # every port at 4 ns of scan_clk
+  set shift_inputs [concat $north_inputs $south_inputs $apb_inputs [get_ports {scan_en scan_in[*]}]]
+  set shift_outputs [concat $north_outputs $south_outputs $apb_outputs [get_ports {scan_out[*]}]]
+  set_input_delay {*}$core -max 4000 $shift_inputs
+  set_input_delay {*}$core -min 0 $shift_inputs
+  set_output_delay {*}$core -max 4000 $shift_outputs
+  set_output_delay {*}$core -min 0 $shift_outputs
+} else {
+  # north edge, 45% of the core period
+  set_input_delay {*}$core -max [budget 0.45 $core_period] $north_inputs
+  set_input_delay {*}$core -min 0 $north_inputs
+  set_output_delay {*}$core -max [budget 0.45 $core_period] $north_outputs
+  set_output_delay {*}$core -min 0 $north_outputs
+
+  # south edge, 40% of the core period
+  set_input_delay {*}$core -max [budget 0.40 $core_period] $south_inputs
+  set_input_delay {*}$core -min 0 $south_inputs
+  set_output_delay {*}$core -max [budget 0.40 $core_period] $south_outputs
+  set_output_delay {*}$core -min 0 $south_outputs
+
+  # apb, 2 ns of pclk
+  set_input_delay {*}$apb -max 2000 $apb_inputs
+  set_input_delay {*}$apb -min 0 $apb_inputs
+  set_output_delay {*}$apb -max 2000 $apb_outputs
+  set_output_delay {*}$apb -min 0 $apb_outputs
+
+  # scan ports outside SHIFT
+  set static_inputs [concat $static_inputs [get_ports {scan_en scan_in[*]}]]
+  set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+}
+
+# static and asynchronous inputs
+set_input_delay -clock $core_clock 0 $static_inputs
+# rst_n and presetn assert asynchronously into the reset synchronizers (the power-on reset is both), and the
+# test controls hold still in each mode, so their paths are bounded to one core period and have no hold check
+set_max_delay $core_period -ignore_clock_latency -from $static_inputs
+set_false_path -hold -from $static_inputs

@@ -1,0 +1,4 @@
+# SHIFT: scan_clk drives every scan flop
+set sce_mode SHIFT
+source [file join [file dirname [info script]] heliotrope_sce_clocks.sdc]
+source [file join [file dirname [info script]] heliotrope_sce_ports.sdc]
