@@ -1,0 +1,246 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# taps
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_pitch 50.0
+set tap_area [expr {0.108 * $row_height}]
+
+# core area at 53% utilization
+set utilization 0.53
+set core_margin 2.16
+set core_area_target [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {sqrt($core_area_target / 4.0)}]
+set tap_estimate [expr {($height / $row_height) * (4.0 * $height / $tap_pitch + 1) * $tap_area}]
+set core_area_target [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
+
+# die of 4:1
+set m $core_margin
+set die_height [expr {(10.0 * $m + sqrt(100.0 * $m * $m - 16.0 * (4.0 * $m * $m - $core_area_target))) / 8.0}]
+set core_height [expr {floor(($die_height - 2 * $m) / $row_height) * $row_height}]
+set core_width [expr {floor((4.0 * $die_height - 2 * $m) / $site_width) * $site_width}]
+
+# macro row
+set channel 8.0
+set back_gap 1.08
+set clock_gap 30.0
+set halo 1.08
+
+# macros by master and unit
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# neighbors of a macro
+proc neighbors {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      dict set found [[$other getInst] getName] 1
+    }
+  }
+  dict unset found $name
+  return $found
+}
+
+# the two macros of a pair share their write data or read multiplexers, so each is paired with the macro
+# that shares most neighbors with it
+proc pair_macros {names} {
+  set pairs {}
+  while {[llength $names] > 1} {
+    set first [lindex $names 0]
+    set mine [neighbors $first]
+    set partner ""
+    set most -1
+    foreach other [lrange $names 1 end] {
+      set shared 0
+      foreach key [dict keys [neighbors $other]] {
+        if {[dict exists $mine $key]} {
+          incr shared
+        }
+      }
+      if {$shared > $most} {
+        set partner $other
+        set most $shared
+      }
+    }
+    lappend pairs [list $first $partner]
+    set names [lsearch -all -inline -not -exact [lrange $names 1 end] $partner]
+    puts "pair $first $partner: $most shared neighbors"
+  }
+  return $pairs
+}
+
+set command_macros [find_macros fakeram7_128x64 u_command.*]
+set reorder_pi [find_macros fakeram7_64x256 u_reorder.*]
+set reorder_data [find_macros fakeram_256x128 u_reorder.*]
+set packer_data [find_macros fakeram_256x128 u_packer.*]
+set packer_pi [find_macros fakeram7_64x256 u_packer.*]
+foreach {unit count} {command_macros 2 reorder_pi 1 reorder_data 8 packer_data 8 packer_pi 1} {
+  if {[llength [set $unit]] != $count} {
+    error "floorplan: $unit has [llength [set $unit]] macros, not $count"
+  }
+}
+
+# the row as items: macro, orientation and the space before it; R180 turns the pins east, MX keeps them west,
+# and both put the clock and address pins at the south end
+set row {}
+lappend row [list [lindex $command_macros 0] R180 west]
+lappend row [list [lindex $command_macros 1] MX $channel]
+lappend row [list [lindex $reorder_pi 0] MX $channel]
+set gap $back_gap
+foreach pair [pair_macros $reorder_data] {
+  lappend row [list [lindex $pair 0] R180 $gap]
+  lappend row [list [lindex $pair 1] MX $channel]
+  set gap $back_gap
+}
+set gap $clock_gap
+foreach pair [pair_macros $packer_data] {
+  lappend row [list [lindex $pair 0] R180 $gap]
+  lappend row [list [lindex $pair 1] MX $channel]
+  set gap $back_gap
+}
+lappend row [list [lindex $packer_pi 0] MX $channel]
+
+# row width
+set row_width 0.0
+foreach item $row {
+  lassign $item name orientation space
+  set master [[$block findInst $name] getMaster]
+  set row_width [expr {$row_width + [$master getWidth] / double($dbu)}]
+  if {$space ne "west"} {
+    set row_width [expr {$row_width + $space}]
+  }
+}
+
+# a core too narrow for the row grows, still at 4:1; the west ports and the map update logic sit in the band,
+# so the ends need only a little room
+set least_margin 2.0
+if {$core_width < $row_width + 2 * $least_margin} {
+  set core_width [expr {ceil(($row_width + 2 * $least_margin) / $site_width) * $site_width}]
+  set die_height [expr {($core_width + 2 * $m) / 4.0}]
+  set core_height [expr {floor(($die_height - 2 * $m) / $row_height) * $row_height}]
+}
+set die_width [expr {$core_width + 2 * $m}]
+set die_height [expr {$core_height + 2 * $m}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, row of macros %.2f um" \
+  $die_width $die_height $core_width $core_height $row_width]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# place the row flush north
+set core_top [expr {$m + $core_height}]
+set x [expr {$m + ($core_width - $row_width) / 2.0}]
+set macro_bottom $core_top
+foreach item $row {
+  lassign $item name orientation space
+  if {$space ne "west"} {
+    set x [expr {$x + $space}]
+  }
+  set master [[$block findInst $name] getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  # place_macro puts the pins on tracks, which may lift the macro past the core
+  set y [expr {$core_top - $height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  while {[[[$block findInst $name] getBBox] yMax] > [[$block getCoreArea] yMax]} {
+    set y [expr {$y - 0.048}]
+    [$block findInst $name] setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+  set macro_bottom [expr {min($macro_bottom, $y)}]
+  set x [expr {$x + $width}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# rows around the macros, with a halo, and taps; rows in the pin channels are short, so each gets a tap of its own
+tapcell -distance [expr {$tap_pitch / 2.0}] -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+# unit spans in um
+proc span {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low 1e12
+  set high -1e12
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set low [expr {min($low, [$box xMin] / double($dbu))}]
+    set high [expr {max($high, [$box xMax] / double($dbu))}]
+  }
+  return [list $low $high]
+}
+lassign [span [concat $command_macros $reorder_pi $reorder_data]] west_low west_high
+lassign [span $reorder_data] reorder_low reorder_high
+lassign [span $packer_data] packer_low packer_high
+lassign [span [concat $packer_data $packer_pi]] east_low east_high
+set clock_middle [expr {($reorder_high + $packer_low) / 2.0}]
+
+# the FTL's and the backend's halves end at the middle of the die
+set die_middle [expr {$die_width / 2.0}]
+set west_high [expr {min($west_high, $die_middle - 1.0)}]
+set reorder_high [expr {min($reorder_high, $die_middle - 1.0)}]
+set east_low [expr {max($east_low, $die_middle + 1.0)}]
+set packer_low [expr {max($packer_low, $die_middle + 1.0)}]
+set band_top [expr {$macro_bottom - $halo}]
+
+# pins: north for the FTL, south for the flash backend, west for APB and scan
+set north_west [get_ports {cmd_* rreq_*}]
+set north_east [get_ports {mupd_*}]
+set south_reorder [get_ports {rret_*}]
+set south_packer [get_ports {prog_*}]
+set west_ports [get_ports {apb_* scan_* pclk presetn}]
+set clock_ports [get_ports {clk_a clk_b rst_n}]
+proc pin_names {ports} {
+  lmap port $ports {get_name $port}
+}
+set_io_pin_constraint -pin_names [pin_names $north_west] -region top:[format %.3f-%.3f $west_low $west_high]
+set_io_pin_constraint -pin_names [pin_names $north_east] -region top:[format %.3f-%.3f $east_low $east_high]
+set_io_pin_constraint -pin_names [pin_names $clock_ports] \
+  -region top:[format %.3f-%.3f [expr {$clock_middle - 5.0}] [expr {$clock_middle + 5.0}]]
+set_io_pin_constraint -pin_names [pin_names $south_reorder] -region bottom:[format %.3f-%.3f $reorder_low $reorder_high]
+set_io_pin_constraint -pin_names [pin_names $south_packer] -region bottom:[format %.3f-%.3f $packer_low $packer_high]
+set_io_pin_constraint -pin_names [pin_names $west_ports] -region left:[format %.3f-%.3f $m $band_top]
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+report_design_area
+write_db $env(FLOW_OUT)

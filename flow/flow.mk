@@ -1,0 +1,129 @@
+# layout flow of heliotrope_sce through placement; the top Makefile includes this file
+
+include tools/tools.mk
+
+FLOW_TOP := heliotrope_sce
+FLOW_BUILD ?= build/flow
+B := $(FLOW_BUILD)
+
+RTL_FILES ?= rtl/sce_pkg.sv $(filter-out rtl/sce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# slow corner, RVT first since the first library gives the units
+VT_TAGS := R L SL
+VT_NAMES := RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC := constraints/heliotrope_sce_flow.sdc
+
+# everything a layout step reads besides its own script, its database and, where it times, the constraints
+export FLOW_TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
+LAYOUT_COMMON := flow/setup.tcl
+
+# a stamp holds the sums of a step's inputs and settings, and changes only when their content does,
+# so make redoes a step for new content and never for a newer date
+stamp = mkdir -p $(dir $@); { sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE flow-equiv flow-synth flow-floorplan flow-scan flow-pdn flow-global-place flow-place flow-picture \
+  flow-check ci-place flow-clean
+FORCE:
+
+# synthesis
+SYNTH_NETLIST := $(B)/synth/$(FLOW_TOP).v
+
+$(B)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SLOW_LIBS) $(MACRO_LIBS),$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) $(THREADS))
+
+$(SYNTH_NETLIST): $(B)/synth.stamp
+	@echo "synthesis: $@"
+	@mkdir -p $(B)/synth $(B)/reports
+	@SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	  SYNTH_SDC=$(FLOW_SDC) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(B)/reports SYNTH_STAGES=$(B)/synth/stages \
+	  $(SYNTH_CMD) > $(B)/synth/synth.log 2>&1 || { tail -30 $(B)/synth/synth.log; exit 1; }
+	@mv $@.tmp $@
+
+flow-synth: $(SYNTH_NETLIST)
+
+# layout steps: $(call layout_step,NAME,SCRIPT,INPUT FILE,EXTRA INPUTS)
+define layout_step
+$(B)/$(1).stamp: $(3) $(2) $(LAYOUT_COMMON) $(4) FORCE
+	@$$(call stamp,$(3) $(2) $(LAYOUT_COMMON) $(4),$(THREADS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(B)/$(1).odb: $(B)/$(1).stamp
+	@echo "$(1): $$@"
+	@mkdir -p $(B)/reports $(B)/logs
+	@FLOW_IN=$(3) FLOW_OUT=$$@.tmp FLOW_REPORTS=$(B)/reports FLOW_BUILD=$(B) \
+	  $$(call layout_cmd,$(2),$(B)/logs/$(1).log) > /dev/null 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+
+$(eval $(call layout_step,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
+$(eval $(call layout_step,scan,flow/scan_swap.tcl,$(B)/floorplan.odb,))
+$(eval $(call layout_step,pdn,flow/pdn.tcl,$(B)/scan.odb,))
+$(eval $(call layout_step,global_place,flow/global_place.tcl,$(B)/pdn.odb,$(SDC_FILES)))
+$(eval $(call layout_step,place,flow/place.tcl,$(B)/global_place.odb,$(SDC_FILES)))
+
+flow-floorplan: $(B)/floorplan.odb
+flow-scan: $(B)/scan.odb
+flow-pdn: $(B)/pdn.odb
+flow-global-place: $(B)/global_place.odb
+flow-place: $(B)/place.odb $(B)/place.png $(B)/reports/check_floorplan.rpt
+
+# picture of the placed block, drawn by OpenROAD from the DEF
+$(B)/place.png: $(B)/place.odb flow/picture.tcl
+	@echo "picture: $@"
+	@FLOW_DEF=$(B)/place.def FLOW_PNG=$@ $(call openroad_cmd,flow/picture.tcl,$(B)/logs/picture.log) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/picture.log; exit 1; }
+
+flow-picture: $(B)/place.png
+
+# floorplan targets, at the floorplan (starting utilization) and on the placed block
+$(B)/reports/check_floorplan.rpt: $(B)/floorplan.odb $(B)/place.odb scripts/check_floorplan.tcl
+	@echo "check_floorplan: $(B)/floorplan.odb $(B)/place.odb"
+	@rm -f $@.tmp; status=0; \
+	for stage in floorplan place; do \
+	  FLOW_STAGE=$$stage FLOW_IN=$(B)/$$stage.odb FLOW_REPORT=$@.tmp \
+	    $(call layout_cmd,scripts/check_floorplan.tcl,$(B)/logs/check_floorplan_$$stage.log) > /dev/null 2>&1 || status=1; \
+	done; \
+	cat $@.tmp; if [ $$status -ne 0 ]; then exit 1; fi
+	@mv $@.tmp $@
+
+flow-check: $(B)/reports/check_floorplan.rpt
+
+# continuous integration: through global placement, then constraints, macros and supplies
+ci-place: $(B)/global_place.odb flow/check_design.tcl $(SDC_FILES)
+	@echo "check_design: $(B)/global_place.odb"
+	@FLOW_IN=$(B)/global_place.odb FLOW_REPORTS=$(B)/reports \
+	  $(call layout_cmd,flow/check_design.tcl,$(B)/logs/check_design.log) > /dev/null 2>&1; \
+	  status=$$?; cat $(B)/reports/check_design.rpt 2>/dev/null; tail -5 $(B)/logs/check_design.log; exit $$status
+
+# equivalence of the globally placed netlist with the RTL, the macros compared at their pins
+EQUIV_DIR = $(shell realpath -m $(B))/equiv
+EQUIV_MODELS := $(foreach m,$(MACROS),models/$(m).v)
+EQUIV_CLOCKS := clk_a clk_b pclk scan_clk
+
+$(B)/equiv.stamp: $(B)/global_place.odb $(RTL_FILES) FORCE
+	@$(call stamp,$(B)/global_place.v $(RTL_FILES) $(EQUIV_MODELS) tools/tools.mk,$(EQUIV_CLOCKS) $(THREADS))
+
+$(B)/equiv/pass: $(B)/equiv.stamp
+	@echo "equivalence: $(B)/global_place.v against the RTL"
+	@$(call equiv_run,$(EQUIV_DIR),$(FLOW_TOP),$(SLOW_LIBS) $(MACRO_LIBS),$(MACROS),$(EQUIV_MODELS) $(RTL_FILES),$(B)/global_place.v,$(B)/synth/stages,$(EQUIV_CLOCKS),$(THREADS))
+	@touch $@
+
+flow-equiv: $(B)/equiv/pass
+
+flow-clean:
+	rm -rf $(B)
