@@ -72,6 +72,7 @@ module sce_packer (
   logic [1:0] half_busy;
   logic [1:0] half_last_frame [2];
   logic data_done;
+  logic read_go;
   logic [1:0] drain_unit;
   logic record_room;
 
@@ -114,12 +115,9 @@ module sce_packer (
 
   // line assembly
   logic even_clk;
-  logic line_clk;
-  logic [255:0] even_data;
-  logic [7:0] even_address;
-  logic [511:0] line_data;
-  logic [7:0] line_address;
-  logic line_half;
+  logic odd_clk;
+  logic [255:0] line_even;
+  logic [255:0] line_odd;
 
   sce_clock_gate u_even_gate (
     .clk(clk),
@@ -128,47 +126,20 @@ module sce_packer (
     .gated_clk(even_clk)
   );
 
-  sce_clock_gate u_line_gate (
+  sce_clock_gate u_odd_gate (
     .clk(clk),
     .enable(odd_load),
     .test_enable(test_enable),
-    .gated_clk(line_clk)
+    .gated_clk(odd_clk)
   );
 
+  // pair p writes bits 64p+63:64p of both beats, so each pair feeds its own slice of prog_data
   always_ff @(posedge even_clk) begin
-    even_data <= block_data;
-    even_address <= block_line;
+    line_even <= block_data;
   end
 
-  // pair p keeps bits 64p+63:64p of both beats, so each pair feeds its own slice of prog_data
-  always_ff @(posedge line_clk) begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      line_data[128*pair +: 64] <= even_data[64*pair +: 64];
-      line_data[128*pair+64 +: 64] <= block_data[64*pair +: 64];
-    end
-    line_address <= even_address;
-    line_half <= fill_unit[0];
-  end
-
-  // write and read phases
-  logic write_phase;
-  logic line_pending;
-  logic write_go;
-  logic write_half;
-  logic [7:0] write_address;
-
-  assign write_go = ~write_phase & (odd_load | line_pending);
-  assign write_half = odd_load ? fill_unit[0] : line_half;
-  assign write_address = odd_load ? even_address : line_address;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_phase <= 1'b0;
-      line_pending <= 1'b0;
-    end else begin
-      write_phase <= ~write_phase;
-      line_pending <= (odd_load | line_pending) & write_phase;
-    end
+  always_ff @(posedge odd_clk) begin
+    line_odd <= block_data;
   end
 
   // drain sequencing
@@ -179,19 +150,19 @@ module sce_packer (
   logic [2:0] drain_pi_index;
   logic drain_start;
   logic drain_half;
-  logic read_go;
   logic pi_read_go;
   logic pi_done;
-  logic pi_pending;
   logic room_line;
   logic room_beat;
 
   // a unit starts the cycle after the last pi read, so its first line lands after that pi word
   assign drain_start = ~drain_active & (drain_unit != fill_unit);
   assign drain_half = drain_unit[0];
-  assign read_go = write_phase & drain_active & ~drain_pi_phase & room_line;
+  // a line is written in the cycle after its odd beat, before the next even beat replaces its lower half,
+  // so the write takes the pairs and a read waits one cycle
+  assign read_go = ~odd_load & drain_active & ~drain_pi_phase & room_line;
   assign data_done = read_go & (drain_line == {drain_last_frame, 6'h3f});
-  assign pi_read_go = ~pi_pending & drain_active & drain_pi_phase & room_beat;
+  assign pi_read_go = ~pi_lower & ~pi_upper & drain_active & drain_pi_phase & room_beat;
   assign pi_done = pi_read_go & (drain_pi_index == {drain_last_frame, 1'b1});
 
   always_ff @(posedge clk) begin
@@ -226,9 +197,9 @@ module sce_packer (
     end
   end
 
-  // data macros; each pair channel keeps its own copy of the phase
+  // data macros; each pair channel keeps its own write flag and address
   logic [127:0] read_data [2][PAIRS];
-  logic [PAIRS-1:0] pair_write_phase;
+  logic [PAIRS-1:0] macro_write;
   logic [7:0] macro_address [PAIRS];
   logic [1:0] macro_enable [PAIRS];
 
@@ -236,45 +207,52 @@ module sce_packer (
     always_ff @(posedge clk) begin
       if (reset) begin
         macro_enable[pair] <= '0;
-        pair_write_phase[pair] <= 1'b0;
+        macro_write[pair] <= 1'b0;
       end else begin
-        macro_enable[pair][0] <= pair_write_phase[pair] ? (read_go & ~drain_half) : (write_go & ~write_half);
-        macro_enable[pair][1] <= pair_write_phase[pair] ? (read_go & drain_half) : (write_go & write_half);
-        pair_write_phase[pair] <= ~pair_write_phase[pair];
+        macro_enable[pair][0] <= odd_load ? ~fill_unit[0] : (read_go & ~drain_half);
+        macro_enable[pair][1] <= odd_load ? fill_unit[0] : (read_go & drain_half);
+        macro_write[pair] <= odd_load;
       end
     end
 
     always_ff @(posedge clk) begin
-      macro_address[pair] <= pair_write_phase[pair] ? drain_line : write_address;
+      macro_address[pair] <= odd_load ? block_line : drain_line;
     end
 
     for (genvar half = 0; half < 2; half++) begin : halves
       sce_sram_256x128 u_data (
         .clk(clk),
         .enable(macro_enable[pair][half]),
-        .write(pair_write_phase[pair]),
+        .write(macro_write[pair]),
         .address(macro_address[pair]),
-        .write_data(line_data[128*pair +: 128]),
+        .write_data({line_odd[64*pair +: 64], line_even[64*pair +: 64]}),
         .read_data(read_data[half][pair])
       );
     end
   end
 
   // protection fields
-  logic [255:0] pi_hold;
-  logic [4:0] pi_hold_address;
+  logic frame_end;
+  logic pi_lower;
+  logic pi_upper;
+  logic [3:0] pi_hold_address;
   logic pi_enable;
   logic pi_write;
   logic [4:0] pi_address;
+  logic [255:0] pi_write_data;
   logic [255:0] pi_read_data;
+  logic [63:0] fields_held [8];
 
-  for (genvar field = 0; field < 4; field++) begin : fields
+  // blocks of a frame may come in any order, so both words wait for the eighth block of the frame
+  assign frame_end = block_end & ((block_count[2:0] == 3'd7) | unit_close);
+
+  for (genvar field = 0; field < 8; field++) begin : fields
     logic field_clk;
     logic [63:0] field_register;
 
     sce_clock_gate u_field_gate (
       .clk(clk),
-      .enable(block_end & (block_lba[1:0] == 2'(field))),
+      .enable(block_end & (block_lba[2:0] == 3'(field))),
       .test_enable(test_enable),
       .gated_clk(field_clk)
     );
@@ -283,26 +261,39 @@ module sce_packer (
       field_register <= block_pi;
     end
 
-    assign pi_hold[64*field +: 64] = field_register;
+    assign fields_held[field] = field_register;
+  end
+
+  // word 0 holds blocks 0 to 3, word 1 blocks 4 to 7
+  for (genvar field = 0; field < 4; field++) begin : words
+    assign pi_write_data[64*field +: 64] = pi_address[0] ? fields_held[field+4] : fields_held[field];
   end
 
   // each of four program units in a row has its own eight words, so a late read never meets a new write
   always_ff @(posedge clk) begin
-    if (block_end) begin
-      pi_hold_address <= {fill_unit, block_frame, block_lba[2]};
+    if (frame_end) begin
+      pi_hold_address <= {fill_unit, block_frame};
     end
-    pi_address <= pi_pending ? pi_hold_address : {drain_unit, drain_pi_index};
+    if (pi_lower) begin
+      pi_address <= {pi_hold_address, 1'b0};
+    end else if (pi_upper) begin
+      pi_address <= {pi_hold_address, 1'b1};
+    end else begin
+      pi_address <= {drain_unit, drain_pi_index};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pi_pending <= 1'b0;
+      pi_lower <= 1'b0;
+      pi_upper <= 1'b0;
       pi_enable <= 1'b0;
       pi_write <= 1'b0;
     end else begin
-      pi_pending <= block_end & ((block_lba[1:0] == 2'd3) | unit_close);
-      pi_enable <= pi_pending | pi_read_go;
-      pi_write <= pi_pending;
+      pi_lower <= frame_end;
+      pi_upper <= pi_lower;
+      pi_enable <= pi_lower | pi_upper | pi_read_go;
+      pi_write <= pi_lower | pi_upper;
     end
   end
 
@@ -311,7 +302,7 @@ module sce_packer (
     .enable(pi_enable),
     .write(pi_write),
     .address({1'b0, pi_address}),
-    .write_data(pi_hold),
+    .write_data(pi_write_data),
     .read_data(pi_read_data)
   );
 
@@ -370,7 +361,7 @@ module sce_packer (
     pi_word <= pi_read_data;
   end
 
-  // half select in each pair channel; the queue entries are the macro output registers
+  // half select in each pair channel; the queue entries and the port register are the macro output registers
   logic [255:0] land_even;
   logic [255:0] land_odd;
 
@@ -443,7 +434,7 @@ module sce_packer (
       idle <= 1'b0;
     end else begin
       idle <= ~accept & ~unit_open & (half_busy == 2'b00) & ~drain_active & (drain_unit == fill_unit)
-              & ~line_pending & ~pi_pending & output_empty & update_empty;
+              & ~pi_lower & ~pi_upper & output_empty & update_empty;
     end
   end
 
@@ -454,7 +445,7 @@ module sce_packer (
   unit_starts_at_frame0: assert property (@(posedge clk) disable iff (reset) unit_start |-> block_frame == 2'd0);
   start_on_free_half: assert property (@(posedge clk) disable iff (reset) unit_start |-> ~half_busy[fill_unit[0]]);
   beats_in_order: assert property (@(posedge clk) disable iff (reset) unit_start |-> block_beat == 4'd0);
-  pair_of_beats: assert property (@(posedge clk) disable iff (reset) odd_load |-> block_line == even_address);
+  frames_in_order: assert property (@(posedge clk) disable iff (reset) block_end |-> block_frame == block_count[4:3]);
   one_landing: assert property (@(posedge clk) disable iff (reset) ~(read2_valid & pi3_valid));
   closed_unit_count: assert property (@(posedge clk) disable iff (reset) unit_close |-> fill_unit + 2'd1 != drain_unit);
 
