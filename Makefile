@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/four_state/four_state.mk
 
 TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
@@ -26,9 +27,7 @@ lint:
 
 # clock-root bench: switch time and narrowest pulse
 clock-root:
-	mkdir -p build/clock_root
-	$(call sim_cmd,tests/clock_root/files.f,sce_clock_root_tb,1) | tee build/clock_root/run.log
-	tail -1 build/clock_root/run.log | grep -qx 'BENCH PASS'
+	BUILD_DIR=$(CURDIR)/build/clock_root tests/clock_root/run.sh
 
 # sign-off groups that need only the sources
 ci-signoff:
@@ -38,7 +37,7 @@ ci-signoff:
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: ci-signoff ci-place ci-early flow-equiv flow-check
+ci: ci-signoff ci-place ci-early flow-equiv flow-check clock-root four-state
 
 signoff:
 	signoff run $(CONFIG)

@@ -1,0 +1,45 @@
+The flow's own checks on bad inputs
+===================================
+
+Each of the project's layout checks was run on inputs made wrong on purpose,
+in a scratch copy, to see it fail. The databases came from the global and
+detailed placements of the full RTL.
+
+check_design (``make ci-place``)
+--------------------------------
+
+================================================= ====== =================================================================
+Bad input                                          Exit   Report line
+================================================= ====== =================================================================
+root gate name misspelt (``u_gate_bb``)            1      ``FAIL constraints FULL: [WARNING STA-0363] pin 'u_control.u_clock_root.u_gate_bb.u_cell/ENA' not found``
+                                                          and ``FAIL check_setup FULL: ... 10135 register/latch pins with multiple clocks``
+output delay of mupd_data left out                 1      ``FAIL check_setup FULL: Warning: There are 96 output ports missing set_output_delay.``
+macro moved onto its neighbour                     1      ``FAIL macro u_packer.pairs\[0\].halves\[0\].u_data.u_macro: overlaps u_packer.pairs\[0\].halves\[1\].u_data.u_macro``
+macro moved past the core                          1      ``FAIL macro u_packer.pairs\[0\].halves\[0\].u_data.u_macro: outside the core``
+one cell's VDD pin disconnected                    1      ``FAIL supply: _26030_/VDD unconnected``, ``FAIL supply: VDD grid: PSM-0069``
+================================================= ====== =================================================================
+
+On the unchanged inputs the check ends with 0 and ``0 faults: constraints of
+FULL, LOW and SHIFT, 20 macros, supplies of 37090 instances``.
+
+Its first run on the placeholder floorplan found two faults of the flow
+itself: the macros were lifted 0.03 um past the core, because ``place_macro``
+puts the pins on tracks (the floorplan now lowers a macro by one M4 pitch until
+it fits), and scan_clk had no input delay in FULL and LOW, which the record
+of the first early sign-off run describes.
+
+check_floorplan (``make flow-check``)
+-------------------------------------
+
+================================================= ====== =================================================================
+Bad input                                          Exit   Report lines
+================================================= ====== =================================================================
+one reorder macro turned back to R0                1      ``FAIL macro_orientation: 19 of 20 macros flipped so that their clock pins face south``,
+                                                          ``FAIL pin_channels: 8 pairs facing each other across channels of 8.0 um``
+floorplan with a placeholder realigner             1      ``FAIL utilization: 51.2% at the floorplan, 53% planned``
+pin regions running past the die's middle          1      ``FAIL pins rret_*: 265 pins on the bottom edge (reorder), 3 elsewhere: rret_error rret_last rret_ready``
+================================================= ====== =================================================================
+
+The last one was a fault of the flow: the pin regions of the FTL's west half
+and of the reorder buffer followed the reorder row, which ends 6 um east of
+the die's middle. The regions now stop at the middle.
