@@ -101,7 +101,7 @@ module sce_realigner
   read_context_t head;
 
   sce_realigner_context_queue #(
-    .DEPTH(SLOTS + 2)
+    .DEPTH(SLOTS + 1)
   ) u_context_queue (
     .clk(clk),
     .reset(reset),

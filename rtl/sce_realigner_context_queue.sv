@@ -1,7 +1,7 @@
 module sce_realigner_context_queue
   import sce_pkg::*;
 #(
-  parameter int DEPTH = SLOTS + 2
+  parameter int DEPTH = SLOTS + 1
 ) (
   input  logic          clk,
   input  logic          reset,
