@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/four_state/four_state.mk
+include tests/scan_shift/scan_shift.mk
 
 TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
