@@ -363,6 +363,11 @@ served. A core register access or a rate switch that the reset interrupts may
 still be carried out by the core. Its answer is discarded, and the next access
 that needs the core waits until the core has finished the interrupted one.
 
+``scan_mode`` high stops ``clk_a``, ``clk_b`` and ``pclk`` at the clock roots
+and gives every flop to ``scan_clk``. It is raised only with the ports idle.
+An APB access whose setup phase falls while ``scan_mode`` is high is never
+answered, and the APB master abandons it.
+
 Where requests meet
 -------------------
 

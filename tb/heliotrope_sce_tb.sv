@@ -130,6 +130,7 @@ module heliotrope_sce_tb;
   bit models_on = 0;
   int edge_clock = 0;
   bit edge_check_on = 0;
+  bit models_frozen = 0;
   event model_tick;
 
   // descriptor stream of the ftl
@@ -292,6 +293,16 @@ module heliotrope_sce_tb;
                      edge_clock == 0 ? "clk_a" : edge_clock == 1 ? "clk_b" : "selected"));
   end
 
+  // nothing at the ports moves while scan_mode holds every clock stopped
+  bit freeze_check_on = 0;
+  wire [480:0] port_outputs = {cmd_ready, rreq_valid, rreq_data, mupd_valid, mupd_data, rret_ready, prog_valid,
+                               prog_data, prog_first, prog_last, apb_prdata, apb_pready, apb_pslverr, scan_out};
+
+  always @(port_outputs) begin
+    if (freeze_check_on)
+      fail("an output changed while scan_mode held scan_clk and every other clock of the engine stopped");
+  end
+
   // a rate switch that was taken while a header waited: follow the engine to the new clock
   always @(posedge cmd_ready) begin
     if (race_active && model_low != race_target_low && at_posedge(race_target_low ? 0.625 : half_a))
@@ -317,6 +328,10 @@ module heliotrope_sce_tb;
       -> model_tick;
       return;
     end
+
+    // scan_mode stops the core clock, so the models stop with it
+    if (models_frozen)
+      return;
     rst_now = rst_n;
     cycle++;
     cmd_transfer = cmd_valid && cmd_ready;
@@ -783,6 +798,7 @@ module heliotrope_sce_tb;
   logic [31:0] apb_result_data;
   bit apb_result_error;
   bit apb_result_aborted;
+  bit apb_abandon = 0;
   realtime apb_result_start;
   realtime apb_result_end;
 
@@ -803,7 +819,7 @@ module heliotrope_sce_tb;
       apb_result_aborted = 0;
       forever begin
         @(posedge pclk);
-        if (!presetn) begin
+        if (!presetn || apb_abandon) begin
           apb_result_aborted = 1;
           break;
         end
@@ -975,11 +991,23 @@ module heliotrope_sce_tb;
   // descriptors
   function automatic range_spec_t make_range(longint source, int count);
     range_spec_t spec;
+    logic [7:0] differ;
+
+    // bits of the tag's high byte that change inside the range are not compared
+    differ = 8'h00;
+    for (longint region = source >> 12; region <= (source + count - 1) >> 12; region++)
+      differ = differ | (app_tag_high(region << 12) ^ app_tag_high(source));
     spec.source = source;
     spec.count = count;
-    spec.app_tag = 16'h5A00;
-    spec.app_mask = 16'hFF00;
+    spec.app_tag = {app_tag_high(source), 8'h00};
+    spec.app_mask = {~differ, 8'h00};
     return spec;
+  endfunction
+
+  function automatic logic [127:0] range_data(longint source, int count);
+    range_spec_t spec;
+    spec = make_range(source, count);
+    return range_beat(spec.source, spec.count, spec.app_tag, spec.app_mask);
   endfunction
 
   function automatic void queue_command(longint dest, range_spec_t ranges[$], logic [2:0] prchk = 3'b111,
@@ -1207,6 +1235,77 @@ module heliotrope_sce_tb;
     expect_register(REG_RATE, {31'h0, model_low}, 32'h1, "after a racing switch");
   endtask
 
+  // scan_mode with scan_clk held low stops the core and apb clocks in mid-traffic: nothing at the ports
+  // moves, an apb access started then gets no answer, and the copy carries on once scan_mode falls
+  task automatic scan_freeze(input longint source, input longint dest);
+    logic [31:0] read_data;
+    bit slave_error;
+    bit aborted;
+    realtime start_time;
+    realtime end_time;
+    queue_copy(dest, source, 48);
+    wait_cycles(150);
+    @(model_tick);
+    #0.3;
+    models_frozen = 1;
+    scan_mode = 1'b1;
+    freeze_check_on = 1;
+
+    // the access is abandoned after 40 pclk cycles, still in scan_mode, so the engine never sees it
+    fork
+      apb_transfer(0, REG_ID, 32'h0, read_data, slave_error, start_time, end_time, aborted);
+      begin
+        repeat (40) @(posedge pclk);
+        apb_abandon = 1;
+      end
+    join
+    apb_abandon = 0;
+    if (!aborted)
+      fail($sformatf("an apb access started in scan_mode ended after %0.1f ns with the clocks stopped",
+                     end_time - start_time));
+    repeat (2) @(posedge pclk);
+    freeze_check_on = 0;
+
+    // leave scan_mode in the high phase of the core clock, so the models resume at the engine's first edge
+    if (model_low)
+      @(posedge clk_b);
+    else
+      @(posedge clk_a);
+    #0.3;
+    scan_mode = 1'b0;
+    models_frozen = 0;
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "after scan_mode");
+    expect_register(REG_CONTROL, 32'h7, 32'h7, "after scan_mode");
+    expect_register(REG_RATE, {30'h0, 1'b1, model_low}, 32'h3, "after scan_mode");
+    wait_quiet("copy across scan_mode");
+    check_registers("after scan_mode");
+  endtask
+
+  // a power-on reset in mid-run, with the ports idle; it selects clk_a whatever the rate was
+  task automatic power_on_reset_in_run(input string label);
+    wait_quiet({label, ", before it"});
+
+    // the core outputs close at once, off the clock edges
+    edge_check_on = 0;
+    @(posedge pclk);
+    #2.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model_low = 0;
+    edge_clock = 0;
+    repeat (8) @(posedge pclk);
+    #2.0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    model.prchk_mask = 3'b111;
+    wait_cycles(8);
+    edge_check_on = 1;
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, label);
+    expect_register(REG_CONTROL, 32'h7, 32'h7, label);
+    expect_register(REG_RATE, 32'h0, 32'h3, label);
+    check_registers(label);
+  endtask
+
   // one copy of a few units, to show that the ports still work
   task automatic short_traffic(input int commands, input longint source_base, input longint dest_base);
     for (int index = 0; index < commands; index++)
@@ -1354,9 +1453,9 @@ module heliotrope_sce_tb;
     // escape first, then guard and reference tag in one block, then application tag, then reference tag
     plant_pi(64'h6_0001, 16'h0101, 16'hFFFF, 32'h0000_0100);
     plant_pi(64'h6_0003, 16'h8000, default_app_tag(64'h6_0003), 32'h0001_0000);
-    plant_pi(64'h6_0005, 16'h0000, 16'h3300, 32'h0);
+    plant_pi(64'h6_0005, 16'h0000, {app_tag_high(64'h6_0005) ^ 8'h69, 8'h00}, 32'h0);
     plant_pi(64'h6_0006, 16'h0000, default_app_tag(64'h6_0006), 32'h0000_0001);
-    plant_pi(64'h6_0009, 16'h0000, 16'h5AFF, 32'h0);
+    plant_pi(64'h6_0009, 16'h0000, {app_tag_high(64'h6_0009), 8'hFF}, 32'h0);
     queue_copy(64'h7_0000, 64'h6_0000, 12);
     wait_quiet("protection errors");
     check_registers("guard and reference tag first");
@@ -1379,7 +1478,7 @@ module heliotrope_sce_tb;
 
     // application tag bits outside the mask are not compared
     spec = make_range(64'h6_0005, 1);
-    spec.app_tag = 16'h3355;
+    spec.app_tag = {app_tag_high(64'h6_0005) ^ 8'h69, 8'h55};
     spec.app_mask = 16'hFF00;
     ranges.delete();
     ranges.push_back(spec);
@@ -1410,23 +1509,23 @@ module heliotrope_sce_tb;
     beat = header_beat(64'h7_0600, 1, 3'b111, next_cid);
     beat[55] = 1'b1;
     queue_raw(1, beat);
-    queue_raw(0, range_beat(64'h6_0300, 8, 16'h5A00, 16'hFF00));
+    queue_raw(0, range_data(64'h6_0300, 8));
     next_cid++;
     queue_raw(1, header_beat(64'h7_0700, 2, 3'b111, next_cid));
-    beat = range_beat(64'h6_0310, 8, 16'h5A00, 16'hFF00);
+    beat = range_data(64'h6_0310, 8);
     beat[100] = 1'b1;
-    queue_raw(0, range_beat(64'h6_0320, 4, 16'h5A00, 16'hFF00));
+    queue_raw(0, range_data(64'h6_0320, 4));
     queue_raw(0, beat);
     next_cid++;
     beat = header_beat(64'h7_0800, 1, 3'b111, next_cid);
     beat[127] = 1'b1;
     queue_raw(1, beat);
-    queue_raw(0, range_beat(64'h6_0330, 3, 16'h5A00, 16'hFF00));
+    queue_raw(0, range_data(64'h6_0330, 3));
     next_cid++;
     beat = header_beat(64'h7_0900, 1, 3'b111, next_cid);
     beat[61] = 1'b1;
     queue_raw(1, beat);
-    queue_raw(0, range_beat(64'h6_0340, 3, 16'h5A00, 16'hFF00));
+    queue_raw(0, range_data(64'h6_0340, 3));
     next_cid++;
     queue_copy(64'h7_0A00, 64'h6_0350, 9);
     wait_quiet("reserved bits");
@@ -1435,7 +1534,7 @@ module heliotrope_sce_tb;
 
     // a header before the last range beat rejects the interrupted command
     queue_raw(1, header_beat(64'h7_0B00, 3, 3'b111, next_cid));
-    queue_raw(0, range_beat(64'h6_0400, 8, 16'h5A00, 16'hFF00));
+    queue_raw(0, range_data(64'h6_0400, 8));
     next_cid++;
     queue_copy(64'h7_0C02, 64'h6_0410, 7);
     wait_quiet("header mid-command");
@@ -1443,7 +1542,7 @@ module heliotrope_sce_tb;
     clear_errors();
 
     // a range beat with no header is discarded and sets REJECT
-    queue_raw(0, range_beat(64'h6_0500, 8, 16'h5A00, 16'hFF00));
+    queue_raw(0, range_data(64'h6_0500, 8));
     queue_copy(64'h7_0D00, 64'h6_0510, 8);
     wait_quiet("range without header");
     check_registers("range without header");
@@ -1755,6 +1854,16 @@ module heliotrope_sce_tb;
     check_registers("LOW after presetn");
     switch_rate(0, "back to FULL");
     short_traffic(1, 64'h1_7000, 64'h8_7000);
+
+    // scan_mode with scan_clk low in mid-traffic
+    traffic(10, 10, 10, 10, 10, ORDER_RANDOM);
+    scan_freeze(64'h1_8000, 64'h8_8000);
+
+    // a power-on reset in LOW brings the engine back to clk_a
+    switch_rate(1, "before a power-on reset");
+    short_traffic(1, 64'h1_9000, 64'h8_9000);
+    power_on_reset_in_run("power-on reset in LOW");
+    short_traffic(2, 64'h1_A000, 64'h8_A000);
     $display("FIGURE rate_switch_apb_clkb_cycles %0.2f", max_switch_cycles);
   endtask
 

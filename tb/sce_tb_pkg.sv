@@ -69,10 +69,22 @@ package sce_tb_pkg;
     return z ^ (z >> 31);
   endfunction
 
-  // application tag of fresh blocks: high byte fixed, so a range can compare it
+  // high byte of the application tag of fresh blocks; it changes every 4096 lbas, so every tag bit takes
+  // both values while most ranges still compare the whole byte
+  function automatic logic [7:0] app_tag_high(longint lba);
+    /*verilator no_inline_task*/
+    logic [7:0] high;
+    high = 8'h5A ^ 8'(lba >> 12);
+
+    // a tag of 0xffff would turn the checks off
+    if (high == 8'hFF)
+      high = 8'h7F;
+    return high;
+  endfunction
+
   function automatic logic [15:0] default_app_tag(longint lba);
     /*verilator no_inline_task*/
-    return {8'h5A, 8'(lba)};
+    return {app_tag_high(lba), 8'(lba)};
   endfunction
 
   // fresh contents of a block: data a hash of the lba and the epoch, correct protection
