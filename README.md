@@ -22,6 +22,9 @@ floorplan; the clock tree, routing, GDS and the full sign-off run are open.
 | Setup at SS with 5% OCV, FULL | WNS within 5% of the period (-42 ps) after placement | +36.8 ps, ideal clocks | runs/place_full_01.rst |
 | Setup at SS with 5% OCV, LOW | within 5% (-63 ps) after placement | +253.0 ps, ideal clocks | runs/place_full_01.rst |
 | Hold, SS and FF, 8 ps | no violation | +5.9 ps at SS with ideal clocks; FF not run | runs/place_full_01.rst |
+| Testbench | every run passes | 10 of 10 runs pass | sign-off bench, commit 9270489 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off coverage, commit 3d2d021 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | sign-off mutants, commit 9270489 |
 | Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload`) | sign-off bench, commit 3d2d021 |
 | Rate switch | within 10 clk_b cycles | 8.97 cycles, worst of 40 seeds | clock-root bench, commit da9dbb1 |
 | Narrowest pulse at the clock root | at least 416.667 ps | 416.667 ps | clock-root bench, commit da9dbb1 |
@@ -41,7 +44,9 @@ floorplan; the clock tree, routing, GDS and the full sign-off run are open.
   its figure.
 - Scan chains are swapped but not stitched, and the scan shift simulation has
   not run.
-- Coverage and mutant figures are in runs/ once measured.
+- Three mutants survive the testbench (a range-table bit that is never read,
+  the power-on reset of the first core-reset synchronizer stage, and the reset
+  value of a counter enable whose count is then 0); no port shows them.
 
 ## Building and checking
 
