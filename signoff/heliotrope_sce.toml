@@ -31,3 +31,10 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+
+# scan chains are stitched in the layout, so the RTL's tied scan outputs and unread scan inputs differ
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,158 @@
+Scan chains
+===========
+
+Every flop of Heliotrope-SCE except the clock-root control flops and the reset
+synchronizers is a kit scan flop (SDFHx1_ASAP7_75t_R and its larger sizes),
+and these flops form 16 chains between ``scan_in[i]`` and ``scan_out[i]``. The
+flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement, by the stitch script
+of the layout flow. The chains shift on ``scan_clk`` in SHIFT mode
+(``scan_mode`` and ``scan_en`` high), in which the clock root passes
+``scan_clk`` to both the core tree and the APB tree.
+
+Shift operation
+---------------
+
+The kit's scan flop has an inverted output only, so each flop takes its shift
+input from the inverted output of the flop before it. The data is therefore
+inverted at every stage. A bit applied at ``scan_in[i]`` before the rising
+edge ``k`` of ``scan_clk`` appears at ``scan_out[i]`` after edge
+``k + L - 1``, where ``L`` is the length of chain ``i``, and it is inverted
+when ``L`` is odd. After edge ``k`` the flop at position ``p`` of a chain
+(position 0 next to ``scan_in``) holds in its true state the bit applied
+before edge ``k - p``, inverted when ``p`` is odd. A test pattern for the chain
+is loaded with these inversions taken into account.
+
+``scan_en`` reaches the shift enable of every scan flop through a buffer tree
+without inversion, and it is also the test enable of every data clock gate, so
+gated registers shift as well. ``scan_in`` and ``scan_out`` carry chain data
+only in SHIFT.
+
+Chains
+------
+
+Chain 0 holds the APB domain, the flops clocked from the APB clock root (the
+APB registers and their synchronizers), so no chain crosses from the core tree
+to the APB tree. Chains 1 to 15 hold the core domain and are numbered from west
+to east. The core flops are divided along the strip into 15 regions of equal
+flop count. Within a region the chain runs east through the lower half and back
+west through the upper half, column by column, so that both of its ends lie at
+the west side of the region, nearest the scan ports on the west edge of the
+block.
+
+A synchronizer's first stage is always followed in its chain by its own second
+stage, so that it drives that stage alone, and no chain starts or ends on a
+synchronizer stage or on a flop that drives an output port. The first and
+last flops of each chain become port registers of ``scan_in`` and
+``scan_out``.
+
+The chains of the stitch of the first full placement (12,081 scan flops) are
+listed below. The wire figure is the sum of the Manhattan distances between
+consecutive flops and to both ports.
+
+===== ============= ====== ============= ==================== ===========
+Chain Clock root    Length scan_out      Region (x, um)       Wire (um)
+===== ============= ====== ============= ==================== ===========
+0     APB           58     not inverted  76.0 to 97.7         281
+1     core          802    not inverted  13.6 to 39.5         1,471
+2     core          801    inverted      39.6 to 61.7         1,366
+3     core          802    not inverted  61.8 to 78.9         1,351
+4     core          801    inverted      78.9 to 107.3        1,802
+5     core          802    not inverted  107.3 to 148.3       1,885
+6     core          801    inverted      148.3 to 176.6       1,477
+7     core          802    not inverted  176.6 to 230.5       2,344
+8     core          801    inverted      230.7 to 261.2       2,021
+9     core          802    not inverted  261.2 to 269.8       1,598
+10    core          801    inverted      269.8 to 277.3       1,685
+11    core          802    not inverted  277.3 to 296.3       1,868
+12    core          801    inverted      296.5 to 339.3       1,980
+13    core          802    not inverted  339.3 to 389.8       1,982
+14    core          801    inverted      389.8 to 433.0       2,209
+15    core          802    not inverted  433.0 to 462.1       2,045
+===== ============= ====== ============= ==================== ===========
+
+The specification allows 800 flops in a chain. The core domain holds 12,023
+scan flops, 23 more than its 15 chains can take, so the core chains hold 801
+and 802 flops and the limit is not met. The stitch script still stitches the
+chains, so that the flow goes on, and reports the miss. It is met once the core
+domain holds at most 12,000 scan flops.
+
+Flops outside the chains
+------------------------
+
+The 15 flops outside the chains keep their plain kit cells.
+
+=========================================== =============================================
+Flops                                       Reason
+=========================================== =============================================
+``u_control.u_clock_root.u_sync_a`` (2)     enable synchronizer of the ``clk_a`` gate,
+                                            clocked by ``clk_a`` ahead of the root
+``u_control.u_clock_root.u_sync_b`` (2)     enable synchronizer of the ``clk_b`` gate,
+                                            clocked by ``clk_b``, asynchronous reset
+``u_control.u_clock_root.u_b_por`` (2)      power-on reset synchronizer of the
+                                            ``clk_b`` side, asynchronous reset
+``u_control.u_clock_root.u_select_por`` (2) power-on reset synchronizer of the clock
+                                            selection, asynchronous reset
+``u_control.u_clock_root.select_low`` (1)   clock selection, asynchronous reset
+``u_control.u_core_reset`` (2)              core reset synchronizer, asynchronous reset
+``u_control.u_core_por`` (2)                core power-on reset synchronizer,
+                                            asynchronous reset
+``u_control.u_apb_por`` (2)                 APB power-on reset synchronizer,
+                                            asynchronous reset
+=========================================== =============================================
+
+No scan flop of the kit has a reset pin, and the enable synchronizers of the
+root gates are clocked by ``clk_a`` and ``clk_b`` ahead of the root, so these
+flops stay out.
+
+Stitch report
+-------------
+
+The stitch script writes ``scan_chains.rpt`` into the flow's report folder. It
+gives the chain count, the longest chain against the limit, a table of the
+chains (length, inversion, region, wire and clock root), the flops outside the
+chains with their reasons, the shift enables checked, the cells removed with
+the ties of ``scan_out``, and then every member, one line each, as chain,
+position and instance, from ``scan_in`` to ``scan_out``. This member list is
+the chain description for pattern generation and for the shift simulation.
+
+The script stops with an error, and writes no database, if a chain is broken
+after stitching, if a flop is left unstitched, if a synchronizer first stage
+drives other than one flop of its own clock, if no flop is clocked from the
+APB root, or if the ``scan_out`` ports are no longer tied, which means the
+database was stitched already.
+
+Shift simulation
+----------------
+
+``make scan-shift`` simulates the stitched netlist in SHIFT. ``scan_mode`` and
+``scan_en`` are high, ``clk_a``, ``clk_b`` and ``pclk`` are held low, the
+resets are released, and ``scan_clk`` runs at 100 MHz from a start in which
+every flop is unknown. A random bit stream enters each chain for the length of
+the longest chain plus 32 cycles. Each ``scan_out`` is compared with its input
+delayed by the chain's length, with the chain's inversion, from the first cycle
+in which the first bit arrives. During the last 32 cycles the inverted output
+of every member is also compared with the bit expected at its position in the
+member list, so that a chain in another order than the report's fails as well
+as a broken one. The bench also fails when the chain count differs from the
+number of ``scan_in`` ports or a chain is longer than 800 flops.
+
+The kit's RVT cell models are used as they lie in the platform. LVT and SLVT
+cells get models, generated at run time, that pass their pins to the RVT cell
+of the same name stem, and the macros use the project's fakeram models. The
+check passes only on a last line of ``BENCH PASS``.
+
+Results on the stitch of the first full placement:
+
+============================================== ================================
+Run                                            Result
+============================================== ================================
+stitched netlist                               no shift mismatch in 1,279
+                                               output and 386,592 member
+                                               checks; BENCH FAIL on the
+                                               length limit (801 and 802)
+the same, two flops' shift inputs swapped      14,253 mismatches on chain 5,
+                                               BENCH FAIL
+the same report, two members listed in         26 mismatches on chain 3,
+swapped order                                  BENCH FAIL
+============================================== ================================

@@ -1,0 +1,233 @@
+Verification
+============
+
+The design is checked by a self-checking top-level testbench, by two protocol
+models of the release (described in the Heliotrope-SCE specification,
+Protocol models), by a clock-root bench, a four-state reset simulation and a
+scan shift simulation, and by the sign-off command's own checks.
+
+Top-level testbench
+-------------------
+
+The top-level testbench ``heliotrope_sce_tb`` drives the engine at its ports
+only. Models of the FTL, the flash backend and an APB master surround the
+instance ``dut``, and every transfer is checked against a reference model
+written from the Heliotrope-SCE interface. The testbench reaches no signal
+inside the design, overrides no parameter, uses no DPI and writes no file.
+A run is selected by plusargs (``+test=NAME +seed=N``), and sign-off appends
+``+period_ns`` for ``clk_a``.
+
+============================== ==================================================
+File                           Content
+============================== ==================================================
+``tb/sce_tb_pkg.sv``           block contents, guard CRC, random numbers, backend
+                               memory, descriptor and port field layouts
+``tb/sce_reference_model.sv``  reference model of the engine, one command at a time
+``tb/heliotrope_sce_tb.sv``    clocks, resets, port models, checks and runs
+============================== ==================================================
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The timescale is 1 ns with a precision of 1 fs, so that the 0.833334 ns
+period of ``clk_a`` is represented exactly. ``clk_a`` takes its period from
+``+period_ns``, ``clk_b`` runs at 1.25 ns and ``pclk`` at 5 ns.
+``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0,
+because shift is tested by the scan shift simulation. The power-on reset holds
+``rst_n`` and ``presetn`` low together for 20 ``pclk`` cycles.
+
+The port models run on the core clock of the mode: ``clk_a`` in FULL and
+``clk_b`` in LOW. They follow a rate switch once the switch has been
+reported complete in ``RATE``. Every bench input changes 50 ps after the
+clock edge (200 ps on APB), so no input races the gated core clock.
+
+Models
+~~~~~~
+
+The backend holds a memory keyed by LBA. A block that was never written holds
+data hashed from its LBA and the run's seed, with a correct protection field:
+the CRC-16 guard of polynomial 0x8BB7, an application tag of 0x5A in its high
+byte and the LBA in its low byte, and ``LBA[31:0]`` as reference tag. The
+backend reads a map unit when it takes the request, and returns every taken
+request exactly once, whole, protection beats first, also across core resets.
+Returns go in request order, in reverse order (it waits for eight outstanding
+reads) or in random order, with random gaps in ``rret_valid``. A map unit
+marked in error carries ``rret_error`` on one random beat of each return. The
+backend assembles program units from ``prog_``, and a frame's data and
+protection fields become the destination unit's contents when its map update
+is accepted, so a later read of the old destination sees them.
+
+The FTL model sends descriptor beats with random gaps and takes map updates
+with random gaps in ``mupd_ready``. A command whose sources include an earlier
+command's destination is held until every earlier command has retired. The
+model writes nothing else, so it keeps the rule that no other write touches a
+partly covered destination unit while its map update is pending. The engine
+cannot check that rule.
+
+The reference model parses the accepted descriptor stream by the rules of the
+interface (reserved bits, a header before the last range beat, a range beat
+while a header is expected) and predicts, for each command, the read requests
+in order, the program units beat by beat, the map updates with every field,
+the completion status and the failing blocks in the order in which they leave
+the realigner. It predicts from an image of the backend memory that already
+holds the result of every earlier command, and that image is taken again from
+the backend memory at each core reset, when the commands in flight are
+abandoned.
+
+Checks on every run
+~~~~~~~~~~~~~~~~~~~
+
+=============================== =====================================================
+Check                           Rule
+=============================== =====================================================
+valid and ready                 ``rreq_``, ``mupd_`` and ``prog_`` hold valid and every
+                                data bit (``prog_first``, ``prog_last`` included) until
+                                the transfer
+core reset                      from the third core clock edge after ``rst_n`` falls
+                                until it rises, ``cmd_ready``, ``rret_ready``,
+                                ``rreq_valid``, ``prog_valid`` and ``mupd_valid`` are
+                                low; a transfer at the first two edges counts as
+                                taken before the reset
+clock of the mode               the five valid and ready outputs change only on an
+                                edge of the core clock of the mode
+read requests                   unit, mask and ``OLD`` as predicted, reserved bits 0,
+                                slot ``n mod 8`` since the core reset, ``GEN`` 0 after
+                                the power-on reset and toggled by each core reset, no
+                                request on a slot whose earlier read is outstanding
+old-destination reads           raised only after every map update of every earlier
+                                command has been accepted
+program units                   every beat as predicted, ``prog_first`` on beat 0 and
+                                ``prog_last`` on the last, no beat outside a unit, a
+                                unit abandoned only across a core reset
+map updates                     every field as predicted (``PU``, ``FRAME`` and
+                                ``ERROR`` of a rejected command excepted), each raised
+                                only after its program unit's ``prog_last`` was taken
+registers                       at every idle point: ``STATUS``, ``ERR_LBA_LO``,
+                                ``ERR_LBA_HI``, ``ERR_CAUSE``, ``COMMANDS``,
+                                ``BLOCKS`` and ``DROPPED`` as predicted
+progress                        a run fails when no transfer happens for 6,000 core
+                                cycles while work is expected, and after 120 us of
+                                simulated time
+=============================== =====================================================
+
+Runs
+~~~~
+
+=============================== ==============================================================
+Run                             Content
+=============================== ==============================================================
+``+test=workload``              four single-unit copies one at a time (release latency), then
+                                six aligned commands of four 32-block ranges with returns in
+                                order and no back-pressure; the throughput is counted over a
+                                window of 8,192 cycles that starts 512 cycles after the first
+                                program beat
+``+test=order +seed=2``         random aligned and unaligned commands with returns in reverse
+                                order, then in random order, with back-pressure on every port
+``+test=unaligned +seed=3``     unaligned sources and destinations, destinations inside one
+                                map unit, back-to-back commands that share destination units,
+                                two ranges in one source unit, sources that overlap their
+                                destination, copies of earlier destinations, and chained
+                                random commands
+``+test=largest +seed=4``       128 one-block ranges in consecutive LBAs, and 128 short ranges
+                                spread over many units
+``+test=errors +seed=5``        read errors on source and old-destination units, guard,
+                                application tag and reference tag errors, the 0xFFFF escape,
+                                ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
+                                and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
+                                and a return of no request (``STATUS.PROTOCOL``)
+``+test=reset +seed=6``         ``rst_n`` alone with every slot outstanding, a return on the
+                                port and a header held through the reset; a header in the
+                                first cycle after the reset; two core resets before the old
+                                returns arrive; a core reset in mid-descriptor and in
+                                mid-program-unit
+``+test=apb_reset +seed=7``     ``presetn`` alone while a core register read waits for the
+                                core, accesses from the first ``pclk`` cycle after it, and a
+                                second ``presetn`` in mid-traffic
+``+test=rate +seed=8``          FULL to LOW and back with traffic paused and traffic in LOW,
+                                a refused switch, fourteen switches racing the first beat of a
+                                descriptor, a switch in the first ``pclk`` cycle after
+                                ``presetn``, and LOW kept through each reset alone
+``+test=cases +seed=9``         the counterexamples of the protocol models in tests/cases:
+                                release while the next return's protection beats arrive
+                                (gaps of 0 to 10 cycles), a core reset in each of the four
+                                cycles after a read request (held 1, 2 and 10 cycles, with
+                                and without a second reset), and two core resets before the
+                                held returns (0, 1 and 100 cycles later, and a third reset
+                                across one return)
+``+test=order +seed=10 +low=1`` the run ``+test=order`` in LOW, after a switch with the
+                                ports idle
+=============================== ==============================================================
+
+The workload run prints ``FIGURE beats_per_kcycle``, the lesser of the beats
+taken at ``rret_`` and sent at ``prog_`` in the window, protection beats
+included, per 1,000 cycles, and fails below 990. It also prints
+``FIGURE max_release_latency``, the cycles from a map unit's last ``rret_``
+beat to its first ``prog_`` beat in a single-unit command, for information.
+The 9-cycle release bound of the Heliotrope-SCE specification is an assertion
+inside the design. The rate run prints the time from the ``pclk`` edge that
+starts a ``RATE`` write to ``PREADY`` in ``clk_b`` cycles
+(``FIGURE rate_switch_apb_clkb_cycles``, the longest paused switch). The
+switch time at the root output and the narrowest pulse there are measured by
+the clock-root bench, because this testbench may not look inside the design.
+
+Not checked
+~~~~~~~~~~~
+
+* A write of ``ERR_CLEAR`` and a failure in the same core cycle cannot be
+  placed from the ports, so the order stated in the interface is not checked.
+* ``STATUS.REJECT`` is checked after a range beat without a header, and left
+  unchecked after a rejected command, for which the interface does not state
+  it.
+* A command whose later source range reads a destination unit of an earlier
+  program unit of the same command is not run, because the outcome depends on
+  when that unit's map update is accepted.
+* ``scan_out`` and SHIFT are left to the scan shift simulation.
+
+Results
+~~~~~~~
+
+Sign-off's bench check runs the ten runs in Verilator (``--binary --timing``,
+``+period_ns=0.833334``). On commit 9270489 every run passes, and the
+workload run gives 997 beats per 1,000 cycles. Sign-off's coverage check gives
+99.7% of lines and 99.5% of branches (commit 3d2d021), and its mutants check
+catches 27 of 30 drawn mutants and 20 of 20 in control logic (commit
+9270489).
+
+Three mutants survive, and no test at the ports can see them:
+
+* Bit 122 of a range-table entry stuck at 1. Bits 127 to 122 of an entry are
+  written as 0 and never read.
+* The first stage of the core reset synchronizer without its power-on reset.
+  During a power-on reset ``rst_n`` is low, so the stage loads 1 at every core
+  clock edge, the value its reset would give, and a power-on reset always sees
+  core clock edges.
+* The packer's count-valid flag reset to 1. The count is 0 in every cycle in
+  which the flag holds that value, and the ``BLOCKS`` counter adds the count.
+
+Other checks
+------------
+
+=========================== ======================================================
+Check                       Content
+=========================== ======================================================
+clock-root bench            the control unit alone at 1 fs resolution: 50 rate
+(``make clock-root``)       switches with swept clock phases, a refused switch,
+                            each reset alone; prints the worst switch time in
+                            ``clk_b`` cycles and the narrowest root pulse, and
+                            fails beyond 10 cycles or below half the ``clk_a``
+                            period. Worst of 40 seeds: 8.97 cycles, 416.667 ps
+four-state simulation       every flop starts unknown; power-on reset, a core
+(``make four-state``)       reset in mid-program-unit, an APB reset; no valid,
+                            ready or APB control output is unknown from the third
+                            edge after a reset asserts
+scan shift simulation       the stitched netlist in SHIFT: a random stream through
+(``make scan-shift``)       every chain, checked at ``scan_out`` and at every
+                            member, with the chain's inversions
+release models              ``make model``, outside CI
+(``make model``)
+=========================== ======================================================
+
+Each of these was seen to fail on a bad input: the clock-root bench on a copy
+without the closed-side condition (pulses down to 4 ps), the four-state
+simulation on a copy without the reset of ``prog_valid``, and the shift
+simulation on a netlist with two flops' shift inputs swapped.
