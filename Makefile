@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/four_state/four_state.mk
 include tests/scan_shift/scan_shift.mk

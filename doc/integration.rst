@@ -25,6 +25,14 @@ SDC                 the constraints of FULL, LOW and SHIFT
 pin order           ``handoff/pin_order.txt``, generated from the placed DEF
 =================== =============================================================
 
+The timing models are written for FULL. They carry the constraints' 5%
+derates and the 10% on the macros, so a chip that derates the block's cells
+again counts them twice. The model writer leaves out exceptions that end at
+inner pins, so the crossing bounds are not in the models. The mode
+constraints take the port budgets from the mean clock arrival with the helper
+``at_mean_arrival`` of the sign-off command (``/opt/signoff/sdc.tcl``), which a
+tool that reads them must also read.
+
 Pins
 ----
 
