@@ -9,8 +9,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # synthesis: tools/synth.tcl, with its settings in the environment
 SYNTH_CMD = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# layout, one Tcl script a stage: $(call layout_cmd,SCRIPT,LOG)
-layout_cmd = FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+# layout, one Tcl script a stage: $(call layout_cmd,SCRIPT,LOG[,THREADS])
+layout_cmd = FLOW_THREADS=$(or $(3),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit -no_splash \
+  -threads $(or $(3),$(THREADS)) -log $(2) $(1)
 
 # pictures and reading the layout in OpenROAD itself: $(call openroad_cmd,SCRIPT,LOG)
 openroad_cmd = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads $(THREADS) -log $(2) $(1)
