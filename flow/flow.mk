@@ -1,4 +1,4 @@
-# layout flow of heliotrope_sce through placement; the top Makefile includes this file
+# layout flow of heliotrope_sce from RTL to GDS; the top Makefile includes this file
 
 include tools/tools.mk
 
@@ -19,6 +19,7 @@ SLOW_LIBS := $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -29,7 +30,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/heliotrope_sce_flow.sdc
 
 # everything a layout step reads besides its own script, its database and, where it times, the constraints
-export FLOW_TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
+export FLOW_TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 LAYOUT_COMMON := flow/setup.tcl
 
 # a stamp holds the sums of a step's inputs and settings, and changes only when their content does,
@@ -38,7 +39,7 @@ stamp = mkdir -p $(dir $@); { sha256sum $(1); echo '$(2)' | sha256sum; } > $@.ne
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE flow-equiv flow-synth flow-floorplan flow-scan flow-pdn flow-global-place flow-place flow-picture \
-  flow-check ci-place flow-clean
+  flow-check ci-place flow-clean flow-cts flow-global-route flow-route flow-final flow-gds flow-timing flow-clock flow-layout
 FORCE:
 
 # synthesis
@@ -57,24 +58,87 @@ $(SYNTH_NETLIST): $(B)/synth.stamp
 
 flow-synth: $(SYNTH_NETLIST)
 
-# layout steps: $(call layout_step,NAME,SCRIPT,INPUT FILE,EXTRA INPUTS)
+# layout steps: $(call layout_step,NAME,SCRIPT,INPUT FILE,EXTRA INPUTS,THREADS)
 define layout_step
 $(B)/$(1).stamp: $(3) $(2) $(LAYOUT_COMMON) $(4) FORCE
-	@$$(call stamp,$(3) $(2) $(LAYOUT_COMMON) $(4),$(THREADS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS))
+	@$$(call stamp,$(3) $(2) $(LAYOUT_COMMON) $(4),$(or $(5),$(THREADS)) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
 
 $(B)/$(1).odb: $(B)/$(1).stamp
 	@echo "$(1): $$@"
 	@mkdir -p $(B)/reports $(B)/logs
 	@FLOW_IN=$(3) FLOW_OUT=$$@.tmp FLOW_REPORTS=$(B)/reports FLOW_BUILD=$(B) \
-	  $$(call layout_cmd,$(2),$(B)/logs/$(1).log) > /dev/null 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
+	  $$(call layout_cmd,$(2),$(B)/logs/$(1).log,$(5)) > /dev/null 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
 	@mv $$@.tmp $$@
 endef
+
+# the router and the repairs behind the tree run on more threads
+ROUTE_THREADS := 8
 
 $(eval $(call layout_step,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call layout_step,scan,flow/scan_swap.tcl,$(B)/floorplan.odb,))
 $(eval $(call layout_step,pdn,flow/pdn.tcl,$(B)/scan.odb,))
 $(eval $(call layout_step,global_place,flow/global_place.tcl,$(B)/pdn.odb,$(SDC_FILES)))
-$(eval $(call layout_step,place,flow/place.tcl,$(B)/global_place.odb,$(SDC_FILES)))
+$(eval $(call layout_step,scan_stitch,flow/scan_stitch.tcl,$(B)/global_place.odb,))
+$(eval $(call layout_step,place,flow/place.tcl,$(B)/scan_stitch.odb,$(SDC_FILES)))
+$(eval $(call layout_step,cts,flow/cts.tcl,$(B)/place.odb,$(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call layout_step,global_route,flow/global_route.tcl,$(B)/cts.odb,$(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call layout_step,route,flow/route.tcl,$(B)/global_route.odb,$(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call layout_step,final,flow/final.tcl,$(B)/route.odb,))
+
+flow-cts: $(B)/cts.odb
+flow-global-route: $(B)/global_route.odb
+flow-route: $(B)/route.odb
+flow-final: $(B)/final.odb
+flow-gds: $(B)/final.gds
+flow-timing: $(B)/reports/final_timing.rpt
+flow-clock: $(B)/reports/clock_cts.rpt $(B)/reports/clock_final.rpt
+
+# the clock checks come last, so that a miss still leaves the routed block, its GDS and its timing to read
+flow-layout: flow-place flow-gds flow-timing $(B)/final.png
+	@$(MAKE) --no-print-directory -k flow-clock
+
+# skew, insertion delay and the port registers' spread at SS in FULL and LOW: after the tree on placement
+# estimates, and on the routed block with its extracted parasitics
+$(B)/reports/clock_cts.rpt: $(B)/cts.odb scripts/clock_report.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "clock_report: $<"
+	@FLOW_IN=$< FLOW_REPORT=$@.tmp $(call layout_cmd,scripts/clock_report.tcl,$(B)/logs/clock_cts.log) > /dev/null 2>&1; \
+	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_cts.log; exit $$status
+	@mv $@.tmp $@
+
+$(B)/reports/clock_final.rpt: $(B)/final.spef scripts/clock_report.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "clock_report: $(B)/final.odb"
+	@FLOW_IN=$(B)/final.odb FLOW_SPEF=$< FLOW_REPORT=$@.tmp \
+	  $(call layout_cmd,scripts/clock_report.tcl,$(B)/logs/clock_final.log) > /dev/null 2>&1; \
+	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_final.log; exit $$status
+	@mv $@.tmp $@
+
+# timing of the routed block from the flow's own extraction
+$(B)/final.spef $(B)/reports/final_timing.rpt &: $(B)/final.odb flow/final_timing.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "final_timing: $(B)/final.odb"
+	@FLOW_IN=$(B)/final.odb FLOW_REPORTS=$(B)/reports \
+	  $(call layout_cmd,flow/final_timing.tcl,$(B)/logs/final_timing.log,$(ROUTE_THREADS)) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/final_timing.log; exit 1; }
+	@head -4 $(B)/reports/final_timing.rpt
+
+# GDS: the routed DEF streamed by KLayout with the kit's layer map, the cells' layouts merged as instances
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B)/final.gds: $(B)/final.odb flow/gds.py
+	@echo "gds: $@"
+	@$(PYTHON_EXE) flow/gds.py $(B)/final.def $@.tmp --lyt $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+	@mv $@.tmp $@
+
+# pictures of the routed block: a large one and a small one for the README
+$(B)/final.png: $(B)/final.odb flow/picture.tcl
+	@echo "picture: $@"
+	@FLOW_DEF=$(B)/final.def FLOW_PNG=$@ $(call openroad_cmd,flow/picture.tcl,$(B)/logs/final_picture.log) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/final_picture.log; exit 1; }
+	@FLOW_DEF=$(B)/final.def FLOW_PNG=$(B)/final_small.png FLOW_PNG_WIDTH=1200 \
+	  $(call openroad_cmd,flow/picture.tcl,$(B)/logs/final_picture_small.log) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/final_picture_small.log; exit 1; }
 
 flow-floorplan: $(B)/floorplan.odb
 flow-scan: $(B)/scan.odb

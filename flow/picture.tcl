@@ -5,4 +5,8 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 read_def $env(FLOW_DEF)
 
 # without the supply grid, which hides the cells
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(FLOW_PNG)
+set width 2400
+if {[info exists env(FLOW_PNG_WIDTH)]} {
+  set width $env(FLOW_PNG_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(FLOW_PNG)

@@ -27,12 +27,49 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # cells that no step may add: the weakest sizes, scan flops and clock gates, flops of other thresholds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFLQ* DFFHQx4* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
 
-# modes, each in a scene of the slow corner
-proc read_modes {modes} {
+# modes, each in a scene of each corner: the slow corner (ss) times setup and hold, the fast one (ff) hold;
+# the fakeram views are typical only and serve both
+proc read_modes {modes {corners ss}} {
   global env
+  set libraries [dict create ss $env(SLOW_LIBS) ff $env(FAST_LIBS)]
+  if {"ff" in $corners} {
+    foreach library $env(FAST_LIBS) {
+      read_liberty $library
+    }
+  }
   foreach mode $modes {
     read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
-    define_scene ${mode}_ss -mode $mode -liberty [concat $env(SLOW_LIBS) $env(MACRO_LIBS)]
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $libraries $corner] $env(MACRO_LIBS)]
+    }
   }
 }
 
+# setup and hold of each scene into the stage's report, worst paths after the table
+proc report_stage {stage modes corners} {
+  global env
+  set file $env(FLOW_REPORTS)/${stage}_timing.rpt
+  set channel [open $file w]
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      set line [format "%s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $stage $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      if {$corner eq "ss"} {
+        report_checks -scenes $scene -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1 >> $file
+        report_checks -scenes $scene -path_delay max -group_path_count 2 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+      }
+      report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 >> $file
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(FLOW_REPORTS)/${stage}_limits.rpt
+}

@@ -1,0 +1,160 @@
+source flow/setup.tcl
+read_modes {FULL LOW} {ss ff}
+set_routing_layers -signal M2-M7 -clock M5-M6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $env(FLOW_REPORTS)
+
+# root beside the clock pins, at the north end of the gap between the reorder and packer rows
+set root_cells {
+  u_control.u_clock_root.u_gate_a.u_cell
+  u_control.u_clock_root.u_gate_b.u_cell
+  u_control.u_clock_root.u_core_or.u_cell
+}
+set pin_x 0
+foreach port {clk_a clk_b} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / 2.0}]
+}
+set root_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 4.0}]
+set offset -2.0
+foreach name $root_cells {
+  place_inst -name $name -location [list [expr {$pin_x + $offset}] $root_y]
+  set offset [expr {$offset + 1.5}]
+}
+
+# the macros' clock pins leave the net while the tree is built, so that the tree builder does not give them a
+# tree of their own; each is hung on the register tree afterwards
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# the clock gates of the units drive up to 500 registers each from the middle of the tree, so they take the
+# strongest SLVT gate of the same pins
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $root_cells [$inst getName]] < 0
+      && ![string match u_control.u_clock_root.* [$inst getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# tree wires priced as the M5 and M6 wires that carry them
+set_wire_rc -clock -layers {M6 M5}
+
+# SLVT tree cells; skew bounded, since the builder otherwise spends skew on timing
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -max_skew 60 -apply_ndr none
+report_cts -out_file $reports/cts.rpt
+
+# the builder puts a buffer on each clock port for the synchronizers ahead of the root; without it the port
+# drives the root gate itself, which takes one buffer out of every path of the tree
+set port_buffers {}
+foreach port {clk_a clk_b} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+puts "cts: port buffers removed: $port_buffers"
+if {[llength $port_buffers]} {
+  remove_buffers [get_cells $port_buffers]
+}
+
+# nets of the register tree one level above its leaves: behind the root, not behind a unit's clock gate, and
+# driving a buffer whose net clocks at least four scan flops
+proc clocks_flops {net} {
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  expr {$flops >= 4}
+}
+set root_net [[[$block findInst u_control.u_clock_root.u_core_or.u_cell] findITerm Y] getNet]
+set parents {}
+set front [list $root_net]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        lappend next $output
+        if {[clocks_flops $output]} {
+          dict set parents $net 1
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# each macro clock pin (25 fF, as much as 40 flops) is driven through two buffers of its own from the net that
+# feeds the nearest of those nets: one beside that net's driver, one below the macro, so that the macro is
+# clocked like the registers beside it and no upper net carries a long branch
+set index 0
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach net [dict keys $parents] {
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  # a macro far from the tree starts one level higher, since its long branch costs about one buffer's delay
+  set upper_driver [[$best getFirstOutput] getInst]
+  if {$best_distance > 40.0 * $dbu} {
+    set upper_driver [[[[$upper_driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  $iterm connect [[$upper_driver findITerm A] getNet]
+  lassign [$upper_driver getLocation] ux uy
+  set pin [get_pins [$macro getName]/clk]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pin \
+    -location [list [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}]] \
+    -buffer_name clock_macro_upper_$index -net_name clock_macro_upper_$index
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {[[$macro getBBox] yMin] / double($dbu) - 2.0}]] \
+    -buffer_name clock_macro_$index -net_name clock_macro_$index
+  puts [format "cts: %s clock from %s, %.1f um from the nearest pin of %s" [$macro getName] \
+    [[[$upper_driver findITerm A] getNet] getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+  incr index
+}
+detailed_placement
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+foreach mode {FULL LOW} {
+  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+}
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at both, with a margin for routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage cts {FULL LOW} {ss ff}
+write_db $env(FLOW_OUT)
