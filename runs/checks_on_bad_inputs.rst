@@ -43,3 +43,22 @@ pin regions running past the die's middle          1      ``FAIL pins rret_*: 26
 The last one was a fault of the flow: the pin regions of the FTL's west half
 and of the reorder buffer followed the reorder row, which ends 6 um east of
 the die's middle. The regions now stop at the middle.
+
+clock_report (``make flow-clock``)
+----------------------------------
+
+Run on the routed block of the scratch build, with its extracted parasitics,
+once with the specification's limits and once with the insertion limit
+tightened to 300 ps through ``FLOW_CLOCK_LIMITS``:
+
+================================================= ====== =================================================================
+Input                                              Exit   Report line
+================================================= ====== =================================================================
+limits of the specification                        0      ``PASS FULL insertion 333.1 ps, limit 350 ps: latest arrival, ...``
+insertion limit tightened to 300 ps                1      ``FAIL FULL insertion 333.1 ps, limit 300 ps: latest arrival, ...``
+                                                          and the same for LOW (330.6 ps)
+================================================= ====== =================================================================
+
+On the current RTL the report after the clock tree fails on its own: LOW's
+insertion delay reads 350.6 ps on placement estimates (the record of the
+first route).

@@ -17,7 +17,22 @@ Run                         RTL         Stage reached                           
 ``checks_on_bad_inputs``    full        global placement                          n/a        n/a        n/a       n/a     n/a      n/a n/a
 ``place_full_01`` (earlier) full        detailed placement                        +25.4 ps   0          +250.5 ps +5.8 ps n/a      n/a 55.9% of 61,203 um2
 ``place_full_01``           full        detailed placement, equivalent to the RTL +36.8 ps   0          +253.0 ps +5.9 ps n/a      n/a 55.4% of 60,126 um2
+``cts_full_01`` (scratch)   full        clock tree, macro clocks on one leaf      n/a        n/a        n/a       failed  n/a      n/a n/a
+``cts_full_01`` (scratch)   full        clock tree, repaired at SS and FF         +26.5 ps   0          +243.4 ps +10 ps  n/a      n/a n/a
+``route_full_01`` (scratch) full        detailed route, fill, GDS                 +50.3 ps   0          +261.7 ps +9.5 ps 0        0   n/a
+``cts_full_01``             current     clock tree, repaired at SS and FF         +33.2 ps   0          +254.4 ps +0.6 ps n/a      n/a n/a
+``route_full_01``           current     detailed route, fill, GDS, extracted      +34.8 ps   0          +233.0 ps +5.7 ps 0        0   56.4% of 60,126 um2
+``signoff_pd_01``           current     sign-off slack, electrical, clocks        +31.3 ps   0          +248.0 ps -438 ps 0        n/a 56.4% of 60,126 um2
 =========================== =========== ========================================= ========== ========== ========= ======= ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
 extra 10% late derate, not a placed timing.
+
+From the clock tree on, hold is the least hold slack at SS and FF, and
+figures after the detailed route come from the flow's own extraction. RTL
+"full" is the RTL before the realigner's nine-entry context queue and the
+packer's rework, built in a scratch folder; "current" is the RTL with them.
+Overflow 0 means no gcell edge short of tracks; the current global route has
+66 edges over the adjusted capacity, all with free tracks. DRC is the
+router's own check. The hold of ``signoff_pd_01`` is SHIFT's; FULL and LOW
+hold at +5.1 ps there (FF).

@@ -9,7 +9,7 @@ to the FTL. The block is one flat ASAP7 level, `heliotrope_sce`, with 20 SRAM
 macros, closed at 1.2 GHz (FULL) and 800 MHz (LOW) from one layout, with a
 100 MHz scan shift mode (SHIFT).
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
 The block is **not signed off**. It is synthesized and placed on its
 floorplan; the clock tree, routing, GDS and the full sign-off run are open.
