@@ -31,15 +31,27 @@ lint:
 clock-root:
 	BUILD_DIR=$(CURDIR)/build/clock_root tests/clock_root/run.sh
 
+# scan and threshold-voltage targets: $(call check_targets,DEF)
+check_targets = tclsh scripts/check_targets.tcl $(B)/reports/scan_chains.rpt $(1)
+
+targets-stitched: $(B)/scan_stitch.odb
+	$(call check_targets,$(B)/scan_stitch.def)
+
+targets-final: $(B)/final.odb
+	$(call check_targets,$(B)/final.def)
+
 # sign-off groups that need only the sources
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # constraints and taps on the placed design
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: ci-signoff ci-place ci-early flow-equiv flow-check clock-root four-state
+ci: ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state
 
-signoff:
-	signoff run $(CONFIG)
+# the whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own checks
+signoff: flow-layout
+	signoff run $(CONFIG); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+
+own-checks: scan-shift four-state clock-root flow-clock flow-check targets-final
