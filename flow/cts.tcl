@@ -1,5 +1,7 @@
 source flow/setup.tcl
-read_modes {FULL LOW} {ss ff}
+# SHIFT is among the tree builder's scenes, since scan_clk drives the APB tree and the core tree alike there and
+# the builder then brings the APB registers to the core's latency on the scan branch
+read_modes {FULL LOW SHIFT} {ss ff}
 set_routing_layers -signal M2-M7 -clock M5-M6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,6 +11,7 @@ set reports $env(FLOW_REPORTS)
 set root_cells {
   u_control.u_clock_root.u_gate_a.u_cell
   u_control.u_clock_root.u_gate_b.u_cell
+  u_control.u_clock_root.u_gate_scan.u_cell
   u_control.u_clock_root.u_core_or.u_cell
 }
 set pin_x 0
@@ -17,10 +20,53 @@ foreach port {clk_a clk_b} {
   set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / 2.0}]
 }
 set root_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 4.0}]
-set offset -2.0
+set offset -3.0
 foreach name $root_cells {
   place_inst -name $name -location [list [expr {$pin_x + $offset}] $root_y]
   set offset [expr {$offset + 1.5}]
+}
+
+# scan_clk enters at the west end and reaches the scan gate at the root through a port buffer and five repeaters
+# on the straight line between them; a repeater that falls on a macro moves to the macro's nearer edge
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [expr {[$scan_box xMax] / double($dbu) + 1.0}]
+set scan_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2.0 / $dbu}]
+insert_buffer -net scan_clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $scan_x $scan_y] \
+  -buffer_name scan_clock_port -net_name scan_clock_port
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set scan_gate_pin [get_pins u_control.u_clock_root.u_gate_scan.u_cell/CLK]
+set repeaters 5
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set share [expr {double($index) / ($repeaters + 1)}]
+  set x [expr {$scan_x + $share * ($pin_x - $scan_x)}]
+  set y [expr {$scan_y + $share * ($root_y - $scan_y)}]
+  foreach box $macro_boxes {
+    set bottom [expr {[$box yMin] / double($dbu) - 2.0}]
+    set top [expr {[$box yMax] / double($dbu) + 2.0}]
+    if {$x > [$box xMin] / double($dbu) - 2.0 && $x < [$box xMax] / double($dbu) + 2.0 && $y > $bottom && $y < $top} {
+      set y [expr {$y - $bottom < $top - $y ? $bottom : $top}]
+    }
+  }
+  insert_buffer -load_pins $scan_gate_pin -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name scan_clock_repeater -net_name scan_clock_repeater
+}
+
+# the enable synchronizers of the root are clocked by the ports ahead of the root and need no balance against
+# the core, so they leave the port nets while the tree is built and hang on buffers of their own afterwards
+set sync_clocks {}
+foreach port {clk_a clk_b} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      dict lappend sync_clocks $port $iterm
+      $iterm disconnect
+    }
+  }
 }
 
 # the macros' clock pins leave the net while the tree is built, so that the tree builder does not give them a
@@ -55,8 +101,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -max_skew 60 -apply_ndr none
 report_cts -out_file $reports/cts.rpt
 
-# the builder puts a buffer on each clock port for the synchronizers ahead of the root; without it the port
-# drives the root gate itself, which takes one buffer out of every path of the tree
+# the builder puts a buffer on each clock port ahead of the root gate; without it the port drives the root gate
+# itself, which takes one buffer out of every path of the tree
 set port_buffers {}
 foreach port {clk_a clk_b} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -69,6 +115,27 @@ foreach port {clk_a clk_b} {
 puts "cts: port buffers removed: $port_buffers"
 if {[llength $port_buffers]} {
   remove_buffers [get_cells $port_buffers]
+}
+
+# synchronizers back on their ports, through one buffer beside the root gates and one beside the flops
+dict for {port iterms} $sync_clocks {
+  set net [[$block findBTerm $port] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm connect $net
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL -location [list $pin_x [expr {$root_y - 1.0}]] \
+    -buffer_name clock_sync_port_$port -net_name clock_sync_port_$port
+  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]] \
+    -buffer_name clock_sync_$port -net_name clock_sync_$port
+  puts "cts: [llength $iterms] synchronizer flops of $port behind their own buffers"
 }
 
 # nets of the register tree one level above its leaves: behind the root, not behind a unit's clock gate, and
@@ -144,17 +211,17 @@ detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-foreach mode {FULL LOW} {
+foreach mode {FULL LOW SHIFT} {
   read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
 }
 estimate_parasitics -placement
 
-# setup at the slow corner, hold at both, with a margin for routing
+# setup at the slow corner, hold at both in every mode, with a margin for routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_stage cts {FULL LOW} {ss ff}
+report_stage cts {FULL LOW SHIFT} {ss ff}
 write_db $env(FLOW_OUT)

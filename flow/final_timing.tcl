@@ -6,9 +6,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 regsub {\.odb$} $env(FLOW_IN) .spef spef
 write_spef $spef
 
-# setup and hold at the slow corner, hold at the fast one, each corner with the extracted parasitics
+# setup and hold at the slow corner, hold at the fast one, each corner with the extracted parasitics; the port
+# delays are read again once every scene and the parasitics are in, since they count from each scene's mean
+# clock arrival
 set ::clock_tree_built 1
-read_modes {FULL LOW} {ss ff}
+read_modes {FULL LOW SHIFT} {ss ff}
 read_spef $spef
-report_stage final {FULL LOW} {ss ff}
+foreach mode {FULL LOW SHIFT} {
+  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+}
+report_stage final {FULL LOW SHIFT} {ss ff}
 report_clock_min_period

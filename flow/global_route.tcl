@@ -1,6 +1,12 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_modes {FULL LOW} {ss ff}
+read_modes {FULL LOW SHIFT} {ss ff}
+
+# the port delays count from each scene's mean clock arrival, which a mode's constraints find only once every
+# scene exists
+foreach mode {FULL LOW SHIFT} {
+  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+}
 set reports $env(FLOW_REPORTS)
 set block [ord::get_db_block]
 
@@ -57,5 +63,5 @@ if {$antennas != 0} {
   error "global_route: $antennas antenna violations"
 }
 
-report_stage global_route {FULL LOW} {ss ff}
+report_stage global_route {FULL LOW SHIFT} {ss ff}
 write_db $env(FLOW_OUT)

@@ -23,6 +23,7 @@ Run                         RTL         Stage reached                           
 ``cts_full_01``             current     clock tree, repaired at SS and FF         +33.2 ps   0          +254.4 ps +0.6 ps n/a      n/a n/a
 ``route_full_01``           current     detailed route, fill, GDS, extracted      +34.8 ps   0          +233.0 ps +5.7 ps 0        0   56.4% of 60,126 um2
 ``signoff_pd_01``           current     sign-off slack, electrical, clocks        +31.3 ps   0          +248.0 ps -438 ps 0        n/a 56.4% of 60,126 um2
+``route_full_02``           current     detailed route, SHIFT timed, extracted    +28.2 ps   0          +244.6 ps +5.9 ps 0        0   n/a
 =========================== =========== ========================================= ========== ========== ========= ======= ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
