@@ -1,10 +1,14 @@
 include = "signoff/heliotrope_sce.limits.toml"
 design = "design.json"
 
+# a run on a copy of the layout takes -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/heliotrope_sce.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth/heliotrope_sce.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
