@@ -66,9 +66,8 @@ if {$sce_mode eq "SHIFT"} {
 
   # scan ports outside SHIFT
   set static_inputs [concat $static_inputs [get_ports {scan_en scan_in[*]}]]
-  # scan_out carries chain data only in SHIFT, and nothing samples it in FULL or LOW, so the chain ends
-  # have no path to time there; the specification gives scan_out a budget in SHIFT alone
-  set_false_path -to [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
 
 # static and asynchronous inputs

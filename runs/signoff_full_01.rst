@@ -40,7 +40,10 @@ Causes and fixes
 The SHIFT hold misses and the missing port buffer are fixed by the second
 route (``route_full_02``): SHIFT joins the clock-tree builder's scenes, so the
 APB registers reach the core's latency, and scan_clk has a port buffer. The
-sdc fault is in the constraints: FULL and LOW gave scan_out an output delay of
-0 against the core clock, where the specification gives scan_out a budget in
-SHIFT alone. scan_out now has a false path in FULL and LOW, with its reason.
-The record row is written by the next run with ``--record``.
+sdc fault comes from a gap in the specification's limits: they give scan_out
+a budget in SHIFT alone, while the constrained check needs an output delay on
+every output in every mode. A false path to scan_out in FULL and LOW was
+tried in the run of the timing groups on the second route: the sdc check then
+passed, but the false path matched no path and constrained failed on the 16
+scan_out ports. The constraints keep the output delay of 0, and the item is
+listed as pending. The record row is written by the next run with ``--record``.

@@ -62,13 +62,6 @@ to = ["u_control.u_apb_registers.*"]
 reason = "presetn is synchronous to pclk by the interface, as the APB3 reset is, and resets the APB registers synchronously"
 
 [[crossing]]
-scheme = "other"
-from = ["u_control.u_apb_registers.*"]
-to = ["scan_out"]
-modes = ["FULL", "LOW"]
-reason = "the APB chain ends on an APB register; scan_out carries chain data only in SHIFT"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "the core reset and the power-on reset enter only the reset synchronizers"
