@@ -48,10 +48,12 @@ commit ec72d62, the flow's own extraction) unless a sign-off run is named.
 
 ## What is open
 
-- No whole sign-off run has been made on the second route. A run of the
-  timing groups on it was started with the constraint fix of scan_out; its
-  result, and the row of runs/signoff.csv that `--record` writes, are in the
-  run records if it finished.
+- No whole sign-off run has been made on the second route. Its timing groups
+  pass (slack in every mode and corner, clocks, electrical, crossings;
+  runs/signoff_route_02.rst, which also wrote runs/signoff.csv).
+- The sdc check fails on scan_out in FULL and LOW: the specification's limits
+  budget scan_out in SHIFT alone, while the constrained check needs an output
+  delay on every output (signoff/pending).
 - The post-tree insertion delay in LOW has only 10.3 ps of margin on
   placement estimates, and FULL setup has about 30 ps.
 - Three mutants survive, and no port shows them: a range-table bit that is
