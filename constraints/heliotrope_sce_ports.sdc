@@ -66,8 +66,15 @@ if {$sce_mode eq "SHIFT"} {
 
   # scan ports outside SHIFT
   set static_inputs [concat $static_inputs [get_ports {scan_en scan_in[*]}]]
-  set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+  # scan_mode is low in FULL and LOW, and each stitched chain reaches scan_out through an AND with it, so
+  # scan_out is constant and has no budget here. The low level is held at those AND inputs alone, because
+  # held at the port it would hold the pclk root gate's enable at 1, which passes no edge in static timing.
+  # The gates exist once the chains are stitched.
+  set scan_out_gate_pins [get_pins -quiet scan_out_gate_*/B]
+  if {[llength $scan_out_gate_pins] > 0} {
+    set_case_analysis 0 $scan_out_gate_pins
+  }
 }
 
 # static and asynchronous inputs

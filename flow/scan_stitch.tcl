@@ -292,6 +292,11 @@ if {![string match $apb_root_pattern [lindex $chains 0 0]]} {
   error "scan: no scan flop is clocked from the APB root ($apb_root_pattern)"
 }
 
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
 # a net that drives nothing goes, with its drivers and what in turn drove only them
 proc remove_unloaded {net} {
   global removed
@@ -317,7 +322,17 @@ proc remove_unloaded {net} {
   }
 }
 
-# stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out in place of its tie
+# stitch: scan_in to the first SI, each QN to the next SI, the last QN through an AND with scan_mode to
+# scan_out in place of its tie. The gate holds scan_out low outside scan mode, so that the functional modes
+# have no path to it and it does not toggle with the chain's last flop.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master eq "NULL"} {
+  error "scan: no AND2x2_ASAP7_75t_R for the scan_out gates"
+}
+set mode_net [[$block findBTerm scan_mode] getNet]
+if {$mode_net eq "NULL"} {
+  error "scan: scan_mode is not connected"
+}
 set removed {}
 set index 0
 foreach chain $chains {
@@ -342,18 +357,31 @@ foreach chain $chains {
   }
   set tie_net [$port_out getNet]
   $port_out disconnect
-  $port_out connect $previous
   remove_unloaded $tie_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $mode_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gate_net
+  $port_out connect $gate_net
+  lassign [port_location "scan_out\[$index\]"] port_x port_y
+  $gate setLocation [expr {max($port_x, [[$block getCoreArea] xMin])}] $port_y
+  $gate setPlacementStatus PLACED
   lset chains $index [list [lindex $chain 0] $flops]
   incr index
 }
 
-# each chain walked back from its scan_out
+# each chain walked back from its scan_out gate
 set stitched 0
 set index 0
 foreach chain $chains {
   set flops [lindex $chain 1]
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set gate [$block findInst "scan_out_gate_$index"]
+  if {$gate eq "NULL" || [[$gate findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]
+      || [[$gate findITerm B] getNet] ne $mode_net} {
+    error "scan: scan_out\[$index\] is not driven through its gate by scan_mode"
+  }
+  set net [[$gate findITerm A] getNet]
   for {set position [expr {[llength $flops] - 1}]} {$position >= 0} {incr position -1} {
     set inst [lindex $flops $position]
     if {[[$inst findITerm QN] getNet] ne $net} {
@@ -381,10 +409,6 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-proc port_location {name} {
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
 
 set longest [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]
 set channel [open $report_file w]
@@ -423,6 +447,7 @@ foreach entry $left_out {
 }
 puts $channel ""
 puts $channel "SE pins checked: $enable_checked, connected anew to scan_en: $enable_connected"
+puts $channel "scan_out gates: $chain_count AND2 with scan_mode, which hold scan_out low outside scan mode"
 puts $channel "cells removed with the ties of scan_out: [llength $removed]"
 foreach cell $removed {
   puts $channel "  $cell"
