@@ -22,7 +22,7 @@ Liberty             timing models at the slow and fast corners, one session each
 netlist             the final Verilog netlist, scan chains stitched
 SPEF                parasitics of the routed block at each corner
 SDC                 the constraints of FULL, LOW and SHIFT
-pin order           ``handoff/pin_order.txt``, generated from the placed DEF
+pin order           ``handoff/pin_order.txt``, generated from the routed DEF
 =================== =============================================================
 
 The timing models are written for FULL. They carry the constraints' 5%

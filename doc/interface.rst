@@ -365,6 +365,8 @@ that needs the core waits until the core has finished the interrupted one.
 
 ``scan_mode`` high stops ``clk_a``, ``clk_b`` and ``pclk`` at the clock roots
 and gives every flop to ``scan_clk``. It is raised only with the ports idle.
+``scan_out`` is low while ``scan_mode`` is low, and carries the last flop of
+each chain while it is high.
 An APB access whose setup phase falls while ``scan_mode`` is high is never
 answered, and the APB master abandons it.
 

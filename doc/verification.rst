@@ -181,7 +181,9 @@ Not checked
 * A command whose later source range reads a destination unit of an earlier
   program unit of the same command is not run, because the outcome depends on
   when that unit's map update is accepted.
-* ``scan_out`` and SHIFT are left to the scan shift simulation.
+* Shifting in SHIFT is left to the scan shift simulation. The bench checks
+  only that ``scan_out`` is low at every core edge outside scan mode and holds
+  still while ``scan_mode`` stops the clocks.
 
 Results
 ~~~~~~~

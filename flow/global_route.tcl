@@ -46,7 +46,8 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# sign-off's extraction has read hold up to 6 ps below the flow's after routing, on scan_in paths in SHIFT
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # slews that the timing repair left over its limits
 repair_design

@@ -13,7 +13,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(FLOW_TOP),.lef .v .gds \
 
 .PHONY: handoff handoff-clean
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) handoff/pin_order.txt
 
 # abstract and netlist
 $(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF)/$(FLOW_TOP).v &: $(B)/final.odb flow/handoff.tcl
@@ -53,6 +53,11 @@ $(HANDOFF)/$(FLOW_TOP).gds: $(B)/final.gds
 	@echo "handoff: $@"
 	@mkdir -p $(HANDOFF)
 	@cp $< $@
+
+# pin order of the routed block for the neighbours' floorplans, kept in the repository
+handoff/pin_order.txt: $(B)/final.def scripts/pin_order.tcl
+	@echo "handoff: $@"
+	@tclsh scripts/pin_order.tcl $< $@
 
 handoff-clean:
 	rm -rf $(HANDOFF)

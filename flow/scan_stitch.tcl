@@ -326,8 +326,9 @@ proc remove_unloaded {net} {
 # scan_out in place of its tie. The gate holds scan_out low outside scan mode, so that the functional modes
 # have no path to it and it does not toggle with the chain's last flop.
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-if {$gate_master eq "NULL"} {
-  error "scan: no AND2x2_ASAP7_75t_R for the scan_out gates"
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$gate_master eq "NULL" || $buffer_master eq "NULL"} {
+  error "scan: no AND2x2_ASAP7_75t_R or BUFx2_ASAP7_75t_R for the scan_out gates"
 }
 set mode_net [[$block findBTerm scan_mode] getNet]
 if {$mode_net eq "NULL"} {
@@ -363,10 +364,18 @@ foreach chain $chains {
   [$gate findITerm B] connect $mode_net
   set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm Y] connect $gate_net
-  $port_out connect $gate_net
+
+  # the port buffer, which the flow's port buffering leaves out on a net that case analysis holds
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gate_net
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $port_out connect $port_net
   lassign [port_location "scan_out\[$index\]"] port_x port_y
-  $gate setLocation [expr {max($port_x, [[$block getCoreArea] xMin])}] $port_y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [expr {max($port_x, [[$block getCoreArea] xMin])}] $port_y
+    $inst setPlacementStatus PLACED
+  }
   lset chains $index [list [lindex $chain 0] $flops]
   incr index
 }
@@ -377,9 +386,12 @@ set index 0
 foreach chain $chains {
   set flops [lindex $chain 1]
   set gate [$block findInst "scan_out_gate_$index"]
-  if {$gate eq "NULL" || [[$gate findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set buffer [$block findInst "scan_out_buffer_$index"]
+  if {$gate eq "NULL" || $buffer eq "NULL"
+      || [[$buffer findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]
+      || [[$buffer findITerm A] getNet] ne [[$gate findITerm Y] getNet]
       || [[$gate findITerm B] getNet] ne $mode_net} {
-    error "scan: scan_out\[$index\] is not driven through its gate by scan_mode"
+    error "scan: scan_out\[$index\] is not driven through its buffer and gate by scan_mode"
   }
   set net [[$gate findITerm A] getNet]
   for {set position [expr {[llength $flops] - 1}]} {$position >= 0} {incr position -1} {
@@ -447,7 +459,8 @@ foreach entry $left_out {
 }
 puts $channel ""
 puts $channel "SE pins checked: $enable_checked, connected anew to scan_en: $enable_connected"
-puts $channel "scan_out gates: $chain_count AND2 with scan_mode, which hold scan_out low outside scan mode"
+puts $channel "scan_out gates: $chain_count AND2 with scan_mode, which hold scan_out low outside scan mode,\
+  each with a port buffer"
 puts $channel "cells removed with the ties of scan_out: [llength $removed]"
 foreach cell $removed {
   puts $channel "  $cell"

@@ -295,12 +295,20 @@ module heliotrope_sce_tb;
 
   // nothing at the ports moves while scan_mode holds every clock stopped
   bit freeze_check_on = 0;
-  wire [480:0] port_outputs = {cmd_ready, rreq_valid, rreq_data, mupd_valid, mupd_data, rret_ready, prog_valid,
-                               prog_data, prog_first, prog_last, apb_prdata, apb_pready, apb_pslverr, scan_out};
+  wire [464:0] port_outputs = {cmd_ready, rreq_valid, rreq_data, mupd_valid, mupd_data, rret_ready, prog_valid,
+                               prog_data, prog_first, prog_last, apb_prdata, apb_pready, apb_pslverr};
 
   always @(port_outputs) begin
     if (freeze_check_on)
       fail("an output changed while scan_mode held scan_clk and every other clock of the engine stopped");
+  end
+
+  // scan_out follows scan_mode, so it is held still from 1 ns after scan_mode rises
+  bit scan_out_settled = 0;
+
+  always @(scan_out) begin
+    if (freeze_check_on && scan_out_settled)
+      fail("scan_out changed while scan_mode held scan_clk and every other clock of the engine stopped");
   end
 
   // a rate switch that was taken while a header waited: follow the engine to the new clock
@@ -332,6 +340,8 @@ module heliotrope_sce_tb;
     // scan_mode stops the core clock, so the models stop with it
     if (models_frozen)
       return;
+    if (scan_out !== 16'h0)
+      fail($sformatf("scan_out is %h outside scan mode", scan_out));
     rst_now = rst_n;
     cycle++;
     cmd_transfer = cmd_valid && cmd_ready;
@@ -1250,6 +1260,8 @@ module heliotrope_sce_tb;
     models_frozen = 1;
     scan_mode = 1'b1;
     freeze_check_on = 1;
+    #1.0;
+    scan_out_settled = 1;
 
     // the access is abandoned after 40 pclk cycles, still in scan_mode, so the engine never sees it
     fork
@@ -1265,6 +1277,7 @@ module heliotrope_sce_tb;
                      end_time - start_time));
     repeat (2) @(posedge pclk);
     freeze_check_on = 0;
+    scan_out_settled = 0;
 
     // leave scan_mode in the high phase of the core clock, so the models resume at the engine's first edge
     if (model_low)
