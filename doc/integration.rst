@@ -121,4 +121,5 @@ SHIFT is entered with the ports idle by raising ``scan_mode``, which stops
 ``scan_clk``. ``scan_en`` high shifts the 16 chains between ``scan_in[i]``
 and ``scan_out[i]``. The chain members and their order are in the scan
 report of the flow, and the Heliotrope-SCE scan description gives the shift
-rule.
+rule. ``scan_out`` is held low while ``scan_mode`` is low, so the hand-off
+constraints of FULL and LOW give it no output delay.

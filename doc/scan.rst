@@ -26,7 +26,9 @@ is loaded with these inversions taken into account.
 ``scan_en`` reaches the shift enable of every scan flop through a buffer tree
 without inversion, and it is also the test enable of every data clock gate, so
 gated registers shift as well. ``scan_in`` and ``scan_out`` carry chain data
-only in SHIFT.
+only in SHIFT. The last flop of each chain reaches ``scan_out`` through an AND
+with ``scan_mode`` and a port buffer, both placed at the west edge, so
+``scan_out`` is low outside scan mode and FULL and LOW have no path to it.
 
 Chains
 ------
@@ -112,9 +114,10 @@ The stitch script writes ``scan_chains.rpt`` into the flow's report folder. It
 gives the chain count, the longest chain against the limit, a table of the
 chains (length, inversion, region, wire and clock root), the flops outside the
 chains with their reasons, the shift enables checked, the cells removed with
-the ties of ``scan_out``, and then every member, one line each, as chain,
-position and instance, from ``scan_in`` to ``scan_out``. This member list is
-the chain description for pattern generation and for the shift simulation.
+the ties of ``scan_out``, the ``scan_out`` gates, and then every member, one
+line each, as chain, position and instance, from ``scan_in`` to ``scan_out``.
+This member list is the chain description for pattern generation and for the
+shift simulation.
 
 The script stops with an error, and writes no database, if a chain is broken
 after stitching, if a flop is left unstitched, if a synchronizer first stage

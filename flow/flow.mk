@@ -39,7 +39,7 @@ stamp = mkdir -p $(dir $@); { sha256sum $(1); echo '$(2)' | sha256sum; } > $@.ne
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE flow-equiv flow-synth flow-floorplan flow-scan flow-pdn flow-global-place flow-place flow-picture \
-  flow-check ci-place flow-clean flow-cts flow-global-route flow-route flow-final flow-gds flow-timing flow-clock flow-layout
+  flow-check ci-place flow-clean flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-timing flow-clock flow-layout
 FORCE:
 
 # synthesis
@@ -83,11 +83,13 @@ $(eval $(call layout_step,place,flow/place.tcl,$(B)/scan_stitch.odb,$(SDC_FILES)
 $(eval $(call layout_step,cts,flow/cts.tcl,$(B)/place.odb,$(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call layout_step,global_route,flow/global_route.tcl,$(B)/cts.odb,$(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call layout_step,route,flow/route.tcl,$(B)/global_route.odb,$(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call layout_step,final,flow/final.tcl,$(B)/route.odb,))
+$(eval $(call layout_step,eco,flow/eco.tcl,$(B)/route.odb,$(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call layout_step,final,flow/final.tcl,$(B)/eco.odb,))
 
 flow-cts: $(B)/cts.odb
 flow-global-route: $(B)/global_route.odb
 flow-route: $(B)/route.odb
+flow-eco: $(B)/eco.odb
 flow-final: $(B)/final.odb
 flow-gds: $(B)/final.gds
 flow-timing: $(B)/reports/final_timing.rpt

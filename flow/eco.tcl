@@ -1,0 +1,63 @@
+source flow/setup.tcl
+set reports $env(FLOW_REPORTS)
+set block [ord::get_db_block]
+regsub {\.odb(\.tmp)?$} $env(FLOW_OUT) "" stem
+
+# timing of the routed wires in every mode at both corners; the port delays are read again once the scenes
+# and the parasitics are in, since they count from each scene's mean clock arrival
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.spef
+set ::clock_tree_built 1
+read_modes {FULL LOW SHIFT} {ss ff}
+read_spef $stem.spef
+foreach mode {FULL LOW SHIFT} {
+  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+}
+report_stage eco_before {FULL LOW SHIFT} {ss ff}
+
+# placement and masters before the repair, to find the nets that it touches
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+
+# hold after routing. Sign-off's own extraction has read hold up to 7 ps below this session's on short
+# scan_in paths in SHIFT, so the routed block keeps 12 ps at FF.
+set_routing_layers -signal M2-M7 -clock M5-M6
+global_route -start_incremental
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+
+# every net of an added, resized or moved cell is routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# the router's own check of the finished wires; each marker in its report starts with "violation type"
+detailed_route -check_only -output_drc $reports/eco_drc_check.rpt
+set channel [open $reports/eco_drc_check.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations left"
+write_db $env(FLOW_OUT)
