@@ -48,36 +48,32 @@ synchronizer stage or on a flop that drives an output port. The first and
 last flops of each chain become port registers of ``scan_in`` and
 ``scan_out``.
 
-The chains of the stitch of the first full placement (12,081 scan flops) are
-listed below. The wire figure is the sum of the Manhattan distances between
-consecutive flops and to both ports.
+The chains of the stitch of the third route (11,645 scan flops, the layout
+that passes sign-off) are listed below. The wire figure is the sum of the
+Manhattan distances between consecutive flops and to both ports.
 
 ===== ============= ====== ============= ==================== ===========
 Chain Clock root    Length scan_out      Region (x, um)       Wire (um)
 ===== ============= ====== ============= ==================== ===========
-0     APB           58     not inverted  76.0 to 97.7         281
-1     core          802    not inverted  13.6 to 39.5         1,471
-2     core          801    inverted      39.6 to 61.7         1,366
-3     core          802    not inverted  61.8 to 78.9         1,351
-4     core          801    inverted      78.9 to 107.3        1,802
-5     core          802    not inverted  107.3 to 148.3       1,885
-6     core          801    inverted      148.3 to 176.6       1,477
-7     core          802    not inverted  176.6 to 230.5       2,344
-8     core          801    inverted      230.7 to 261.2       2,021
-9     core          802    not inverted  261.2 to 269.8       1,598
-10    core          801    inverted      269.8 to 277.3       1,685
-11    core          802    not inverted  277.3 to 296.3       1,868
-12    core          801    inverted      296.5 to 339.3       1,980
-13    core          802    not inverted  339.3 to 389.8       1,982
-14    core          801    inverted      389.8 to 433.0       2,209
-15    core          802    not inverted  433.0 to 462.1       2,045
+0     APB           58     not inverted  64.9 to 122.3        389
+1     core          772    not inverted  13.6 to 36.9         1,400
+2     core          773    inverted      36.9 to 57.2         1,326
+3     core          772    not inverted  57.2 to 76.4         1,341
+4     core          773    inverted      76.5 to 106.2        1,908
+5     core          772    not inverted  106.2 to 141.0       2,015
+6     core          773    inverted      141.0 to 158.6       1,532
+7     core          772    not inverted  158.7 to 195.0       1,604
+8     core          773    inverted      195.1 to 258.5       2,354
+9     core          772    not inverted  258.5 to 267.5       1,596
+10    core          773    inverted      267.5 to 275.6       1,679
+11    core          772    not inverted  275.6 to 284.3       1,580
+12    core          773    inverted      284.3 to 335.9       2,167
+13    core          772    not inverted  336.1 to 390.5       2,050
+14    core          773    inverted      390.5 to 435.1       2,370
+15    core          772    not inverted  435.1 to 476.3       2,238
 ===== ============= ====== ============= ==================== ===========
 
-The specification allows 800 flops in a chain. The core domain holds 12,023
-scan flops, 23 more than its 15 chains can take, so the core chains hold 801
-and 802 flops and the limit is not met. The stitch script still stitches the
-chains, so that the flow goes on, and reports the miss. It is met once the core
-domain holds at most 12,000 scan flops.
+The specification allows 800 flops in a chain, and the longest holds 773.
 
 Flops outside the chains
 ------------------------

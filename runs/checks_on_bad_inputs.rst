@@ -62,3 +62,19 @@ insertion limit tightened to 300 ps                1      ``FAIL FULL insertion 
 On the current RTL the report after the clock tree fails on its own: LOW's
 insertion delay reads 350.6 ps on placement estimates (the record of the
 first route).
+
+scan_out checks of the stitch and the testbench
+-----------------------------------------------
+
+========================================================== ====== =================================================================
+Bad input                                                  Exit   Report line
+========================================================== ====== =================================================================
+stitch with each gate's ``scan_mode`` input on the chain    1      ``scan: scan_out[0] is not driven through its buffer and gate by scan_mode``
+end (scratch copy of the stitch script)
+gate-level bench on the ungated netlist of                  1      ``ERROR 77.917 ns cycle 0: scan_out is b4f3 outside scan mode``,
+``route_full_02`` (sign-off's gatesim group)                       and all 10 runs of the final netlist fail
+========================================================== ====== =================================================================
+
+The stitch check ran on the global placement of ``route_full_03``, and the
+bench at commit 1e68fd8 with ``-D layout`` pointing at the second route's
+build.

@@ -8,23 +8,28 @@ detailed routing run. Runs marked placeholder had a scratch stand-in for the
 realigner, which had not been written yet, so their cell counts and timing are
 not the design's.
 
-=========================== =========== ========================================= ========== ========== ========= ======= ======== === ======================
-Run                         RTL         Stage reached                             WNS FULL   TNS FULL   WNS LOW   Hold    Overflow DRC Area
-=========================== =========== ========================================= ========== ========== ========= ======= ======== === ======================
-``grid_m6_to_mesh``         placeholder power grid failed                         n/a        n/a        n/a       n/a     n/a      n/a n/a
-``sdc_presetn``             placeholder synthesis                                 -1278.7 ps -17,146 ps n/a       n/a     n/a      n/a 29,922 um2 with macros
-``early_constraints_01``    placeholder placement, early sign-off failed          n/a        n/a        n/a       n/a     n/a      n/a n/a
-``checks_on_bad_inputs``    full        global placement                          n/a        n/a        n/a       n/a     n/a      n/a n/a
-``place_full_01`` (earlier) full        detailed placement                        +25.4 ps   0          +250.5 ps +5.8 ps n/a      n/a 55.9% of 61,203 um2
-``place_full_01``           full        detailed placement, equivalent to the RTL +36.8 ps   0          +253.0 ps +5.9 ps n/a      n/a 55.4% of 60,126 um2
-``cts_full_01`` (scratch)   full        clock tree, macro clocks on one leaf      n/a        n/a        n/a       failed  n/a      n/a n/a
-``cts_full_01`` (scratch)   full        clock tree, repaired at SS and FF         +26.5 ps   0          +243.4 ps +10 ps  n/a      n/a n/a
-``route_full_01`` (scratch) full        detailed route, fill, GDS                 +50.3 ps   0          +261.7 ps +9.5 ps 0        0   n/a
-``cts_full_01``             current     clock tree, repaired at SS and FF         +33.2 ps   0          +254.4 ps +0.6 ps n/a      n/a n/a
-``route_full_01``           current     detailed route, fill, GDS, extracted      +34.8 ps   0          +233.0 ps +5.7 ps 0        0   56.4% of 60,126 um2
-``signoff_pd_01``           current     sign-off slack, electrical, clocks        +31.3 ps   0          +248.0 ps -438 ps 0        n/a 56.4% of 60,126 um2
-``route_full_02``           current     detailed route, SHIFT timed, extracted    +28.2 ps   0          +244.6 ps +5.9 ps 0        0   n/a
-=========================== =========== ========================================= ========== ========== ========= ======= ======== === ======================
+=========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
+Run                         RTL         Stage reached                             WNS FULL   TNS FULL   WNS LOW   Hold     Overflow DRC Area
+=========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
+``grid_m6_to_mesh``         placeholder power grid failed                         n/a        n/a        n/a       n/a      n/a      n/a n/a
+``sdc_presetn``             placeholder synthesis                                 -1278.7 ps -17,146 ps n/a       n/a      n/a      n/a 29,922 um2 with macros
+``early_constraints_01``    placeholder placement, early sign-off failed          n/a        n/a        n/a       n/a      n/a      n/a n/a
+``checks_on_bad_inputs``    full        global placement                          n/a        n/a        n/a       n/a      n/a      n/a n/a
+``place_full_01`` (earlier) full        detailed placement                        +25.4 ps   0          +250.5 ps +5.8 ps  n/a      n/a 55.9% of 61,203 um2
+``place_full_01``           full        detailed placement, equivalent to the RTL +36.8 ps   0          +253.0 ps +5.9 ps  n/a      n/a 55.4% of 60,126 um2
+``cts_full_01`` (scratch)   full        clock tree, macro clocks on one leaf      n/a        n/a        n/a       failed   n/a      n/a n/a
+``cts_full_01`` (scratch)   full        clock tree, repaired at SS and FF         +26.5 ps   0          +243.4 ps +10 ps   n/a      n/a n/a
+``route_full_01`` (scratch) full        detailed route, fill, GDS                 +50.3 ps   0          +261.7 ps +9.5 ps  0        0   n/a
+``cts_full_01``             current     clock tree, repaired at SS and FF         +33.2 ps   0          +254.4 ps +0.6 ps  n/a      n/a n/a
+``route_full_01``           current     detailed route, fill, GDS, extracted      +34.8 ps   0          +233.0 ps +5.7 ps  0        0   56.4% of 60,126 um2
+``signoff_pd_01``           current     sign-off slack, electrical, clocks        +31.3 ps   0          +248.0 ps -438 ps  0        n/a 56.4% of 60,126 um2
+``route_full_02``           current     detailed route, SHIFT timed, extracted    +28.2 ps   0          +244.6 ps +5.9 ps  0        0   n/a
+``signoff_full_02``         current     whole sign-off of route_full_02, failed   +28.3 ps   0          +244.5 ps +8.2 ps  0        0   56.6% of 60,126 um2
+``route_full_03`` (a)       current     scan_out gated, sign-off failed           +35.3 ps   0          +262.1 ps +5.5 ps  0        0   n/a
+``route_full_03`` (b)       current     scan_out buffered, sign-off failed        +54.1 ps   0          +270.3 ps +5.9 ps  0        0   n/a
+``route_full_03``           current     hold ECO, fill, GDS, extracted            +54.2 ps   0          +270.3 ps +14.8 ps 0        0   n/a
+``route_full_03`` sign-off  current     whole sign-off, SIGNOFF PASS              +57.2 ps   0          +273.5 ps +14.0 ps 0        0   56.8% of 60,126 um2
+=========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
 extra 10% late derate, not a placed timing.
@@ -37,3 +42,6 @@ Overflow 0 means no gcell edge short of tracks; the current global route has
 66 edges over the adjusted capacity, all with free tracks. DRC is the
 router's own check. The hold of ``signoff_pd_01`` is SHIFT's; FULL and LOW
 hold at +5.1 ps there (FF).
+
+Rows named sign-off, and ``signoff_full_02``, give sign-off's own figures
+from its extraction; the others give the flow's.
