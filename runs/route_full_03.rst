@@ -117,3 +117,16 @@ figures and are estimates, and every path through a macro rests on typical
 timing views with a 10% derate. The DRC deck ran on 133 of the die's 663
 windows, as sign-off draws them, and 71,896 markers fall in the 15 rules that
 stock blocks break too.
+
+Clean rebuild
+-------------
+
+``make signoff`` was run on a clean checkout of commit 3d82928, with an empty
+build folder and an empty home folder. It rebuilt the layout with the same
+figures (skew 48.3 ps, insertion 312.8 and 314.4 ps), ended in ``SIGNOFF PASS
+heliotrope_sce: 28 passed`` with the record check matching runs/signoff.csv
+(19 of 19 items), and every project check passed: the scan shift, the
+four-state simulation, the clock-root bench, the clock report, the floorplan
+check and the targets (SLVT 7.1% of 46,181 cells). It took 21 minutes. The
+lock check had no locked limits to compare outside the project's workspace and
+did not apply there; the runs in the workspace passed it.

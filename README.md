@@ -12,8 +12,9 @@ macros, closed at 1.2 GHz (FULL) and 800 MHz (LOW) from one layout, with a
 ![routed layout](runs/layout.png)
 
 The routed block passes the whole sign-off: `signoff run` ends in SIGNOFF PASS
-with 28 checks in FULL, LOW and SHIFT, and every project check passes. The
-RTL is frozen. The figures below come from that run (`runs/route_full_03.rst`,
+with 28 checks in FULL, LOW and SHIFT, and every project check passes. Both
+held for `make signoff` run from a clean checkout of commit 3d82928 with an
+empty build folder (21 minutes). The RTL is frozen. The figures below come from that run (`runs/route_full_03.rst`,
 layout of commit 79ff62d, figures in runs/signoff.csv) unless another run is
 named.
 
@@ -34,7 +35,7 @@ named.
 | Release of the head slot | within 9 cycles | 6 cycles (assertion on every uncontended release) | reorder buffer, commit b0567dd |
 | Outline | 4:1, 53% starting utilization | 501.390 x 125.280 um, 52.9% | runs/rtl_freeze.rst |
 | Placed instances | about 50,000 | 46,181 cells, 9,717 taps, 20 macros | sign-off, route_full_03 |
-| SLVT share | at most 35% of instances | 7.2% of the placed cells | targets check, route_full_02 |
+| SLVT share | at most 35% of instances | 7.1% of 46,181 placed cells | targets check, route_full_03 |
 | Scan | 16 chains of at most 800 flops | 16 chains, longest 773, APB on its own | scan report, route_full_03 |
 | Static IR drop | 3% per rail (estimate) | 2.10% (14.7 mV) | sign-off, route_full_03 |
 | DRC, LVS | clean | pass (the kit's stock markers aside) | sign-off, route_full_03 |
