@@ -128,5 +128,5 @@ heliotrope_sce: 28 passed`` with the record check matching runs/signoff.csv
 (19 of 19 items), and every project check passed: the scan shift, the
 four-state simulation, the clock-root bench, the clock report, the floorplan
 check and the targets (SLVT 7.1% of 46,181 cells). It took 21 minutes. The
-lock check had no locked limits to compare outside the project's workspace and
-did not apply there; the runs in the workspace passed it.
+lock check did not apply in that checkout's location and passed in the runs
+above.
