@@ -18,20 +18,26 @@ View                Content
 =================== =============================================================
 GDS                 the merged layout, kit cells included
 LEF                 abstract of the block, with its pins and obstructions
-Liberty             timing models at the slow and fast corners, one session each
+Liberty             timing models of FULL and LOW at the slow and fast corners,
+                    one session each
 netlist             the final Verilog netlist, scan chains stitched
 SPEF                parasitics of the routed block at each corner
 SDC                 the constraints of FULL, LOW and SHIFT
 pin order           ``handoff/pin_order.txt``, generated from the routed DEF
+reports             setup, hold, slew, capacitance and period reports of every
+                    mode at SS, TT and FF, the static drop of each rail, the
+                    clock tree report and the verdict with all figures, from the
+                    last whole sign-off run in ``build/signoff``
 =================== =============================================================
 
-The timing models are written for FULL. They carry the constraints' 5%
+The timing models of FULL are timed against ``clk_a`` and those of LOW against
+``clk_b``. SHIFT has no timing model. The models carry the constraints' 5%
 derates and the 10% on the macros, so a chip that derates the block's cells
 again counts them twice. The model writer leaves out exceptions that end at
-inner pins, so the crossing bounds are not in the models. The mode
-constraints take the port budgets from the mean clock arrival with the helper
-``at_mean_arrival`` of the sign-off command (``/opt/signoff/sdc.tcl``), which a
-tool that reads them must also read.
+inner pins, so the crossing bounds are not in the models. The mode constraints
+take the port budgets from the mean clock arrival with the helper
+``at_mean_arrival`` of the sign-off command (``/opt/signoff/sdc.tcl``), which
+a tool that reads them must also read.
 
 Pins
 ----

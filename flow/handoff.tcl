@@ -77,7 +77,8 @@ if {[info exists env(HANDOFF_CORNER)]} {
   read_sdc $env(HANDOFF_SDC)
   read_spef $env(HANDOFF_SPEF)
   report_checks -path_delay min_max -format end -digits 1
-  write_timing_model -library_name ${design}_$corner -cell_name $design $env(HANDOFF_LIB)
+  set mode $env(HANDOFF_MODE)
+  write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $env(HANDOFF_LIB)
 
-  puts "timing model $corner: [count_lines $env(HANDOFF_LIB) {^\s*pin\s*\(}] pins"
+  puts "timing model $mode $corner: [count_lines $env(HANDOFF_LIB) {^\s*pin\s*\(}] pins"
 }

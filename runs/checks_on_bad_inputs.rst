@@ -78,3 +78,13 @@ gate-level bench on the ungated netlist of                  1      ``ERROR 77.91
 The stitch check ran on the global placement of ``route_full_03``, and the
 bench at commit 1e68fd8 with ``-D layout`` pointing at the second route's
 build.
+
+Hand-off reports (``make handoff``)
+-----------------------------------
+
+=========================================================== ====== =================================================================
+Bad input                                                   Exit   Report line
+=========================================================== ====== =================================================================
+sign-off folder of a ``--only bench`` run                   1      ``handoff_reports: the run in ... is PARTIAL, not a whole run``
+no sign-off folder                                          1      ``handoff_reports: no sign-off run in /nonexistent; run make signoff first``
+=========================================================== ====== =================================================================

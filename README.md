@@ -74,7 +74,7 @@ steps. `build/` must be a link to a folder outside the checkout.
 | `make ci` | the CI checks: sign-off's lock, design, bench, coverage and mutants; the flow through global placement with its constraint, macro and supply checks; early sign-off on the placed DEF; equivalence of the placed netlist with the RTL; the floorplan, scan and SLVT checks; the clock-root bench and the four-state simulation |
 | `make flow-layout` | synthesis to GDS, with the hold ECO on the routed database, pictures and timing reports |
 | `make signoff` | the layout from the sources, the whole sign-off run, then every project check |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order |
+| `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, Liberty of FULL and LOW, netlist, SPEF, SDC, the pin order and the sign-off's timing and IR reports |
 | `make model` | the two release-protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
