@@ -83,11 +83,13 @@ Check                           Rule
 valid and ready                 ``rreq_``, ``mupd_`` and ``prog_`` hold valid and every
                                 data bit (``prog_first``, ``prog_last`` included) until
                                 the transfer
-core reset                      from the third core clock edge after ``rst_n`` falls
-                                until it rises, ``cmd_ready``, ``rret_ready``,
-                                ``rreq_valid``, ``prog_valid`` and ``mupd_valid`` are
-                                low; a transfer at the first two edges counts as
-                                taken before the reset
+core reset                      ``cmd_ready``, ``rret_ready``, ``rreq_valid``,
+                                ``prog_valid`` and ``mupd_valid`` are low at each core
+                                clock edge that comes two edges after an edge with
+                                ``rst_n`` low, that is from the third edge after
+                                ``rst_n`` falls to the second edge after it rises; a
+                                transfer at the first two edges counts as taken
+                                before the reset
 clock of the mode               the five valid and ready outputs change only on an
                                 edge of the core clock of the mode
 read requests                   unit, mask and ``OLD`` as predicted, reserved bits 0,

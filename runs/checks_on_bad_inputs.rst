@@ -88,3 +88,13 @@ Bad input                                                   Exit   Report line
 sign-off folder of a ``--only bench`` run                   1      ``handoff_reports: the run in ... is PARTIAL, not a whole run``
 no sign-off folder                                          1      ``handoff_reports: no sign-off run in /nonexistent; run make signoff first``
 =========================================================== ====== =================================================================
+
+Core reset closure (testbench)
+------------------------------
+
+The testbench checks that every port is closed at each core clock edge that
+comes two edges after an edge with ``rst_n`` low. On a scratch copy whose
+reset synchronizers keep their first stage unchanged while the power-on
+reset is asserted, every one of the 10 RTL runs fails with ``port open at a
+core clock edge two edges after rst_n was low: cmd_ready 1 ... rret_ready 1``
+at cycle 28. The unchanged design passes all 10 runs.

@@ -212,6 +212,8 @@ module heliotrope_sce_tb;
   bit core_in_reset = 0;
   int reset_count = 0;
   int edges_since_fall = 0;
+  bit rst_one_edge_ago = 1;
+  bit rst_two_edges_ago = 1;
   longint reset_fall_cycle = 0;
   bit previous_rreq_valid = 0;
   bit previous_rreq_transfer = 0;
@@ -403,6 +405,14 @@ module heliotrope_sce_tb;
       first_command_after_reset = -1;
     end
     rst_previous = rst_now;
+
+    // the synchronizer holds the reset for two edges after rst_n rises, so every port is closed at an edge
+    // if rst_n was low two edges before it
+    if (!rst_two_edges_ago && (cmd_ready || rreq_valid || rret_ready || prog_valid || mupd_valid))
+      fail($sformatf("port open at a core clock edge two edges after rst_n was low: cmd_ready %0d rreq_valid %0d rret_ready %0d prog_valid %0d mupd_valid %0d",
+                     cmd_ready, rreq_valid, rret_ready, prog_valid, mupd_valid));
+    rst_two_edges_ago = rst_one_edge_ago;
+    rst_one_edge_ago = rst_now;
 
     if (cmd_transfer && first_command_after_reset < 0 && reset_release_cycle >= 0)
       first_command_after_reset = cycle - reset_release_cycle;

@@ -54,9 +54,14 @@ verification description gives both.
 - Power and IR drop rest on the specification's macro power figures, and
   every path through a macro on the macros' typical timing views with a 10%
   derate, so those results are estimates.
-- Three mutants survive, and no port shows them: a range-table bit that is
-  never read, the power-on reset of the first core-reset synchronizer stage,
-  and the reset value of a count-valid flag whose count is then 0.
+- Three of the 30 drawn mutants survive, and no port shows them: a constant
+  pad bit of the range-table entry, written and never read; the power-on
+  reset of the first core-reset synchronizer stage, which loads the inverted
+  `rst_n`, high throughout a power-on reset, on every core clock edge anyway;
+  and the reset value of `copied_valid`, whose count is 0 after a reset. The
+  bench's check that every port stays closed through the second edge after
+  `rst_n` rises came from the second one, and catches the variant of it that
+  keeps `first` unchanged during the power-on reset.
 - The hold ECO repaired 22 endpoints with 1,096 buffers; the sign-off hold
   margin is 14 ps at FF. The flow reads hold on short scan_in paths up to
   7 ps above sign-off, and the cause was not traced.
