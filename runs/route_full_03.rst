@@ -130,3 +130,11 @@ four-state simulation, the clock-root bench, the clock report, the floorplan
 check and the targets (SLVT 7.1% of 46,181 cells). It took 21 minutes. The
 lock check did not apply in that checkout's location and passed in the runs
 above.
+
+Final run
+---------
+
+``make signoff`` at commit 7b9dcf0, after the testbench's added reset check
+and the hand-off changes, on the same layout: ``SIGNOFF PASS heliotrope_sce:
+29 passed`` (the lock check included), the record check 19 of 19 items, and
+every project check passed, in 15 minutes.
