@@ -22,26 +22,26 @@ runs/signoff.csv) unless another run is named.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, FULL | no violation | +57.2 ps | sign-off, route_full_03 |
-| Setup at SS with 5% OCV, LOW | no violation | +273.5 ps | sign-off, route_full_03 |
-| Setup in SHIFT | no violation | +637.2 ps | sign-off, route_full_03 |
-| Hold at SS and FF, every mode | no violation | +14.0 ps at FF, +38.8 ps at SS | sign-off, route_full_03 |
-| Clock skew, FULL and LOW | 80 ps | 48.3 ps | clock report, route_full_03 |
-| Insertion delay, FULL and LOW | 350 ps | 312.8 and 314.4 ps | clock report, route_full_03 |
-| Port registers about their mean | 30 ps | 16.8 ps (sign-off's port skew 18.9 ps) | clock report and sign-off, route_full_03 |
-| Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload`) | sign-off, route_full_03 |
+| Setup at SS with 5% OCV, FULL | no violation | +57.2 ps | sign-off, route_full_03, commit 7b9dcf0 |
+| Setup at SS with 5% OCV, LOW | no violation | +273.5 ps | sign-off, route_full_03, commit 7b9dcf0 |
+| Setup in SHIFT | no violation | +637.2 ps | sign-off, route_full_03, commit 7b9dcf0 |
+| Hold at SS and FF, every mode | no violation | +14.0 ps at FF, +38.8 ps at SS | sign-off, route_full_03, commit 7b9dcf0 |
+| Clock skew, FULL and LOW | 80 ps | 48.3 ps | clock report, route_full_03, commit 7b9dcf0 |
+| Insertion delay, FULL and LOW | 350 ps | 312.8 and 314.4 ps | clock report, route_full_03, commit 7b9dcf0 |
+| Port registers about their mean | 30 ps | 16.8 ps (sign-off's port skew 18.9 ps) | clock report and sign-off, route_full_03, commit 7b9dcf0 |
+| Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload`) | sign-off, route_full_03, commit 7b9dcf0 |
 | Rate switch | within 10 clk_b cycles | 8.97 cycles, worst of 40 seeds | clock-root bench, commit da9dbb1 |
 | Narrowest pulse at the clock root | at least 416.667 ps | 416.667 ps | clock-root bench, commit da9dbb1 |
 | Release of the head slot | within 9 cycles | 6 cycles (assertion on every uncontended release) | reorder buffer, commit b0567dd |
-| Outline | 4:1, 53% starting utilization | 501.390 x 125.280 um, 52.9% | runs/rtl_freeze.rst |
-| Placed instances | about 50,000 | 46,181 cells, 9,717 taps, 20 macros | sign-off, route_full_03 |
-| SLVT share | at most 35% of instances | 7.1% of 46,181 placed cells | targets check, route_full_03 |
-| Scan | 16 chains of at most 800 flops | 16 chains, longest 773, APB on its own | scan report, route_full_03 |
-| Static IR drop | 3% per rail (estimate) | 2.10% (14.7 mV) | sign-off, route_full_03 |
-| DRC, LVS | clean | pass (the kit's stock markers aside) | sign-off, route_full_03 |
-| Testbench | every run passes | 10 of 10 runs, on the RTL and both netlists | sign-off, route_full_03 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off, route_full_03 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | sign-off, route_full_03 |
+| Outline | 4:1, 53% starting utilization | 501.390 x 125.280 um, 52.9% | RTL freeze, commit 729b469 (runs/rtl_freeze.rst) |
+| Placed instances | about 50,000 | 46,181 cells, 9,717 taps, 20 macros | sign-off, route_full_03, commit 7b9dcf0 |
+| SLVT share | at most 35% of instances | 7.1% of 46,181 placed cells | targets check, route_full_03, commit 7b9dcf0 |
+| Scan | 16 chains of at most 800 flops | 16 chains, longest 773, APB on its own | scan report, route_full_03, commit 7b9dcf0 |
+| Static IR drop | 3% per rail (estimate) | 2.10% (14.7 mV) | sign-off, route_full_03, commit 7b9dcf0 |
+| DRC, LVS | clean | pass (the kit's stock markers aside) | sign-off, route_full_03, commit 7b9dcf0 |
+| Testbench | every run passes | 10 of 10 runs, on the RTL and both netlists | sign-off, route_full_03, commit 7b9dcf0 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off, route_full_03, commit 7b9dcf0 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | sign-off, route_full_03, commit 7b9dcf0 |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` (24) and
 `bench_max_release_latency` (146) in runs/signoff.csv measure other spans
