@@ -313,6 +313,73 @@ Ports               Edge    Position
 ``scan_clk``        west
 =================== ======= ==================================================
 
+Outline
+~~~~~~~
+
+The outline was derived once, on the netlist of the frozen RTL (29,989
+synthesized cells, 5,199.8 um\ :sup:`2` of cells and 26,306.2 um\ :sup:`2` of
+macros), and is fixed since. The core area is the area of cells, macros and
+an estimate of the taps divided by 0.53. A 4:1 die with a core margin of
+2.16 um on every side and that core area is then rounded down to whole rows
+(0.27 um) and sites (0.054 um). That core was narrower than the macro row with
+its channels and gaps (493.02 um) and 2 um at each end, so it was widened to
+the row at 4:1, which gives the block's outline:
+
+===================== ===========================================
+Figure                Value
+===================== ===========================================
+die                   501.390 x 125.280 um, 62,814 um\ :sup:`2`
+core                  497.070 x 120.960 um (448 rows)
+starting utilization  52.9% of the core, taps included
+logic band            35.88 um under the macro row and its halo
+===================== ===========================================
+
+The floorplan script takes these figures as given and stops if the macro row
+and 2 um at each end no longer fit the core width, or if the band under the
+macros and their 1.08 um halo is less than 30 um high. The specification's
+limits hold the die area to at most 62,815 um\ :sup:`2`.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a late functional fix can be made in
+the metal layers alone. A fix in this design is most often a changed
+condition in a state machine, an enable, a select between two values or a
+register added to a control path, so each cluster holds the gates that such
+a fix needs:
+
+=============== ======= ==========================================================
+Cell            Count   Use
+=============== ======= ==========================================================
+INVx2           4       polarity, and the select's complement of a 2:1 select
+NAND2x1         3       conditions
+NOR2x1          3       conditions
+AOI22x1         2       and-or conditions, two levels in one cell
+OAI22x1         2       or-and conditions, two levels in one cell
+AO22x1          2       2:1 select with one inverter (the kit has no MUX2)
+BUFx2           2       repeating a rerouted net
+SDFHx1          2       a state bit or a pipeline stage
+=============== ======= ==========================================================
+
+Twenty-four clusters of these 20 cells give 480 spare cells, 1.0% of the
+46,181 standard cells placed in the first signed-off layout. They are spread
+over the units in proportion to their logic: 2 at the control block at the
+west end, 4 under the command unit's macros, 6 under the west half of the
+reorder row, 6 for the realigner between the middle of the reorder row and
+the middle of the packer row, 4 under the rest of the packer row and 2 at the
+map update logic at the east end. Each cluster is packed into a few rows,
+alternately at a quarter and at 60% of the band's height, so that a fix finds
+a spare within about 20 um of the logic it changes.
+
+Every spare input, the flops' clock pins included, is held low by a tie cell
+of its cluster (at most 10 inputs to a tie cell), and every spare output is
+left open. The spares are inserted and fixed before global placement, and the
+repairs may not size, move or use them. The spare flops have no clock, so
+they hold no state that a test could load or observe, and they are on no
+scan chain. They are listed with the reason among the flops outside the
+chains in the scan report, and the flow's own constraint check accepts their
+clock pins, and only theirs, as unclocked.
+
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
 M6, with M5 over every macro to reach its M4 supply pins, and a mesh on M8 and
 M9, whose M9 straps are the block's supply pins. The static drop limit is 3%

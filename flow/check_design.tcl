@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report $env(FLOW_REPORTS)/check_design.rpt
 set faults {}
+set notes {}
 
 # constraints of each mode
 foreach mode {FULL LOW SHIFT} {
@@ -28,9 +29,21 @@ foreach mode {FULL LOW SHIFT} {
   set channel [open $setup_file]
   set text [string trim [read $channel]]
   close $channel
-  if {$text ne ""} {
-    lappend faults "check_setup $mode: [lindex [split $text \n] 0]"
+
+  # the spare flops have their clock pins tied low, so only their clock pins may be unclocked
+  set heading ""
+  set spares 0
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      set heading unclocked
+    } elseif {$heading eq "unclocked" && [regexp {^\s+spare_\w+_flop_\d+/CLK$} $line]} {
+      incr spares
+    } else {
+      lappend faults "check_setup $mode: $line"
+      set heading ""
+    }
   }
+  lappend notes "check_setup $mode: $spares unclocked clock pins, all of spare flops"
 }
 
 # macros
@@ -102,6 +115,9 @@ foreach net {VDD VSS} {
 set channel [open $report w]
 foreach fault $faults {
   puts $channel "FAIL $fault"
+}
+foreach note $notes {
+  puts $channel "note: $note"
 }
 puts $channel [format "%d faults: constraints of FULL, LOW and SHIFT, %d macros, supplies of %d instances" \
   [llength $faults] [llength $macros] [llength [$block getInsts]]]

@@ -20,21 +20,13 @@ set row_height 0.27
 set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_pitch 50.0
-set tap_area [expr {0.108 * $row_height}]
 
-# core area at 53% utilization
-set utilization 0.53
-set core_margin 2.16
-set core_area_target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area_target / 4.0)}]
-set tap_estimate [expr {($height / $row_height) * (4.0 * $height / $tap_pitch + 1) * $tap_area}]
-set core_area_target [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-
-# die of 4:1
-set m $core_margin
-set die_height [expr {(10.0 * $m + sqrt(100.0 * $m * $m - 16.0 * (4.0 * $m * $m - $core_area_target))) / 8.0}]
-set core_height [expr {floor(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {floor((4.0 * $die_height - 2 * $m) / $site_width) * $site_width}]
+# the outline frozen with the RTL; the specification's floorplan section derives it at 53% and 4:1
+set die_width 501.390
+set die_height 125.280
+set m 2.16
+set core_width 497.070
+set core_height 120.960
 
 # macro row
 set channel 8.0
@@ -140,19 +132,26 @@ foreach item $row {
   }
 }
 
-# a core too narrow for the row grows, still at 4:1; the west ports and the map update logic sit in the band,
-# so the ends need only a little room
+# the row, its halos and the logic band under it must fit the frozen core
 set least_margin 2.0
-if {$core_width < $row_width + 2 * $least_margin} {
-  set core_width [expr {ceil(($row_width + 2 * $least_margin) / $site_width) * $site_width}]
-  set die_height [expr {($core_width + 2 * $m) / 4.0}]
-  set core_height [expr {floor(($die_height - 2 * $m) / $row_height) * $row_height}]
+set least_band 30.0
+set tallest 0.0
+foreach item $row {
+  set tallest [expr {max($tallest, [[[$block findInst [lindex $item 0]] getMaster] getHeight] / double($dbu))}]
 }
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, row of macros %.2f um" \
-  $die_width $die_height $core_width $core_height $row_width]
+set band [expr {$core_height - $tallest - $halo}]
+if {$row_width + 2 * $least_margin > $core_width} {
+  error [format "floorplan: the macro row of %.2f um and its margins do not fit the core width of %.3f um" \
+    $row_width $core_width]
+}
+if {$band < $least_band} {
+  error [format "floorplan: the logic band under the row is %.2f um high, under %.1f um" $band $least_band]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.1f%% of the core before taps" \
+  $cell_area $macro_area [expr {100.0 * $utilization}]]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, row of macros %.2f um, band %.2f um" \
+  $die_width $die_height $core_width $core_height $row_width $band]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] -site asap7sc7p5t

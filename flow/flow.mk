@@ -38,7 +38,7 @@ LAYOUT_COMMON := flow/setup.tcl
 stamp = mkdir -p $(dir $@); { sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE flow-equiv flow-synth flow-floorplan flow-scan flow-pdn flow-global-place flow-place flow-picture \
+.PHONY: FORCE flow-equiv flow-synth flow-floorplan flow-scan flow-pdn flow-spares flow-global-place flow-place flow-picture \
   flow-check ci-place flow-clean flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-timing flow-clock flow-layout
 FORCE:
 
@@ -77,7 +77,8 @@ ROUTE_THREADS := 8
 $(eval $(call layout_step,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call layout_step,scan,flow/scan_swap.tcl,$(B)/floorplan.odb,))
 $(eval $(call layout_step,pdn,flow/pdn.tcl,$(B)/scan.odb,))
-$(eval $(call layout_step,global_place,flow/global_place.tcl,$(B)/pdn.odb,$(SDC_FILES)))
+$(eval $(call layout_step,spares,flow/spares.tcl,$(B)/pdn.odb,))
+$(eval $(call layout_step,global_place,flow/global_place.tcl,$(B)/spares.odb,$(SDC_FILES)))
 $(eval $(call layout_step,scan_stitch,flow/scan_stitch.tcl,$(B)/global_place.odb,))
 $(eval $(call layout_step,place,flow/place.tcl,$(B)/scan_stitch.odb,$(SDC_FILES)))
 $(eval $(call layout_step,cts,flow/cts.tcl,$(B)/place.odb,$(SDC_FILES),$(ROUTE_THREADS)))
@@ -145,6 +146,7 @@ $(B)/final.png: $(B)/final.odb flow/picture.tcl
 flow-floorplan: $(B)/floorplan.odb
 flow-scan: $(B)/scan.odb
 flow-pdn: $(B)/pdn.odb
+flow-spares: $(B)/spares.odb
 flow-global-place: $(B)/global_place.odb
 flow-place: $(B)/place.odb $(B)/place.png $(B)/reports/check_floorplan.rpt
 

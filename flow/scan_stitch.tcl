@@ -93,7 +93,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [lindex [net_source [[$inst findITerm CLK] getNet]] 0]
-  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend left_out "[$inst getName] ([$master getName]): spare flop for a metal-only change, with no clock and\
+      every input tied low, so it holds no state that a test could load or observe"
+  } elseif {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     dict lappend scan_flops $clock $inst
   } elseif {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
     lappend left_out "[$inst getName] ([$master getName], clock from $clock): asynchronous reset,\

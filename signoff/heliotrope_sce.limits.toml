@@ -109,3 +109,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 990
+
+# outline at 53% starting utilization, 4:1, fixed at RTL freeze (501.390 x 125.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 62815
