@@ -368,8 +368,9 @@ west end, 4 under the command unit's macros, 6 under the west half of the
 reorder row, 6 for the realigner between the middle of the reorder row and
 the middle of the packer row, 4 under the rest of the packer row and 2 at the
 map update logic at the east end. Each cluster is packed into a few rows,
-alternately at a quarter and at 60% of the band's height, so that a fix finds
-a spare within about 20 um of the logic it changes.
+alternately at 55% and 85% of the band's height, next to the logic that
+gathers under the macro row. Along the band, every point of a unit's span is
+then within about 15 um of one of its clusters.
 
 Every spare input, the flops' clock pins included, is held low by a tie cell
 of its cluster (at most 10 inputs to a tie cell), and every spare output is

@@ -97,7 +97,7 @@ flow-timing: $(B)/reports/final_timing.rpt
 flow-clock: $(B)/reports/clock_cts.rpt $(B)/reports/clock_final.rpt
 
 # the clock checks come last, so that a miss still leaves the routed block, its GDS and its timing to read
-flow-layout: flow-place flow-gds flow-timing $(B)/final.png
+flow-layout: flow-place flow-gds flow-timing $(B)/final.png $(B)/units.png $(B)/routing.png
 	@$(MAKE) --no-print-directory -k flow-clock
 
 # skew, insertion delay and the port registers' spread at SS in FULL and LOW: after the tree on placement
@@ -142,6 +142,17 @@ $(B)/final.png: $(B)/final.odb flow/picture.tcl
 	@FLOW_DEF=$(B)/final.def FLOW_PNG=$(B)/final_small.png FLOW_PNG_WIDTH=1200 \
 	  $(call openroad_cmd,flow/picture.tcl,$(B)/logs/final_picture_small.log) > /dev/null 2>&1 \
 	  || { tail -20 $(B)/logs/final_picture_small.log; exit 1; }
+
+# pictures of the routed block for the README: cells by unit with the clock tree, and wires by layer
+$(B)/units.png: $(B)/final.odb flow/picture_placed.py
+	@echo "picture: $@"
+	@FLOW_DEF=$(B)/final.def FLOW_PNG=$@ $(PYTHON_EXE) flow/picture_placed.py > $(B)/logs/picture_units.log 2>&1 \
+	  || { tail -20 $(B)/logs/picture_units.log; exit 1; }
+
+$(B)/routing.png: $(B)/final.odb flow/picture_placed.py
+	@echo "picture: $@"
+	@FLOW_DEF=$(B)/final.def FLOW_PNG=$@ FLOW_PICTURE_VIEW=routing $(PYTHON_EXE) flow/picture_placed.py \
+	  > $(B)/logs/picture_routing.log 2>&1 || { tail -20 $(B)/logs/picture_routing.log; exit 1; }
 
 flow-floorplan: $(B)/floorplan.odb
 flow-scan: $(B)/scan.odb

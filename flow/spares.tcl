@@ -140,7 +140,7 @@ proc place_cell {inst corner_x corner_y} {
   error "spares: no room for [$inst getName] near [expr {$corner_x / 1000.0}] [expr {$corner_y / 1000.0}] um"
 }
 
-# clusters: spread along each unit's span, alternately low and high in the band
+# clusters: spread along each unit's span, alternately in the middle and the top of the band, where the logic is
 set spare_count 0
 set tie_count 0
 set flop_count 0
@@ -149,7 +149,7 @@ dict for {unit count} $unit_clusters {
   lassign [dict get $spans $unit] low high
   for {set number 0} {$number < $count} {incr number} {
     set x [expr {$low + ($number + 0.5) * ($high - $low) / $count}]
-    set y [expr {$core_south + (($index % 2 == 0) ? 0.25 : 0.6) * $band_height}]
+    set y [expr {$core_south + (($index % 2 == 0) ? 0.55 : 0.85) * $band_height}]
     incr index
     set corner_x [expr {round($x * $dbu / $site) * $site}]
     set corner_y [lindex $row_ys 0]

@@ -9,7 +9,15 @@ to the FTL. The block is one flat ASAP7 level, `heliotrope_sce`, with 20 SRAM
 macros, closed at 1.2 GHz (FULL) and 800 MHz (LOW) from one layout, with a
 100 MHz scan shift mode (SHIFT).
 
-![routed layout](runs/layout.png)
+![placed cells by unit, with the clock tree, spare cells and pins](runs/layout_units.png)
+
+The picture shows the routed database with its cells coloured by unit, the
+clock tree between its buffers and the spare cells along the logic band; the
+wires by layer are in runs/layout_routing.png. Both are drawn by
+flow/picture_placed.py from the flow's final DEF at commit a13e442 and later.
+
+The layout is being re-closed with a fixed outline and spare cells. The
+figures below are those of the last signed-off layout, before that change.
 
 The routed block passes the whole sign-off: `make signoff` at commit 7b9dcf0
 ends in SIGNOFF PASS with 29 checks in FULL, LOW and SHIFT, and every project
