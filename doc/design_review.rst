@@ -32,7 +32,8 @@ First review
        Such a read waits until every earlier command's map updates have been
        accepted. The packer sends a partly filled program unit at the end of a
        command.
-     - Bench run ``test=unaligned``, checked against the reference model
+     - Bench run ``test=unaligned``, checked against the reference model.
+       Faults ``r1_old_read_no_wait`` and ``r1_no_old_read``
    * - R2
      - The four reorder pairs span about 166 um west of the central gap. With
        three transport stages each way the first beat reaches the realigner
@@ -52,7 +53,8 @@ First review
      - Only the 512-bit data banks follow the phase bit. Protection macros are
        read on demand, and a write waits in a two-word queue while a read is
        served.
-     - Bench run ``test=workload`` (``beats_per_kcycle`` at least 990)
+     - Bench run ``test=workload`` (``beats_per_kcycle`` at least 990).
+       Fault ``r3_pi_on_phase``
    * - R4
      - 128 one-block ranges in consecutive LBAs cost 128 map-unit reads for
        2,048 data beats out.
@@ -68,7 +70,7 @@ First review
      - The core reset never closes a clock gate. The reset synchronizer's
        output gates every valid and ready output.
      - Bench run ``test=reset``, four-state simulation of the outputs after
-       reset
+       reset. Fault ``r5_reset_closes_gate``
    * - R6
      - The rate selection lived in both reset domains. A core reset alone in
        LOW moved the core to ``clk_a``, and an APB reset alone reset the
@@ -76,7 +78,7 @@ First review
      - serious
      - One selection flop, loaded only by an accepted switch and reset only by
        the power-on reset, read back through a synchronizer.
-     - Bench run ``test=rate``
+     - Bench run ``test=rate``. Fault ``r6_select_reset_by_presetn``
    * - R7
      - The idle flag reached the APB clock 5 to 10 ns late, so a switch could
        be accepted after a descriptor had started.
@@ -85,7 +87,7 @@ First review
        checks its own idle state and only then moves the selection. The access
        waits for the answer and ends with an error when the core is busy.
      - Bench run ``test=rate`` (switch racing a descriptor, switch right after
-       the APB reset), clock-root bench
+       the APB reset), clock-root bench. Fault ``r7_switch_without_idle``
    * - R8
      - With eight requests outstanding across a core reset, an old return
        landed in a new slot and later commands in that slot copied stale
@@ -93,7 +95,9 @@ First review
      - serious
      - The tag carries a generation bit that survives the core reset and
        toggles at each. See also S1.
-     - Bench run ``test=reset``
+     - Bench run ``test=reset``, and ``test=errors`` for a return of the
+       other generation. Faults ``r8_tag_without_generation`` and
+       ``r8_generation_not_compared``
    * - R9
      - The pulse limit was written as 416 ps, which is not half the 1.2 GHz
        period, and 1 ps resolution cannot represent ``clk_a``.
@@ -149,7 +153,8 @@ Second review
        core reset. A slot is not reused while its old return is outstanding,
        and a return to a stale slot is dropped.
      - Bench run ``test=reset`` (two core resets before the old returns
-       arrive), release-protocol model
+       arrive), release-protocol model. Fault
+       ``s1_flags_cleared_by_core_reset``
    * - S2
      - After a core reset in mid-descriptor the next range beat is decoded as
        a header, and after a core reset in mid-program-unit the backend joins
@@ -159,7 +164,7 @@ Second review
        arrives after a core reset. ``prog_first`` marks the first beat of a
        program unit, and the backend abandons an unfinished unit when it sees
        one.
-     - Bench run ``test=reset``
+     - Bench run ``test=reset``. Fault ``s2_range_beat_as_header``
    * - S3
      - A map update is accepted before its program unit has reached the
        backend. A later core reset loses the unit while the FTL already maps
@@ -167,7 +172,8 @@ Second review
      - serious
      - The map updates of a program unit are sent only after its last beat
        has been accepted.
-     - Check on every map update in every bench run
+     - Check on every map update in every bench run. Fault
+       ``s3_update_before_prog_last``
    * - S4
      - A host write to block 0 of a map unit whose blocks 4 to 7 are being
        copied is overwritten by the engine's merged update.
@@ -185,7 +191,8 @@ Second review
      - serious
      - The assertion of a core reset alone is synchronized to the core clock.
        Asynchronous assertion is kept for the power-on reset only.
-     - Bench run ``test=reset``, crossing check of the reset
+     - Bench run ``test=reset``, crossing check of the reset. Fault
+       ``s5_core_reset_not_synchronized``
    * - S6
      - Case analysis that holds ``scan_mode`` and ``scan_en`` stops ``pclk``
        in FULL and LOW and ``scan_clk`` in SHIFT at the clock gates, so their

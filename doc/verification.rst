@@ -136,7 +136,9 @@ Run                             Content
                                 application tag and reference tag errors, the 0xFFFF escape,
                                 ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
                                 and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
-                                and a return of no request (``STATUS.PROTOCOL``)
+                                a return of no request (``STATUS.PROTOCOL``), and a return of
+                                the other generation sent ahead of the read that holds its
+                                slot, which must be dropped
 ``+test=reset +seed=6``         ``rst_n`` alone with every slot outstanding, a return on the
                                 port and a header held through the reset; a header in the
                                 first cycle after the reset; two core resets before the old
@@ -183,6 +185,10 @@ Not checked
 * A command whose later source range reads a destination unit of an earlier
   program unit of the same command is not run, because the outcome depends on
   when that unit's map update is accepted.
+* ``STATUS.PROTOCOL`` is left unchecked after a return of the other
+  generation for a slot whose read is outstanding. The interface sets it for
+  a tag that names no outstanding request at all, and does not say whether
+  such a tag names the slot's outstanding request. The design does not set it.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -235,3 +241,55 @@ Each of these was seen to fail on a bad input: the clock-root bench on a copy
 without the closed-side condition (pulses down to 4 ps), the four-state
 simulation on a copy without the reset of ``prog_valid``, and the shift
 simulation on a netlist with two flops' shift inputs swapped.
+
+Planted faults
+--------------
+
+Each serious functional finding of the Heliotrope-SCE design review has a
+planted fault that puts the failing case back into the RTL. A fault is a
+patch in ``tests/faults`` whose first lines name the finding. Sign-off's
+faults check applies it to its own copy of the project, runs the bench there
+and requires the run below to fail, so the RTL of the project is never
+changed. The findings R2, R10 and S6 concern layout and timing, and S4 is a
+rule that the FTL keeps, so they have no fault.
+
+=================================== ======= ===================================== =============================
+Fault                               Finding Behaviour planted                     Run that fails
+=================================== ======= ===================================== =============================
+``r1_old_read_no_wait``             R1      an old-contents read does not wait    ``+test=unaligned +seed=3``
+                                            for earlier map updates
+``r1_no_old_read``                  R1      no old-contents read of a partly      ``+test=unaligned +seed=3``
+                                            covered destination map unit
+``r3_pi_on_phase``                  R3      the reorder protection macro is read  ``+test=workload``
+                                            only in read cycles of the data banks
+``r5_reset_closes_gate``            R5      ``rst_n`` closes the ``clk_a`` and    ``+test=reset +seed=6``
+                                            ``clk_b`` root gates
+``r6_select_reset_by_presetn``      R6      ``presetn`` alone resets the rate     ``+test=rate +seed=8``
+                                            selection
+``r7_switch_without_idle``          R7      a rate switch is taken without the    ``+test=rate +seed=8``
+                                            core's idle check
+``r8_tag_without_generation``       R8      requests carry ``GEN`` 0 and returns  ``+test=reset +seed=6``
+                                            are not compared by generation
+``r8_generation_not_compared``      R8      returns are not compared by           ``+test=errors +seed=5``
+                                            generation
+``s1_flags_cleared_by_core_reset``  S1      the outstanding and stale flags are   ``+test=reset +seed=6``
+                                            cleared by the core reset
+``s2_range_beat_as_header``         S2      a range beat is taken as a header     ``+test=reset +seed=6``
+                                            while a header is expected
+``s3_update_before_prog_last``      S3      map updates are released by the       every run
+                                            first beat of their program unit
+``s5_core_reset_not_synchronized``  S5      ``rst_n`` asserts the core reset      ``+test=reset +seed=6``
+                                            asynchronously
+=================================== ======= ===================================== =============================
+
+The outstanding and stale flags of S1 already keep every old return out of a
+reused slot, so the generation compare of the reorder buffer shows at the
+ports only for a return of the other generation while the slot's own read is
+outstanding. The errors run sends such a return for that reason.
+
+Sign-off's faults check (``--only faults``, on the commit that added the
+faults and the bench change with the return of the other generation) caught
+all twelve faults, and the clean copy passed every run. Four of the failing
+runs end on an assertion inside the design, after the bench's own errors.
+The same tree gave 27 of 30 mutants caught, 20 of 20 in control logic, with
+the three survivors listed above, 99.7% of lines and 99.5% of branches.

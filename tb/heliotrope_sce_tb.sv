@@ -173,6 +173,7 @@ module heliotrope_sce_tb;
   failure_t record;
   int reject_state = 0;
   bit protocol_expected = 0;
+  bit protocol_unchecked = 0;
   int expected_commands = 0;
   int expected_blocks = 0;
   int expected_dropped = 0;
@@ -186,6 +187,7 @@ module heliotrope_sce_tb;
     int error_beat;
     bit stale;
     bit bogus;
+    bit other_generation;
   endclass
 
   class received_unit;
@@ -612,6 +614,7 @@ module heliotrope_sce_tb;
     entry.error_beat = rng.range(0, RETURN_BEATS - 1);
     entry.stale = 0;
     entry.bogus = 0;
+    entry.other_generation = 0;
     pending.push_back(entry);
   endfunction
 
@@ -631,8 +634,10 @@ module heliotrope_sce_tb;
       return;
     if (current_return.stale)
       expected_dropped++;
-    if (current_return.bogus)
+    if (current_return.bogus && !current_return.other_generation)
       protocol_expected = 1;
+    if (current_return.other_generation)
+      protocol_unchecked = 1;
     last_return_cycle = cycle;
     foreach (pending[index]) begin
       if (pending[index] == current_return) begin
@@ -729,6 +734,7 @@ module heliotrope_sce_tb;
     record_valid = 0;
     reject_state = 0;
     protocol_expected = 0;
+    protocol_unchecked = 0;
     expected_commands = 0;
     expected_blocks = 0;
     expected_dropped = 0;
@@ -927,6 +933,8 @@ module heliotrope_sce_tb;
     logic [31:0] status_care;
     status = {28'h0, protocol_expected, reject_state == 1, record_valid, 1'b1};
     status_care = (reject_state == 2) ? 32'h0000_000B : 32'h0000_000F;
+    if (protocol_unchecked)
+      status_care[3] = 1'b0;
     expect_register(REG_STATUS, status, status_care, {label, " STATUS"});
     if (record_valid) begin
       expect_register(REG_ERR_LBA_LO, 32'(record.lba), 32'hFFFF_FFFF, {label, " ERR_LBA_LO"});
@@ -964,6 +972,7 @@ module heliotrope_sce_tb;
     record_valid = 0;
     reject_state = 0;
     protocol_expected = 0;
+    protocol_unchecked = 0;
   endtask
 
   task automatic set_prchk_mask(input logic [2:0] mask);
@@ -1583,6 +1592,13 @@ module heliotrope_sce_tb;
     check_registers("return of no request");
     clear_errors();
     check_registers("after ERR_CLEAR of PROTOCOL");
+
+    // a return of the other generation for a slot whose read is outstanding is dropped, and the read's own
+    // return still fills the slot
+    inject_other_generation(64'h6_0600, 64'h7_0E00);
+    wait_quiet("return of the other generation");
+    check_registers("return of the other generation");
+    clear_errors();
   endtask
 
   function automatic void inject_bogus_return();
@@ -1596,8 +1612,31 @@ module heliotrope_sce_tb;
     entry.error_beat = 0;
     entry.stale = 1;
     entry.bogus = 1;
+    entry.other_generation = 0;
     pending.push_back(entry);
   endfunction
+
+  // a return of the other generation, sent ahead of the read that holds its slot
+  task automatic inject_other_generation(input longint source, input longint dest);
+    read_return entry;
+    hold_returns = 1;
+    queue_copy(dest, source, 16);
+    while (pending.size() == 0)
+      @(model_tick);
+    entry = new;
+    entry.tag = {~pending[0].tag[4], pending[0].tag[3:0]};
+    entry.unit = 0;
+    for (int index = 0; index < UNIT_BLOCKS; index++)
+      entry.blocks[index] = fresh_block(index, 78);
+    entry.error = 0;
+    entry.error_beat = 0;
+    entry.stale = 1;
+    entry.bogus = 1;
+    entry.other_generation = 1;
+    pending.push_front(entry);
+    return_order = ORDER_IN;
+    hold_returns = 0;
+  endtask
 
   // every slot outstanding: the backend holds its returns until the engine has eight reads out
   task automatic fill_slots(input longint source, input longint dest);
