@@ -37,10 +37,12 @@ Chain 0 holds the APB domain, the flops clocked from the APB clock root (the
 APB registers and their synchronizers), so no chain crosses from the core tree
 to the APB tree. Chains 1 to 15 hold the core domain and are numbered from west
 to east. The core flops are divided along the strip into 15 regions of equal
-flop count. Within a region the chain runs east through the lower half and back
-west through the upper half, column by column, so that both of its ends lie at
-the west side of the region, nearest the scan ports on the west edge of the
-block.
+flop count. Within a region the flops of each clock gate stay together,
+because each gate drives a subtree of its own and a shift hop between two
+subtrees meets tens of ps of skew, which costs hold buffers. The gates' groups
+in the lower half of the region run east and those in the upper half back
+west, each column by column, so that both ends of the chain lie at the west
+side of the region, nearest the scan ports on the west edge of the block.
 
 A synchronizer's first stage is always followed in its chain by its own second
 stage, so that it drives that stage alone, and no chain starts or ends on a
@@ -102,6 +104,11 @@ Flops                                       Reason
 No scan flop of the kit has a reset pin, and the enable synchronizers of the
 root gates are clocked by ``clk_a`` and ``clk_b`` ahead of the root, so these
 flops stay out.
+
+The 48 spare flops (``spare_*_flop_*``, two in each cluster of spare cells)
+are on no chain and are not counted in the chain lengths. They have no clock
+and every input tied low, so they hold no state that a test could load or
+observe. The stitch report lists them among the flops outside the chains.
 
 Stitch report
 -------------

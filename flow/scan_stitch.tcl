@@ -130,7 +130,24 @@ dict for {root flops} $scan_flops {
   }
 }
 
-# units to be placed in a chain: {x y ordinary flops}. A synchronizer's first stage is followed by its own
+# the clock gate or root cell that clocks a flop, found back through buffers and inverters
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set source [$driver getInst]
+    if {[cell_kind [$source getMaster]] ni {buffer inverter}} {
+      return [$source getName]
+    }
+    set net [first_input $source]
+  }
+  return none
+}
+
+# units to be placed in a chain: {x y ordinary flops gate}. A synchronizer's first stage is followed by its own
 # second stage, so that it drives that stage alone. Only an ordinary flop, one that is no synchronizer stage and
 # drives no port, may start or end a chain.
 set apb_root_pattern {*.u_apb_or.*}
@@ -160,7 +177,7 @@ dict for {root flops} $scan_flops {
     }
     set output [[$inst findITerm QN] getNet]
     set ordinary [expr {[llength $members] == 1 && ($output eq "NULL" || [llength [$output getBTerms]] == 0)}]
-    lappend units [list {*}[$inst getLocation] $ordinary $members]
+    lappend units [list {*}[$inst getLocation] $ordinary $members [clock_gate_of $inst]]
   }
   dict set domains $root $units
   dict set flop_counts $root [llength $flops]
@@ -239,16 +256,43 @@ proc serpentine {units east upward} {
   return [list [lmap entry $keyed {lindex $entry 2}] [expr {($columns % 2 == 1) == $upward}]]
 }
 
-# the lower half of a region eastward, the upper half back west, so that both ends lie at its west side
+# The flops of one clock gate stay together, because each gate has a subtree of its own and a hop between two
+# subtrees meets tens of ps of skew, which costs hold buffers. The gates' groups in the lower half of a region
+# run east and those in the upper half back west, so that both ends lie at its west side.
 proc order_region {units} {
-  set units [lsort -integer -index 1 $units]
-  set half [expr {[llength $units] / 2}]
+  set groups {}
+  foreach unit $units {
+    dict lappend groups [lindex $unit 4] $unit
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 0}]] / double($count)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 1}]] / double($count)}]
+    lappend keyed [list $x $y $members]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set lower {}
+  set upper {}
+  set done 0
+  foreach group $keyed {
+    if {$done < [llength $units] / 2} {
+      lappend lower $group
+    } else {
+      lappend upper $group
+    }
+    incr done [llength [lindex $group 2]]
+  }
   set ordered {}
   set upward 1
-  if {$half > 0} {
-    lassign [serpentine [lrange $units 0 $half-1] 1 1] ordered upward
+  foreach group [lsort -real -index 0 $lower] {
+    lassign [serpentine [lindex $group 2] 1 $upward] part upward
+    lappend ordered {*}$part
   }
-  set ordered [concat $ordered [lindex [serpentine [lrange $units $half end] 0 $upward] 0]]
+  foreach group [lsort -real -decreasing -index 0 $upper] {
+    lassign [serpentine [lindex $group 2] 0 $upward] part upward
+    lappend ordered {*}$part
+  }
 
   # the nearest ordinary flop to each end takes its place
   set index [lsearch -exact -index 2 $ordered 1]
