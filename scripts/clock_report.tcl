@@ -7,9 +7,10 @@ if {[info exists env(FLOW_CLOCK_LIMITS)]} {
   set limits [dict merge $limits $env(FLOW_CLOCK_LIMITS)]
 }
 
-# slow corner, clocks propagated; routed layouts bring their extracted parasitics
+# both corners, clocks propagated; routed layouts bring their extracted parasitics. The limits hold at each
+# corner, and the fast corner's mean arrival is what a neighbour balanced for hold must match.
 set ::clock_tree_built 1
-read_modes {FULL LOW} ss
+read_modes {FULL LOW} {ss ff}
 if {[info exists env(FLOW_SPEF)]} {
   read_spef $env(FLOW_SPEF)
 } else {
@@ -131,70 +132,73 @@ proc port_registers {} {
 set failed 0
 set lines {}
 foreach {mode clock} {FULL clk_a LOW clk_b} {
-  set scene ${mode}_ss
-  set sinks [tree_sinks $clock]
-  if {[llength $sinks] < 1000} {
-    lappend lines "FAIL $mode: only [llength $sinks] sinks found behind the root"
-    incr failed
-    continue
-  }
-
-  # arrivals at each sink: latest, earliest, and their midpoint as the port budgets count it
-  set latest 0.0
-  set latest_pin ""
-  set mids {}
-  foreach name $sinks {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
-        || ![string is double -strict $late] || ![string is double -strict $early]} {
-      lappend lines "FAIL $mode: no clock arrival at $name"
+  foreach corner {ss ff} {
+    set scene ${mode}_$corner
+    set label "$mode [string toupper $corner]"
+    set sinks [tree_sinks $clock]
+    if {[llength $sinks] < 1000} {
+      lappend lines "FAIL $label: only [llength $sinks] sinks found behind the root"
       incr failed
       continue
     }
-    dict set mids $name [expr {($early + $late) / 2.0}]
-    if {$late > $latest} {
-      set latest $late
-      set latest_pin $name
-    }
-  }
-  set ordered [lsort -real -stride 2 -index 1 $mids]
-  lassign [lrange $ordered 0 1] first_pin first
-  lassign [lrange $ordered end-1 end] last_pin last
-  set skew [expr {$last - $first}]
 
-  # port group about its mean
-  set group {}
-  foreach register [port_registers] {
-    foreach pin_name {CLK clk} {
-      if {[dict exists $mids $register/$pin_name]} {
-        dict set group $register [dict get $mids $register/$pin_name]
+    # arrivals at each sink: latest, earliest, and their midpoint as the port budgets count it
+    set latest 0.0
+    set latest_pin ""
+    set mids {}
+    foreach name $sinks {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
+      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+          || ![string is double -strict $late] || ![string is double -strict $early]} {
+        lappend lines "FAIL $label: no clock arrival at $name"
+        incr failed
+        continue
+      }
+      dict set mids $name [expr {($early + $late) / 2.0}]
+      if {$late > $latest} {
+        set latest $late
+        set latest_pin $name
       }
     }
-  }
-  if {[dict size $group] == 0} {
-    lappend lines "FAIL $mode: no port register found on the tree"
-    incr failed
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $group]] / [dict size $group]}]
-  set spread 0.0
-  set spread_pin ""
-  dict for {register time} $group {
-    if {abs($time - $mean) > $spread} {
-      set spread [expr {abs($time - $mean)}]
-      set spread_pin $register
-    }
-  }
+    set ordered [lsort -real -stride 2 -index 1 $mids]
+    lassign [lrange $ordered 0 1] first_pin first
+    lassign [lrange $ordered end-1 end] last_pin last
+    set skew [expr {$last - $first}]
 
-  foreach {name value limit detail} [list \
-    skew $skew [dict get $limits skew] "$first_pin [format %.1f $first] to $last_pin [format %.1f $last], [llength $sinks] sinks" \
-    insertion $latest [dict get $limits insertion] "latest arrival, at $latest_pin" \
-    port_group $spread [dict get $limits port_group] "[dict size $group] registers, mean [format %.1f $mean] ps, farthest $spread_pin"] {
-    set ok [expr {$value <= $limit}]
-    if {!$ok} {
-      incr failed
+    # port group about its mean
+    set group {}
+    foreach register [port_registers] {
+      foreach pin_name {CLK clk} {
+        if {[dict exists $mids $register/$pin_name]} {
+          dict set group $register [dict get $mids $register/$pin_name]
+        }
+      }
     }
-    lappend lines [format "%s %s %s %.1f ps, limit %s ps: %s" [expr {$ok ? "PASS" : "FAIL"}] $mode $name $value $limit $detail]
+    if {[dict size $group] == 0} {
+      lappend lines "FAIL $label: no port register found on the tree"
+      incr failed
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $group]] / [dict size $group]}]
+    set spread 0.0
+    set spread_pin ""
+    dict for {register time} $group {
+      if {abs($time - $mean) > $spread} {
+        set spread [expr {abs($time - $mean)}]
+        set spread_pin $register
+      }
+    }
+
+    foreach {name value limit detail} [list \
+      skew $skew [dict get $limits skew] "$first_pin [format %.1f $first] to $last_pin [format %.1f $last], [llength $sinks] sinks" \
+      insertion $latest [dict get $limits insertion] "latest arrival, at $latest_pin" \
+      port_group $spread [dict get $limits port_group] "[dict size $group] registers, mean [format %.1f $mean] ps, farthest $spread_pin"] {
+      set ok [expr {$value <= $limit}]
+      if {!$ok} {
+        incr failed
+      }
+      lappend lines [format "%s %s %s %.1f ps, limit %s ps: %s" [expr {$ok ? "PASS" : "FAIL"}] $label $name $value $limit $detail]
+    }
   }
 }
 
