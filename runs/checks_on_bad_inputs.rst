@@ -98,3 +98,13 @@ reset synchronizers keep their first stage unchanged while the power-on
 reset is asserted, every one of the 10 RTL runs fails with ``port open at a
 core clock edge two edges after rst_n was low: cmd_ready 1 ... rret_ready 1``
 at cycle 28. The unchanged design passes all 10 runs.
+
+Unclocked spare flops (constraint check of CI)
+----------------------------------------------
+
+The flow's constraint check accepts unclocked clock pins only where they
+belong to spare flops. A scratch copy of the check whose pattern matched no
+spare flop was run on the globally placed block of commit a13e442. It exited 1
+with 144 faults, ``check_setup FULL:   spare_command_0_flop_0/CLK`` the first
+of them (48 pins in each of the three modes). The unchanged check passes with
+a note of 48 spare clock pins in each mode.

@@ -29,6 +29,10 @@ Run                         RTL         Stage reached                           
 ``route_full_03`` (b)       current     scan_out buffered, sign-off failed        +54.1 ps   0          +270.3 ps +5.9 ps  0        0   n/a
 ``route_full_03``           current     hold ECO, fill, GDS, extracted            +54.2 ps   0          +270.3 ps +14.8 ps 0        0   n/a
 ``route_full_03`` sign-off  current     whole sign-off, SIGNOFF PASS              +57.2 ps   0          +273.5 ps +14.0 ps 0        0   56.8% of 60,126 um2
+``outline_spares_01`` (a)   current     whole sign-off, record failed             +40.4 ps   0          +257.7 ps +10.9 ps 0        0   56.8% of 60,126 um2
+``hold_causes_01``          current     scan order by gate, scratch, extracted    +40.7 ps   0          +256.9 ps +13.9 ps 0        0   n/a
+``outline_spares_01`` (b)   current     spares moved, scan order, extracted       +44.2 ps   0          +265.5 ps +15.4 ps 0        0   n/a
+``outline_spares_01`` (b)   current     whole sign-off, record failed             +49.3 ps   0          +266.2 ps +14.9 ps 0        0   56.3% of 60,126 um2
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
