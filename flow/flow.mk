@@ -39,7 +39,8 @@ stamp = mkdir -p $(dir $@); { sha256sum $(1); echo '$(2)' | sha256sum; } > $@.ne
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE flow-equiv flow-synth flow-floorplan flow-scan flow-pdn flow-spares flow-global-place flow-place flow-picture \
-  flow-check ci-place flow-clean flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-timing flow-clock flow-layout
+  flow-check ci-place flow-clean flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-timing flow-clock flow-layout \
+  correlate
 FORCE:
 
 # synthesis
@@ -84,7 +85,7 @@ $(eval $(call layout_step,place,flow/place.tcl,$(B)/scan_stitch.odb,$(SDC_FILES)
 $(eval $(call layout_step,cts,flow/cts.tcl,$(B)/place.odb,$(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call layout_step,global_route,flow/global_route.tcl,$(B)/cts.odb,$(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call layout_step,route,flow/route.tcl,$(B)/global_route.odb,$(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call layout_step,eco,flow/eco.tcl,$(B)/route.odb,$(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call layout_step,eco,flow/eco.tcl,$(B)/route.odb,$(SDC_FILES) $(B)/route.spef,$(ROUTE_THREADS)))
 $(eval $(call layout_step,final,flow/final.tcl,$(B)/eco.odb,))
 
 flow-cts: $(B)/cts.odb
@@ -115,13 +116,46 @@ $(B)/reports/clock_final.rpt: $(B)/final.spef scripts/clock_report.tcl $(LAYOUT_
 	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_final.log; exit $$status
 	@mv $@.tmp $@
 
-# timing of the routed block from the flow's own extraction
-$(B)/final.spef $(B)/reports/final_timing.rpt &: $(B)/final.odb flow/final_timing.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+# parasitics of the routed DEF by OpenROAD's extraction, which sign-off uses too
+$(B)/final.spef: $(B)/final.odb flow/extract.tcl
+	@echo "extract: $@"
+	@FLOW_DEF=$(B)/final.def FLOW_SPEF=$@.tmp $(call openroad_cmd,flow/extract.tcl,$(B)/logs/extract.log) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+# the same for the routed block ahead of the hold ECO
+$(B)/route.spef: $(B)/route.odb flow/extract.tcl
+	@echo "extract: $@"
+	@FLOW_DEF=$(B)/route.def FLOW_SPEF=$@.tmp $(call openroad_cmd,flow/extract.tcl,$(B)/logs/extract_route.log) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/extract_route.log; exit 1; }
+	@mv $@.tmp $@
+
+# timing of the routed block from those parasitics
+$(B)/reports/final_timing.rpt: $(B)/final.odb $(B)/final.spef flow/final_timing.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 	@echo "final_timing: $(B)/final.odb"
-	@FLOW_IN=$(B)/final.odb FLOW_REPORTS=$(B)/reports \
+	@FLOW_IN=$(B)/final.odb FLOW_SPEF=$(B)/final.spef FLOW_REPORTS=$(B)/reports \
 	  $(call layout_cmd,flow/final_timing.tcl,$(B)/logs/final_timing.log,$(ROUTE_THREADS)) > /dev/null 2>&1 \
 	  || { tail -20 $(B)/logs/final_timing.log; exit 1; }
 	@head -4 $(B)/reports/final_timing.rpt
+
+# sign-off's 20 worst setup and hold paths of each mode and corner, timed in the flow's session and, for their
+# stages, in one session a mode and corner on sign-off's parasitics: make correlate SIGNOFF_RUN=FOLDER
+CORRELATE := $(B)/correlate
+SIGNOFF_RUN ?= build/signoff/heliotrope_sce
+correlate: $(B)/final.spef
+	@test -d $(SIGNOFF_RUN)/timing || { echo "correlate: no sign-off run in $(SIGNOFF_RUN)"; exit 1; }
+	@rm -rf $(CORRELATE) && mkdir -p $(CORRELATE)
+	@FLOW_IN=$(B)/final.odb CORRELATE_SESSION=flow CORRELATE_SIGNOFF=$(SIGNOFF_RUN) CORRELATE_SPEF=$(B)/final.spef \
+	  CORRELATE_OUT=$(CORRELATE)/flow $(call layout_cmd,scripts/correlate_timing.tcl,$(CORRELATE)/flow.log) > /dev/null 2>&1 \
+	  || { tail -5 $(CORRELATE)/flow.log; exit 1; }
+	@for mode in FULL LOW SHIFT; do for corner in ss ff; do \
+	  FLOW_IN=$(B)/final.odb CORRELATE_SESSION=single CORRELATE_MODE=$$mode CORRELATE_CORNER=$$corner \
+	    CORRELATE_SIGNOFF=$(SIGNOFF_RUN) CORRELATE_SPEF=$(SIGNOFF_RUN)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    CORRELATE_OUT=$(CORRELATE)/reference \
+	    $(call layout_cmd,scripts/correlate_timing.tcl,$(CORRELATE)/reference_$${mode}_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -5 $(CORRELATE)/reference_$${mode}_$$corner.log; exit 1; }; \
+	  done; done
+	@$(PYTHON_EXE) scripts/correlate_table.py $(CORRELATE)/flow $(CORRELATE)/reference $(CORRELATE)/table.txt
 
 # GDS: the routed DEF streamed by KLayout with the kit's layer map, the cells' layouts merged as instances
 PYTHON_EXE ?= python3

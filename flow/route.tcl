@@ -16,4 +16,8 @@ set channel [open $reports/route_drc_check.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "route: $violations violations left"
+
+# DEF beside the database, for the extraction that the hold ECO reads
+regsub {\.odb(\.tmp)?$} $env(FLOW_OUT) "" stem
+write_def $stem.def
 write_db $env(FLOW_OUT)

@@ -73,3 +73,18 @@ proc report_stage {stage modes corners} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(FLOW_REPORTS)/${stage}_limits.rpt
 }
+
+# timing of the routed block: the parasitics for every scene, then the constraints again, since the port delays
+# count from each scene's mean clock arrival
+proc read_routed {modes corners spef} {
+  set ::clock_tree_built 1
+  read_modes $modes $corners
+  foreach mode $modes {
+    foreach corner $corners {
+      read_spef -corner ${mode}_$corner $spef
+    }
+  }
+  foreach mode $modes {
+    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  }
+}
