@@ -157,6 +157,36 @@ correlate: $(B)/final.spef
 	  done; done
 	@$(PYTHON_EXE) scripts/correlate_table.py $(CORRELATE)/flow $(CORRELATE)/reference $(CORRELATE)/table.txt
 
+# metal-only ECO on the routed and filled block: the change file ECO_CHANGE, wired onto spare cells;
+# make flow-eco-metal ECO_CHANGE=FILE
+ECO_CHANGE ?=
+export FLOW_CHANGE = $(ECO_CHANGE)
+$(eval $(call layout_step,eco_metal,flow/eco_metal.tcl,$(B)/final.odb,$(SDC_FILES) $(ECO_CHANGE),$(ROUTE_THREADS)))
+
+$(B)/eco_metal.spef: $(B)/eco_metal.odb flow/extract.tcl
+	@echo "extract: $@"
+	@FLOW_DEF=$(B)/eco_metal.def FLOW_SPEF=$@.tmp $(call openroad_cmd,flow/extract.tcl,$(B)/logs/extract_eco_metal.log) \
+	  > /dev/null 2>&1 || { tail -20 $(B)/logs/extract_eco_metal.log; exit 1; }
+	@mv $@.tmp $@
+
+# timing of the changed block, in a report folder of its own
+$(B)/reports/eco_metal/final_timing.rpt: $(B)/eco_metal.odb $(B)/eco_metal.spef flow/final_timing.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "final_timing: $(B)/eco_metal.odb"
+	@mkdir -p $(B)/reports/eco_metal
+	@FLOW_IN=$(B)/eco_metal.odb FLOW_SPEF=$(B)/eco_metal.spef FLOW_REPORTS=$(B)/reports/eco_metal \
+	  $(call layout_cmd,flow/final_timing.tcl,$(B)/logs/eco_metal_timing.log,$(ROUTE_THREADS)) > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/eco_metal_timing.log; exit 1; }
+	@head -6 $@
+
+$(B)/eco_metal.gds: $(B)/eco_metal.odb flow/gds.py
+	@echo "gds: $@"
+	@$(PYTHON_EXE) flow/gds.py $(B)/eco_metal.def $@.tmp --lyt $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) > $(B)/logs/eco_metal_gds.log 2>&1 || { tail -20 $(B)/logs/eco_metal_gds.log; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: flow-eco-metal
+flow-eco-metal: $(B)/eco_metal.gds $(B)/reports/eco_metal/final_timing.rpt
+
 # GDS: the routed DEF streamed by KLayout with the kit's layer map, the cells' layouts merged as instances
 PYTHON_EXE ?= python3
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
