@@ -14,7 +14,7 @@ TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
 BENCH_FILES := tb/sce_tb_pkg.sv tb/sce_reference_model.sv tb/heliotrope_sce_tb.sv
 
-.PHONY: all lint bench clock-root ci ci-signoff ci-early signoff tools-present
+.PHONY: all lint bench clock-root ci ci-signoff ci-early signoff own-checks handoff-checks tools-present
 
 all: flow-place
 
@@ -50,8 +50,13 @@ ci-early: $(B)/global_place.odb
 
 ci: ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state
 
-# the whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own checks
-signoff: flow-layout
-	signoff run $(CONFIG); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+# the whole sign-off from the sources: layout to GDS and the hand-off views that the repository keeps, the sign-off
+# command, then the project's own checks; make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff: flow-layout $(HANDOFF_COMMITTED)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: scan-shift four-state clock-root flow-clock flow-check targets-final
+own-checks: scan-shift four-state clock-root flow-clock flow-check targets-final handoff-check-pins
+
+# the hand-off views read alone and against the block, and the views against the committed manifest
+handoff-checks: handoff-check-pins handoff-check-sdc handoff-check-models handoff-check-manifest

@@ -53,5 +53,7 @@ for cell in list(layout.top_cells()):
 
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+# no dates in the library and cell headers, so that one layout always gives the same file
+save.gds2_write_timestamps = False
 layout.write(out_file, save)
 print("gds: %s, top %s, %d cells" % (out_file, top.name, layout.cells()))

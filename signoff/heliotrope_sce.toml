@@ -94,6 +94,63 @@ scheme = "qualified"
 from = ["u_control.u_core_registers.response", "u_control.u_core_registers.response_error"]
 reason = "answer of the register handshake, held while the acknowledge is synchronized into the APB domain"
 
+# hand-off views kept in handoff/, each equal to the one that make handoff has just built
+[[rebuilt]]
+committed = "handoff/heliotrope_sce.lef"
+built = "build/handoff/heliotrope_sce.lef"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_full_SS.lib"
+built = "build/handoff/heliotrope_sce_full_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_full_FF.lib"
+built = "build/handoff/heliotrope_sce_full_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_low_SS.lib"
+built = "build/handoff/heliotrope_sce_low_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_low_FF.lib"
+built = "build/handoff/heliotrope_sce_low_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_full_SS.sdc"
+built = "build/handoff/heliotrope_sce_full_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_full_FF.sdc"
+built = "build/handoff/heliotrope_sce_full_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_low_SS.sdc"
+built = "build/handoff/heliotrope_sce_low_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_low_FF.sdc"
+built = "build/handoff/heliotrope_sce_low_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_shift_SS.sdc"
+built = "build/handoff/heliotrope_sce_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_shift_FF.sdc"
+built = "build/handoff/heliotrope_sce_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/pin_order_north.txt"
+built = "build/handoff/pin_order_north.txt"
+
+[[rebuilt]]
+committed = "handoff/pin_order_south.txt"
+built = "build/handoff/pin_order_south.txt"
+
+[[rebuilt]]
+committed = "handoff/pin_order_west.txt"
+built = "build/handoff/pin_order_west.txt"
+
 # faults of the design review
 [[fault]]
 patch = "tests/faults/r1_old_read_no_wait.patch"
