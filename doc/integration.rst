@@ -16,28 +16,89 @@ Views
 =================== =============================================================
 View                Content
 =================== =============================================================
-GDS                 the merged layout, kit cells included
+GDS                 the merged layout, kit cells included, written without dates
 LEF                 abstract of the block, with its pins and obstructions
 Liberty             timing models of FULL and LOW at the slow and fast corners,
                     one session each
-netlist             the final Verilog netlist, scan chains stitched
-SPEF                parasitics of the routed block at each corner
-SDC                 the constraints of FULL, LOW and SHIFT
-pin order           ``handoff/pin_order.txt``, generated from the routed DEF
+netlist             the final Verilog netlist, scan chains stitched, spare cells
+                    included
+SPEF                parasitics of the routed block, extracted as sign-off
+                    extracts them; the kit has one set of rules, so the SS and FF
+                    files are equal
+SDC                 the constraints of FULL, LOW and SHIFT as plain SDC, one file
+                    for each mode at SS and at FF
+pin order           ``pin_order_north.txt`` (FTL), ``pin_order_south.txt`` (flash
+                    backend) and ``pin_order_west.txt`` (APB and scan), generated
+                    from the routed DEF
 reports             setup, hold, slew, capacitance and period reports of every
                     mode at SS, TT and FF, the static drop of each rail, the
                     clock tree report and the verdict with all figures, from the
                     last whole sign-off run in ``build/signoff``
 =================== =============================================================
 
-The timing models of FULL are timed against ``clk_a`` and those of LOW against
-``clk_b``. SHIFT has no timing model. The models carry the constraints' 5%
-derates and the 10% on the macros, so a chip that derates the block's cells
-again counts them twice. The model writer leaves out exceptions that end at
-inner pins, so the crossing bounds are not in the models. The mode constraints
-take the port budgets from the mean clock arrival with the helper
-``at_mean_arrival`` of the sign-off command (``/opt/signoff/sdc.tcl``), which
-a tool that reads them must also read.
+The LEF, the four Liberty models, the six SDC files and the pin order are
+kept under ``handoff/``. ``make handoff-commit`` copies them from
+``build/handoff``, and the sign-off run checks that each equals the view just
+built. The netlist, SPEF and GDS are built by ``make handoff`` only.
+``handoff/MANIFEST`` lists every view with its size and SHA-256, and ``make
+handoff-check-manifest`` fails when a fresh hand-off differs from it. At a
+fixed thread count every view repeats bit for bit from the same sources.
+``make handoff-checks`` runs that comparison and the checks of the
+constraints, the models and the pin order below.
+
+Constraints
+-----------
+
+The hand-off constraints are plain SDC in ps and fF, one file for each mode
+and corner (``heliotrope_sce_full_SS.sdc`` and so on). They hold only
+constraint commands with their values and their objects by name, and source
+no other file. They are generated from the project's mode constraints, which
+take each port budget from the mean clock arrival at the block's registers
+through the helper ``at_mean_arrival`` of the sign-off command. The generator
+evaluates each mode on the hand-off netlist and parasitics of the corner and
+writes the helper's result as a ``-reference_pin`` on the register clock pin
+nearest that mean. The comment above the port delays gives the mean and that
+pin's early and late arrival. The pin differs between SS and FF in every
+mode, so each corner has its own file.
+
+A tool that cannot name the pin may add the late arrival to a ``-max`` input
+delay and the early arrival to a ``-min`` input delay, and subtract the early
+arrival from a ``-max`` output delay and the late arrival from a ``-min``
+output delay. The inputs then time as before. The outputs lose the credit for
+the clock path that the reference shares with the launching register, which
+cost up to 26 ps of setup at the ``rreq_`` outputs in FULL at SS. ``make
+handoff-check-sdc`` reads each file alone and compares the worst setup and
+hold slack of every port group with that of the project's mode constraints
+on the same netlist and parasitics. All groups were equal in run
+``handoff_checks_01``.
+
+Timing models
+-------------
+
+The Liberty models of FULL, timed against ``clk_a``, and LOW, timed against
+``clk_b``, are written at SS and FF, one session each. They come from the
+hand-off constraints of that mode and corner without the ports' driving
+cells, because the model writer would add a driving cell's delay to every
+arc. SHIFT has no timing model.
+
+The models carry the block's derates: 5% early and late on cells and nets,
+and 10% on the macros' typical views. The chip must not derate the model's
+arcs again. It sets a derate of 1.0 on the model's cell and applies its own
+derates to its own cells and nets only. Derated twice, the models read 9 to
+18 ps (median) below the flat block.
+
+Timed in a wrapper with the hand-off budgets, the models read every data
+port's slack between 22 ps below and 2.2 ps above the flat block's (run
+``handoff_checks_01``). They are optimistic by 75 to 253 ps of setup at
+``rst_n``, ``presetn``, ``scan_en`` and ``scan_in``. The block's constraints
+bound these asynchronous and static inputs to one core period from the pin
+without clock latency, and the model turns the bound into a setup arc that
+credits the block's insertion delay. The chip must therefore time these
+inputs against the bound in the hand-off constraints, not against the model.
+The model writer also leaves out exceptions that end at inner pins, so the
+crossing bounds are not in the models. ``make handoff-check-models`` compares
+every port with a tolerance of 2.0 ps and fails on these ports, which stand
+in the sign-off pending list.
 
 Pins
 ----
@@ -55,10 +116,19 @@ west        ``apb_``, ``pclk``, ``presetn``, ``scan_clk``, ``scan_mode``, ``scan
             ``scan_in``, ``scan_out``
 =========== ============================================================================
 
-The exact order and position of every pin is in ``handoff/pin_order.txt``.
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, which run north-south
-over the whole block. Signal routing uses M1 to M7 only, so the chip may route
-over the block on M8 and M9 between its straps.
+Each edge's pin order is in its own file under ``handoff/``, with each pin's
+centre along the edge, layer, width, direction, bus and bit. The north and
+south files count eastward from the block's north-west and south-west
+corners, and the west file counts northward from the south-west corner, all
+in um. ``make handoff-check-pins`` fails when a committed file differs from
+the routed DEF.
+
+Signal pins are on M5 and M7 on the north and south edges and on M4 on the
+west edge, at least two tracks apart. The abstract obstructs every layer from
+M1 to M9 over the whole die, the pins aside, so the chip routes no wire over
+the block and reaches each pin on its own layer from outside the die edge.
+The block's cells end at the core, 2.16 um inside the die edge, which is the
+keep-out that the chip finds at the pins.
 
 Clocks and modes
 ----------------
@@ -80,7 +150,22 @@ Port delays count from the mean clock arrival at the block's port registers.
 The block's insertion delay from its clock pins is at most 350 ps in FULL and
 LOW. The neighbors are balanced to the same insertion delay, so that the
 input and output delays of the block's constraints (40% of the period on the
-south edge, 45% on the north edge, 2 ns on APB) hold at the chip level.
+south edge, 45% on the north edge, 2 ns on APB) hold at the chip level. The
+clock report of the routed block (commit df5c8ab) gives the arrival at the
+1,143 port registers, which the neighbors must match:
+
+======= ====== ====================== =================== ================ ===========
+Mode    Corner Mean at port registers Spread about mean   Latest arrival   Skew
+======= ====== ====================== =================== ================ ===========
+FULL    SS     269.2 ps               14.9 ps             313.8 ps         39.3 ps
+FULL    FF     174.6 ps               10.6 ps             209.9 ps         34.1 ps
+LOW     SS     270.9 ps               14.9 ps             315.4 ps         39.3 ps
+LOW     FF     175.8 ps               10.6 ps             211.0 ps         34.1 ps
+======= ====== ====================== =================== ================ ===========
+
+The spread is the largest distance of one register's arrival from the mean.
+The hand-off constraints give the reference pin of each mode and corner, whose
+arrival lies within a few ps of that mean.
 
 Resets and rate switch
 ----------------------
@@ -113,11 +198,17 @@ Obligations of the neighbors
 Power and drop
 --------------
 
-The static drop within the block is limited to 3% of each rail, with the
-macro powers of the specification, which are estimates. The chip's grid
-feeds the block at its M9 straps, and the drop of the chip's own grid adds
-to the block's, so the chip must budget its own share of the supply so that
-both together stay within the chip's limit.
+The block's supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide
+at a pitch of 21.6 um, which run north-south over the whole core. The chip
+connects its grid to these straps from above, over their whole length; the
+block's grid reaches down through M8, M7, M6 and M5 to the rails and to the
+macros' M4 supply pins.
+
+The static drop is limited to 3% of each rail, and the drops of the chip's
+grid and the block's add. With the block fed over its whole M9 straps at the
+supply and the macro powers of the specification, which are estimates, the
+block's own drop is 2.10% (14.7 mV) in sign-off. The chip's grid therefore
+has 0.9% of the supply, about 6 mV, from its source to the block's straps.
 
 Scan
 ----
@@ -129,3 +220,92 @@ and ``scan_out[i]``. The chain members and their order are in the scan
 report of the flow, and the Heliotrope-SCE scan description gives the shift
 rule. ``scan_out`` is held low while ``scan_mode`` is low, so the hand-off
 constraints of FULL and LOW give it no output delay.
+
+============================ ===================================================
+Item                         Setting
+============================ ===================================================
+chains                       16, chain 0 on the APB root, chains 1 to 15 on the
+                             core root
+lengths                      58 (chain 0), 772 or 773 (chains 1 to 15), at most
+                             800
+shift clock                  ``scan_clk`` at up to 100 MHz, with 4 ns input and
+                             output delays
+``scan_mode``                high for the whole test, set with the ports idle
+``scan_en``                  high to shift, low for a capture cycle
+``scan_out[i]``              the chain's last flop, inverted when its length is
+                             odd, low whenever ``scan_mode`` is low
+flops outside the chains     15 clock-root and reset-synchronizer flops and the
+                             48 spare flops
+============================ ===================================================
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 480 spare cells in 24 clusters along the logic band, each
+cluster with four INVx2, three NAND2x1, three NOR2x1, two each of AOI22x1,
+OAI22x1, AO22x1 and BUFx2, and two SDFHx1, their inputs held low by tie cells
+of the cluster and their outputs open (instances ``spare_UNIT_N_KIND_I``).
+The Heliotrope-SCE specification gives the mix and the places.
+
+A late functional fix is first written as a patch to a copy of the RTL, so
+that the frozen RTL and the flow still rebuild the unchanged block. Its gates
+are then chosen from the kinds that every cluster holds. A condition takes a
+NAND2 or NOR2 with inverters, a two-level condition an AOI22 or OAI22, a 2:1
+select an AO22 with an inverter for the select, and a repeated net a BUF. A
+register takes an SDFHx1, which has only QN, so a register stage inverts and
+an inverter restores the polarity. Its SE and SI stay tied low, so it joins
+no scan chain, and its clock pin goes on the leaf clock net of a register
+beside it, which adds one sink to that leaf.
+
+The change is written as a change file with one statement a line. A ``#``
+starts a comment.
+
+=========================================================== =====================================================
+Statement                                                   Effect
+=========================================================== =====================================================
+``use LABEL KIND near INSTANCE``                            The free spare of KIND (``inv``, ``nand2``, ``nor2``,
+                                                            ``aoi22``, ``oai22``, ``ao22``, ``buf`` or ``flop``)
+                                                            whose center is nearest to INSTANCE is taken.
+``connect LABEL PIN NET``                                   The spare's input is taken off its tie cell and put
+                                                            on NET, which may also be given as ``INSTANCE/PIN``
+                                                            for the net on that pin.
+``drive NET from LABEL PIN [taking INSTANCE/PIN ...]``      A new net NET is made on the spare's output, and each
+                                                            listed load pin is moved onto it from its old net.
+=========================================================== =====================================================
+
+A spare is free while all its inputs are on its cluster's tie net and its
+output is open. Inputs that no statement names stay tied low. The file
+``tests/cases/eco_protocol_sticky_hold.txt`` is an example of the format.
+
+``make flow-eco-metal ECO_CHANGE=FILE`` runs ``flow/eco_metal.tcl`` on the
+routed and filled database ``build/flow/final.odb``. It writes
+``eco_metal.odb``, ``eco_metal.def`` and ``eco_metal.v``, extracts and times
+them in FULL, LOW and SHIFT at SS and FF (reports in
+``build/flow/reports/eco_metal``) and streams ``eco_metal.gds``. The stage
+records every cell, opens an incremental global route and makes the edits.
+It then removes the wires of the touched nets alone (the nets that a spare
+pin joins, the new nets, the tie nets that lost an input and the nets that
+lost a load), closes the global route and routes those nets in detail. Where
+the router stops at a pin without an access point on a net that was not
+touched, the nets that its message names lose their wires too and the route
+runs once more. Antenna repair, if the count rises, uses jumpers only.
+
+The stage fails and writes no database when a statement can't be read or
+names a missing instance, net or pin, when no free spare of a kind is left,
+when a used spare has an input off every net or an output without a load,
+when the router's own check or the antenna check counts more violations than
+before, when a touched net has no wire, and when any cell was moved, changed
+or added or removed. Its report ``eco_metal.rpt`` gives the spare chosen for
+each label with its distance, the nets routed again and these counts. The
+ECO's own sign-off configuration includes the block's, with the same limits,
+names the ECO's DEF, GDS and netlist and the patched RTL, and has a
+``[frozen]`` table that starts from the unchanged block's DEF and keeps
+``placement`` and ``base_layers``.
+
+The procedure was tried on two changes that the design does not carry, in a
+scratch build of the routed layout of commit a13e442 (run ``eco_metal_01``):
+a gate on the next value of a status bit through a NAND2 and an inverter, and
+a register stage through a spare SDFHx1 and an inverter. Each routed 5 or 6
+nets in about 10 s with no router or antenna violation, moved no cell, kept
+the worst slack of every mode and corner, and passed sign-off's frozen check
+of placement and base layers.

@@ -50,29 +50,32 @@ synchronizer stage or on a flop that drives an output port. The first and
 last flops of each chain become port registers of ``scan_in`` and
 ``scan_out``.
 
-The chains of the stitch of the third route (11,645 scan flops, the layout
-that passes sign-off) are listed below. The wire figure is the sum of the
-Manhattan distances between consecutive flops and to both ports.
+The chains of the stitch of the layout that closes with the spare cells and
+the order by clock gate (commit df5c8ab) are listed below, 11,645 scan flops
+in all. The wire figure is the sum of the Manhattan distances between
+consecutive flops and to both ports, 52,517 um in all. Keeping
+each gate's flops together doubled it against the order by location alone
+and took about 4,400 hold buffers off the shift hops.
 
 ===== ============= ====== ============= ==================== ===========
 Chain Clock root    Length scan_out      Region (x, um)       Wire (um)
 ===== ============= ====== ============= ==================== ===========
-0     APB           58     not inverted  64.9 to 122.3        389
-1     core          772    not inverted  13.6 to 36.9         1,400
-2     core          773    inverted      36.9 to 57.2         1,326
-3     core          772    not inverted  57.2 to 76.4         1,341
-4     core          773    inverted      76.5 to 106.2        1,908
-5     core          772    not inverted  106.2 to 141.0       2,015
-6     core          773    inverted      141.0 to 158.6       1,532
-7     core          772    not inverted  158.7 to 195.0       1,604
-8     core          773    inverted      195.1 to 258.5       2,354
-9     core          772    not inverted  258.5 to 267.5       1,596
-10    core          773    inverted      267.5 to 275.6       1,679
-11    core          772    not inverted  275.6 to 284.3       1,580
-12    core          773    inverted      284.3 to 335.9       2,167
-13    core          772    not inverted  336.1 to 390.5       2,050
-14    core          773    inverted      390.5 to 435.1       2,370
-15    core          772    not inverted  435.1 to 476.3       2,238
+0     APB           58     not inverted  71.1 to 132.4        368
+1     core          772    not inverted  14.2 to 35.6         1,348
+2     core          773    inverted      35.6 to 52.8         2,418
+3     core          772    not inverted  52.8 to 71.6         2,950
+4     core          773    inverted      71.7 to 129.8        2,746
+5     core          772    not inverted  103.6 to 138.3       3,504
+6     core          773    inverted      138.3 to 154.4       2,656
+7     core          772    not inverted  154.5 to 194.9       3,530
+8     core          773    inverted      194.9 to 258.7       6,884
+9     core          772    not inverted  258.7 to 268.1       3,983
+10    core          773    inverted      268.1 to 275.8       2,900
+11    core          772    not inverted  275.8 to 284.1       3,437
+12    core          773    inverted      284.1 to 328.4       3,851
+13    core          772    not inverted  328.4 to 390.6       4,280
+14    core          773    inverted      390.6 to 435.3       4,230
+15    core          772    not inverted  435.3 to 474.5       3,431
 ===== ============= ====== ============= ==================== ===========
 
 The specification allows 800 flops in a chain, and the longest holds 773.

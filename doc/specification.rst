@@ -298,20 +298,16 @@ protection macro. A macro's pins are all on M4 along one long side. The two
 macros of a pair are mirrored about a channel of about 8 um, and flipped so
 that their clock and address pins lie nearest the logic band.
 
-=================== ======= ==================================================
-Ports               Edge    Position
-=================== ======= ==================================================
-``cmd_``, ``rreq_`` north   west half
-``clk_a``, ``clk_b``,
-``rst_n``           north   middle
-``mupd_``           north   east half
-``rret_``           south   under the reorder buffer
-``prog_``           south   under the packer
-``apb_``, ``scan_``,
-``pclk``,
-``presetn``,
-``scan_clk``        west
-=================== ======= ==================================================
+========================================================== ======= ===========================
+Ports                                                      Edge    Position
+========================================================== ======= ===========================
+``cmd_``, ``rreq_``                                        north   west half
+``clk_a``, ``clk_b``, ``rst_n``                            north   middle
+``mupd_``                                                  north   east half
+``rret_``                                                  south   under the reorder buffer
+``prog_``                                                  south   under the packer
+``apb_``, ``scan_``, ``pclk``, ``presetn``, ``scan_clk``   west    west end
+========================================================== ======= ===========================
 
 Outline
 ~~~~~~~

@@ -108,3 +108,25 @@ spare flop was run on the globally placed block of commit a13e442. It exited 1
 with 144 faults, ``check_setup FULL:   spare_command_0_flop_0/CLK`` the first
 of them (48 pins in each of the three modes). The unchanged check passes with
 a note of 48 spare clock pins in each mode.
+
+Checks of this closure
+----------------------
+
+Each of these checks was seen to fail on a bad input. The run records give
+the inputs and the messages.
+
+=================================== ========================================================== ======================
+Check                               Bad inputs                                                 Record
+=================================== ========================================================== ======================
+``scripts/hold_buffers.tcl``        a missing database, a missing list of earlier buffers, no  ``hold_causes_01``
+                                    margin set
+``make correlate``                  a missing SPEF, a path list line with a slack that is no   ``correlation_01``
+                                    number, a truncated path report, no sign-off run
+``make handoff-check-sdc``          the hand-off SDC that sourced the helper, a misspelled     ``handoff_checks_01``
+                                    port, an unknown command
+``make handoff-check-models``       a missing model, a model with a port renamed               ``handoff_checks_01``
+``make handoff-check-pins``         a DEF with one pin moved                                   ``handoff_repeat_01``
+``make handoff-check-manifest``     an edited SDC view, a GDS written with dates               ``handoff_repeat_01``
+``flow/eco_metal.tcl``              a cell moved after routing, a new net's wire removed,      ``eco_metal_01``
+                                    four faulty change files
+=================================== ========================================================== ======================

@@ -33,6 +33,10 @@ Run                         RTL         Stage reached                           
 ``hold_causes_01``          current     scan order by gate, scratch, extracted    +40.7 ps   0          +256.9 ps +13.9 ps 0        0   n/a
 ``outline_spares_01`` (b)   current     spares moved, scan order, extracted       +44.2 ps   0          +265.5 ps +15.4 ps 0        0   n/a
 ``outline_spares_01`` (b)   current     whole sign-off, record failed             +49.3 ps   0          +266.2 ps +14.9 ps 0        0   56.3% of 60,126 um2
+``correlation_01``          current     flow timing against sign-off, no rebuild  +53.5 ps   0          n/a       n/a      n/a      n/a n/a
+``eco_metal_01``            current     metal-only ECO on spares, scratch         +43.3 ps   0          +259.7 ps +12.3 ps n/a      0   n/a
+``handoff_checks_01``       current     hand-off SDC and models checked           n/a        n/a        n/a       n/a      n/a      n/a n/a
+``handoff_repeat_01``       current     hand-off and last stages built twice      n/a        n/a        n/a       n/a      n/a      n/a n/a
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
