@@ -84,21 +84,27 @@ arc. SHIFT has no timing model.
 The models carry the block's derates: 5% early and late on cells and nets,
 and 10% on the macros' typical views. The chip must not derate the model's
 arcs again. It sets a derate of 1.0 on the model's cell and applies its own
-derates to its own cells and nets only. Derated twice, the models read 9 to
-18 ps (median) below the flat block.
+derates to its own cells and nets only. Derated twice, the models read 13 to
+22 ps (median) below the flat block.
 
-Timed in a wrapper with the hand-off budgets, the models read every data
-port's slack between 22 ps below and 2.2 ps above the flat block's (run
-``handoff_checks_01``). They are optimistic by 75 to 253 ps of setup at
-``rst_n``, ``presetn``, ``scan_en`` and ``scan_in``. The block's constraints
-bound these asynchronous and static inputs to one core period from the pin
-without clock latency, and the model turns the bound into a setup arc that
-credits the block's insertion delay. The chip must therefore time these
-inputs against the bound in the hand-off constraints, not against the model.
-The model writer also leaves out exceptions that end at inner pins, so the
-crossing bounds are not in the models. ``make handoff-check-models`` compares
-every port with a tolerance of 2.0 ps and fails on these ports, which stand
-in the sign-off pending list.
+The static and asynchronous inputs (``rst_n``, ``presetn``, ``scan_mode``,
+``scan_en`` and ``scan_in``) have no arcs in the models. The block's
+constraints bound them to one core period from the pin without clock latency,
+a bound that is met inside the block and signed off with it. The model writer
+would turn that bound into a setup arc that credits the block's insertion
+delay, which read 75 to 253 ps optimistic in a first version of the models,
+so the constraints from which the models are written hold a false path from
+those inputs instead. The chip gives these inputs no timing against the
+block beyond its own reset and test distribution. The model writer also
+leaves out exceptions that end at inner pins, so the crossing bounds are not
+in the models either.
+
+Timed in a wrapper with the hand-off budgets, the models read every port's
+slack between 22 ps below and 1.3 ps above the flat block's at SS, and
+between 15 ps below and 0.6 ps above at FF (run ``handoff_checks_01``, second
+part). ``make handoff-check-models`` compares every port's setup and hold
+slack with a tolerance of 2.0 ps, and an arc that a model holds where the
+flat block has none counts against it.
 
 Pins
 ----

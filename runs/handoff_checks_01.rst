@@ -209,3 +209,30 @@ the flat block in OpenROAD, while the place-and-route tool wrote them, and
 its own report in the FULL SS session put the worst clk_a setup at
 ``rreq_data[18]`` with 54.0 ps, where OpenROAD reads 65.70 ps for the whole
 ``rreq_`` group on the same constraints and parasitics.
+
+Second part: no arcs from the static inputs
+-------------------------------------------
+
+The optimistic ports above are the static and asynchronous inputs, whose
+bound counts from the pin without clock latency and is met inside the block.
+The constraints from which the models are written now hold a false path from
+those inputs in place of the bound, so the models have no arc from them, and
+the check times both the flat block and the wrapper without that bound. An arc
+that a model still held from them would count as unmatched and fail the check.
+The models and the check were rebuilt on the layout of commit df5c8ab (spare
+cells, scan order by clock gate, hold ECO on sign-off's extraction).
+
+================ ============================== ============================== ==================
+Model            Model minus flat, no derates   Model minus flat, derated      Ports beyond 2.0 ps
+                 (median, lowest, highest)      again (median, highest)
+================ ============================== ============================== ==================
+FULL at SS       -6.4, -21.7, +1.27 ps          -21.6, +0.32 ps                0
+FULL at FF       -4.0, -14.8, +0.56 ps          -13.2, +0.08 ps                0
+LOW at SS        -6.5, -21.9, +1.10 ps          -21.6, +0.13 ps                0
+LOW at FF        -4.0, -13.9, +0.54 ps          -13.2, +0.16 ps                0
+================ ============================== ============================== ==================
+
+Each model has 1,732 port checks. ``apb_pwdata[0]``, 2.17 ps over the flat
+block's hold at SS in the first part, reads within 1.27 ps on this layout;
+its cause was not traced, and the layout differs from the first part's, so
+the two figures are not a before and after of one change.

@@ -50,6 +50,12 @@ proc read_lines {file} {
 
 set sdc_lines [read_lines $sdc]
 
+# the static and asynchronous inputs are bounded inside the block alone, and the models carry no arc from them;
+# both sides are timed without that bound, so an arc that a model still has from them counts as unmatched
+set sdc_lines [lmap line $sdc_lines {
+  regsub {^set_max_delay \S+ -ignore_clock_latency (-from \[get_ports .*\])$} $line {set_false_path \1}
+}]
+
 # the flat block with the hand-off constraints of the mode and corner
 if {$role eq "flat"} {
   read_lef $env(TECH_LEF)
@@ -60,7 +66,11 @@ if {$role eq "flat"} {
   link_design $design
   read_spef $env(CHECK_SPEF)
   set ::clock_tree_built 1
-  read_sdc $sdc
+  set flat_sdc $env(CHECK_RESULT).sdc
+  set channel [open $flat_sdc w]
+  puts $channel [join $sdc_lines "\n"]
+  close $channel
+  read_sdc $flat_sdc
 
   set channel [open $env(CHECK_RESULT) w]
   foreach port [get_ports *] {
