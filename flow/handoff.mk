@@ -42,11 +42,12 @@ $(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF)/$(FLOW_TOP).v &: $(B)/final.odb flow/hando
 	@mv $(HANDOFF)/$(FLOW_TOP).v.tmp $(HANDOFF)/$(FLOW_TOP).v
 
 # parasitics of each corner: the flow's extraction of the routed DEF, with sign-off's engine and settings; the
-# kit has one set of extraction rules, so both corners get the same wires
+# kit has one set of extraction rules, so both corners get the same wires. The header's date is left empty, so
+# that one layout always gives the same file.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_TOP)_$(corner).spef): $(HANDOFF)/$(FLOW_TOP)_%.spef: $(B)/final.spef
 	@echo "handoff: $@"
 	@mkdir -p $(HANDOFF)
-	@cp $< $@
+	@sed '1,10s/^\*DATE ".*"$$/*DATE ""/' $< > $@.tmp && grep -q '^\*DATE ""$$' $@.tmp && mv $@.tmp $@
 
 # constraints of each mode and corner as plain SDC, with the port budgets that the mode's files take from the
 # sign-off helper measured on the hand-off netlist and parasitics; the copy for the timing models leaves out

@@ -37,3 +37,13 @@ Not checked: the whole layout from synthesis built twice with different
 thread counts. The stages from the tree on run on eight threads and the
 earlier ones on four, as ``make`` sets them, and the manifest holds for that
 setting only.
+
+Release run: the SPEF's date
+----------------------------
+
+The hand-off SPEF later came from the flow's OpenROAD extraction, whose
+writer puts the time of writing into the ``*DATE`` line of the header. The
+release run (``release_1_0``) built the hand-off in a clean checkout, and
+``make handoff-check-manifest`` failed on the two SPEF files alone, whose
+contents were equal but for that line. The hand-off copy now leaves the date
+empty (``*DATE ""``), and the manifest holds the SPEF files written so.
