@@ -37,6 +37,7 @@ Run                         RTL         Stage reached                           
 ``eco_metal_01``            current     metal-only ECO on spares, scratch         +43.3 ps   0          +259.7 ps +12.3 ps n/a      0   n/a
 ``handoff_checks_01``       current     hand-off SDC and models checked           n/a        n/a        n/a       n/a      n/a      n/a n/a
 ``handoff_repeat_01``       current     hand-off and last stages built twice      n/a        n/a        n/a       n/a      n/a      n/a n/a
+``release_1_0``             current     whole sign-off with release bars, PASS    +49.2 ps   0          +265.3 ps +12.0 ps 0        0   56.2% of 60,126 um2
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

@@ -11,45 +11,48 @@ macros, closed at 1.2 GHz (FULL) and 800 MHz (LOW) from one layout, with a
 
 ![placed cells by unit, with the clock tree, spare cells and pins](runs/layout_units.png)
 
-The picture shows the routed database with its cells coloured by unit, the
-clock tree between its buffers and the spare cells along the logic band; the
-wires by layer are in runs/layout_routing.png. Both are drawn by
-flow/picture_placed.py from the flow's final DEF at commit a13e442 and later.
+The picture shows the routed block with its cells coloured by unit, the clock
+tree between its buffers, the spare cells along the logic band and the pins;
+the wires by layer are in runs/layout_routing.png. Both are drawn by
+flow/picture_placed.py from the final DEF of commit efe7049.
 
-The layout is being re-closed with a fixed outline and spare cells. The
-figures below are those of the last signed-off layout, before that change.
-
-The routed block passes the whole sign-off: `make signoff` at commit 7b9dcf0
-ends in SIGNOFF PASS with 29 checks in FULL, LOW and SHIFT, and every project
-check passes. A clean checkout of commit 3d82928, the same layout, gave the
-same verdict from an empty build folder in 21 minutes. The RTL is frozen. The
-figures below come from those runs (`runs/route_full_03.rst`, figures in
-runs/signoff.csv) unless another run is named.
+Release 1.0 (tag `v1.0`) signs off. In a clean checkout with an empty build
+folder and an empty HOME, `make signoff` built the layout of commit efe7049
+from the sources, `signoff run --record` gave SIGNOFF PASS with 29 checks in
+FULL, LOW and SHIFT, and `make signoff SIGNOFF_ARGS=--release` at commit
+bccc065, which adds only that record, gave SIGNOFF PASS with 30 checks and
+every project check passing. `make handoff handoff-checks` then built and
+checked every hand-off view (runs/release_1_0.rst, doc/release.rst). The RTL
+is frozen (runs/rtl_freeze.rst), the outline is fixed, and the block carries
+480 spare cells for metal-only changes. The figures below come from the run
+at efe7049 and its layout unless another run is named.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, FULL | no violation | +57.2 ps | sign-off, route_full_03, commit 7b9dcf0 |
-| Setup at SS with 5% OCV, LOW | no violation | +273.5 ps | sign-off, route_full_03, commit 7b9dcf0 |
-| Setup in SHIFT | no violation | +637.2 ps | sign-off, route_full_03, commit 7b9dcf0 |
-| Hold at SS and FF, every mode | no violation | +14.0 ps at FF, +38.8 ps at SS | sign-off, route_full_03, commit 7b9dcf0 |
-| Clock skew, FULL and LOW | 80 ps | 48.3 ps | clock report, route_full_03, commit 7b9dcf0 |
-| Insertion delay, FULL and LOW | 350 ps | 312.8 and 314.4 ps | clock report, route_full_03, commit 7b9dcf0 |
-| Port registers about their mean | 30 ps | 16.8 ps (sign-off's port skew 18.9 ps) | clock report and sign-off, route_full_03, commit 7b9dcf0 |
-| Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload`) | sign-off, route_full_03, commit 7b9dcf0 |
-| Rate switch | within 10 clk_b cycles | 8.97 cycles, worst of 40 seeds | clock-root bench, commit da9dbb1 |
+| Setup at SS with 5% OCV, FULL | no violation | +49.2 ps | sign-off, commit efe7049 |
+| Setup at SS with 5% OCV, LOW | no violation | +265.3 ps | sign-off, commit efe7049 |
+| Setup in SHIFT | no violation | +659.8 ps | sign-off, commit efe7049 |
+| Hold at SS and FF, every mode | no violation | +12.0 ps at FF, +43.2 ps at SS | sign-off, commit efe7049 |
+| Clock skew, FULL and LOW | 80 ps | 39.3 ps at SS, 34.1 ps at FF | clock report, commit efe7049 |
+| Insertion delay, FULL and LOW | 350 ps | 313.8 ps (FULL) and 315.4 ps (LOW) at SS | clock report, commit efe7049 |
+| Port registers about their mean | 30 ps | 14.9 ps at SS, 10.6 ps at FF (sign-off's port skew 20.9 ps) | clock report and sign-off, commit efe7049 |
+| Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload`) | sign-off, commit efe7049 |
+| Rate switch | within 10 clk_b cycles | 8.97 cycles, worst of 40 seeds; 8.83 over the 8 seeds of the release run | clock-root bench, commits da9dbb1 and bccc065 |
 | Narrowest pulse at the clock root | at least 416.667 ps | 416.667 ps | clock-root bench, commit da9dbb1 |
 | Release of the head slot | within 9 cycles | 6 cycles (assertion on every uncontended release) | reorder buffer, commit b0567dd |
-| Outline | 4:1, 53% starting utilization | 501.390 x 125.280 um, 52.9% | RTL freeze, commit 729b469 (runs/rtl_freeze.rst) |
-| Placed instances | about 50,000 | 46,181 cells, 9,717 taps, 20 macros | sign-off, route_full_03, commit 7b9dcf0 |
-| SLVT share | at most 35% of instances | 7.1% of 46,181 placed cells | targets check, route_full_03, commit 7b9dcf0 |
-| Scan | 16 chains of at most 800 flops | 16 chains, longest 773, APB on its own | scan report, route_full_03, commit 7b9dcf0 |
-| Static IR drop | 3% per rail (estimate) | 2.10% (14.7 mV) | sign-off, route_full_03, commit 7b9dcf0 |
-| DRC, LVS | clean | pass (the kit's stock markers aside) | sign-off, route_full_03, commit 7b9dcf0 |
-| Testbench | every run passes | 10 of 10 runs, on the RTL and both netlists | sign-off, route_full_03, commit 7b9dcf0 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off, route_full_03, commit 7b9dcf0 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | sign-off, route_full_03, commit 7b9dcf0 |
+| Outline | 4:1, 53% starting utilization; die area at most 62,815 um2 | 501.390 x 125.280 um (62,814 um2), 52.9% | RTL freeze (runs/rtl_freeze.rst), fixed since; goal in sign-off, commit efe7049 |
+| Placed instances | about 50,000 | 42,207 cells (480 spare cells among them), 9,717 taps, 20 macros | sign-off, commit efe7049 |
+| SLVT share | at most 35% of instances | 7.8% of 42,207 placed cells | targets check, commit efe7049 |
+| Scan | 16 chains of at most 800 flops | 16 chains, longest 773, APB on its own | scan report, commit efe7049 |
+| Static IR drop | 3% per rail (estimate) | 2.10% (14.7 mV) | sign-off, commit efe7049 |
+| DRC, LVS | clean | pass (the kit's stock markers aside) | sign-off, commit efe7049 |
+| Testbench | every run passes | 10 of 10 runs, on the RTL and both netlists | sign-off, commit efe7049 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off, commit efe7049 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | sign-off, commit efe7049 |
+| Planted faults of the review findings | each caught | 12 of 12 | sign-off, commit efe7049 |
+| Hand-off views | read alone, equal to the block | plain SDC equal to the project's constraints in every port group; models within 1.3 ps above the block at every port; 14 kept views equal to the built ones | hand-off checks and sign-off, commit efe7049 |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` (24) and
 `bench_max_release_latency` (146) in runs/signoff.csv measure other spans
@@ -66,13 +69,20 @@ verification description gives both.
   pad bit of the range-table entry, written and never read; the power-on
   reset of the first core-reset synchronizer stage, which loads the inverted
   `rst_n`, high throughout a power-on reset, on every core clock edge anyway;
-  and the reset value of `copied_valid`, whose count is 0 after a reset. The
-  bench's check that every port stays closed through the second edge after
-  `rst_n` rises came from the second one, and catches the variant of it that
-  keeps `first` unchanged during the power-on reset.
-- The hold ECO repaired 22 endpoints with 1,096 buffers; the sign-off hold
-  margin is 14 ps at FF. The flow reads hold on short scan_in paths up to
-  7 ps above sign-off, and the cause was not traced.
+  and the reset value of `copied_valid`, whose count is 0 after a reset.
+- The interface does not say whether a return of the other generation for a
+  slot whose read is outstanding sets `STATUS.PROTOCOL`. The RTL does not set
+  it, and the bench does not check it.
+- The flow's timer reads setup at output ports 18 to 28 ps below sign-off,
+  also on sign-off's parasitics, and the cause was not traced
+  (runs/correlation_01.rst). It errs on the safe side.
+- Macro input pins took 3,552 hold buffers in the scan-order trial, more than
+  before it, and port registers about 2,300; neither was traced to a fix
+  (runs/hold_causes_01.rst).
+- The route and ECO stages count the router's violations with an option of
+  the layout tool that OpenROAD lacks (tools/README.rst).
+- The metal-only ECO stage was tried on throw-away changes only; its antenna
+  rounds and its retry after a router stop at a pin were never triggered.
 - The sign-off DRC deck judges 133 of the die's 663 windows, as the command
   draws them.
 
@@ -80,14 +90,20 @@ verification description gives both.
 
 The flow needs the installed `signoff` command (the project's sign-off) and
 the four design tools that tools/README.rst lists with their versions and
-steps. `build/` must be a link to a folder outside the checkout.
+steps. `build/` must be a link to a folder outside the checkout. The layout
+repeats bit for bit at the thread counts that `make` sets (four, eight from
+the clock tree on); give no other `THREADS` to a build that is compared with
+the kept views.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: sign-off's lock, design, bench, coverage and mutants; the flow through global placement with its constraint, macro and supply checks; early sign-off on the placed DEF; equivalence of the placed netlist with the RTL; the floorplan, scan and SLVT checks; the clock-root bench and the four-state simulation |
-| `make flow-layout` | synthesis to GDS, with the hold ECO on the routed database, pictures and timing reports |
-| `make signoff` | the layout from the sources, the whole sign-off run, then every project check |
-| `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, Liberty of FULL and LOW, netlist, SPEF, SDC, the pin order and the sign-off's timing and IR reports |
+| `make flow-layout` | synthesis to GDS, with spare cells, the hold ECO on the routed database, extraction, pictures and timing reports |
+| `make signoff` | the layout and the kept hand-off views from the sources, the whole sign-off run, then every project check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, Liberty of FULL and LOW, netlist, SPEF, plain SDC of each mode and corner, the pin order of each neighbour, the manifest and the sign-off's timing and IR reports |
+| `make handoff-checks` | the hand-off constraints read alone, the timing models against the block, the pin order and the views against handoff/MANIFEST |
+| `make flow-eco-metal ECO_CHANGE=FILE` | a metal-only change on the spare cells of the routed block, with its timing and GDS |
+| `make correlate` | sign-off's worst paths timed in the flow's own session |
 | `make model` | the two release-protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
@@ -98,7 +114,9 @@ steps. `build/` must be a link to a folder outside the checkout.
   floorplan and budgets, and the protocol models' findings
 - doc/interface.rst: ports, transfer formats, registers and the outcome of
   requests that meet
-- doc/integration.rst: views, pins, modes and the neighbors' obligations
+- doc/integration.rst: views, constraints, timing models, pins, clocks,
+  power, scan, the neighbors' obligations and the metal-only ECO procedure
+- doc/release.rst: what release 1.0 holds and how to rebuild and check it
 - doc/verification.rst and doc/scan.rst: the testbench, the project's own
   checks and the scan chains
 - doc/design_review.rst: the review findings and what covers each
