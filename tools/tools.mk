@@ -9,8 +9,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # synthesis: tools/synth.tcl, with its settings in the environment
 SYNTH_CMD = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# layout, one Tcl script a stage: $(call layout_cmd,SCRIPT,LOG[,THREADS])
-layout_cmd = FLOW_THREADS=$(or $(3),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit -no_splash \
+# layout, one Tcl script a stage: $(call layout_cmd,SCRIPT,LOG[,THREADS]); flow/setup.tcl sources the
+# hooks, which hold the options of the layout tool's own
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout_cmd = FLOW_THREADS=$(or $(3),$(THREADS)) FLOW_HOOKS=$(LAYOUT_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit -no_splash \
   -threads $(or $(3),$(THREADS)) -log $(2) $(1)
 
 # pictures and reading the layout in OpenROAD itself: $(call openroad_cmd,SCRIPT,LOG)
