@@ -216,9 +216,123 @@ foreach mode {FULL LOW SHIFT} {
 }
 estimate_parasitics -placement
 
+# macro clocks ahead of their write registers. The macros hold 50 ps at every input, and a macro clocked with
+# its write registers lacked up to 36 ps of hold at FF before repair, a hold cell or two on each of 1,404
+# inputs, while its write paths had 168 ps of setup or more at SS (runs/macro_clock_01.rst). Each macro's
+# chain of two buffers therefore moves up the tree, a level at a time, until its clock at FF arrives at least
+# macro_lead ahead of the earliest register that writes it. No macro may arrive earlier at SS than the latest
+# register less macro_skew_floor, which keeps the skew limit of 80 ps, macros counted, with room for routing.
+set macro_lead 22.0
+set macro_skew_floor 60.0
+
+proc clock_arrival {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "cts: no arrival of $clock at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# registers that write a macro, found back from its inputs through the logic between
+proc write_registers {macro} {
+  set registers {}
+  set seen {}
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $registers]
+}
+
+# latest register of the core tree at SS
+set latest 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![catch {clock_arrival [get_pins [$inst getName]/CLK] FULL_ss clk_a} time] && $time > $latest} {
+    set latest $time
+  }
+}
+set floor [expr {$latest - $macro_skew_floor}]
+puts [format "cts: latest register at SS %.1f ps, no macro before %.1f ps" $latest $floor]
+
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  set name [$macro getName]
+  set clock_pin [get_pins $name/clk]
+  set earliest 1e9
+  foreach register [write_registers $macro] {
+    set time [clock_arrival [get_pins $register/CLK] FULL_ff clk_a]
+    set earliest [expr {min($earliest, $time)}]
+  }
+  set target [expr {$earliest - $macro_lead}]
+
+  # the chain: lower buffer below the macro, upper buffer at its tap on the tree
+  set upper [[[[[$iterm getNet] getFirstOutput] getInst] findITerm A] getNet]
+  set upper_buffer [[$upper getFirstOutput] getInst]
+  set levels 0
+  while {1} {
+    set arrival [clock_arrival $clock_pin FULL_ff clk_a]
+    set tap [[$upper_buffer findITerm A] getNet]
+    set tap_driver [[$tap getFirstOutput] getInst]
+    if {$arrival <= $target || ![string match BUF* [[$tap_driver getMaster] getName]]} {
+      break
+    }
+
+    # one level up: the net ahead of the tap's driver, the upper buffer beside that driver; back down if the
+    # macro then arrives before the floor at SS
+    set higher [[$tap_driver findITerm A] getNet]
+    [$upper_buffer findITerm A] disconnect
+    [$upper_buffer findITerm A] connect $higher
+    lassign [$tap_driver getLocation] x y
+    set old_location [$upper_buffer getLocation]
+    $upper_buffer setLocation $x $y
+    estimate_parasitics -placement
+    if {[clock_arrival $clock_pin FULL_ss clk_a] < $floor} {
+      [$upper_buffer findITerm A] disconnect
+      [$upper_buffer findITerm A] connect $tap
+      $upper_buffer setLocation {*}$old_location
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
+  }
+  puts [format "cts: %s clock %.1f ps at FF, %d levels up, earliest write register %.1f ps, target %.1f ps" $name \
+    [clock_arrival $clock_pin FULL_ff clk_a] $levels $earliest $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # setup at the slow corner, hold at both in every mode, with a margin for routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold 10 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

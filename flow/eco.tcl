@@ -13,11 +13,12 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
 }
 
-# hold after routing. With sign-off's extraction this session reads hold within 0.2 ps of sign-off; the block
-# keeps 6 ps at FF because flat timing at the chip reads hold inside a block a few ps worse than alone.
+# hold after routing. The block keeps 6 ps at FF because flat timing at the chip reads hold inside a block a
+# few ps worse than alone. With sign-off's extraction this session reads hold within 0.2 ps of sign-off; the
+# repair aims 1 ps further, so that no end lands on the 6 ps by the rounding of either.
 set_routing_layers -signal M2-M7 -clock M5-M6
 global_route -start_incremental
-repair_timing -hold -hold_margin 6 -max_buffer_percent 2
+repair_hold 7 2
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,7 @@ FLOW_SDC := constraints/heliotrope_sce_flow.sdc
 
 # everything a layout step reads besides its own script, its database and, where it times, the constraints
 export FLOW_TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
-LAYOUT_COMMON := flow/setup.tcl
+LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_HOOKS)
 
 # a stamp holds the sums of a step's inputs and settings, and changes only when their content does,
 # so make redoes a step for new content and never for a newer date
@@ -115,6 +115,47 @@ $(B)/reports/clock_final.rpt: $(B)/final.spef scripts/clock_report.tcl $(LAYOUT_
 	  $(call layout_cmd,scripts/clock_report.tcl,$(B)/logs/clock_final.log) > /dev/null 2>&1; \
 	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_final.log; exit $$status
 	@mv $@.tmp $@
+
+# hold cells of each step by the class of the path that each serves: behind the tree and on global routes
+# with placement estimates, in the routed ECO with the final extraction; the margins are the steps' own
+HOLD_STEPS := cts global_route eco
+HOLD_REPORTS := $(foreach step,$(HOLD_STEPS),$(B)/reports/hold_buffers_$(step).rpt)
+hold_report = FLOW_IN=$(1) FLOW_REPORT=$@.tmp FLOW_HOLD_MARGIN=$(2) FLOW_EARLIER=$(3) FLOW_NAMES=$(B)/reports/hold_names_$(4).txt \
+  FLOW_SPEF=$(5) $(call layout_cmd,scripts/hold_buffers.tcl,$(B)/logs/hold_buffers_$(4).log) > /dev/null 2>&1 \
+  || { tail -20 $(B)/logs/hold_buffers_$(4).log; exit 1; }; mv $@.tmp $@; head -20 $@
+
+.PHONY: hold-buffers
+hold-buffers: $(HOLD_REPORTS)
+
+$(B)/reports/hold_buffers_cts.rpt: $(B)/cts.odb scripts/hold_buffers.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "hold_buffers: $<"
+	@$(call hold_report,$<,10,,cts,)
+
+$(B)/reports/hold_buffers_global_route.rpt: $(B)/global_route.odb $(B)/reports/hold_buffers_cts.rpt
+	@echo "hold_buffers: $<"
+	@$(call hold_report,$<,10,$(B)/reports/hold_names_cts.txt,global_route,)
+
+$(B)/reports/hold_buffers_eco.rpt: $(B)/final.odb $(B)/final.spef $(B)/reports/hold_buffers_global_route.rpt
+	@echo "hold_buffers: $<"
+	@$(call hold_report,$<,7,$(B)/reports/hold_names_global_route.txt,eco,$(B)/final.spef)
+
+# clock of each macro against the registers that write it, hold at its inputs and setup of its read and write
+# paths: behind the tree with the hold cells taken out, and on the routed block
+MACRO_CLOCK_REPORTS := $(B)/reports/macro_clock_cts.rpt $(B)/reports/macro_clock_final.rpt
+macro_report = FLOW_IN=$(1) FLOW_REPORT=$@.tmp FLOW_HOLD_MARGIN=$(2) FLOW_WITHOUT_HOLD=$(3) FLOW_SPEF=$(4) \
+  $(call layout_cmd,scripts/macro_clock_balance.tcl,$(B)/logs/$(notdir $(basename $@)).log) > /dev/null 2>&1 \
+  || { tail -20 $(B)/logs/$(notdir $(basename $@)).log; exit 1; }; mv $@.tmp $@; tail -6 $@
+
+.PHONY: macro-clock
+macro-clock: $(MACRO_CLOCK_REPORTS)
+
+$(B)/reports/macro_clock_cts.rpt: $(B)/cts.odb scripts/macro_clock_balance.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "macro_clock_balance: $<"
+	@$(call macro_report,$<,10,1,)
+
+$(B)/reports/macro_clock_final.rpt: $(B)/final.odb $(B)/final.spef scripts/macro_clock_balance.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "macro_clock_balance: $<"
+	@$(call macro_report,$<,7,0,$(B)/final.spef)
 
 # parasitics of the routed DEF by OpenROAD's extraction, which sign-off uses too
 $(B)/final.spef: $(B)/final.odb flow/extract.tcl

@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
 # sign-off's extraction has read hold up to 6 ps below the flow's after routing, on scan_in paths in SHIFT
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold 10 40
 
 # slews that the timing repair left over its limits
 repair_design

@@ -88,3 +88,18 @@ proc read_routed {modes corners spef} {
     read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
   }
 }
+
+# hold repair: the kit's hold cells join the buffers for this repair alone, so that an end gets the delay
+# that it lacks in one or two cells, of the size that delay calls for; RVT, since it gives the most delay for
+# the area
+set ::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin max_percent} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent
+  set_dont_use $::hold_cells
+}
+
+# settings of the layout tool in use, which the make include names
+if {[info exists env(FLOW_HOOKS)] && $env(FLOW_HOOKS) ne ""} {
+  source $env(FLOW_HOOKS)
+}

@@ -31,7 +31,12 @@ foreach mode {FULL LOW SHIFT} {
   read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
 }
 if {[info exists env(FLOW_SPEF)] && $env(FLOW_SPEF) ne ""} {
-  read_spef $env(FLOW_SPEF)
+  foreach scene $scenes {
+    read_spef -corner $scene $env(FLOW_SPEF)
+  }
+  foreach mode {FULL LOW SHIFT} {
+    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  }
   set parasitics "extracted ($env(FLOW_SPEF))"
 } else {
   estimate_parasitics -placement
@@ -49,7 +54,7 @@ proc value {table key} {
 set all_hold {}
 set step_hold {}
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     dict set all_hold [$inst getName] $inst
     if {![dict exists $earlier [$inst getName]]} {
       dict set step_hold [$inst getName] $inst
@@ -61,8 +66,17 @@ if {[info exists env(FLOW_NAMES)] && $env(FLOW_NAMES) ne ""} {
   puts $channel [join [lsort [dict keys $all_hold]] \n]
   close $channel
 }
+# a step that added no hold cells gets a report that says so; the database must still hold the earlier ones
 if {[dict size $step_hold] == 0} {
-  error "hold_buffers: no hold buffers of this step in $env(FLOW_IN) ([dict size $all_hold] in all)"
+  if {[dict size $all_hold] == 0} {
+    error "hold_buffers: no hold cells at all in $env(FLOW_IN)"
+  }
+  set channel [open $env(FLOW_REPORT) w]
+  puts $channel "hold buffers of $env(FLOW_IN): 0 of this step, [dict size $all_hold] in all"
+  puts $channel [format "area of this step's buffers %.2f um2, margin %s ps" 0.0 $margin]
+  close $channel
+  puts "hold_buffers: no hold cells of this step, report in $env(FLOW_REPORT)"
+  exit 0
 }
 
 # the pins that each buffer serves, found forward through hold buffers, by their timing names
