@@ -198,6 +198,20 @@ correlate: $(B)/final.spef
 	  done; done
 	@$(PYTHON_EXE) scripts/correlate_table.py $(CORRELATE)/flow $(CORRELATE)/reference $(CORRELATE)/table.txt
 
+# hold slack of the tree's and the global route's parasitic estimates against the extracted parasitics, on the
+# routed block; a measurement for the hold margins of those steps, run by hand
+$(B)/reports/hold_estimate_error.rpt: $(B)/final.spef scripts/hold_estimate_error.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "hold_estimate_error: $(B)/final.odb"
+	@mkdir -p $(B)/reports $(B)/logs
+	@FLOW_IN=$(B)/final.odb FLOW_SPEF=$< FLOW_REPORT=$@.tmp \
+	  $(call layout_cmd,scripts/hold_estimate_error.tcl,$(B)/logs/hold_estimate_error.log) > /dev/null 2>&1 \
+	  || { tail -5 $(B)/logs/hold_estimate_error.log; exit 1; }
+	@mv $@.tmp $@
+	@sed -n '/^estimate - routed/,/^$$/p' $@
+
+.PHONY: hold-estimate-error
+hold-estimate-error: $(B)/reports/hold_estimate_error.rpt
+
 # metal-only ECO on the routed and filled block: the change file ECO_CHANGE, wired onto spare cells;
 # make flow-eco-metal ECO_CHANGE=FILE
 ECO_CHANGE ?=

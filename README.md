@@ -104,6 +104,7 @@ the kept views.
 | `make handoff-checks` | the hand-off constraints read alone, the timing models against the block, the pin order and the views against handoff/MANIFEST |
 | `make flow-eco-metal ECO_CHANGE=FILE` | a metal-only change on the spare cells of the routed block, with its timing and GDS |
 | `make correlate` | sign-off's worst paths timed in the flow's own session |
+| `make hold-estimate-error` | hold slack of the tree's and the global route's parasitic estimates against the routed block's extraction, by path class |
 | `make model` | the two release-protocol models (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
