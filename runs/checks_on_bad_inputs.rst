@@ -129,4 +129,6 @@ Check                               Bad inputs                                  
 ``make handoff-check-manifest``     an edited SDC view, a GDS written with dates               ``handoff_repeat_01``
 ``flow/eco_metal.tcl``              a cell moved after routing, a new net's wire removed,      ``eco_metal_01``
                                     four faulty change files
+``make hold-estimate-error``        a missing extraction, the extraction of the block before   ``hold_margins_01``
+                                    the hold ECO
 =================================== ========================================================== ======================
