@@ -75,18 +75,101 @@ proc report_stage {stage modes corners} {
 }
 
 # timing of the routed block: the parasitics for every scene, then the constraints again, since the port delays
-# count from each scene's mean clock arrival
+# count from each scene's mean clock arrival. Each scene has a mode of its own, because the output delays below
+# differ by corner.
 proc read_routed {modes corners spef} {
+  global env
   set ::clock_tree_built 1
-  read_modes $modes $corners
+  set libraries [dict create ss $env(SLOW_LIBS) ff $env(FAST_LIBS)]
+  if {"ff" in $corners} {
+    foreach library $env(FAST_LIBS) {
+      read_liberty $library
+    }
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      read_sdc -mode $scene constraints/heliotrope_sce_[string tolower $mode].sdc
+      define_scene $scene -mode $scene -liberty [concat [dict get $libraries $corner] $env(MACRO_LIBS)]
+    }
+  }
   foreach mode $modes {
     foreach corner $corners {
       read_spef -corner ${mode}_$corner $spef
     }
   }
   foreach mode $modes {
-    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+    foreach corner $corners {
+      read_sdc_at_scene ${mode}_$corner ${mode}_$corner constraints/heliotrope_sce_[string tolower $mode].sdc
+    }
   }
+}
+
+# Output delays against a reference pin are restated against the clock edge, less the pin's latency in the
+# scene on the data's own side (late for setup, early for hold) and without reconvergence credit, which is how
+# sign-off's timer reads them. The router's timer reads the pin as a capture clock pin, on the other side and
+# with credit for the tree that it shares with the launching register, and read output setup and hold up to
+# 47 ps below sign-off. A path under set_max_delay -ignore_clock_latency into an output (scan_mode to scan_out
+# in SHIFT) now counts the latency as budget, about 0.5 ns more than sign-off allows on a path that has 5.9 ns
+# to spare.
+proc read_sdc_at_scene {mode scene file} {
+  set ::output_delay_scene $scene
+  array unset ::reference_latencies
+  rename set_output_delay set_output_delay_as_given
+  rename set_output_delay_at_scene set_output_delay
+  catch {read_sdc -mode $mode $file} message options
+  rename set_output_delay set_output_delay_at_scene
+  rename set_output_delay_as_given set_output_delay
+  return -options $options $message
+}
+
+proc set_output_delay_at_scene {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [set_output_delay_as_given {*}$args]
+  }
+  set pin [lindex $args $at+1]
+  set words [lreplace $args $at $at+1]
+  if {"-clock_fall" in $words || [lsearch -exact $words -clock] < 0} {
+    error "set_output_delay: a reference pin is timed here on the rising edge of a named clock only,\
+      not so at [get_full_name $pin]"
+  }
+  set clock [lindex $words [lsearch -exact $words -clock]+1]
+  set sides {}
+  foreach side {max min} {
+    if {"-$side" in $words} {
+      lappend sides $side
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set words [lsearch -all -inline -not -regexp $words {^-(max|min)$}]
+  set delay [lindex $words end-1]
+  set options [lrange $words 0 end-2]
+  lassign [reference_latency $clock $pin] early late
+  foreach side $sides {
+    set latency [expr {$side eq "max" ? $late : $early}]
+    set_output_delay_as_given {*}$options -$side [expr {$delay - $latency}] [lindex $words end]
+  }
+}
+
+# early and late latency of the clock's rising edge at a pin, in the scene being read
+proc reference_latency {clock pin} {
+  set clock [lindex [get_clocks $clock] 0]
+  set name [get_name $clock]
+  set key [list $name [get_full_name $pin]]
+  if {![info exists ::reference_latencies($key)]} {
+    with_output_to_variable report [list report_arrival -scene $::output_delay_scene -digits 6 $pin]
+    set head "($name ^) r "
+    set at [string first $head $report]
+    if {$at < 0 || [scan [string range $report $at+[string length $head] end] %f:%f early late] != 2} {
+      error "reference_latency: no arrival of $name at [get_full_name $pin] in $::output_delay_scene: $report"
+    }
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set ::reference_latencies($key) [list [expr {$early - $edge}] [expr {$late - $edge}]]
+  }
+  return $::reference_latencies($key)
 }
 
 # hold repair: the kit's hold cells join the buffers for this repair alone, so that an end gets the delay
