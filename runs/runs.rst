@@ -39,6 +39,7 @@ Run                         RTL         Stage reached                           
 ``handoff_repeat_01``       current     hand-off and last stages built twice      n/a        n/a        n/a       n/a      n/a      n/a n/a
 ``release_1_0``             current     whole sign-off with release bars, PASS    +49.2 ps   0          +265.3 ps +12.0 ps 0        0   56.2% of 60,126 um2
 ``hold_margins_01``         current     hold estimates measured, no rebuild       +47.9 ps   0          +266.4 ps +12.1 ps n/a      n/a n/a
+``output_port_setup_01``    current     output delays as sign-off reads, rebuilt  +47.9 ps   0          +266.4 ps +12.1 ps 0        0   n/a
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

@@ -73,9 +73,13 @@ verification description gives both.
 - The interface does not say whether a return of the other generation for a
   slot whose read is outstanding sets `STATUS.PROTOCOL`. The RTL does not set
   it, and the bench does not check it.
-- The flow's timer reads setup at output ports 18 to 28 ps below sign-off,
-  also on sign-off's parasitics, and the cause was not traced
-  (runs/correlation_01.rst). It errs on the safe side.
+- The flow's timing sessions restate each output delay against the clock
+  edge, as sign-off reads its reference pin, and read the output ports within
+  1.6 ps of sign-off. A path under `set_max_delay -ignore_clock_latency` into
+  an output (`scan_mode` to `scan_out` in SHIFT) then reads about 0.5 ns above
+  sign-off, on 5.9 ns of slack. The flow's worst FULL setup path stands 5.5 ps
+  below sign-off, because its timer takes inputs of one gate that carry
+  one signal as switching together (runs/output_port_setup_01.rst).
 - Macro input pins took 3,552 hold buffers in the scan-order trial, more than
   before it, and port registers about 2,300; neither was traced to a fix
   (runs/hold_causes_01.rst).
