@@ -62,11 +62,14 @@ pin's early and late arrival. The pin differs between SS and FF in every
 mode, so each corner has its own file.
 
 A tool that cannot name the pin may add the late arrival to a ``-max`` input
-delay and the early arrival to a ``-min`` input delay, and subtract the early
-arrival from a ``-max`` output delay and the late arrival from a ``-min``
-output delay. The inputs then time as before. The outputs lose the credit for
-the clock path that the reference shares with the launching register, which
-cost up to 26 ps of setup at the ``rreq_`` outputs in FULL at SS. ``make
+delay and the early arrival to a ``-min`` input delay, and subtract the late
+arrival from a ``-max`` output delay and the early arrival from a ``-min``
+output delay. That is how the sign-off timer reads the reference pin of an
+output delay, on the data's own side and with no credit for the clock path
+that the pin shares with the launching register. A timer that reads the pin
+as a capture clock pin instead (early arrival for setup, late for hold, with
+that credit) reads the outputs up to 47 ps pessimistic
+(runs/output_port_setup_01.rst). ``make
 handoff-check-sdc`` reads each file alone and compares the worst setup and
 hold slack of every port group with that of the project's mode constraints
 on the same netlist and parasitics. All groups were equal in run

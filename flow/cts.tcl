@@ -283,56 +283,74 @@ foreach inst [$block getInsts] {
 set floor [expr {$latest - $macro_skew_floor}]
 puts [format "cts: latest register at SS %.1f ps, no macro before %.1f ps" $latest $floor]
 
+# each macro's target from its write registers
+set targets {}
 foreach iterm $macro_clocks {
   set macro [$iterm getInst]
-  set name [$macro getName]
-  set clock_pin [get_pins $name/clk]
   set earliest 1e9
   foreach register [write_registers $macro] {
-    set time [clock_arrival [get_pins $register/CLK] FULL_ff clk_a]
-    set earliest [expr {min($earliest, $time)}]
+    set earliest [expr {min($earliest, [clock_arrival [get_pins $register/CLK] FULL_ff clk_a])}]
   }
-  set target [expr {$earliest - $macro_lead}]
+  dict set targets [$macro getName] [expr {$earliest - $macro_lead}]
+}
 
-  # the chain: lower buffer below the macro, upper buffer at its tap on the tree
-  set upper [[[[[$iterm getNet] getFirstOutput] getInst] findITerm A] getNet]
-  set upper_buffer [[$upper getFirstOutput] getInst]
-  set levels 0
-  while {1} {
-    set arrival [clock_arrival $clock_pin FULL_ff clk_a]
-    set tap [[$upper_buffer findITerm A] getNet]
-    set tap_driver [[$tap getFirstOutput] getInst]
-    if {$arrival <= $target || ![string match BUF* [[$tap_driver getMaster] getName]]} {
-      break
+# a level a pass for each macro still late, since the chains that share a tap slow it as they join; a move
+# that puts the macro before the floor at SS, or gains less than 3 ps at FF because the longer wire eats the
+# level, is taken back and that macro stays
+set held {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moves 0
+  foreach iterm $macro_clocks {
+    set name [[$iterm getInst] getName]
+    set clock_pin [get_pins $name/clk]
+    if {[dict exists $held $name] || [clock_arrival $clock_pin FULL_ff clk_a] <= [dict get $targets $name]} {
+      continue
     }
 
-    # one level up: the net ahead of the tap's driver, the upper buffer beside that driver; back down if the
-    # macro then arrives before the floor at SS
-    set higher [[$tap_driver findITerm A] getNet]
-    [$upper_buffer findITerm A] disconnect
-    [$upper_buffer findITerm A] connect $higher
-    lassign [$tap_driver getLocation] x y
+    # the chain: lower buffer below the macro, upper buffer at its tap on the tree
+    set upper [[[[[$iterm getNet] getFirstOutput] getInst] findITerm A] getNet]
+    set upper_buffer [[$upper getFirstOutput] getInst]
+    set tap [[$upper_buffer findITerm A] getNet]
+    set tap_driver [[$tap getFirstOutput] getInst]
+    if {![string match BUF* [[$tap_driver getMaster] getName]]} {
+      dict set held $name 1
+      continue
+    }
+
+    # one level up: the net ahead of the tap's driver, the upper buffer beside that driver
+    set before [clock_arrival $clock_pin FULL_ff clk_a]
     set old_location [$upper_buffer getLocation]
-    $upper_buffer setLocation $x $y
+    [$upper_buffer findITerm A] disconnect
+    [$upper_buffer findITerm A] connect [[$tap_driver findITerm A] getNet]
+    $upper_buffer setLocation {*}[$tap_driver getLocation]
     estimate_parasitics -placement
-    if {[clock_arrival $clock_pin FULL_ss clk_a] < $floor} {
+    if {[clock_arrival $clock_pin FULL_ss clk_a] < $floor || [clock_arrival $clock_pin FULL_ff clk_a] > $before - 3.0} {
       [$upper_buffer findITerm A] disconnect
       [$upper_buffer findITerm A] connect $tap
       $upper_buffer setLocation {*}$old_location
       estimate_parasitics -placement
-      break
+      dict set held $name 1
+      continue
     }
-    incr levels
+    incr moves
   }
-  puts [format "cts: %s clock %.1f ps at FF, %d levels up, earliest write register %.1f ps, target %.1f ps" $name \
-    [clock_arrival $clock_pin FULL_ff clk_a] $levels $earliest $target]
+  puts "cts: macro clock pass $pass, $moves chains moved up a level"
+  if {$moves == 0} {
+    break
+  }
+}
+foreach iterm $macro_clocks {
+  set name [[$iterm getInst] getName]
+  puts [format "cts: %s clock %.1f ps at FF, target %.1f ps, %.1f ps at SS" $name \
+    [clock_arrival [get_pins $name/clk] FULL_ff clk_a] [dict get $targets $name] [clock_arrival [get_pins $name/clk] FULL_ss clk_a]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# setup at the slow corner, hold at both in every mode, with a margin for routing
+# setup at the slow corner, hold at both in every mode; the hold margin is the ECO's 6 ps and the 95th
+# percentile of the placement estimate's optimism near the margin (runs/hold_margins_01.rst)
 repair_timing -setup -setup_margin 0
-repair_hold 10 40
+repair_hold 8 40 50
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

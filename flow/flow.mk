@@ -129,7 +129,7 @@ hold-buffers: $(HOLD_REPORTS)
 
 $(B)/reports/hold_buffers_cts.rpt: $(B)/cts.odb scripts/hold_buffers.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 	@echo "hold_buffers: $<"
-	@$(call hold_report,$<,10,,cts,)
+	@$(call hold_report,$<,8,,cts,)
 
 $(B)/reports/hold_buffers_global_route.rpt: $(B)/global_route.odb $(B)/reports/hold_buffers_cts.rpt
 	@echo "hold_buffers: $<"
@@ -151,7 +151,7 @@ macro-clock: $(MACRO_CLOCK_REPORTS)
 
 $(B)/reports/macro_clock_cts.rpt: $(B)/cts.odb scripts/macro_clock_balance.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 	@echo "macro_clock_balance: $<"
-	@$(call macro_report,$<,10,1,)
+	@$(call macro_report,$<,8,1,)
 
 $(B)/reports/macro_clock_final.rpt: $(B)/final.odb $(B)/final.spef scripts/macro_clock_balance.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 	@echo "macro_clock_balance: $<"

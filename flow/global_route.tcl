@@ -46,8 +46,9 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
-# sign-off's extraction has read hold up to 6 ps below the flow's after routing, on scan_in paths in SHIFT
-repair_hold 10 40
+# the ECO's 6 ps and the 99th percentile of the global-route estimate's optimism near the margin
+# (runs/hold_margins_01.rst)
+repair_hold 10 40 50
 
 # slews that the timing repair left over its limits
 repair_design

@@ -174,11 +174,12 @@ proc reference_latency {clock pin} {
 
 # hold repair: the kit's hold cells join the buffers for this repair alone, so that an end gets the delay
 # that it lacks in one or two cells, of the size that delay calls for; RVT, since it gives the most delay for
-# the area
+# the area. A hold cell on a port net delays the logic behind it too, and such cells took 23 ps of the FULL
+# setup slack, so the repair leaves every setup path at least setup_margin.
 set ::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc repair_hold {margin max_percent} {
+proc repair_hold {margin max_percent setup_margin} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $max_percent
   set_dont_use $::hold_cells
 }
 

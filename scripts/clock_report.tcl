@@ -14,6 +14,8 @@ read_modes {FULL LOW} {ss ff}
 if {[info exists env(FLOW_SPEF)]} {
   read_spef $env(FLOW_SPEF)
 } else {
+  # clock wires priced as the tree step prices them
+  set_wire_rc -clock -layers {M6 M5}
   estimate_parasitics -placement
 }
 

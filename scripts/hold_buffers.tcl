@@ -39,6 +39,8 @@ if {[info exists env(FLOW_SPEF)] && $env(FLOW_SPEF) ne ""} {
   }
   set parasitics "extracted ($env(FLOW_SPEF))"
 } else {
+  # clock wires priced as the tree step prices them
+  set_wire_rc -clock -layers {M6 M5}
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }

@@ -29,6 +29,8 @@ if {[info exists env(FLOW_WITHOUT_HOLD)] && $env(FLOW_WITHOUT_HOLD)} {
     remove_buffers [get_cells $names]
   }
   set removed [llength $names]
+  # clock wires priced as the tree step prices them
+  set_wire_rc -clock -layers {M6 M5}
   estimate_parasitics -placement
   set parasitics "placement estimates, $removed hold cells taken out"
 } elseif {[info exists env(FLOW_SPEF)] && $env(FLOW_SPEF) ne ""} {
@@ -40,6 +42,8 @@ if {[info exists env(FLOW_WITHOUT_HOLD)] && $env(FLOW_WITHOUT_HOLD)} {
   }
   set parasitics "extracted ($env(FLOW_SPEF))"
 } else {
+  # clock wires priced as the tree step prices them
+  set_wire_rc -clock -layers {M6 M5}
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }
