@@ -1,11 +1,23 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Heliotrope-SCE is the block ``heliotrope_sce`` at the commit
-tagged ``v1.0``: the frozen RTL, its testbench and reference model, the
-constraints of FULL, LOW and SHIFT, the layout flow from synthesis to GDS
-with the hold ECO and the metal-only ECO stage, the sign-off configuration,
-and the hand-off views that integration reads.
+A release of Heliotrope-SCE is the block ``heliotrope_sce`` at a tagged
+commit: the frozen RTL, its testbench and reference model, the constraints of
+FULL, LOW and SHIFT, the layout flow from synthesis to GDS with the hold ECO
+and the metal-only ECO stage, the sign-off configuration, and the hand-off
+views that integration reads. Both releases have the same RTL, constraints,
+outline, pins and interface.
+
+========= ======== ==================================================================
+Release   Tag      What changed
+========= ======== ==================================================================
+1.1       ``v1.1`` the hold repair with the kit's hold cells at the ends that need
+                   them, macro clocks ahead of their write registers, hold margins
+                   from the measured estimate error, output ports timed in the flow
+                   as sign-off times them (runs/hold_cells_01.rst); 1,774 hold
+                   cells where 1.0 had 5,706
+1.0       ``v1.0`` first release
+========= ======== ==================================================================
 
 Contents
 --------
@@ -33,11 +45,13 @@ must have.
 Rebuilding and checking
 -----------------------
 
-With the tools that ``tools/README.rst`` lists, from a clean checkout and a
-``build`` link to an empty folder outside it:
+With the tools that ``tools/README.rst`` lists, check out the release's tag
+into a clean folder, make ``build`` a link to an empty folder outside it, and
+run:
 
 .. code-block:: sh
 
+   git checkout v1.1        # or v1.0
    make signoff SIGNOFF_ARGS=--release
    make handoff handoff-checks
 
@@ -46,16 +60,18 @@ runs the whole sign-off with the release bars and then the project's own
 checks. The second builds every hand-off view and checks the constraints,
 the timing models, the pin order and the manifest. Both use the thread
 counts that ``make`` sets, at which the layout and the views repeat bit for
-bit. The record of figures that the release bars compare with
-(``runs/signoff.csv``) is written by its own run, ``make signoff
-SIGNOFF_ARGS=--record``, before the release run.
+bit, so each release rebuilds its own ``handoff/MANIFEST``. The record of
+figures that the release bars compare with (``runs/signoff.csv``) is written
+by its own run, ``make signoff SIGNOFF_ARGS=--record``, before the release
+run.
 
 Figures
 -------
 
-The README's table of targets gives the figures of the release's layout, and
-``runs/release_1_0.rst`` the verdict lines of the runs that built and checked
-it.
+The README's table of targets gives the figures of release 1.1's layout, with
+release 1.0's beside each row that moved. ``runs/release_1_1.rst`` and
+``runs/release_1_0.rst`` give the verdict lines of the runs that built and
+checked each release.
 
 Estimates and limits
 --------------------

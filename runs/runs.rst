@@ -40,6 +40,11 @@ Run                         RTL         Stage reached                           
 ``release_1_0``             current     whole sign-off with release bars, PASS    +49.2 ps   0          +265.3 ps +12.0 ps 0        0   56.2% of 60,126 um2
 ``hold_margins_01``         current     hold estimates measured, no rebuild       +47.9 ps   0          +266.4 ps +12.1 ps n/a      n/a n/a
 ``output_port_setup_01``    current     output delays as sign-off reads, rebuilt  +47.9 ps   0          +266.4 ps +12.1 ps 0        0   n/a
+``hold_cells_01`` t1        current     hold cells, macro rule, extracted         +53.7 ps   0          +270.3 ps +6.3 ps  0        0   n/a
+``hold_cells_01`` t2        current     port registers moved up, not kept         +10.7 ps   0          +249.2 ps +7.3 ps  0        0   n/a
+``hold_cells_01`` t4        current     macro rule in passes, not kept            +30.6 ps   0          +267.8 ps +7.2 ps  0        0   n/a
+``hold_cells_01`` t5        current     setup kept in hold repair, extracted      +43.8 ps   0          +260.2 ps +7.2 ps  0        0   n/a
+``hold_cells_01`` t5 sign.  current     sign-off slack, clocks, electrical        +43.5 ps   0          n/a       +7.2 ps  n/a      n/a n/a
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
