@@ -160,17 +160,22 @@ The block's insertion delay from its clock pins is at most 350 ps in FULL and
 LOW. The neighbors are balanced to the same insertion delay, so that the
 input and output delays of the block's constraints (40% of the period on the
 south edge, 45% on the north edge, 2 ns on APB) hold at the chip level. The
-clock report of the routed block (commit df5c8ab) gives the arrival at the
+clock report of the routed block of release 1.1 gives the arrival at the
 1,143 port registers, which the neighbors must match:
 
 ======= ====== ====================== =================== ================ ===========
 Mode    Corner Mean at port registers Spread about mean   Latest arrival   Skew
 ======= ====== ====================== =================== ================ ===========
-FULL    SS     269.2 ps               14.9 ps             313.8 ps         39.3 ps
-FULL    FF     174.6 ps               10.6 ps             209.9 ps         34.1 ps
-LOW     SS     270.9 ps               14.9 ps             315.4 ps         39.3 ps
-LOW     FF     175.8 ps               10.6 ps             211.0 ps         34.1 ps
+FULL    SS     271.4 ps               15.4 ps             313.6 ps         51.2 ps
+FULL    FF     176.3 ps               11.2 ps             210.0 ps         32.3 ps
+LOW     SS     272.7 ps               15.4 ps             314.9 ps         51.2 ps
+LOW     FF     177.2 ps               11.2 ps             210.9 ps         32.3 ps
 ======= ====== ====================== =================== ================ ===========
+
+The skew counts the macros' clock pins with the registers. The packer's
+macros are clocked up to 33 ps before the registers' mean at SS, ahead of the
+registers that write them, which saves hold cells at their inputs
+(runs/macro_clock_01.rst); no port register is among them.
 
 The spread is the largest distance of one register's arrival from the mean.
 The hand-off constraints give the reference pin of each mode and corner, whose
@@ -216,8 +221,11 @@ macros' M4 supply pins.
 The static drop is limited to 3% of each rail, and the drops of the chip's
 grid and the block's add. With the block fed over its whole M9 straps at the
 supply and the macro powers of the specification, which are estimates, the
-block's own drop is 2.10% (14.7 mV) in sign-off. The chip's grid therefore
-has 0.9% of the supply, about 6 mV, from its source to the block's straps.
+block's own drop is 2.10% (14.7 mV) in the sign-off of release 1.1, as in
+release 1.0, and the block draws 167.3 mW on the sign-off workload (168.2 mW
+in release 1.0), of which 140.9 mW is the macros' estimate. The chip's grid
+therefore has 0.9% of the supply, about 6 mV, from its source to the block's
+straps.
 
 Scan
 ----

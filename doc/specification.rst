@@ -292,14 +292,14 @@ core, which leaves a logic band about 40 um high along the south edge, where
 the wide ports enter.
 
 The requirements plan about 50,000 placed instances. The block places fewer:
-38,168 standard cells in release 1.1, with 480 spare cells among them, 9,717
+38,307 cells in release 1.1, with 480 spare cells among them, besides 9,717
 taps and the 20 macros. The reorder depth sets the size. Eight slots are the
 only accepted depth that fills the twenty macros, and the logic around them
 synthesized to 29,989 cells. The hold repair of release 1.1 gives each end the
 delay that it lacks with the kit's hold cells, one or two cells an end
 instead of chains of buffers, and clocks the packer's macros ahead of the
 registers that write them, so the hold cells fell from 5,706 in release 1.0
-to 1,774 and the placed cells from 42,068 to 38,168. The function is the
+to 1,774 and the placed cells from 42,207 to 38,307. The function is the
 same in both releases.
 
 From west to east the row holds the two 128x64 macros with the command unit,

@@ -45,6 +45,7 @@ Run                         RTL         Stage reached                           
 ``hold_cells_01`` t4        current     macro rule in passes, not kept            +30.6 ps   0          +267.8 ps +7.2 ps  0        0   n/a
 ``hold_cells_01`` t5        current     setup kept in hold repair, extracted      +43.8 ps   0          +260.2 ps +7.2 ps  0        0   n/a
 ``hold_cells_01`` t5 sign.  current     sign-off slack, clocks, electrical        +43.5 ps   0          n/a       +7.2 ps  n/a      n/a n/a
+``release_1_1``             current     whole sign-off with release bars, PASS    +43.5 ps   0          +259.4 ps +7.2 ps  0        0   55.7% of 60,126 um2
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
