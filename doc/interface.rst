@@ -191,9 +191,35 @@ A protection field holds the guard in bits 63:48, the application tag in bits
 47:32 and the reference tag in bits 31:0. ``rret_error`` on any beat marks all
 eight blocks of the map unit as read in error. Such blocks are still moved.
 
-A return is accepted and dropped when its tag names no outstanding request of
-the current generation. ``DROPPED`` counts dropped map units. A dropped return
-whose tag names no outstanding request at all also sets ``STATUS.PROTOCOL``.
+Every return is accepted at the port. Its tag names a reorder slot (bits 3:0)
+and a generation (bit 4), and the slot's state decides whether the map unit is
+written into the slot or dropped. A read is outstanding on its slot from the
+acceptance of the request until the last beat of its return, and a read that
+was outstanding at a core reset leaves its slot stale until that return has
+arrived (see Resets).
+
+=============================================== ======== =========== ===================
+Slot named by the tag                           Map unit ``DROPPED`` ``STATUS.PROTOCOL``
+=============================================== ======== =========== ===================
+no read outstanding, or a slot number above 7   dropped  counted     set
+read outstanding and stale, either generation   dropped  counted     not set
+read outstanding, not stale, current generation written  not counted not set
+read outstanding, not stale, other generation   dropped  counted     set
+=============================================== ======== =========== ===================
+
+A correct backend sends only the second and third kinds, so ``PROTOCOL``
+reports a return that the engine cannot expect. ``DROPPED`` counts a dropped
+map unit once, and both take effect on its last beat. ``DROPPED`` has counted
+it and ``STATUS.PROTOCOL`` is set from the third rising edge of the core clock
+after the edge that accepts the last beat. A dropped return leaves the
+request that holds the slot as it was: that request's own return is written
+and released whole and in order when it arrives, and the command completes.
+
+A core reset never sets ``PROTOCOL`` by itself. A return in flight across any
+number of core resets is dropped without it, whichever cycle of the map unit
+each reset falls in, the cycle in which the last beat enters the port
+register included. The core reset clears ``STATUS`` bits 3:1 and
+``DROPPED``.
 
 Protection information
 ----------------------
@@ -394,7 +420,7 @@ same cycle                       header is accepted and the switch refused, or t
                                  switch is taken and ``cmd_ready`` stays low until
                                  the new clock runs
 ``rst_n`` alone in mid-traffic   See Resets; returns of earlier requests are
-                                 accepted and dropped
+                                 accepted and dropped, without ``PROTOCOL``
 ``presetn`` alone in mid-traffic Traffic continues; a core register access or
                                  rate switch in progress is abandoned by the pclk
                                  side and may still take effect in the core
