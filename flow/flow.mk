@@ -212,11 +212,50 @@ $(B)/reports/hold_estimate_error.rpt: $(B)/final.spef scripts/hold_estimate_erro
 .PHONY: hold-estimate-error
 hold-estimate-error: $(B)/reports/hold_estimate_error.rpt
 
-# metal-only ECO on the routed and filled block: the change file ECO_CHANGE, wired onto spare cells;
-# make flow-eco-metal ECO_CHANGE=FILE
-ECO_CHANGE ?=
+# Release 1.2 is release 1.1's routed and filled block with the metal-only change of eco/. The start block is
+# rebuilt here from rtl/ with the ECO's RTL patch reversed, by the same flow at the thread counts set below, and
+# its GDS must have release 1.1's SHA-256 before the change is made on it.
+BASE := build/base
+ECO_PATCH := eco/protocol_other_generation.patch
+ECO_CHANGE ?= eco/protocol_other_generation.change
+BASE_SHA256 := eco/release_1_1.sha256
+BASE_RTL_FILES := $(patsubst rtl/%,$(BASE)/rtl/%,$(RTL_FILES))
+
+.PHONY: base-rtl base-layout flow-eco-metal release-layout
+
+# the RTL of release 1.1; a file is copied only when its content changes
+base-rtl:
+	@rm -rf $(BASE)/rtl.new && mkdir -p $(BASE)/rtl.new/rtl $(BASE)/rtl
+	@cp $(RTL_FILES) $(BASE)/rtl.new/rtl/
+	@patch -R -s -p1 --no-backup-if-mismatch -d $(BASE)/rtl.new < $(ECO_PATCH) \
+	  || { echo "base: $(ECO_PATCH) does not reverse on rtl/"; exit 1; }
+	@for file in $(BASE)/rtl.new/rtl/*; do \
+	  cmp -s $$file $(BASE)/rtl/$${file##*/} || cp $$file $(BASE)/rtl/; done
+	@for file in $(BASE)/rtl/*; do test -f $(BASE)/rtl.new/rtl/$${file##*/} || rm $$file; done
+	@rm -rf $(BASE)/rtl.new
+
+base-layout: base-rtl
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(BASE) RTL_FILES="$(BASE_RTL_FILES)" THREADS=4 ROUTE_THREADS=8 \
+	  $(BASE)/final.gds
+
+ifneq ($(B),$(BASE))
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.gds &: base-layout
+	@true
+
+# the start block is release 1.1's, or the ECO stops here
+$(BASE)/release_1_1.checked: $(BASE)/final.gds $(BASE_SHA256)
+	@expected=$$(grep -v '^#' $(BASE_SHA256) | cut -d' ' -f1); \
+	  built=$$(sha256sum $(BASE)/final.gds | cut -d' ' -f1); \
+	  test -n "$$expected" || { echo "base: no SHA-256 in $(BASE_SHA256)"; exit 1; }; \
+	  if [ "$$built" != "$$expected" ]; then \
+	    echo "base: $(BASE)/final.gds has SHA-256 $$built, release 1.1 has $$expected"; rm -f $@; exit 1; fi; \
+	  echo "base: $(BASE)/final.gds is release 1.1's block ($$built)"; \
+	  echo "$$built" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
+
+# the metal-only change on the start block: make flow-eco-metal [ECO_CHANGE=FILE]
 export FLOW_CHANGE = $(ECO_CHANGE)
-$(eval $(call layout_step,eco_metal,flow/eco_metal.tcl,$(B)/final.odb,$(SDC_FILES) $(ECO_CHANGE),$(ROUTE_THREADS)))
+$(eval $(call layout_step,eco_metal,flow/eco_metal.tcl,$(BASE)/final.odb,$(SDC_FILES) $(ECO_CHANGE) $(BASE)/release_1_1.checked,$(ROUTE_THREADS)))
 
 $(B)/eco_metal.spef: $(B)/eco_metal.odb flow/extract.tcl
 	@echo "extract: $@"
@@ -239,7 +278,6 @@ $(B)/eco_metal.gds: $(B)/eco_metal.odb flow/gds.py
 	  --gds $(CELL_GDS) > $(B)/logs/eco_metal_gds.log 2>&1 || { tail -20 $(B)/logs/eco_metal_gds.log; exit 1; }
 	@mv $@.tmp $@
 
-.PHONY: flow-eco-metal
 flow-eco-metal: $(B)/eco_metal.gds $(B)/reports/eco_metal/final_timing.rpt
 
 # GDS: the routed DEF streamed by KLayout with the kit's layer map, the cells' layouts merged as instances
