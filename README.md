@@ -132,6 +132,7 @@ the kept views.
 | `make macro-clock` | each macro's clock against the registers that write it, its input hold and its read and write setup |
 | `make hold-estimate-error` | hold slack of the tree's and the global route's parasitic estimates against the routed block's extraction, by path class |
 | `make model` | the two release-protocol models (outside CI) |
+| `make model-faults` | two copies of the message model with another `STATUS.PROTOCOL` rule, each of which must fail its protocol check (outside CI) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
