@@ -451,9 +451,22 @@ tag and the slot's flags, writes or drops it, sets the completion flag at the
 last beat and releases the head slot. The data of a request is represented by
 its sequence number.
 
-A beat that the buffer cannot expect in its state is an error. These are a
-beat for a slot that is not outstanding, and a beat of the other generation
-for an outstanding slot that is not stale.
+The model also holds a faulty backend, which sends map units that no request
+asked for, called foreign returns here. It sends one of the other generation
+for a slot whose read is outstanding and not stale, and one of either
+generation for a slot with no read outstanding. A foreign return is a whole
+map unit, and it can start at any point between map units. The model
+classifies every beat, of a request's return or of a foreign one, as the
+reorder buffer does, into the four classes of the table in the
+Heliotrope-SCE interface, Read return. The last
+beat of a dropped map unit sets ``STATUS.PROTOCOL`` unless its slot is
+stale, and a core reset clears the flag. A ghost variable records the end of
+each foreign return since the last core reset.
+
+A beat of a request's return that the buffer cannot expect in its state is
+an error, because a correct backend never sends one. These are a beat for a
+slot that is not outstanding, and a beat of the other generation for an
+outstanding slot that is not stale.
 
 =========================== ======================================================
 Check                       Condition
@@ -471,7 +484,47 @@ Deadlock                    A state without an enabled rule is reached only when
                             every request has returned and been released.
 Liveness                    From every state a state is reachable in which no slot
                             is outstanding or holds data.
+Protocol flag               ``STATUS.PROTOCOL`` is set exactly when a foreign
+                            return has ended since the last core reset. No
+                            return of a correct backend sets it, and a return of
+                            the other generation for a live slot always does.
+Foreign data                No beat of a foreign return is written into a slot.
 =========================== ======================================================
+
+The model sets the flag in the step of the last beat, and the design at the
+third clock edge after it. A core reset in between clears it as it clears a
+set flag, so the outcome is the same. The ghost variable is cleared by the
+core reset too, so the check compares the flag with the foreign returns since
+the last core reset. No foreign return is sent for the slot of an issue that
+has not reached its flag, because the design sets the outstanding flag in the
+cycle of the request transfer. The protocol check applies only with the
+flags (``FLAGS`` true), because with the generation bit alone every return
+that a core reset left behind is dropped with the flag. A foreign return ends
+before a core reset and before a read reaches the flags of its slot
+(``FOREIGN_WHOLE``), which leaves out the cases of counterexamples 4 and 5.
+
+``make model-faults`` checks the protocol check itself. It builds two copies
+of the message model that differ from it in the line of the ``PROTOCOL``
+rule, runs each with one thread, and passes only when each copy fails with
+the message ``invariant "protocol: STATUS.PROTOCOL set exactly by a foreign
+return since the core reset" failed``. In the run recorded here both copies
+failed so, with these shortest traces:
+
+====================== ======================= ===========================================  ======
+Copy                   ``PROTOCOL`` set by     Trace                                        States
+====================== ======================= ===========================================  ======
+release 1.1's rule     a dropped map unit      request 0 issued on slot 0, its issue        66
+                       whose slot has no read  reaches the flag, a foreign return with the
+                       outstanding             tag {1, 0}, dropped without ``PROTOCOL``
+stale test             a dropped map unit      a foreign return with the tag {0, 0} for     16
+                       whose slot is stale     free slot 0, dropped without ``PROTOCOL``
+====================== ======================= ===========================================  ======
+
+The copy with the stale test also fails without foreign returns. There a
+return that a core reset left stale sets the flag (37 states, run by hand).
+The target itself was seen to fail on a copy whose rule was the model's own
+in another form, which then passed, and on an edit that matched no line of
+the model.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -520,20 +573,27 @@ verifier threads.
 =================== =============================================== ========= ==========
 Model               Size                                            States    Time
 =================== =============================================== ========= ==========
-release_messages    3 slots, 1-bit generation, 6 requests,          4,693     below 1 s
-                    3 core resets, 2 beats per return
-release_pipeline    3 slots, 2 protection beats and 4 data beats    66,522    3 s
-                    per return (2 lines), output FIFO of 4 beats
+release_messages    3 slots, 1-bit generation, 6 requests,          49,135    below 1 s
+                    3 core resets, 2 beats per return, one
+                    foreign return for a live slot and one for a
+                    free slot
+release_pipeline    3 slots, 2 protection beats and 4 data beats    63,972    3 s
+                    per return (2 lines), output FIFO of 5 beats
 =================== =============================================== ========= ==========
 
-Larger sizes were run once by hand and passed: the message model with 4 slots,
-8 requests and 3 core resets (21,588 states, below 1 s), and the pipeline
-model with 4 slots (238,392 states, 14 s), with a FIFO of 6 beats (70,932
-states, 3 s) and, at 2 slots, with 6 data beats per return (13,320 states).
-None of them is part of ``make model``.
+Without the foreign returns the message model has 4,693 states, as before
+they were added. Larger sizes were run once by hand and passed: the message
+model with 4 slots and 8 requests (241,755 states, 5 s), with two foreign
+returns of each kind (145,570 states, 2 s) and with 3 beats per return
+(85,335 states, 1 s), and, before the foreign returns were added, the
+pipeline model with 4 slots (238,392 states, 14 s), with a FIFO of 6 beats
+(70,932 states, 3 s) and, at 2 slots, with 6 data beats per return (13,320
+states). None of them is part of ``make model``.
 
-Every check was seen to fail once on a changed copy of a model. Changes of
-the message model: the head pointer kept across a core reset (order), a stale
+Every check was seen to fail once on a changed copy of a model. The changes
+of the message model listed here were made before the foreign returns were
+added, and those for the protocol check are given under Message model.
+Changes of the message model: the head pointer kept across a core reset (order), a stale
 return written into its slot (ownership), the first beat never written (data),
 a stale return that leaves its slot outstanding (flag consistency, and a
 deadlock with that invariant removed), and an issue that ignores the
@@ -551,12 +611,18 @@ What the models leave out
   the realigner input.
 * Message model: 2 beats per return instead of 130, a release as one step,
   the command unit as a request counter without descriptors, a bounded number
-  of requests (6) and core resets (3), and no timing.
+  of requests (6), core resets (3) and foreign returns (one of each kind), and
+  no timing. Slot numbers above the last slot, ``ERR_CLEAR`` and the
+  ``DROPPED`` counter are not modelled.
+* Message model: no core reset falls inside a foreign return, and no read
+  reaches the flags of a foreign return's slot while that return arrives
+  (``FOREIGN_WHOLE``). Without this restriction the model fails its checks
+  (counterexamples 4 and 5), so it does not cover these cases.
 * Pipeline model: 4 data beats (2 lines) per return instead of 128 (64 lines),
   no core reset (its semantics are checked in the message model, the flush of
   the pipeline at a core reset is not checked), no distinction of the two
   banks (both follow one phase bit and at most one line is read or written in
-  a cycle), an output FIFO of 4 beats, and no throughput check.
+  a cycle), an output FIFO of 5 beats, and no throughput check.
 
 Decisions
 ~~~~~~~~~
@@ -581,6 +647,11 @@ The models fix the following rules, which the reorder buffer must follow.
 * The generation toggles once per core reset, however long the reset is
   asserted. The head pointer and the issue counter restart at slot 0, and the
   command unit waits until slot 0 is free.
+* ``STATUS.PROTOCOL`` is set by the last beat of a dropped map unit whose
+  slot is not stale, and cleared by the core reset. A map unit is judged by
+  its last beat alone, so a foreign map unit during which a core reset falls,
+  or a read is accepted on its slot, is taken for what its last beat shows
+  (counterexamples 4 and 5).
 * The pipeline of the release is: port register (cycle 0), completion flag
   (1), release decision into the decision register (2), reader into the
   address register (3), protection macro read (4), read register (5), output
@@ -643,7 +714,7 @@ Step   Event                            State after it
 The stale data would then be released as the data of request 1. The fixed
 model keeps slot 0 outstanding and stale from step 2 on, so request 1 waits
 until request 0 has returned and been dropped. (Trace: the message model with
-``FLAGS: false``, 107 states explored, assertion "ownership: return written
+``FLAGS: false``, 410 states explored, assertion "ownership: return written
 into another request's slot".)
 
 Counterexample 2, stale flag without the issue in flight
@@ -660,12 +731,12 @@ Step   Event                            State after it
 ====== ================================ =========================================
 
 A changed copy that drops such a beat by its generation, as the contract
-says, shows both outcomes. With one core reset the dropped return leaves
-slot 0 outstanding, and the command unit waits for slot 0 forever (deadlock
-after 5 steps, 45 states explored). When the issue reaches the flag only
-after two core resets, the generation matches again and the return is
-written into slot 0, which holds no live request (ownership assertion after
-5 steps). (Trace above: the message model with ``STALE_AT_ISSUE: false``, 22
+says, showed both outcomes on the model before the foreign returns were
+added. With one core reset the dropped return leaves slot 0 outstanding, and
+the command unit waits for slot 0 forever (deadlock after 5 steps, 45 states
+explored). When the issue reaches the flag only after two core resets, the
+generation matches again and the return is written into slot 0, which holds
+no live request (ownership assertion after 5 steps). (Trace above: the message model with ``STALE_AT_ISSUE: false``, 77
 states explored, error "return of an earlier generation to a live slot".)
 
 Counterexample 3, a write queue of one word (``PI_HOLDING_WORD`` false in
@@ -689,3 +760,62 @@ With the holding word, beat 1 waits there through the read of word 1 in
 cycle 5, and the two words are written in cycles 6 and 7. (Trace: the
 pipeline model with ``PI_HOLDING_WORD: false``, 444 states explored,
 assertion "protection write queue overflow: return beat lost".)
+
+Counterexample 4, a core reset inside a foreign return for a live slot
+(``FOREIGN_WHOLE`` false and no foreign return for a free slot):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      request 0 issued on slot 0       tag {0, 0}
+2      issue of request 0 reaches flag  slot 0 outstanding
+3      first beat of a foreign return   dropped, other generation for a live
+       with the tag {1, 0}              slot
+4      core reset                       generation 1, slot 0 stale,
+                                        ``PROTOCOL`` clear
+5      last beat of the foreign return  dropped as a stale return without
+                                        ``PROTOCOL``, and slot 0's flags are
+                                        cleared while request 0 is in flight,
+                                        so flag consistency fails
+====== ================================ =========================================
+
+The flag check and the protocol check both fail in step 5. With both removed,
+request 0's own return then arrives for a slot with no read outstanding
+(error "return to a slot with no outstanding request", 94 states explored),
+and the design would set ``PROTOCOL`` for it. With the errors of a correct
+backend also removed, a second core reset brings the generation back to 0,
+request 1 is issued on slot 0 with the tag {0, 0}, and request 0's return is
+written into it (ownership assertion, 525 states explored). The backend's
+fault then leaves old data in a later command without ``PROTOCOL``. (Trace
+above: 49 states explored, invariant "outstanding flag matches the
+backend".)
+
+Counterexample 5, a read issued inside a foreign return for a free slot
+(``FOREIGN_WHOLE`` false and no foreign return for a live slot):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      first beat of a foreign return   dropped, slot 0 has no read outstanding
+       with the tag {0, 0}
+2      request 0 issued on slot 0       tag {0, 0}
+3      issue of request 0 reaches flag  slot 0 outstanding
+4      last beat of the foreign return  the tag names the live request, so the
+                                        beat is written into slot 0 and the
+                                        assertion fails
+====== ================================ =========================================
+
+In the design the slot then completes with the foreign data, which is
+released as request 0's. ``PROTOCOL`` is not set, because the last beat was
+written. (Trace: 84 states explored, assertion "ownership: foreign return
+written into a slot". With both kinds of foreign return this trace is the
+shortest, 88 states explored.)
+
+Both counterexamples come from the rule that a map unit is judged by its
+slot's flags beat by beat and sets ``PROTOCOL`` by its last beat alone. The
+Heliotrope-SCE interface does not state the outcome of a map unit during
+which its slot's flags change, so ``make model`` keeps ``FOREIGN_WHOLE``
+true and the two cases are open. The copy with release 1.1's rule gives a
+case of its own, a return of the other generation for a live slot, which
+must set ``PROTOCOL``. These three are described in ``tests/cases/`` and are
+not yet part of the testbench's cases run.
