@@ -22,18 +22,19 @@ openroad_cmd = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -
 sim_cmd = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence of a netlist with the RTL:
-# $(call equiv_run,FOLDER,TOP,LIBS,BOXES,SOURCES,NETLIST,STAGES,CLOCKS,THREADS)
+# $(call equiv_run,FOLDER,TOP,LIBS,BOXES,SOURCES,NETLIST,STAGES,CLOCKS,THREADS[,OUTPUTS LEFT OUT])
 # The checker refuses paths through links and inputs in its own folder, so FOLDER is a real path and the
 # inputs lie one folder below it. scan_en is held at 0, and where the reference holds an x (findings x,
-# undriven, full_case, parallel_case) any value of the netlist passes there, which the verdict names.
+# undriven, full_case, parallel_case) any value of the netlist passes there, which the verdict names. Outputs
+# left out (the stitched scan outputs, which the RTL ties low) leave the reference and a copy of the netlist.
 empty :=
 space := $(empty) $(empty)
 comma := ,
 equiv_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
 define equiv_run
 @rm -rf $(1) && mkdir -p $(1)/in
-@gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) -o $(1)/in/ref.v   --findings $(1)/in/ref.v.found $(5) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-@cp $(6) $(1)/in/net.v
+@gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) $(addprefix --remove-port ,$(10)) -o $(1)/in/ref.v   --findings $(1)/in/ref.v.found $(5) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+@$(if $(10),$(PYTHON_EXE) scripts/drop_ports.py $(6) $(1)/in/net.v $(10),cp $(6) $(1)/in/net.v)
 @cp -r $(7) $(1)/in/stages
 @{ echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
