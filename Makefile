@@ -31,14 +31,22 @@ lint:
 clock-root:
 	BUILD_DIR=$(CURDIR)/build/clock_root tests/clock_root/run.sh
 
-# scan and threshold-voltage targets: $(call check_targets,DEF)
-check_targets = tclsh scripts/check_targets.tcl $(B)/reports/scan_chains.rpt $(1)
+# scan and threshold-voltage targets: $(call check_targets,CHAIN REPORT,DEF)
+check_targets = tclsh scripts/check_targets.tcl $(1) $(2)
 
 targets-stitched: $(B)/scan_stitch.odb
-	$(call check_targets,$(B)/scan_stitch.def)
+	$(call check_targets,$(B)/reports/scan_chains.rpt,$(B)/scan_stitch.def)
 
 targets-final: $(B)/final.odb
-	$(call check_targets,$(B)/final.def)
+	$(call check_targets,$(B)/reports/scan_chains.rpt,$(B)/final.def)
+
+# the released block keeps the chains of its start block
+targets-release: $(BLOCK).odb
+	$(call check_targets,$(BASE)/reports/scan_chains.rpt,$(BLOCK).def)
+
+# floorplan targets of the start block, whose placement the released block keeps
+floorplan-release: base-layout
+	@cat $(BASE)/reports/check_floorplan.rpt
 
 # sign-off groups that need only the sources
 ci-signoff:
@@ -50,13 +58,15 @@ ci-early: $(B)/global_place.odb
 
 ci: ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state
 
-# the whole sign-off from the sources: layout to GDS and the hand-off views that the repository keeps, the sign-off
-# command, then the project's own checks; make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the whole sign-off from the sources: the released layout (release 1.1's block rebuilt and checked, then the
+# metal-only change) and the hand-off views that the repository keeps, the sign-off command, then the project's
+# own checks; make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: flow-layout $(HANDOFF_COMMITTED)
+signoff: release-layout $(HANDOFF_COMMITTED)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: scan-shift four-state clock-root flow-clock flow-check targets-final handoff-check-pins
+own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) floorplan-release targets-release handoff-check-pins \
+  eco-change-check eco-equiv
 
 # the hand-off views read alone and against the block, and the views against the committed manifest
 handoff-checks: handoff-check-pins handoff-check-sdc handoff-check-models handoff-check-manifest

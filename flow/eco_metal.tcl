@@ -12,6 +12,8 @@ set report [open $reports/eco_metal.rpt w]
 #                                            may also be given as INSTANCE/PIN for the net on that pin
 #   drive NET from LABEL PIN [taking I/P ...] a new net NET on the spare's output, with each load pin I/P taken
 #                                            off the net it was on
+#   move INSTANCE/PIN to NET [NET ...]       an input of a placed cell taken off its net and put on one of the
+#                                            nets, which must be equal in function; the stage times each
 # input pins that no line names stay tied low
 set statements {}
 set channel [open $env(FLOW_CHANGE)]
@@ -49,6 +51,49 @@ read_modes {FULL LOW} ss
 set_routing_layers -signal M2-M7 -clock M5-M6
 global_route -start_incremental
 
+# Touched nets are timed in FULL at SS before they are routed, on placement estimates of every wire, so that
+# the figures before and after an edit come from one method. A connection that leaves a path within 20 ps of
+# the release's FULL setup target (+40 ps) is taken only where no other connection serves.
+set setup_target 40.0
+set setup_near 20.0
+proc full_setup_through {net} {
+  set paths [find_timing_paths -through $net -path_delay max -scenes FULL_ss -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+proc net_length {net {extra {}}} {
+  set xs {}
+  set ys {}
+  foreach iterm [concat [$net getITerms] $extra] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+estimate_parasitics -placement
+set slack_before [dict create]
+proc note_before {net} {
+  upvar slack_before slack_before
+  if {![dict exists $slack_before [$net getName]]} {
+    dict set slack_before [$net getName] [full_setup_through [get_nets [$net getName]]]
+  }
+}
+
 # a spare is free while every input sits on its cluster's tie net and its output is open
 proc spare_is_free {inst} {
   foreach iterm [$inst getITerms] {
@@ -76,6 +121,8 @@ proc find_pin {inst pin} {
 set spares [dict create]
 set touched [dict create]
 set held_nets {}
+set moved {}
+set losing [dict create]
 foreach statement $statements {
   lassign $statement number words
   puts $report "line $number: [join $words " "]"
@@ -132,6 +179,8 @@ foreach statement $statements {
       $tie setDoNotTouch 0
       lappend held_nets $tie
       dict set touched [$tie getName] $tie
+      dict set losing [$tie getName] 1
+      note_before $net
       $iterm disconnect
       $iterm connect $net
       dict set touched [$net getName] $net
@@ -157,11 +206,57 @@ foreach statement $statements {
         set load_iterm [find_pin $inst [string range $load [expr {$slash + 1}] end]]
         set old [$load_iterm getNet]
         if {$old ne "NULL"} {
+          note_before $old
           dict set touched [$old getName] $old
+          dict set losing [$old getName] 1
         }
         $load_iterm disconnect
         $load_iterm connect $net
       }
+    }
+    {^move \S+/\S+ to( \S+)+$} {
+      set pin_name [lindex $words 1]
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [string match spare_* [$inst getName]]} {
+        error "eco_metal: line $number, no placed cell in $pin_name that is not a spare"
+      }
+      set iterm [find_pin $inst [string range $pin_name [expr {$slash + 1}] end]]
+      set old [$iterm getNet]
+      if {![$iterm isInputSignal] || $old eq "NULL"} {
+        error "eco_metal: line $number, $pin_name is not a connected input"
+      }
+      note_before $old
+      set choices {}
+      foreach net_name [lrange $words 3 end] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || $net eq $old || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+          error "eco_metal: line $number, $net_name is no other signal net"
+        }
+        note_before $net
+        set wire [expr {[net_length $net $iterm] - [net_length $net]}]
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set slack [full_setup_through [get_nets $net_name]]
+        $iterm disconnect
+        $iterm connect $old
+        set near [expr {$slack < $setup_target + $setup_near}]
+        lappend choices [list $near $wire $slack $net]
+        puts $report [format "  %s on %s: %.1f um of wire added, FULL setup %.1f ps through it%s" $pin_name $net_name \
+          $wire $slack [expr {$near ? ", within 20 ps of the target" : ""}]]
+      }
+      estimate_parasitics -placement
+      # connections away from the target first, then the shortest added wire; lsort keeps equal keys in order
+      set choices [lsort -integer -index 0 [lsort -real -index 1 $choices]]
+      set net [lindex $choices 0 3]
+      $iterm disconnect
+      $iterm connect $net
+      dict set touched [$old getName] $old
+      dict set touched [$net getName] $net
+      dict set losing [$old getName] 1
+      lappend moved [list $pin_name [$old getName] [$net getName]]
+      puts $report "  $pin_name moved from [$old getName] to [$net getName]"
     }
     default {
       error "eco_metal: line $number, not understood: $words"
@@ -182,13 +277,41 @@ dict for {label inst} $spares {
   }
 }
 
+# every touched net timed again before it is routed; no edit may take a path below the target
+estimate_parasitics -placement
+set losses {}
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[string match spare_*_low_* $name]} {
+    continue
+  }
+  set after [full_setup_through [get_nets $name]]
+  set before [expr {[dict exists $slack_before $name] ? [dict get $slack_before $name] : 1e6}]
+  puts $report [format "timing before routing: %s FULL setup %s ps before the edits, %s ps after" $name \
+    [expr {$before >= 1e6 ? "no path" : [format %.1f $before]}] [expr {$after >= 1e6 ? "no path" : [format %.1f $after]}]]
+  if {$after < $setup_target && $after < $before} {
+    lappend losses $name
   }
 }
-puts $report "nets routed again: [dict size $touched] ([lsort [dict keys $touched]])"
+if {[llength $losses] > 0} {
+  error "eco_metal: the edits take FULL setup below the target on $losses"
+}
+
+# A net that lost a pin is routed again whole. A net that only gained one keeps its wires, and the router adds
+# the branch to the new pin, so that the layers of its old route stay as they were.
+set kept {}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[dict exists $losing $name]} {
+    odb::dbWire_destroy $wire
+  } else {
+    lappend kept $name
+  }
+}
+puts $report "nets routed again: [dict size $touched] ([lsort [dict keys $touched]]), of which [llength $kept] keep\
+  their wires and gain a branch ([lsort $kept])"
 global_route -end_incremental
 
 # An ECO route on this block can stop at a pin without access on a net that it did not touch. The nets that
@@ -223,10 +346,55 @@ detailed_route -check_only -output_drc $reports/eco_metal_drc_check.rpt
 set channel [open $reports/eco_metal_drc_check.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
+# every cell pin of a touched net is reached by a wire or via on a layer of the cells' pins (M1, M2); a port's
+# pin is left to sign-off's routing check
+proc unreached_pins {net} {
+  set wire [$net getWire]
+  set boxes {}
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [[$shape getVia] getTechVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  set missing {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set found 0
+    foreach item $boxes {
+      lassign $item layer x0 y0 x1 y1
+      if {$layer in {M1 M2} && $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $missing
+}
+
 set unrouted {}
 dict for {name net} $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set missing [unreached_pins $net]
+  if {[llength $missing] > 0} {
     lappend unrouted $name
+    puts $report "  $name: no wire reaches $missing"
   }
 }
 
@@ -253,9 +421,9 @@ foreach net $held_nets {
   $net setDoNotTouch 1
 }
 
-set summary "eco_metal: [dict size $spares] spares used, [dict size $touched] nets routed again,\
+set summary "eco_metal: [dict size $spares] spares used, [llength $moved] pins moved, [dict size $touched] nets routed again,\
   violations $violations_before before and $violations after, antennas $antennas_before before and $antennas after,\
-  [llength $unrouted] touched nets unrouted, [llength $changed] cells changed of [dict size $cells_before]"
+  [llength $unrouted] touched nets with a pin unreached, [llength $changed] cells changed of [dict size $cells_before]"
 puts $summary
 puts $report $summary
 foreach line [lrange $changed 0 19] {

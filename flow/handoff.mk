@@ -31,10 +31,10 @@ HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_PIN_ORDER) $(HANDOFF_MANIFEST) handoff-reports
 
 # abstract and netlist
-$(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF)/$(FLOW_TOP).v &: $(B)/final.odb flow/handoff.tcl
+$(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF)/$(FLOW_TOP).v &: $(BLOCK).odb flow/handoff.tcl
 	@echo "handoff: $(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF)/$(FLOW_TOP).v"
 	@mkdir -p $(HANDOFF)/logs
-	@FLOW_IN=$(B)/final.odb HANDOFF_LEF=$(HANDOFF)/$(FLOW_TOP).lef.tmp HANDOFF_NETLIST=$(HANDOFF)/$(FLOW_TOP).v.tmp \
+	@FLOW_IN=$(BLOCK).odb HANDOFF_LEF=$(HANDOFF)/$(FLOW_TOP).lef.tmp HANDOFF_NETLIST=$(HANDOFF)/$(FLOW_TOP).v.tmp \
 	  $(call layout_cmd,flow/handoff.tcl,$(HANDOFF)/logs/abstract.log) > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
 	@grep -E '^abstract:' $(HANDOFF)/logs/abstract.log
@@ -44,7 +44,7 @@ $(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF)/$(FLOW_TOP).v &: $(B)/final.odb flow/hando
 # parasitics of each corner: the flow's extraction of the routed DEF, with sign-off's engine and settings; the
 # kit has one set of extraction rules, so both corners get the same wires. The header's date is left empty, so
 # that one layout always gives the same file.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_TOP)_$(corner).spef): $(HANDOFF)/$(FLOW_TOP)_%.spef: $(B)/final.spef
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_TOP)_$(corner).spef): $(HANDOFF)/$(FLOW_TOP)_%.spef: $(BLOCK).spef
 	@echo "handoff: $@"
 	@mkdir -p $(HANDOFF)
 	@sed '1,10s/^\*DATE ".*"$$/*DATE ""/' $< > $@.tmp && grep -q '^\*DATE ""$$' $@.tmp && mv $@.tmp $@
@@ -71,11 +71,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # timing model of one mode at one corner, a session each
 $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/$(FLOW_TOP)_$(model).lib): $(HANDOFF)/$(FLOW_TOP)_%.lib: \
-  $(B)/final.odb flow/handoff.tcl $(HANDOFF)/timing/$(FLOW_TOP)_%.sdc \
+  $(BLOCK).odb flow/handoff.tcl $(HANDOFF)/timing/$(FLOW_TOP)_%.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_TOP)_$(corner).spef)
 	@echo "handoff: $@"
 	@mkdir -p $(HANDOFF)/logs
-	@FLOW_IN=$(B)/final.odb HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODE=$(call handoff_mode,$*) \
+	@FLOW_IN=$(BLOCK).odb HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODE=$(call handoff_mode,$*) \
 	  HANDOFF_SDC=$(HANDOFF)/timing/$(FLOW_TOP)_$*.sdc HANDOFF_SPEF=$(HANDOFF)/$(FLOW_TOP)_$(call handoff_corner,$*).spef \
 	  HANDOFF_LIB=$@.tmp $(call layout_cmd,flow/handoff.tcl,$(HANDOFF)/logs/timing_$*.log) > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/timing_$*.log; exit 1; }
@@ -83,18 +83,18 @@ $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/$(FLOW_TOP)_$(model).lib): $(HANDOF
 	@mv $@.tmp $@
 
 # timing and IR reports of the sign-off run, and the clock report of the flow
-handoff-reports: $(B)/reports/clock_final.rpt flow/handoff_reports.tcl
+handoff-reports: $(BLOCK_CLOCK_REPORT) flow/handoff_reports.tcl
 	@echo "handoff: $(HANDOFF)/reports"
-	@tclsh flow/handoff_reports.tcl $(SIGNOFF_RUN) $(B)/reports/clock_final.rpt $(HANDOFF)/reports
+	@tclsh flow/handoff_reports.tcl $(SIGNOFF_RUN) $(BLOCK_CLOCK_REPORT) $(HANDOFF)/reports
 
 # layout
-$(HANDOFF)/$(FLOW_TOP).gds: $(B)/final.gds
+$(HANDOFF)/$(FLOW_TOP).gds: $(BLOCK).gds
 	@echo "handoff: $@"
 	@mkdir -p $(HANDOFF)
 	@cp $< $@
 
 # pin order of the routed block for the neighbours' floorplans, a file for each edge
-$(HANDOFF_PIN_ORDER) &: $(B)/final.def scripts/pin_order.tcl
+$(HANDOFF_PIN_ORDER) &: $(BLOCK).def scripts/pin_order.tcl
 	@echo "handoff: $(HANDOFF_PIN_ORDER)"
 	@tclsh scripts/pin_order.tcl $< $(HANDOFF) > /dev/null
 
@@ -111,8 +111,8 @@ handoff-commit: $(HANDOFF_COMMITTED) $(HANDOFF_MANIFEST)
 # the committed pin order is the one of the routed block
 handoff-check-pins: $(HANDOFF_PIN_ORDER)
 	@status=0; for file in $(notdir $^); do diff -u handoff/$$file $(HANDOFF)/$$file || status=1; done; \
-	  if [ $$status -ne 0 ]; then echo "handoff-check-pins: the committed pin order differs from $(B)/final.def"; exit 1; fi
-	@echo "handoff-check-pins: $(words $^) files equal the pin order of $(B)/final.def"
+	  if [ $$status -ne 0 ]; then echo "handoff-check-pins: the committed pin order differs from $(BLOCK).def"; exit 1; fi
+	@echo "handoff-check-pins: $(words $^) files equal the pin order of $(BLOCK).def"
 
 # every view built now has the size and SHA-256 of the committed manifest
 handoff-check-manifest: $(HANDOFF_MANIFEST)
