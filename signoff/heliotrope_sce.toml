@@ -1,14 +1,43 @@
 include = "signoff/heliotrope_sce.limits.toml"
 design = "design.json"
 
-# a run on a copy of the layout takes -D layout=FOLDER
+# The released block is release 1.1's with the metal-only change; a run on a copy of the layout takes
+# -D layout=FOLDER and -D base=FOLDER
 [vars]
 layout = "build/flow"
+base = "build/base"
 
+# synth is the synthesis of the changed RTL, which the changed block must equal
 [files]
 synth = "$layout/synth/heliotrope_sce.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$layout/eco_metal.def"
+gds = "$layout/eco_metal.gds"
+
+# Against release 1.1's block: the change moves one input pin and routes two nets, so the cells, their places,
+# the tree, the pins and the outline stay, and so do the layers that the change does not touch
+# (build/flow/reports/eco_metal/masks.rpt lists the changed ones).
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 is a metal-only change of release 1.1's routed block"
+
+# the change gives away no margin of release 1.1 and adds or moves no cell
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # modes
 [[mode]]

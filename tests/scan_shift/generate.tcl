@@ -46,9 +46,13 @@ foreach path $model_files {
 # cells that the netlist uses
 set keywords {module endmodule input output inout wire assign reg}
 set used {}
+set connected {}
 foreach line [split [read_file $netlist] \n] {
   if {[regexp {^\s+([A-Za-z]\w*)\s+\S+\s*\(} $line -> cell] && $cell ni $keywords} {
     dict set used $cell 1
+    if {![regexp {\(\s*\)\s*;\s*$} $line]} {
+      dict set connected $cell 1
+    }
   }
 }
 if {[dict size $used] == 0} {
@@ -60,6 +64,14 @@ set channel [open $folder/cells.v w]
 set mapped 0
 foreach cell [lsort [dict keys $used]] {
   if {[dict exists $ports $cell]} {
+    continue
+  }
+
+  # fill and taps of the routed netlist connect nothing
+  if {![dict exists $connected $cell]} {
+    puts $channel "module $cell ();"
+    puts $channel "endmodule"
+    puts $channel ""
     continue
   }
   if {![regexp {^(\w+_ASAP7_75t_)(L|SL)$} $cell -> stem]} {
