@@ -202,3 +202,108 @@ Second review
        leave ``scan_mode`` and ``scan_en`` free.
      - Sign-off timing in each mode, with a check that no register lacks its
        mode's clock
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.1 counted a return of the other generation for a slot whose read
+is outstanding and not stale in ``DROPPED`` alone, and the interface did not
+say whether it sets ``STATUS.PROTOCOL``. The finding P1 settled that in the
+interface and fixed it on release 1.1's routed block in the metal layers.
+The plan of the change was then reviewed against the requirements, the
+interface, the reorder buffer's RTL, the procedure for metal-only changes
+and sign-off's frozen and equivalence checks, which gave E1 to E4. The
+message model then found M1 and M2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The backend returns a map unit of the other generation for a slot
+       whose read is outstanding and not stale. The unit is dropped and
+       counted in ``DROPPED``, which core resets also raise, so the FTL cannot
+       tell the backend's fault.
+     - minor
+     - Every dropped return sets ``PROTOCOL`` unless its slot is stale. The
+       interface gives the outcome of each class of return in one table.
+       Release 1.2 makes the change on release 1.1's block by moving one
+       gate input.
+     - Bench directed case and the run ``test=order,seed=11`` with
+       other-generation units, message model's protocol check. Fault
+       ``protocol_outstanding_only``
+   * - E1
+     - The change written as ``return_discarded & (~port_outstanding |
+       (~port_stale & ~tag_current))`` needs an XOR and more gates from spares
+       and new loads on ``port_stale``, ``port_generation`` and
+       ``generation``. These feed the return-end lookup into
+       ``port_outstanding``, one of the tightest FULL paths, where release 1.1
+       keeps 3.5 ps over the 40 ps target.
+     - serious
+     - A stale slot is always outstanding, so ``return_discarded &
+       ~port_stale`` gives the same four outcomes. It is one statement, and
+       one existing gate input moves from the QN of ``port_outstanding`` to the
+       QN of ``port_stale``. The longer form's netlist needs spare cells, no
+       single pin move gives it. Each touched net is timed before routing.
+     - Frozen check's figures (no cell added or moved, two nets routed) and
+       the release run's FULL setup
+   * - E2
+     - A start block rebuilt from the tag of release 1.1 or from its commit
+       fails in a clone that has neither, and one built at other thread counts
+       is not release 1.1's block, so the change is made on another layout.
+     - serious
+     - The flow rebuilds the start block from ``rtl/`` with the change's patch
+       reversed, at the thread counts that ``make`` sets, and checks its GDS
+       against release 1.1's SHA-256 before the change is made. The release
+       notes name each release by commit hash as well as tag.
+     - Hash check in the build, seen to fail once on a changed start block
+       (run ``eco_metal_02``)
+   * - E3
+     - The procedure kept a late fix as a patch to a copy of the RTL, which
+       leaves ``rtl/`` describing a function that the released block no
+       longer has.
+     - minor
+     - ``rtl/`` holds the function of release 1.2, and the patch is kept to
+       rebuild the start block. The integration notes say how a released
+       change is kept.
+     - Sign-off's rtl and equiv checks of the changed netlist against
+       ``rtl/`` and its synthesis
+   * - E4
+     - A core reset falls while a legal return's last beat is in the port
+       register, and ``PROTOCOL`` is set for a return that a correct backend
+       sent.
+     - serious
+     - None needed. The port register takes nothing while the core reset is
+       asserted, the protocol register is held clear during the reset, and
+       the generation toggles after the reset's first cycle.
+     - Message model's protocol check, bench core-reset runs with the reset
+       in several beats of a return (``test=reset``). Fault
+       ``protocol_on_stale_slot``
+   * - M1
+     - A core reset falls inside a foreign map unit for a live slot. The
+       unit's last beat finds the slot stale, is taken for its stale return
+       and frees the slot without ``PROTOCOL``. The slot's own return then
+       sets ``PROTOCOL``, or, after a second core reset, is written as the
+       data of a new read of the same tag.
+     - minor
+     - None in release 1.2. Judging a map unit by its first beat needs a
+       register and gates on the return-end lookup into ``port_outstanding``,
+       which a metal-only change should not load (E1). Only a backend that
+       breaks the interface sends such a unit, and the interface states the
+       outcome.
+     - Message model, counterexample 4 (``FOREIGN_WHOLE`` false). Not in the
+       bench
+   * - M2
+     - A read is accepted on a free slot while a foreign map unit of the
+       current generation for that slot arrives. The rest of the unit is
+       written into the new read's slot and completes it, without
+       ``PROTOCOL``.
+     - minor
+     - None in release 1.2, as for M1.
+     - Message model, counterexample 5 (``FOREIGN_WHOLE`` false). Not in the
+       bench

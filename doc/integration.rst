@@ -264,22 +264,40 @@ OAI22x1, AO22x1 and BUFx2, and two SDFHx1, their inputs held low by tie cells
 of the cluster and their outputs open (instances ``spare_UNIT_N_KIND_I``).
 The Heliotrope-SCE specification gives the mix and the places.
 
-A late functional fix is first written as a patch to a copy of the RTL, so
-that the frozen RTL and the flow still rebuild the unchanged block. Its gates
-are then chosen from the kinds that every cluster holds. A condition takes a
-NAND2 or NOR2 with inverters, a two-level condition an AOI22 or OAI22, a 2:1
-select an AO22 with an inverter for the select, and a repeated net a BUF. A
-register takes an SDFHx1, which has only QN, so a register stage inverts and
-an inverter restores the polarity. Its SE and SI stay tied low, so it joins
-no scan chain, and its clock pin goes on the leaf clock net of a register
-beside it, which adds one sink to that leaf.
+A late functional fix is made in the RTL of record, ``rtl/``, which then
+describes the function of the block that is released. The same change is
+kept in ``eco/`` as a patch whose reverse gives the RTL of the release that
+the fix starts from. The flow rebuilds that release's block from the reversed
+RTL in ``build/base``, at the thread counts that ``make`` sets, and checks
+its GDS against the SHA-256 kept in ``eco/``, so the start block needs no tag
+or history. The build stops when the hash differs.
 
-The change is written as a change file with one statement a line. A ``#``
-starts a comment.
+The netlist change comes from the RTL, not from a reading of the netlist.
+``make eco-change`` synthesizes ``rtl/``, evaluates the input cone of each
+changed register in that netlist and in the released one, over the registers
+and ports that the cones read, and tries every move of one input pin of a
+gate of the released cone onto an existing net. The moves that give the new
+function are written into the change file, nearest net first, and
+``eco-change-check`` fails when the committed file is not the one derived
+from ``rtl/``. A change that no single pin move makes is reported as needing
+spare cells, and its gates are then chosen from the kinds that every cluster
+holds. A condition takes a NAND2 or NOR2 with inverters, a two-level
+condition an AOI22 or OAI22, a 2:1 select an AO22 with an inverter for the
+select, and a repeated net a BUF. A register takes an SDFHx1, which has only
+QN, so a register stage inverts and an inverter restores the polarity. Its SE
+and SI stay tied low, so it joins no scan chain, and its clock pin goes on
+the leaf clock net of a register beside it, which adds one sink to that leaf.
+
+The change file has one statement a line. A ``#`` starts a comment.
 
 =========================================================== =====================================================
 Statement                                                   Effect
 =========================================================== =====================================================
+``move INSTANCE/PIN to NET [NET ...]``                      An input of a placed cell is taken off its net and put
+                                                            on one of the nets, which give the same function. Each
+                                                            is timed first, and a net that leaves a path within
+                                                            20 ps of the FULL setup target is taken only where no
+                                                            other serves; otherwise the shortest wire wins.
 ``use LABEL KIND near INSTANCE``                            The free spare of KIND (``inv``, ``nand2``, ``nor2``,
                                                             ``aoi22``, ``oai22``, ``ao22``, ``buf`` or ``flop``)
                                                             whose center is nearest to INSTANCE is taken.
@@ -291,38 +309,45 @@ Statement                                                   Effect
 =========================================================== =====================================================
 
 A spare is free while all its inputs are on its cluster's tie net and its
-output is open. Inputs that no statement names stay tied low. The file
-``tests/cases/eco_protocol_sticky_hold.txt`` is an example of the format.
+output is open. Inputs that no statement names stay tied low.
 
-``make flow-eco-metal ECO_CHANGE=FILE`` runs ``flow/eco_metal.tcl`` on the
-routed and filled database ``build/flow/final.odb``. It writes
-``eco_metal.odb``, ``eco_metal.def`` and ``eco_metal.v``, extracts and times
-them in FULL, LOW and SHIFT at SS and FF (reports in
-``build/flow/reports/eco_metal``) and streams ``eco_metal.gds``. The stage
-records every cell, opens an incremental global route and makes the edits.
-It then removes the wires of the touched nets alone (the nets that a spare
-pin joins, the new nets, the tie nets that lost an input and the nets that
-lost a load), closes the global route and routes those nets in detail. Where
-the router stops at a pin without an access point on a net that was not
-touched, the nets that its message names lose their wires too and the route
-runs once more. Antenna repair, if the count rises, uses jumpers only.
+``make flow-eco-metal`` runs ``flow/eco_metal.tcl`` with the change file
+``eco/protocol_other_generation.change`` (``ECO_CHANGE`` names another) on
+the routed and filled start block ``build/base/final.odb``. It writes
+``eco_metal.odb``, ``eco_metal.def`` and ``eco_metal.v`` in ``build/flow``,
+extracts and times them in FULL, LOW and SHIFT at SS and FF (reports in
+``build/flow/reports/eco_metal``), streams ``eco_metal.gds`` and compares it
+with the start block's GDS layer by layer, every layer flattened
+(``masks.rpt``). The stage records every cell, opens an incremental global
+route and makes the edits. Each net that an edit touches is timed in FULL at
+SS on placement estimates before and after the edits, and the stage stops if
+an edit takes one below the FULL setup target. A net that lost a pin loses
+its wires and is routed again. A net that only gained a pin keeps its wires,
+and the router adds the branch to the new pin, so the layers of its old route
+stay as they were. Where the router stops at a pin without an access point on
+a net that was not touched, the nets that its message names lose their wires
+too and the route runs once more. Antenna repair, if the count rises, uses
+jumpers only.
 
 The stage fails and writes no database when a statement can't be read or
-names a missing instance, net or pin, when no free spare of a kind is left,
-when a used spare has an input off every net or an output without a load,
-when the router's own check or the antenna check counts more violations than
-before, when a touched net has no wire, and when any cell was moved, changed
-or added or removed. Its report ``eco_metal.rpt`` gives the spare chosen for
-each label with its distance, the nets routed again and these counts. The
-ECO's own sign-off configuration includes the block's, with the same limits,
-names the ECO's DEF, GDS and netlist and the patched RTL, and has a
-``[frozen]`` table that starts from the unchanged block's DEF and keeps
-``placement`` and ``base_layers``.
+names a missing instance, net or pin, when a moved pin is not a connected
+input or its new net is not another signal net, when no free spare of a kind
+is left, when a used spare has an input off every net or an output without a
+load, when the router's own check or the antenna check counts more
+violations than before, when a cell pin of a touched net is reached by no
+wire or via, and when any cell was moved, changed or added or removed. Its
+report ``eco_metal.rpt`` gives each candidate net of a move with its added
+wire and timing, each pin moved, the spare chosen for each label with its
+distance, the timing of each touched net before and after the edits, the
+nets routed again and these counts.
 
-The procedure was tried on two changes that the design does not carry, in a
-scratch build of the routed layout of commit a13e442 (run ``eco_metal_01``):
-a gate on the next value of a status bit through a NAND2 and an inverter, and
-a register stage through a spare SDFHx1 and an inverter. Each routed 5 or 6
-nets in about 10 s with no router or antenna violation, moved no cell, kept
-the worst slack of every mode and corner, and passed sign-off's frozen check
-of placement and base layers.
+Sign-off of the changed block uses the block's configuration. Its files name
+the changed DEF and GDS and the synthesis of ``rtl/``, and its ``[frozen]``
+table starts from the start block's DEF. It keeps the ports, placement, base
+layers, clock tree, pins, pin order and outline, and the wiring layers that
+the change leaves alone. Goals hold the release's setup and hold margins and
+allow no cell to be added or moved.
+
+Release 1.2 was made in this way (run ``eco_metal_02``). The procedure had
+been tried before on two changes that the design does not carry, in a scratch
+build of the routed layout of commit a13e442 (run ``eco_metal_01``).

@@ -221,6 +221,17 @@ each reset falls in, the cycle in which the last beat enters the port
 register included. The core reset clears ``STATUS`` bits 3:1 and
 ``DROPPED``.
 
+A map unit's class is the one that its slot has at the last beat. So a
+backend that breaks the interface can go unseen where a core reset, or a new
+read on the same slot, falls inside one of its foreign map units. A foreign
+map unit across a core reset is taken for the slot's stale return and frees
+the slot without ``PROTOCOL``. The slot's own return then sets ``PROTOCOL``
+when it arrives, unless a second core reset has come first, in which case the
+slot can be reused and that return is written as the new read's data. A
+foreign map unit of the current generation for a free slot, during which a
+read is accepted on that slot, is written into it. Neither case arises with a
+correct backend.
+
 Protection information
 ----------------------
 

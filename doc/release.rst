@@ -1,23 +1,42 @@
 Releases
 ========
 
-A release of Heliotrope-SCE is the block ``heliotrope_sce`` at a tagged
-commit: the frozen RTL, its testbench and reference model, the constraints of
+A release of Heliotrope-SCE is the block ``heliotrope_sce`` at one commit:
+the RTL of record, its testbench and reference model, the constraints of
 FULL, LOW and SHIFT, the layout flow from synthesis to GDS with the hold ECO
 and the metal-only ECO stage, the sign-off configuration, and the hand-off
-views that integration reads. Both releases have the same RTL, constraints,
-outline, pins and interface.
+views that integration reads. Every release has the same constraints,
+outline, pins and port timing. Tags are not carried by every clone, so each
+release is named by its commit as well.
 
-========= ======== ==================================================================
-Release   Tag      What changed
-========= ======== ==================================================================
-1.1       ``v1.1`` the hold repair with the kit's hold cells at the ends that need
-                   them, macro clocks ahead of their write registers, hold margins
-                   from the measured estimate error, output ports timed in the flow
-                   as sign-off times them (runs/hold_cells_01.rst); 1,774 hold
-                   cells where 1.0 had 5,706
-1.0       ``v1.0`` first release
-========= ======== ==================================================================
+========= ======== ========================================== ===============================================
+Release   Tag      Commit                                     What changed
+========= ======== ========================================== ===============================================
+1.2       ``v1.2`` given in ``runs/release_1_2.rst``          a return of the other generation for a slot
+                                                              whose read is outstanding and not stale sets
+                                                              ``STATUS.PROTOCOL``; a metal-only change of
+                                                              release 1.1's block (one gate input moved, two
+                                                              nets routed, masks M2, V2, M3, V3 and M4)
+1.1       ``v1.1`` 9baca9921589a37d42c534c96fad9d65cf2d3ca0   hold repair with the kit's hold cells at the
+                                                              ends that need them, macro clocks ahead of
+                                                              their write registers, hold margins from the
+                                                              measured estimate error, output ports timed in
+                                                              the flow as sign-off times them
+                                                              (runs/hold_cells_01.rst); 1,774 hold cells where
+                                                              1.0 had 5,706
+1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
+========= ======== ========================================== ===============================================
+
+Release 1.2 keeps every cell of release 1.1 in its place, with the same
+masters and orientations, and the clock tree, the pins and the outline. Its
+base layers, M1, V1 and the layers from V4 up are those of release 1.1. Only
+the wires and vias of two nets differ, on M2, V2, M3, V3 and M4: the net that
+lost the moved pin was routed again, and the net that gained it kept its
+wires and got a branch to the pin. The branch leaves the net's M4 run and
+drops through M3 to M2, so M4 and V3 changed as well as the layers that every
+new connection to a cell pin needs. The LEF, the pin order and the six SDC
+files are those of release 1.1. The GDS, the netlist, the SPEF and
+``handoff/MANIFEST`` changed.
 
 Contents
 --------
@@ -26,6 +45,9 @@ Contents
 Item                                 Where
 ==================================== ===========================================================
 RTL and memories' wrappers           ``rtl/``, with the macros' simulation models in ``models/``
+metal-only change                    ``eco/``: the RTL patch whose reverse gives release 1.1's
+                                     RTL, the change file derived from ``rtl/`` and release
+                                     1.1's GDS hash
 testbench and reference model        ``tb/``, with the planted faults in ``tests/faults/``
 constraints                          ``constraints/``
 layout flow and hand-off             ``flow/``, ``scripts/``, the tool commands in ``tools/``
@@ -45,33 +67,40 @@ must have.
 Rebuilding and checking
 -----------------------
 
-With the tools that ``tools/README.rst`` lists, check out the release's tag
-into a clean folder, make ``build`` a link to an empty folder outside it, and
-run:
+With the tools that ``tools/README.rst`` lists, check out the release's
+commit into a clean folder, make ``build`` a link to an empty folder outside
+it, and run:
 
 .. code-block:: sh
 
-   git checkout v1.1        # or v1.0
+   git checkout COMMIT      # the release's commit, or its tag where the clone has tags
    make signoff SIGNOFF_ARGS=--release
    make handoff handoff-checks
 
-The first command builds the layout and the kept views from the sources,
-runs the whole sign-off with the release bars and then the project's own
-checks. The second builds every hand-off view and checks the constraints,
-the timing models, the pin order and the manifest. Both use the thread
-counts that ``make`` sets, at which the layout and the views repeat bit for
-bit, so each release rebuilds its own ``handoff/MANIFEST``. The record of
-figures that the release bars compare with (``runs/signoff.csv``) is written
-by its own run, ``make signoff SIGNOFF_ARGS=--record``, before the release
-run.
+For release 1.2 the first command rebuilds release 1.1's block in
+``build/base`` from ``rtl/`` with the patch of ``eco/`` reversed, checks its
+GDS against the SHA-256 of release 1.1 and stops if it differs, then makes
+the metal-only change, runs the whole sign-off with the release bars and the
+project's own checks. For releases 1.0 and 1.1 it builds the layout from the
+RTL. The second command builds every hand-off view and checks the
+constraints, the timing models, the pin order and the manifest. Both use the
+thread counts that ``make`` sets, at which the layout and the views repeat
+bit for bit, so each release rebuilds its own ``handoff/MANIFEST``. The
+record of figures that the release bars compare with (``runs/signoff.csv``)
+is written by its own run, ``make signoff SIGNOFF_ARGS=--record``, before the
+release run.
+
+Release 1.1 can also be rebuilt from a checkout of release 1.2 without its
+history: ``make base-layout`` builds it in ``build/base``, and its GDS is the
+one that ``eco/release_1_1.sha256`` names.
 
 Figures
 -------
 
-The README's table of targets gives the figures of release 1.1's layout, with
-release 1.0's beside each row that moved. ``runs/release_1_1.rst`` and
-``runs/release_1_0.rst`` give the verdict lines of the runs that built and
-checked each release.
+The README's table of targets gives the figures of release 1.2's layout,
+with release 1.1's beside each row that moved. ``runs/release_1_2.rst``,
+``runs/release_1_1.rst`` and ``runs/release_1_0.rst`` give the verdict lines
+of the runs that built and checked each release.
 
 Estimates and limits
 --------------------

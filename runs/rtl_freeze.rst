@@ -26,3 +26,24 @@ macros                26,306 um2 in one row along the north edge
 
 These are the figures that the die-area goal of the specification's limits
 can take.
+
+Change after the freeze: release 1.2
+------------------------------------
+
+Commit b0af62c changes one statement of the frozen RTL, in the reorder
+buffer. The interface had left open whether a return of the other generation
+for a slot whose read is outstanding and not stale sets ``STATUS.PROTOCOL``,
+and the RTL counted it in ``DROPPED`` alone. The finding and its fix are in
+the Heliotrope-SCE design review, metal-only change of release 1.2. The
+protocol flag now takes every dropped return whose slot is not stale:
+
+.. code-block:: systemverilog
+
+   protocol_error <= return_discarded & ~port_stale;      // release 1.2
+   protocol_error <= return_discarded & ~port_outstanding; // releases 1.0 and 1.1
+
+The change is kept in ``eco/protocol_other_generation.patch``, whose reverse
+gives the RTL of release 1.1, from which the flow rebuilds release 1.1's
+block as the start of the metal-only change. The outline and the floorplan
+are those of the freeze. Synthesis of the changed RTL gives the cell count
+that sign-off reports as ``synth_cells`` for release 1.2.
