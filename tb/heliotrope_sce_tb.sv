@@ -173,7 +173,6 @@ module heliotrope_sce_tb;
   failure_t record;
   int reject_state = 0;
   bit protocol_expected = 0;
-  bit protocol_unchecked = 0;
   int expected_commands = 0;
   int expected_blocks = 0;
   int expected_dropped = 0;
@@ -187,7 +186,7 @@ module heliotrope_sce_tb;
     int error_beat;
     bit stale;
     bit bogus;
-    bit other_generation;
+    bit foreign_after;
   endclass
 
   class received_unit;
@@ -208,6 +207,13 @@ module heliotrope_sce_tb;
   received_unit completed[int];
   int completed_count = 0;
   int program_mismatches = 0;
+
+  // reorder slots as the interface defines them; the class of every return is decided from these
+  bit slot_outstanding [16];
+  bit slot_stale [16];
+
+  // units of other tags that go before any other return
+  read_return foreign_queue[$];
 
   // port history for the protocol checks
   bit rst_previous = 0;
@@ -603,6 +609,7 @@ module heliotrope_sce_tb;
     end
     request_sequence++;
     last_request_cycle = cycle;
+    slot_outstanding[request[3:0]] = 1;
 
     // the backend reads the unit when it takes the request
     entry = new;
@@ -614,8 +621,29 @@ module heliotrope_sce_tb;
     entry.error_beat = rng.range(0, RETURN_BEATS - 1);
     entry.stale = 0;
     entry.bogus = 0;
-    entry.other_generation = 0;
+    entry.foreign_after = 0;
     pending.push_back(entry);
+  endfunction
+
+  // a unit that the backend sends with another tag than the live read's: the same blocks of a later epoch,
+  // with correct protection, so only the program data show it if it is written
+  function automatic read_return foreign_unit(read_return live, logic [4:0] tag);
+    read_return entry;
+    entry = new;
+    entry.tag = tag;
+    entry.unit = live.unit;
+    for (int index = 0; index < UNIT_BLOCKS; index++)
+      entry.blocks[index] = fresh_block(live.unit * 8 + index, backend_memory.epoch + 1);
+    entry.error = 0;
+    entry.error_beat = 0;
+    entry.stale = 0;
+    entry.bogus = 1;
+    entry.foreign_after = 0;
+    return entry;
+  endfunction
+
+  function automatic logic [4:0] other_generation(read_return live);
+    return {~live.tag[4], live.tag[3:0]};
   endfunction
 
   function automatic logic [255:0] return_beat(read_return entry, int beat);
@@ -629,15 +657,49 @@ module heliotrope_sce_tb;
   endfunction
 
   function automatic void take_return_beat();
+    read_return finished;
+    logic [3:0] slot;
+    bit written;
+    bit protocol;
+    string sent;
+    string classed;
     current_beat++;
     if (current_beat < RETURN_BEATS)
       return;
-    if (current_return.stale)
+    finished = current_return;
+    slot = finished.tag[3:0];
+
+    // the four classes of return, decided on the last beat
+    written = 0;
+    protocol = 0;
+    if (slot >= SLOT_COUNT || !slot_outstanding[slot]) begin
+      protocol = 1;
+    end else if (slot_stale[slot]) begin
+      slot_outstanding[slot] = 0;
+      slot_stale[slot] = 0;
+    end else if (finished.tag[4] == generation) begin
+      written = 1;
+      slot_outstanding[slot] = 0;
+    end else begin
+      protocol = 1;
+    end
+    if (!written)
       expected_dropped++;
-    if (current_return.bogus && !current_return.other_generation)
+    if (protocol)
       protocol_expected = 1;
-    if (current_return.other_generation)
-      protocol_unchecked = 1;
+
+    // the backend sends a read's own return, stale or live, and other units only where they are dropped
+    if (finished.bogus ? written : (written == finished.stale || protocol)) begin
+      sent = finished.bogus ? "a unit of no read" : finished.stale ? "the return of a stale read" :
+             "the return of a live read";
+      classed = written ? "written" : protocol ? "dropped with PROTOCOL" : "dropped as stale";
+      fail($sformatf("return of tag %0d sent as %s, which the read return table gives as %s", finished.tag, sent,
+                     classed));
+    end
+
+    // a unit of the other generation right after the slot's own return
+    if (written && finished.foreign_after)
+      foreign_queue.push_front(foreign_unit(finished, other_generation(finished)));
     last_return_cycle = cycle;
     foreach (pending[index]) begin
       if (pending[index] == current_return) begin
@@ -731,10 +793,19 @@ module heliotrope_sce_tb;
     receiving_expected = null;
     foreach (pending[index])
       pending[index].stale = 1;
+
+    // a power-on reset clears the slots; a core reset leaves every outstanding slot stale
+    for (int slot = 0; slot < 16; slot++) begin
+      if (!presetn)
+        slot_outstanding[slot] = 0;
+      slot_stale[slot] = slot_outstanding[slot];
+    end
+
+    // units of the other generation not yet begun would now carry the current one, so the backend drops them
+    foreign_queue.delete();
     record_valid = 0;
     reject_state = 0;
     protocol_expected = 0;
-    protocol_unchecked = 0;
     expected_commands = 0;
     expected_blocks = 0;
     expected_dropped = 0;
@@ -765,7 +836,14 @@ module heliotrope_sce_tb;
   // backend: returns whole map units in the chosen order
   function automatic void choose_return();
     int index;
-    if (hold_returns || pending.size() == 0 || return_budget == 0)
+    if (hold_returns || return_budget == 0)
+      return;
+    if (foreign_queue.size() > 0) begin
+      current_return = foreign_queue.pop_front();
+      current_beat = 0;
+      return;
+    end
+    if (pending.size() == 0)
       return;
     if (return_order != ORDER_RANDOM && return_wait > 0) begin
       return_wait--;
@@ -933,8 +1011,6 @@ module heliotrope_sce_tb;
     logic [31:0] status_care;
     status = {28'h0, protocol_expected, reject_state == 1, record_valid, 1'b1};
     status_care = (reject_state == 2) ? 32'h0000_000B : 32'h0000_000F;
-    if (protocol_unchecked)
-      status_care[3] = 1'b0;
     expect_register(REG_STATUS, status, status_care, {label, " STATUS"});
     if (record_valid) begin
       expect_register(REG_ERR_LBA_LO, 32'(record.lba), 32'hFFFF_FFFF, {label, " ERR_LBA_LO"});
@@ -972,7 +1048,6 @@ module heliotrope_sce_tb;
     record_valid = 0;
     reject_state = 0;
     protocol_expected = 0;
-    protocol_unchecked = 0;
   endtask
 
   task automatic set_prchk_mask(input logic [2:0] mask);
@@ -984,8 +1059,8 @@ module heliotrope_sce_tb;
   function automatic bit quiet();
     return send_queue.size() == 0 && !cmd_valid && !model.in_command && commands_retired == commands_predicted &&
            expected_reads.size() == 0 && expected_programs.size() == 0 && expected_updates.size() == 0 &&
-           pending.size() == 0 && current_return == null && receiving == null && !rreq_valid && !prog_valid &&
-           !mupd_valid && !rret_valid;
+           pending.size() == 0 && foreign_queue.size() == 0 && current_return == null && receiving == null &&
+           !rreq_valid && !prog_valid && !mupd_valid && !rret_valid;
   endfunction
 
   task automatic wait_quiet(input string label, input int limit = 6000);
@@ -1593,12 +1668,22 @@ module heliotrope_sce_tb;
     clear_errors();
     check_registers("after ERR_CLEAR of PROTOCOL");
 
-    // a return of the other generation for a slot whose read is outstanding is dropped, and the read's own
-    // return still fills the slot
+    // a return of the other generation for a slot whose read is outstanding is dropped, counted and sets
+    // PROTOCOL, and the read's own return still fills the slot
     inject_other_generation(64'h6_0600, 64'h7_0E00);
     wait_quiet("return of the other generation");
     check_registers("return of the other generation");
     clear_errors();
+    check_registers("after ERR_CLEAR of PROTOCOL of the other generation");
+
+    // the same behind the head slot, before and after the slot's own return, on a slot that a later read has
+    // taken again, and with a slot number above 7
+    for (int variant = 0; variant < 4; variant++) begin
+      foreign_case(variant, longint'(64'h6_0700) + 128 * variant, longint'(64'h7_1000) + 128 * variant);
+      wait_quiet($sformatf("unit of another tag, case %0d", variant));
+      check_registers($sformatf("unit of another tag, case %0d", variant));
+      clear_errors();
+    end
   endtask
 
   function automatic void inject_bogus_return();
@@ -1610,9 +1695,9 @@ module heliotrope_sce_tb;
       entry.blocks[index] = fresh_block(index, 77);
     entry.error = 0;
     entry.error_beat = 0;
-    entry.stale = 1;
+    entry.stale = 0;
     entry.bogus = 1;
-    entry.other_generation = 0;
+    entry.foreign_after = 0;
     pending.push_back(entry);
   endfunction
 
@@ -1630,11 +1715,50 @@ module heliotrope_sce_tb;
       entry.blocks[index] = fresh_block(index, 78);
     entry.error = 0;
     entry.error_beat = 0;
-    entry.stale = 1;
+    entry.stale = 0;
     entry.bogus = 1;
-    entry.other_generation = 1;
+    entry.foreign_after = 0;
     pending.push_front(entry);
     return_order = ORDER_IN;
+    hold_returns = 0;
+  endtask
+
+  // units for a slot whose read is outstanding: 0 of the other generation ahead of the own return of a slot
+  // behind the head, 1 the same right after that return, while the slot waits for the head, 2 of the other
+  // generation for the slot of the first read once a ninth read has taken it again, 3 of a slot number above 7
+  task automatic foreign_case(input int variant, input longint source, input longint dest);
+    read_return live;
+    int first;
+    return_order = ORDER_IN;
+    hold_returns = 1;
+    first = request_sequence;
+    queue_copy(dest, source, variant == 2 ? 72 : 16);
+    while (pending.size() < (variant == 2 ? SLOT_COUNT : 2))
+      @(model_tick);
+    live = pending[1];
+    case (variant)
+      0: begin
+        foreign_queue.push_back(foreign_unit(live, other_generation(live)));
+        pending.delete(1);
+        pending.push_front(live);
+      end
+      1: begin
+        live.foreign_after = 1;
+        pending.delete(1);
+        pending.push_front(live);
+      end
+      2: begin
+        return_budget = 1;
+        hold_returns = 0;
+        while (request_sequence < first + SLOT_COUNT + 1)
+          @(model_tick);
+        live = pending[pending.size() - 1];
+        foreign_queue.push_back(foreign_unit(live, other_generation(live)));
+        return_budget = -1;
+      end
+      default:
+        foreign_queue.push_back(foreign_unit(live, {live.tag[4], live.tag[3:0] + 4'd8}));
+    endcase
     hold_returns = 0;
   endtask
 
@@ -1724,6 +1848,7 @@ module heliotrope_sce_tb;
     queue_copy(64'h8_B000, 64'h1_B000, 40);
     wait_quiet("after core reset in mid-program-unit");
     check_registers("after core reset in mid-program-unit");
+
   endtask
 
   // the counterexamples of the protocol models
