@@ -88,7 +88,8 @@
       "+test=apb_reset +seed=7",
       "+test=rate +seed=8",
       "+test=cases +seed=9",
-      "+test=order +seed=10 +low=1"
+      "+test=order +seed=10 +low=1",
+      "+test=order +seed=11 +foreign=5"
     ],
     "timescale": "1ns/1fs"
   },

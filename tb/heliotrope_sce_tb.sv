@@ -212,8 +212,14 @@ module heliotrope_sce_tb;
   bit slot_outstanding [16];
   bit slot_stale [16];
 
-  // units of other tags that go before any other return
+  // units of the other generation: a rate of the backend, the slots whose next read gets one, and the units
+  // that go before any other return
+  int foreign_percent = 0;
+  tb_random foreign_rng;
+  bit foreign_armed [SLOT_COUNT];
   read_return foreign_queue[$];
+  int foreign_before = 0;
+  int foreign_after = 0;
 
   // port history for the protocol checks
   bit rst_previous = 0;
@@ -623,6 +629,13 @@ module heliotrope_sce_tb;
     entry.bogus = 0;
     entry.foreign_after = 0;
     pending.push_back(entry);
+
+    // a slot whose own return came first gets a unit of the other generation for this read
+    if (foreign_armed[request[2:0]]) begin
+      foreign_armed[request[2:0]] = 0;
+      foreign_queue.push_back(foreign_unit(entry, other_generation(entry)));
+      foreign_after++;
+    end
   endfunction
 
   // a unit that the backend sends with another tag than the live read's: the same blocks of a later epoch,
@@ -697,9 +710,11 @@ module heliotrope_sce_tb;
                      classed));
     end
 
-    // a unit of the other generation right after the slot's own return
+    // a unit of the other generation right after the slot's own return, or once the next read holds the slot
     if (written && finished.foreign_after)
       foreign_queue.push_front(foreign_unit(finished, other_generation(finished)));
+    if (written && foreign_percent > 0 && foreign_rng.chance(foreign_percent))
+      foreign_armed[slot[2:0]] = 1;
     last_return_cycle = cycle;
     foreach (pending[index]) begin
       if (pending[index] == current_return) begin
@@ -803,6 +818,7 @@ module heliotrope_sce_tb;
 
     // units of the other generation not yet begun would now carry the current one, so the backend drops them
     foreign_queue.delete();
+    foreign_armed = '{default: 0};
     record_valid = 0;
     reject_state = 0;
     protocol_expected = 0;
@@ -868,6 +884,13 @@ module heliotrope_sce_tb;
     endcase
     current_return = pending[index];
     current_beat = 0;
+
+    // a unit of the other generation ahead of a live read's own return
+    if (foreign_percent > 0 && !current_return.stale && foreign_rng.chance(foreign_percent)) begin
+      current_return = foreign_unit(current_return, other_generation(current_return));
+      foreign_before++;
+      return;
+    end
     if (return_budget > 0)
       return_budget--;
   endfunction
@@ -2073,7 +2096,12 @@ module heliotrope_sce_tb;
     model = new(model_memory);
     if (!$value$plusargs("low=%d", start_low))
       start_low = 0;
-    $display("test %s seed %0d low %0d", test_name, seed, start_low);
+
+    // the rate draws from its own stream, so the command and traffic draws keep their sequence
+    if (!$value$plusargs("foreign=%d", foreign_percent))
+      foreign_percent = 0;
+    foreign_rng = new(seed + 1000);
+    $display("test %s seed %0d low %0d foreign %0d", test_name, seed, start_low, foreign_percent);
     power_on_reset();
     if (start_low)
       switch_rate(1, "before the run");
@@ -2101,6 +2129,12 @@ module heliotrope_sce_tb;
     endcase
     wait_quiet("end of test");
     check_registers("end of test");
+    if (foreign_percent > 0) begin
+      $display("units of the other generation: %0d ahead of a live read's own return, %0d after the return of the slot's previous read",
+               foreign_before, foreign_after);
+      if (foreign_before == 0 || foreign_after == 0)
+        fail("the rate of units of the other generation left one of the two orders untried");
+    end
     finish_test();
   end
 
