@@ -196,6 +196,7 @@ module heliotrope_sce_tb;
 
   read_return pending[$];
   read_return current_return;
+  read_return last_finished;
   int current_beat = 0;
   int return_wait = 0;
   longint last_request_cycle = 0;
@@ -220,6 +221,11 @@ module heliotrope_sce_tb;
   read_return foreign_queue[$];
   int foreign_before = 0;
   int foreign_after = 0;
+
+  // where the last beat of a return fell against the core resets placed in it
+  read_return reset_target;
+  int target_edge = -1;
+  int target_resets = -1;
 
   // port history for the protocol checks
   bit rst_previous = 0;
@@ -715,6 +721,11 @@ module heliotrope_sce_tb;
       foreign_queue.push_front(foreign_unit(finished, other_generation(finished)));
     if (written && foreign_percent > 0 && foreign_rng.chance(foreign_percent))
       foreign_armed[slot[2:0]] = 1;
+    if (finished == reset_target) begin
+      target_edge = edges_since_fall;
+      target_resets = reset_count;
+    end
+    last_finished = finished;
     last_return_cycle = cycle;
     foreach (pending[index]) begin
       if (pending[index] == current_return) begin
@@ -1801,6 +1812,9 @@ module heliotrope_sce_tb;
 
   task automatic run_reset();
     range_spec_t ranges[$];
+    int single_falls [10] = '{0, 1, 2, 3, 64, RETURN_BEATS - 4, RETURN_BEATS - 3, RETURN_BEATS - 2, RETURN_BEATS - 1,
+                              RETURN_BEATS};
+    int falls[$];
     traffic(10, 10, 10, 10, 10, ORDER_RANDOM);
     short_traffic(3, 64'h1_0000, 64'h8_0000);
 
@@ -1872,6 +1886,87 @@ module heliotrope_sce_tb;
     wait_quiet("after core reset in mid-program-unit");
     check_registers("after core reset in mid-program-unit");
 
+    // core resets in chosen beats of a return, one or more across the same return
+    foreach (single_falls[index]) begin
+      falls = '{single_falls[index]};
+      resets_in_return(longint'(64'h1_C000) + 256 * index, longint'(64'h8_C000) + 256 * index, falls, 1 + index % 3);
+    end
+    falls = '{40, RETURN_BEATS - 2};
+    resets_in_return(64'h1_E000, 64'h8_E000, falls, 1);
+    falls = '{1, 64, RETURN_BEATS - 3};
+    resets_in_return(64'h1_E100, 64'h8_E100, falls, 2);
+    falls = '{20, 90, RETURN_BEATS - 1};
+    resets_in_return(64'h1_E200, 64'h8_E200, falls, 6);
+    falls = '{3, 70, RETURN_BEATS};
+    resets_in_return(64'h1_E300, 64'h8_E300, falls, 1);
+  endtask
+
+  // core resets placed by the beats of one return that the port has taken when rst_n falls, the count
+  // RETURN_BEATS dropping rst_n right after the edge that takes the last beat; the return and the command's
+  // other read are then stale, and a new command must complete with neither PROTOCOL nor a lost slot
+  task automatic resets_in_return(input longint source, input longint dest, input int falls[$], input int hold);
+    read_return target;
+    int last;
+    int waited;
+    int expected_edge;
+    bit expected_after;
+    string label;
+    string landing;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    hold_returns = 1;
+    queue_copy(dest, source, 16);
+    while (pending.size() < 2)
+      @(model_tick);
+    target = pending[0];
+    reset_target = target;
+    target_edge = -1;
+    target_resets = -1;
+    hold_returns = 0;
+    foreach (falls[index]) begin
+      waited = 0;
+      while (!(current_return == target && current_beat == falls[index]) &&
+             !(falls[index] == RETURN_BEATS && last_finished == target) && waited < 2000) begin
+        @(model_tick);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("core reset at beat %0d of a return: the beat never came", falls[index]));
+      #0.3;
+      rst_n = 1'b0;
+      repeat (hold)
+        @(model_tick);
+      #0.3;
+      rst_n = 1'b1;
+      while (edges_since_fall != 0)
+        @(model_tick);
+    end
+
+    // the case counts only if the last beat fell where the reset was placed
+    last = falls[falls.size() - 1];
+    expected_edge = (last == RETURN_BEATS - 2) ? RESET_OPEN_EDGES : (last == RETURN_BEATS - 1) ? 1 : 0;
+    expected_after = last < RETURN_BEATS - 2;
+    waited = 0;
+    while (last_finished != target && waited < 2000) begin
+      @(model_tick);
+      waited++;
+    end
+    label = "core resets at beats";
+    foreach (falls[index])
+      label = $sformatf("%s %0d", label, falls[index]);
+    label = $sformatf("%s of a return, %0d-cycle rst_n pulses", label, hold);
+    if (target_resets == reset_count)
+      landing = "after the last reset";
+    else if (target_edge == 0)
+      landing = "before rst_n fell";
+    else
+      landing = $sformatf("at edge %0d after rst_n fell", target_edge);
+    $display("%s: last beat taken %s", label, landing);
+    if (target_edge != expected_edge || (target_resets == reset_count) != expected_after)
+      fail($sformatf("%s: the last beat was taken %s, not where the reset was placed", label, landing));
+    reset_target = null;
+    queue_copy(dest + 64, source + 64, 16);
+    wait_quiet(label);
+    check_registers(label);
   endtask
 
   // the counterexamples of the protocol models
