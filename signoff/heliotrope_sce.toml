@@ -199,3 +199,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/s5_core_reset_not_synchronized.patch"
 fails = "bench:run/test=reset,seed=6"
+
+# outcomes of the read return table
+[[fault]]
+patch = "tests/faults/protocol_outstanding_only.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/protocol_on_stale_slot.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+patch = "tests/faults/slot_lost_at_reset_start.patch"
+fails = "bench:run/test=reset,seed=6"
