@@ -14,8 +14,9 @@ only. Models of the FTL, the flash backend and an APB master surround the
 instance ``dut``, and every transfer is checked against a reference model
 written from the Heliotrope-SCE interface. The testbench reaches no signal
 inside the design, overrides no parameter, uses no DPI and writes no file.
-A run is selected by plusargs (``+test=NAME +seed=N``), and sign-off appends
-``+period_ns`` for ``clk_a``.
+A run is selected by plusargs (``+test=NAME +seed=N``, with ``+low=1`` and
+``+foreign=P`` where a run uses them), and sign-off appends ``+period_ns`` for
+``clk_a``.
 
 ============================== ==================================================
 File                           Content
@@ -57,6 +58,17 @@ backend assembles program units from ``prog_``, and a frame's data and
 protection fields become the destination unit's contents when its map update
 is accepted, so a later read of the old destination sees them.
 
+With ``+foreign=P`` the backend also sends map units that the engine did not
+request. At P percent of its choices it sends a whole unit of the other
+generation, tagged with the slot of a live read, ahead of that read's own
+return. When a read's own return has arrived, the slot is marked with
+probability P, and the next read that takes the slot gets such a unit ahead
+of its own return. The unit holds the blocks of the read's map unit with other
+data and correct protection fields, so only the program data show it if it is
+written. The rate draws from a random stream of its own. The backend drops
+the units that it has not begun at a core reset, because they would then carry
+the current generation.
+
 The FTL model sends descriptor beats with random gaps and takes map updates
 with random gaps in ``mupd_ready``. A command whose sources include an earlier
 command's destination is held until every earlier command has retired. The
@@ -73,6 +85,20 @@ the realigner. It predicts from an image of the backend memory that already
 holds the result of every earlier command, and that image is taken again from
 the backend memory at each core reset, when the commands in flight are
 abandoned.
+
+The testbench keeps an outstanding and a stale flag for each slot, as the
+Heliotrope-SCE interface defines them (Read return, Resets). A request that
+is taken sets the slot's outstanding flag. A core reset makes every
+outstanding slot stale, and a power-on reset clears both flags. On the last
+beat of each return the testbench finds the return's row in the interface's
+table of returns. A return written into its slot clears the outstanding flag,
+a return dropped as stale clears both flags, and the two other rows leave them
+as they were. Every dropped return adds one to the expected ``DROPPED``, and
+the first and last rows set the expected ``STATUS.PROTOCOL``. A core reset
+clears both expectations, as it clears the registers. A read's own return
+must fall in the written row, or in the stale row once a core reset has come
+between, and a unit that no read requested must never fall in the written row,
+or the run fails.
 
 Checks on every run
 ~~~~~~~~~~~~~~~~~~~
@@ -96,6 +122,9 @@ read requests                   unit, mask and ``OLD`` as predicted, reserved bi
                                 slot ``n mod 8`` since the core reset, ``GEN`` 0 after
                                 the power-on reset and toggled by each core reset, no
                                 request on a slot whose earlier read is outstanding
+read returns                    each return in the row of the table of returns that
+                                the backend model sent it for, as described under
+                                Models
 old-destination reads           raised only after every map update of every earlier
                                 command has been accepted
 program units                   every beat as predicted, ``prog_first`` on beat 0 and
@@ -106,7 +135,9 @@ map updates                     every field as predicted (``PU``, ``FRAME`` and
                                 only after its program unit's ``prog_last`` was taken
 registers                       at every idle point: ``STATUS``, ``ERR_LBA_LO``,
                                 ``ERR_LBA_HI``, ``ERR_CAUSE``, ``COMMANDS``,
-                                ``BLOCKS`` and ``DROPPED`` as predicted
+                                ``BLOCKS`` and ``DROPPED`` as predicted, with
+                                ``STATUS.PROTOCOL`` and ``DROPPED`` from the rows of
+                                the returns since the last core reset
 progress                        a run fails when no transfer happens for 6,000 core
                                 cycles while work is expected, and after 120 us of
                                 simulated time
@@ -115,52 +146,69 @@ progress                        a run fails when no transfer happens for 6,000 c
 Runs
 ~~~~
 
-=============================== ==============================================================
-Run                             Content
-=============================== ==============================================================
-``+test=workload``              four single-unit copies one at a time (release latency), then
-                                six aligned commands of four 32-block ranges with returns in
-                                order and no back-pressure; the throughput is counted over a
-                                window of 8,192 cycles that starts 512 cycles after the first
-                                program beat
-``+test=order +seed=2``         random aligned and unaligned commands with returns in reverse
-                                order, then in random order, with back-pressure on every port
-``+test=unaligned +seed=3``     unaligned sources and destinations, destinations inside one
-                                map unit, back-to-back commands that share destination units,
-                                two ranges in one source unit, sources that overlap their
-                                destination, copies of earlier destinations, and chained
-                                random commands
-``+test=largest +seed=4``       128 one-block ranges in consecutive LBAs, and 128 short ranges
-                                spread over many units
-``+test=errors +seed=5``        read errors on source and old-destination units, guard,
-                                application tag and reference tag errors, the 0xFFFF escape,
-                                ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
-                                and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
-                                a return of no request (``STATUS.PROTOCOL``), and a return of
-                                the other generation sent ahead of the read that holds its
-                                slot, which must be dropped
-``+test=reset +seed=6``         ``rst_n`` alone with every slot outstanding, a return on the
-                                port and a header held through the reset; a header in the
-                                first cycle after the reset; two core resets before the old
-                                returns arrive; a core reset in mid-descriptor and in
-                                mid-program-unit
-``+test=apb_reset +seed=7``     ``presetn`` alone while a core register read waits for the
-                                core, accesses from the first ``pclk`` cycle after it, and a
-                                second ``presetn`` in mid-traffic
-``+test=rate +seed=8``          FULL to LOW and back with traffic paused and traffic in LOW,
-                                a refused switch, fourteen switches racing the first beat of a
-                                descriptor, a switch in the first ``pclk`` cycle after
-                                ``presetn``, and LOW kept through each reset alone
-``+test=cases +seed=9``         the counterexamples of the protocol models in tests/cases:
-                                release while the next return's protection beats arrive
-                                (gaps of 0 to 10 cycles), a core reset in each of the four
-                                cycles after a read request (held 1, 2 and 10 cycles, with
-                                and without a second reset), and two core resets before the
-                                held returns (0, 1 and 100 cycles later, and a third reset
-                                across one return)
-``+test=order +seed=10 +low=1`` the run ``+test=order`` in LOW, after a switch with the
-                                ports idle
-=============================== ==============================================================
+==================================== ==============================================================
+Run                                  Content
+==================================== ==============================================================
+``+test=workload``                   four single-unit copies one at a time (release latency), then
+                                     six aligned commands of four 32-block ranges with returns in
+                                     order and no back-pressure; the throughput is counted over a
+                                     window of 8,192 cycles that starts 512 cycles after the first
+                                     program beat
+``+test=order +seed=2``              random aligned and unaligned commands with returns in reverse
+                                     order, then in random order, with back-pressure on every port
+``+test=unaligned +seed=3``          unaligned sources and destinations, destinations inside one
+                                     map unit, back-to-back commands that share destination units,
+                                     two ranges in one source unit, sources that overlap their
+                                     destination, copies of earlier destinations, and chained
+                                     random commands
+``+test=largest +seed=4``            128 one-block ranges in consecutive LBAs, and 128 short ranges
+                                     spread over many units
+``+test=errors +seed=5``             read errors on source and old-destination units, guard,
+                                     application tag and reference tag errors, the 0xFFFF escape,
+                                     ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
+                                     and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
+                                     a return of no request, and map units of another tag while a
+                                     read holds the slot: of the other generation ahead of the head
+                                     slot's own return, ahead of the own return of a slot behind
+                                     the head and right after it (when the slot has no read
+                                     outstanding), for a slot that a ninth read has taken again,
+                                     and with slot number 8 or above; each is dropped, counted in
+                                     ``DROPPED`` and sets ``STATUS.PROTOCOL``, and the command's
+                                     data leave whole and in order
+``+test=reset +seed=6``              ``rst_n`` alone with every slot outstanding, a return on the
+                                     port and a header held through the reset; a header in the
+                                     first cycle after the reset; two core resets before the old
+                                     returns arrive; a core reset in mid-descriptor and in
+                                     mid-program-unit; a core reset with a return on the port after
+                                     0, 1, 2, 3, 64, 126, 127, 128 and 129 of its beats and right
+                                     after its last beat, and two or three core resets across one
+                                     return (after beats 40 and 128; 1, 64 and 127; 20, 90 and 129;
+                                     3, 70 and the last), each followed by a copy and a register
+                                     check with ``STATUS.PROTOCOL`` clear
+``+test=apb_reset +seed=7``          ``presetn`` alone while a core register read waits for the
+                                     core, accesses from the first ``pclk`` cycle after it, and a
+                                     second ``presetn`` in mid-traffic
+``+test=rate +seed=8``               FULL to LOW and back with traffic paused and traffic in LOW,
+                                     a refused switch, fourteen switches racing the first beat of a
+                                     descriptor, a switch in the first ``pclk`` cycle after
+                                     ``presetn``, and LOW kept through each reset alone
+``+test=cases +seed=9``              the counterexamples of the protocol models in tests/cases:
+                                     release while the next return's protection beats arrive
+                                     (gaps of 0 to 10 cycles), a core reset in each of the four
+                                     cycles after a read request (held 1, 2 and 10 cycles, with
+                                     and without a second reset), and two core resets before the
+                                     held returns (0, 1 and 100 cycles later, and a third reset
+                                     across one return)
+``+test=order +seed=10 +low=1``      the run ``+test=order`` in LOW, after a switch with the
+                                     ports idle
+``+test=order +seed=11 +foreign=5``  the run ``+test=order`` with units of the other generation at
+                                     a rate of 5%; the run fails unless both kinds of unit are sent
+==================================== ==============================================================
+
+In the reset run the testbench also checks that the last beat of the return
+fell where the resets were placed: after the last reset ends, at the second or
+the first core clock edge after ``rst_n`` falls (beats 128 and 129, both taken
+before the synchronized reset starts), or before ``rst_n`` falls.
 
 The workload run prints ``FIGURE beats_per_kcycle``, the lesser of the beats
 taken at ``rret_`` and sent at ``prog_`` in the window, protection beats
@@ -185,10 +233,10 @@ Not checked
 * A command whose later source range reads a destination unit of an earlier
   program unit of the same command is not run, because the outcome depends on
   when that unit's map update is accepted.
-* ``STATUS.PROTOCOL`` is left unchecked after a return of the other
-  generation for a slot whose read is outstanding. The interface sets it for
-  a tag that names no outstanding request at all, and does not say whether
-  such a tag names the slot's outstanding request. The design does not set it.
+* A unit of the other generation is never on the port at a core reset. After
+  the reset its tag carries the current generation, so the engine may take it
+  for a new read of its slot, and the testbench has no prediction for its
+  data.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -196,12 +244,13 @@ Not checked
 Results
 ~~~~~~~
 
-Sign-off's bench check runs the ten runs in Verilator (``--binary --timing``,
-``+period_ns=0.833334``). On commit 9270489 every run passes, and the
-workload run gives 997 beats per 1,000 cycles. Sign-off's coverage check gives
-99.7% of lines and 99.5% of branches (commit 3d2d021), and its mutants check
-catches 27 of 30 drawn mutants and 20 of 20 in control logic (commit
-9270489).
+Sign-off's bench check runs the eleven runs in Verilator (``--binary
+--timing``, ``+period_ns=0.833334``). On commit c19488f every run passes, and
+the workload run gives 997 beats per 1,000 cycles. The eleven runs take 4.2 s
+of simulation together, against 3.6 s for the ten runs of commit b42bbcf. On
+the same commit sign-off's coverage check gives 99.7% of lines (1,056 of
+1,059) and 99.5% of branches (430 of 432), and its mutants check catches 27 of
+30 drawn mutants and 20 of 20 in control logic.
 
 Three mutants survive, and no test at the ports can see them:
 
@@ -251,7 +300,10 @@ patch in ``tests/faults`` whose first lines name the finding. Sign-off's
 faults check applies it to its own copy of the project, runs the bench there
 and requires the run below to fail, so the RTL of the project is never
 changed. The findings R2, R10 and S6 concern layout and timing, and S4 is a
-rule that the FTL keeps, so they have no fault.
+rule that the FTL keeps, so they have no fault. Three more faults carry no
+finding. They give wrong outcomes for rows of the table of returns in the
+Heliotrope-SCE interface (Read return) and for a return that ends as a core
+reset starts (Resets).
 
 =================================== ======= ===================================== =============================
 Fault                               Finding Behaviour planted                     Run that fails
@@ -280,6 +332,15 @@ Fault                               Finding Behaviour planted                   
                                             first beat of their program unit
 ``s5_core_reset_not_synchronized``  S5      ``rst_n`` asserts the core reset      ``+test=reset +seed=6``
                                             asynchronously
+``protocol_outstanding_only``       none    a dropped return sets ``PROTOCOL``    ``+test=errors +seed=5``
+                                            only when its slot has no read
+                                            outstanding, as in release 1.1
+``protocol_on_stale_slot``          none    a dropped return sets ``PROTOCOL``    ``+test=reset +seed=6``
+                                            when its slot is stale and not when
+                                            it is live
+``slot_lost_at_reset_start``        none    a return whose last beat is in the    ``+test=reset +seed=6``
+                                            port register as a core reset starts
+                                            leaves its slot outstanding
 =================================== ======= ===================================== =============================
 
 The outstanding and stale flags of S1 already keep every old return out of a
@@ -287,9 +348,30 @@ reused slot, so the generation compare of the reorder buffer shows at the
 ports only for a return of the other generation while the slot's own read is
 outstanding. The errors run sends such a return for that reason.
 
-Sign-off's faults check (``--only faults``, on the commit that added the
-faults and the bench change with the return of the other generation) caught
-all twelve faults, and the clean copy passed every run. Four of the failing
-runs end on an assertion inside the design, after the bench's own errors.
-The same tree gave 27 of 30 mutants caught, 20 of 20 in control logic, with
-the three survivors listed above, 99.7% of lines and 99.5% of branches.
+Sign-off's faults check (``--only faults``, on commit c19488f) caught all
+fifteen faults, and the clean copy passed every run. Four of the failing runs
+end on an assertion inside the design, after the bench's own errors. The
+three faults of the table of returns fail on a register check:
+
+============================== ======================================================
+Fault                          Failing checks
+============================== ======================================================
+``protocol_outstanding_only``  ``STATUS`` reads 0x1 where 0x9 is expected after the
+                               unit ahead of the head slot's own return, the unit
+                               ahead of a slot behind the head and the unit for a
+                               slot taken again (3 errors in ``+test=errors
+                               +seed=5``); ``+test=order +seed=11 +foreign=5``
+                               fails as well
+``protocol_on_stale_slot``     ``STATUS`` reads 0xD where 0x5 is expected after the
+                               core reset with every slot outstanding (18 errors in
+                               ``+test=reset +seed=6``); the errors, cases and
+                               ``+foreign=5`` runs fail as well
+``slot_lost_at_reset_start``   ``STATUS`` reads 0x0 where 0x1 is expected after the
+                               core reset placed on beat 128 of a return, and the
+                               watchdog then ends ``+test=reset +seed=6``; no
+                               other run fails
+============================== ======================================================
+
+The last fault shows only at the reset placed on beat 128, whose last beat is
+taken at the second core clock edge after ``rst_n`` falls. The bench of
+commit b42bbcf passes with it.
