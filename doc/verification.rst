@@ -237,6 +237,12 @@ Not checked
   the reset its tag carries the current generation, so the engine may take it
   for a new read of its slot, and the testbench has no prediction for its
   data.
+* The foreign map units that a core reset or a new read on their slot
+  interrupts (design review M1 and M2, counterexamples 4 and 5 of the message
+  model) are not run. The interface states what the engine does with them,
+  and the bench does not check it.
+* ``PROTOCOL`` and ``DROPPED`` are read only when the engine is idle, so the
+  edge at which they change is not checked.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -332,13 +338,13 @@ Fault                               Finding Behaviour planted                   
                                             first beat of their program unit
 ``s5_core_reset_not_synchronized``  S5      ``rst_n`` asserts the core reset      ``+test=reset +seed=6``
                                             asynchronously
-``protocol_outstanding_only``       none    a dropped return sets ``PROTOCOL``    ``+test=errors +seed=5``
+``protocol_outstanding_only``       P1      a dropped return sets ``PROTOCOL``    ``+test=errors +seed=5``
                                             only when its slot has no read
                                             outstanding, as in release 1.1
-``protocol_on_stale_slot``          none    a dropped return sets ``PROTOCOL``    ``+test=reset +seed=6``
+``protocol_on_stale_slot``          E4      a dropped return sets ``PROTOCOL``    ``+test=reset +seed=6``
                                             when its slot is stale and not when
                                             it is live
-``slot_lost_at_reset_start``        none    a return whose last beat is in the    ``+test=reset +seed=6``
+``slot_lost_at_reset_start``        E4      a return whose last beat is in the    ``+test=reset +seed=6``
                                             port register as a core reset starts
                                             leaves its slot outstanding
 =================================== ======= ===================================== =============================
