@@ -56,7 +56,7 @@ ci-signoff:
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state
+ci: ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state base-rtl
 
 # the whole sign-off from the sources: the released layout (release 1.1's block rebuilt and checked, then the
 # metal-only change) and the hand-off views that the repository keeps, the sign-off command, then the project's
