@@ -348,6 +348,12 @@ layers, clock tree, pins, pin order and outline, and the wiring layers that
 the change leaves alone. Goals hold the release's setup and hold margins and
 allow no cell to be added or moved.
 
-Release 1.2 was made in this way (run ``eco_metal_02``). The procedure had
-been tried before on two changes that the design does not carry, in a scratch
-build of the routed layout of commit a13e442 (run ``eco_metal_01``).
+Release 1.2 was made in this way (run ``eco_metal_02``). Its change moves
+one input of the AND2 that sets the protocol flag from the QN of
+``port_outstanding`` to the QN of ``port_stale``, uses no spare cell and
+routes two nets. Of the masks, M2, V2, M3, V3 and M4 changed and every other
+layer is release 1.1's, base layers, M1 and V1 included. The block's LEF,
+pins, pin order, constraints and port timing are those of release 1.1, and
+its GDS, netlist and SPEF are new. The procedure had been tried before on
+two changes that the design does not carry, in a scratch build of the routed
+layout of commit a13e442 (run ``eco_metal_01``).
