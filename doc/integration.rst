@@ -160,8 +160,9 @@ The block's insertion delay from its clock pins is at most 350 ps in FULL and
 LOW. The neighbors are balanced to the same insertion delay, so that the
 input and output delays of the block's constraints (40% of the period on the
 south edge, 45% on the north edge, 2 ns on APB) hold at the chip level. The
-clock report of the routed block of release 1.1 gives the arrival at the
-1,143 port registers, which the neighbors must match:
+clock report of the routed block of release 1.2, whose tree is release
+1.1's, gives the arrival at the 1,143 port registers, which the neighbors
+must match:
 
 ======= ====== ====================== =================== ================ ===========
 Mode    Corner Mean at port registers Spread about mean   Latest arrival   Skew
@@ -221,9 +222,10 @@ macros' M4 supply pins.
 The static drop is limited to 3% of each rail, and the drops of the chip's
 grid and the block's add. With the block fed over its whole M9 straps at the
 supply and the macro powers of the specification, which are estimates, the
-block's own drop is 2.10% (14.7 mV) in the sign-off of release 1.1, as in
-release 1.0, and the block draws 167.3 mW on the sign-off workload (168.2 mW
-in release 1.0), of which 140.9 mW is the macros' estimate. The chip's grid
+block's own drop is 2.10% (14.7 mV) in the sign-off of release 1.2, as in
+releases 1.0 and 1.1, and the block draws 167.3 mW on the sign-off workload,
+as in release 1.1 (168.2 mW in release 1.0), of which 140.9 mW is the macros'
+estimate. The chip's grid
 therefore has 0.9% of the supply, about 6 mV, from its source to the block's
 straps.
 

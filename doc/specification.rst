@@ -300,7 +300,8 @@ delay that it lacks with the kit's hold cells, one or two cells an end
 instead of chains of buffers, and clocks the packer's macros ahead of the
 registers that write them, so the hold cells fell from 5,706 in release 1.0
 to 1,774 and the placed cells from 42,207 to 38,307. The function is the
-same in both releases.
+same in both releases. Release 1.2 changes the function of one status bit in
+the metal layers of release 1.1's block and keeps its cells.
 
 From west to east the row holds the two 128x64 macros with the command unit,
 the reorder protection macro, the four reorder pairs, a gap of about 30 um

@@ -46,6 +46,9 @@ Run                         RTL         Stage reached                           
 ``hold_cells_01`` t5        current     setup kept in hold repair, extracted      +43.8 ps   0          +260.2 ps +7.2 ps  0        0   n/a
 ``hold_cells_01`` t5 sign.  current     sign-off slack, clocks, electrical        +43.5 ps   0          n/a       +7.2 ps  n/a      n/a n/a
 ``release_1_1``             current     whole sign-off with release bars, PASS    +43.5 ps   0          +259.4 ps +7.2 ps  0        0   55.7% of 60,126 um2
+``eco_metal_02`` (a)        1.2         metal-only change, both nets routed anew  +43.8 ps   0          +260.2 ps +7.2 ps  n/a      0   n/a
+``eco_metal_02``            1.2         metal-only change, extracted, GDS, masks  +43.8 ps   0          +260.2 ps +7.2 ps  n/a      0   n/a
+``eco_metal_02`` sign-off   1.2         whole sign-off, SIGNOFF PASS              +43.5 ps   0          +259.4 ps +7.2 ps  n/a      0   55.7% of 60,126 um2
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
@@ -61,4 +64,6 @@ router's own check. The hold of ``signoff_pd_01`` is SHIFT's; FULL and LOW
 hold at +5.1 ps there (FF).
 
 Rows named sign-off, and ``signoff_full_02``, give sign-off's own figures
-from its extraction; the others give the flow's.
+from its extraction; the others give the flow's. RTL "1.2" is the current RTL
+with the change of release 1.2; its rows are the metal-only change on release
+1.1's block, whose global route is not run again, so overflow is n/a.
