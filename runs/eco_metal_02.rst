@@ -164,4 +164,23 @@ block, with the ``[frozen]`` table against the start block's DEF:
    PASS  rtl          7 of 7 items passed, 229 s
    PASS  slack        72 of 72 items passed, 392 s
 
-The whole sign-off of the release is in runs/release_1_2.rst.
+``make signoff`` at commit bedd9ec then rebuilt the kept hand-off views,
+ran the whole sign-off and the project's own checks in 33 min. Every project
+check passed, the scan shift simulation on the changed netlist among them,
+and the run ended:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 277 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 222 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS heliotrope_sce: 32 passed; not applicable: antenna, levels
+
+The frozen check's figures: 0 cells added, 0 removed, 0 resized, 0 moved
+and 2 nets routed again, with ports, placement, base layers, clock tree,
+pins, pin order, outline and the layers M1, V1 and V4 to M9 unchanged. The
+record check compared the run with release 1.1's figures, from which only
+``synth_cells`` moved (30,030 for the synthesis of ``rtl/``, 29,989 for
+release 1.1's). The whole sign-off of the release is in
+runs/release_1_2.rst.
