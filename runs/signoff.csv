@@ -13,6 +13,6 @@ heliotrope_sce,max_delays_ns,12.0833
 heliotrope_sce,period_ns,0.833334
 heliotrope_sce,power_mw,167.323
 heliotrope_sce,setup_slack_ns,0.043452
-heliotrope_sce,synth_cells,29989
+heliotrope_sce,synth_cells,30030
 heliotrope_sce,timed_endpoints,115204
-heliotrope_sce,wire_length_um,725324
+heliotrope_sce,wire_length_um,725331
