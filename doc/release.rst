@@ -12,7 +12,7 @@ release is named by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
-1.2       ``v1.2`` given in ``runs/release_1_2.rst``          a return of the other generation for a slot
+1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c   a return of the other generation for a slot
                                                               whose read is outstanding and not stale sets
                                                               ``STATUS.PROTOCOL``; a metal-only change of
                                                               release 1.1's block (one gate input moved, two
@@ -27,7 +27,9 @@ Release   Tag      Commit                                     What changed
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
 ========= ======== ========================================== ===============================================
 
-Release 1.2 keeps every cell of release 1.1 in its place, with the same
+Release 1.2's commit is the one of its release run; the tag stands on a
+later commit that adds only the run records and the README. Release 1.2 keeps
+every cell of release 1.1 in its place, with the same
 masters and orientations, and the clock tree, the pins and the outline. Its
 base layers, M1, V1 and the layers from V4 up are those of release 1.1. Only
 the wires and vias of two nets differ, on M2, V2, M3, V3 and M4: the net that

@@ -49,6 +49,7 @@ Run                         RTL         Stage reached                           
 ``eco_metal_02`` (a)        1.2         metal-only change, both nets routed anew  +43.8 ps   0          +260.2 ps +7.2 ps  n/a      0   n/a
 ``eco_metal_02``            1.2         metal-only change, extracted, GDS, masks  +43.8 ps   0          +260.2 ps +7.2 ps  n/a      0   n/a
 ``eco_metal_02`` sign-off   1.2         whole sign-off, SIGNOFF PASS              +43.5 ps   0          +259.4 ps +7.2 ps  n/a      0   55.7% of 60,126 um2
+``release_1_2``             1.2         whole sign-off with release bars, PASS    +43.5 ps   0          +259.4 ps +7.2 ps  n/a      0   55.7% of 60,126 um2
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

@@ -17,10 +17,14 @@ the wires by layer are in runs/layout_routing.png. Both are drawn by
 flow/picture_placed.py from the DEF of release 1.2's block at commit c7c370c;
 at this size they do not differ from release 1.1's.
 
-Release 1.2's layout signs off in the project's build folder: `make signoff`
-at commit bedd9ec gave SIGNOFF PASS with 32 checks and every project check
-passing (runs/eco_metal_02.rst). The runs from a clean checkout that make a
-release, and the tag `v1.2`, have not been made yet.
+Release 1.2 (tag `v1.2`) signs off. In a shallow clone with no tags or
+history, an empty build folder and an empty HOME, `make signoff
+SIGNOFF_ARGS=--record` rebuilt release 1.1's block from the sources, found
+its GDS equal to release 1.1's SHA-256, made the change and gave SIGNOFF PASS
+with 30 checks at commit c7c370c, and `make signoff SIGNOFF_ARGS=--release`
+at commit 8cbcd89, which adds that record, gave SIGNOFF PASS with 31 checks
+and every project check passing. `make handoff handoff-checks` then built
+and checked every hand-off view (runs/release_1_2.rst, doc/release.rst).
 
 Release 1.2 answers the question that release 1.1 left open: a return of the
 other generation for a slot whose read is outstanding and not stale is
@@ -38,8 +42,8 @@ change (runs/rtl_freeze.rst), the outline is fixed, and the block carries
 
 ## Targets and results
 
-Figures of release 1.2 from the record run at commit c7c370c and its layout
-unless another run is named, with release 1.1's (commit 9baca99) beside each
+Figures of release 1.2 from the record run at commit c7c370c and its layout,
+confirmed by the release run at commit 8cbcd89, unless another run is named, with release 1.1's (commit 9baca99) beside each
 row that moved. Timing, area, power and the clock figures are those of
 release 1.1, because the change touches none of the paths or cells that set
 them.
@@ -73,7 +77,7 @@ them.
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | | sign-off |
 | Planted faults of the review findings | each caught | 15 of 15 | 12 of 12 | sign-off |
 | Message model | no error, deadlock or liveness failure; the protocol check fails on both changed rules | 49,135 states below 1 s; both changed copies fail | 4,693 states | `make model`, `make model-faults` |
-| Hand-off views | read alone, equal to the block; pins, LEF and SDC of release 1.1 | not yet checked for release 1.2; the kept views were rebuilt and the LEF, pin order and SDC equal release 1.1's | models within 1.31 ps | hand-off checks and sign-off |
+| Hand-off views | read alone, equal to the block; pins, LEF and SDC of release 1.1 | plain SDC equal to the project's constraints in every port group; models within 1.31 ps of the changed block; 14 kept views equal to the built ones; LEF, pin order and SDC equal to release 1.1's; 18 views equal to the manifest | models within 1.31 ps | hand-off checks and sign-off |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` (24) and
 `bench_max_release_latency` (146) in runs/signoff.csv measure other spans
