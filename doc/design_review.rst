@@ -6,8 +6,7 @@ work began, by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below is a concrete case worked
 through the plan. A second review of the plan added the cases S1 to S6. The
 table gives the fix that the specification adopted and the test or run that
-covers it. The status of each test is in the testbench's pending list and in
-the run records.
+covers it. The status of each test is in the run records.
 
 First review
 ------------

@@ -71,6 +71,26 @@ target, so the one candidate was taken:
    eco_metal: 0 spares used, 1 pins moved, 2 nets routed again, violations 0 before and 0 after, antennas 0
      before and 0 after, 0 touched nets with a pin unreached, 0 cells changed of 859448
 
+The checks of the move statement and of the pins reached were seen to fail
+on bad inputs, in a scratch folder on the same start block. Change files
+that move an output pin, move a pin onto a net that does not exist and move
+it onto the net that it is on each stopped the stage before routing:
+
+.. code-block:: text
+
+   eco_metal: line 1, _50591_/Y is not a connected input
+   eco_metal: line 1, no_such_net is no other signal net
+   eco_metal: line 1, _11558_ is no other signal net
+
+A copy of the stage that removed the wire of ``_11557_`` after the route
+stopped with one touched net whose pins no wire reaches (the router's own
+check counted one violation too), and wrote no database:
+
+.. code-block:: text
+
+   eco_metal: 0 spares used, 1 pins moved, 2 nets routed again, violations 0 before and 1 after, antennas 0
+     before and 0 after, 1 touched nets with a pin unreached, 0 cells changed of 859448
+
 The stage took about 10 s, the GDS 70 s, the extraction 40 s, the timing of
 six scenes 2 min and the comparison of the two GDS by layer 4.5 min. The
 router needed no second pass and no antenna round, so those paths of the
