@@ -14,13 +14,20 @@ TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
 BENCH_FILES := tb/sce_tb_pkg.sv tb/sce_reference_model.sv tb/heliotrope_sce_tb.sv
 
-.PHONY: all lint bench clock-root ci ci-signoff ci-early signoff own-checks handoff-checks tools-present
+.PHONY: all design-1300 design-1300-check lint bench clock-root ci ci-signoff ci-early signoff own-checks handoff-checks tools-present
 
 all: flow-place
 
 # the four design tools of tools/tools.mk and the sign-off command
 tools-present:
 	@$(TOOLS_PRESENT)
+
+# the 1.3 GHz grade's design description is derived from design.json
+design-1300:
+	python3 scripts/grade_design.py design.json design_1300.json
+
+design-1300-check:
+	python3 scripts/grade_design.py --check design.json design_1300.json
 
 # RTL lint
 lint:
@@ -56,7 +63,7 @@ ci-signoff:
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state base-rtl
+ci: design-1300-check ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state base-rtl
 
 # the whole sign-off from the sources: the released layout (release 1.1's block rebuilt and checked, then the
 # metal-only change) and the hand-off views that the repository keeps, the sign-off command, then the project's

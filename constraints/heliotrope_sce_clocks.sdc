@@ -10,9 +10,25 @@ set root_gate_scan u_control.u_clock_root.u_gate_scan.u_cell
 set apb_gate_pclk u_control.u_clock_root.u_gate_pclk.u_cell
 set apb_gate_scan u_control.u_clock_root.u_gate_apb_scan.u_cell
 
+# speed grades: PLL A's period and its setup uncertainty in ps, 3% rounded up; the 1.3 GHz grade runs PLL A
+# at 1.3 GHz in every mode
+switch $sce_grade {
+  1200 {
+    set clk_a_period 833.334
+    set clk_a_setup_uncertainty 25
+  }
+  1300 {
+    set clk_a_period 769.231
+    set clk_a_setup_uncertainty 24
+  }
+  default {
+    error "unknown speed grade $sce_grade"
+  }
+}
+
 # clk_a, PLL A; times in ps
-create_clock -name clk_a -period 833.334 [get_ports clk_a]
-set_clock_uncertainty -setup 25 [get_clocks clk_a]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+set_clock_uncertainty -setup $clk_a_setup_uncertainty [get_clocks clk_a]
 set_clock_uncertainty -hold 8 [get_clocks clk_a]
 
 # clk_b, PLL B
@@ -86,7 +102,8 @@ foreach pair $crossings {
   lassign $pair launch capture
   set bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
   # the clocks are asynchronous and every path between them enters a synchronizer or the register handshake,
-  # so it is bounded by the shorter period and has no hold check
+  # so it is bounded by the shorter period and has no hold check; with clk_a at 1.3 GHz the bounds of its pairs
+  # tighten to 769.231 ps
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

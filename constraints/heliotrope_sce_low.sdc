@@ -1,4 +1,5 @@
-# LOW: clk_b drives the core
+# LOW at 1.2 GHz: clk_b drives the core
+set sce_grade 1200
 set sce_mode LOW
 source [file join [file dirname [info script]] heliotrope_sce_clocks.sdc]
 source [file join [file dirname [info script]] heliotrope_sce_ports.sdc]

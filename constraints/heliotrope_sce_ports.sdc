@@ -46,16 +46,18 @@ if {$sce_mode eq "SHIFT"} {
   set_output_delay {*}$core -max 4000 $shift_outputs
   set_output_delay {*}$core -min 0 $shift_outputs
 } else {
-  # north edge, 45% of the core period
-  set_input_delay {*}$core -max [budget 0.45 $core_period] $north_inputs
+  # north edge, 45% of the core period in both grades
+  set north_share 0.45
+  set_input_delay {*}$core -max [budget $north_share $core_period] $north_inputs
   set_input_delay {*}$core -min 0 $north_inputs
-  set_output_delay {*}$core -max [budget 0.45 $core_period] $north_outputs
+  set_output_delay {*}$core -max [budget $north_share $core_period] $north_outputs
   set_output_delay {*}$core -min 0 $north_outputs
 
-  # south edge, 40% of the core period
-  set_input_delay {*}$core -max [budget 0.40 $core_period] $south_inputs
+  # south edge, 40% of the core period in both grades
+  set south_share 0.40
+  set_input_delay {*}$core -max [budget $south_share $core_period] $south_inputs
   set_input_delay {*}$core -min 0 $south_inputs
-  set_output_delay {*}$core -max [budget 0.40 $core_period] $south_outputs
+  set_output_delay {*}$core -max [budget $south_share $core_period] $south_outputs
   set_output_delay {*}$core -min 0 $south_outputs
 
   # apb, 2 ns of pclk

@@ -1,4 +1,4 @@
-include = "signoff/heliotrope_sce.limits.toml"
+include = ["signoff/heliotrope_sce.limits.toml", "signoff/heliotrope_sce_common.toml"]
 design = "design.json"
 
 # The released block is release 1.1's with the metal-only change; a run on a copy of the layout takes
@@ -51,77 +51,6 @@ sdc = ["constraints/heliotrope_sce_low.sdc"]
 [[mode]]
 name = "SHIFT"
 sdc = ["constraints/heliotrope_sce_shift.sdc"]
-
-# macros, with models that write as the macro does
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
-
-# scan chains are stitched in the layout, so the RTL's tied scan outputs and unread scan inputs differ
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
-
-# structure
-[[allow]]
-what = "constant_output"
-names = ["rreq_data[3]", "rreq_data[59]", "rreq_data[60]", "rreq_data[61]", "rreq_data[62]", "rreq_data[63]", "rreq_data[64]", "rreq_data[65]", "rreq_data[66]", "rreq_data[67]", "rreq_data[68]", "rreq_data[69]", "rreq_data[70]", "rreq_data[71]"]
-reason = "bit 3 of the read request's slot field and the reserved bits 71 to 59 are 0 by the interface: there are eight slots"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register of the map has a field above bit 2"
-
-# crossings
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-to = ["u_control.u_apb_registers.*"]
-reason = "presetn is synchronous to pclk by the interface, as the APB3 reset is, and resets the APB registers synchronously"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-reason = "the core reset and the power-on reset enter only the reset synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_apb_registers.request", "u_control.u_core_registers.acknowledge", "u_control.u_apb_registers.prchk_mask"]
-reason = "four-phase handshake of core register accesses and rate switches, and the quasi-static check mask"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_clock_root.u_sync_a.q", "u_control.u_clock_root.u_sync_b.q", "u_control.u_clock_root.select_low"]
-to = ["u_control.u_clock_root.u_sync_a.first", "u_control.u_clock_root.u_sync_b.first"]
-gated_by = ["u_control.u_clock_root.select_low"]
-reason = "each root gate opens only after the other side's closed state has reached it; the clock selection gates the request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_clock_root.select_low", "u_control.u_clock_root.u_sync_a.q", "u_control.u_clock_root.u_sync_b.q"]
-to = ["u_control.u_apb_registers.u_sync_rate.first"]
-reason = "the rate in force and the open state of each root gate, read back in the APB domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_apb_registers.request_write", "u_control.u_apb_registers.request_index", "u_control.u_apb_registers.request_bit"]
-reason = "payload of the register handshake, held while the request is synchronized into the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_core_registers.response", "u_control.u_core_registers.response_error"]
-reason = "answer of the register handshake, held while the acknowledge is synchronized into the APB domain"
 
 # hand-off views kept in handoff/, each equal to the one that make handoff has just built
 [[rebuilt]]
@@ -180,64 +109,3 @@ built = "build/handoff/pin_order_south.txt"
 committed = "handoff/pin_order_west.txt"
 built = "build/handoff/pin_order_west.txt"
 
-# faults of the design review
-[[fault]]
-patch = "tests/faults/r1_old_read_no_wait.patch"
-fails = "bench:run/test=unaligned,seed=3"
-
-[[fault]]
-patch = "tests/faults/r1_no_old_read.patch"
-fails = "bench:run/test=unaligned,seed=3"
-
-[[fault]]
-patch = "tests/faults/r3_pi_on_phase.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/r5_reset_closes_gate.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/r6_select_reset_by_presetn.patch"
-fails = "bench:run/test=rate,seed=8"
-
-[[fault]]
-patch = "tests/faults/r7_switch_without_idle.patch"
-fails = "bench:run/test=rate,seed=8"
-
-[[fault]]
-patch = "tests/faults/r8_tag_without_generation.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/r8_generation_not_compared.patch"
-fails = "bench:run/test=errors,seed=5"
-
-[[fault]]
-patch = "tests/faults/s1_flags_cleared_by_core_reset.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/s2_range_beat_as_header.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/s3_update_before_prog_last.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/s5_core_reset_not_synchronized.patch"
-fails = "bench:run/test=reset,seed=6"
-
-# outcomes of the read return table
-[[fault]]
-patch = "tests/faults/protocol_outstanding_only.patch"
-fails = "bench:run/test=errors,seed=5"
-
-[[fault]]
-patch = "tests/faults/protocol_on_stale_slot.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/slot_lost_at_reset_start.patch"
-fails = "bench:run/test=reset,seed=6"

@@ -1,0 +1,5 @@
+# LOW at 1.3 GHz: clk_b drives the core
+set sce_grade 1300
+set sce_mode LOW
+source [file join [file dirname [info script]] heliotrope_sce_clocks.sdc]
+source [file join [file dirname [info script]] heliotrope_sce_ports.sdc]
