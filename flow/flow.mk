@@ -26,11 +26,13 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 
+# the layout is closed against the 1.3 GHz grade's three modes; sign-off judges it in both grades
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/heliotrope_sce_flow.sdc
+FLOW_CONSTRAINTS := heliotrope_sce_1300
 
 # everything a layout step reads besides its own script, its database and, where it times, the constraints
-export FLOW_TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
+export FLOW_TOP FLOW_CONSTRAINTS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_HOOKS)
 
 # a stamp holds the sums of a step's inputs and settings, and changes only when their content does,
@@ -435,3 +437,18 @@ eco-equiv: $(B)/eco_equiv/pass
 
 flow-clean:
 	rm -rf $(B)
+
+# endpoints below a margin grouped by path class, with each class's worst path split into cell and wire delay,
+# from sign-off's extraction of a block: make path-classes CLASSES_RUN=SIGNOFF_FOLDER CLASSES_DB=ODB
+CLASSES_RUN ?= build/signoff/heliotrope_sce_1300
+CLASSES_DB ?= $(BLOCK).odb
+CLASSES_OUT ?= $(B)/reports/classes
+.PHONY: path-classes
+path-classes: scripts/path_classes.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(CLASSES_OUT)
+	@status=0; for grade in heliotrope_sce_1300 heliotrope_sce; do for mode in FULL LOW; do \
+	  FLOW_IN=$(CLASSES_DB) FLOW_CONSTRAINTS=$$grade CLASSES_MODE=$$mode CLASSES_CORNER=ss \
+	    CLASSES_SPEF=$(CLASSES_RUN)/parasitics/SS.spef CLASSES_MARGIN=10 CLASSES_LISTED=150 CLASSES_OUT=$(CLASSES_OUT)/$${grade}_$$mode.tsv \
+	    $(call layout_cmd,scripts/path_classes.tcl,$(CLASSES_OUT)/$${grade}_$$mode.log) > /dev/null 2>&1 \
+	    && head -1 $(CLASSES_OUT)/$${grade}_$$mode.tsv || { tail -5 $(CLASSES_OUT)/$${grade}_$$mode.log; status=1; }; \
+	done; done; exit $$status

@@ -167,6 +167,28 @@ module sce_packer_update (
     update_next.unit = (frame == 2'd0) ? current.unit : update.unit + 45'd1;
   end
 
+  // record_done follows mupd_ready late in the cycle, so the counts' next values are formed ahead and the
+  // handshake only selects between them
+  logic [2:0] count_up;
+  logic [2:0] count_down;
+  logic [2:0] count_if_done;
+  logic [2:0] count_if_kept;
+  logic [2:0] released_up;
+  logic [2:0] released_down;
+  logic [2:0] released_if_done;
+  logic [2:0] released_if_kept;
+  logic released_done;
+
+  assign count_up = count + 3'd1;
+  assign count_down = count - 3'd1;
+  assign count_if_done = push ? count : count_down;
+  assign count_if_kept = push ? count_up : count;
+  assign released_up = released + 3'd1;
+  assign released_down = released - 3'd1;
+  assign released_if_done = unit_sent ? released : released_down;
+  assign released_if_kept = unit_sent ? released_up : released;
+  assign released_done = record_done & ~current.reject;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tail <= '0;
@@ -178,8 +200,8 @@ module sce_packer_update (
     end else begin
       tail <= tail + {1'b0, push};
       head <= head + {1'b0, record_done};
-      count <= count + {2'd0, push} - {2'd0, record_done};
-      released <= released + {2'd0, unit_sent} - {2'd0, record_done & ~current.reject};
+      count <= record_done ? count_if_done : count_if_kept;
+      released <= released_done ? released_if_done : released_if_kept;
       if (record_done) begin
         frame <= '0;
       end else if (load) begin

@@ -47,3 +47,18 @@ gives the RTL of release 1.1, from which the flow rebuilds release 1.1's
 block as the start of the metal-only change. The outline and the floorplan
 are those of the freeze. Synthesis of the changed RTL gives the cell count
 that sign-off reports as ``synth_cells`` for release 1.2.
+
+Changes after the freeze: release 1.3
+-------------------------------------
+
+Release 1.3 is a full layout for the 1.3 GHz grade on the outline and pins of
+the freeze. Each RTL change cites the path of ``speed_1300_01`` that needs it
+and changes no function, latency or port behaviour.
+
+============================== ============================================ =======================================
+unit                           change                                       path
+============================== ============================================ =======================================
+packer, map update queue       ``count`` and ``released`` formed one up      ``mupd_ready`` to
+                               and one down ahead of the handshake, which    ``u_packer.u_update.count[2]``,
+                               only selects between them                     +9.2 ps, two full adders after the port
+============================== ============================================ =======================================
