@@ -1,4 +1,6 @@
-# the flow's own constraints: FULL, the tightest mode, for the steps that take one mode
+# the flow's own constraints: FULL at 1.3 GHz, the tightest mode of the faster grade, for the steps that take one
+# mode
+set sce_grade 1300
 set sce_mode FULL
 source [file join [file dirname [info script]] heliotrope_sce_clocks.sdc]
 source [file join [file dirname [info script]] heliotrope_sce_ports.sdc]

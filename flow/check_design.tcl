@@ -9,7 +9,7 @@ set notes {}
 foreach mode {FULL LOW SHIFT} {
   set sdc_log $env(FLOW_REPORTS)/check_design_[string tolower $mode]_sdc.log
   log_begin $sdc_log
-  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  read_sdc -mode $mode [mode_sdc $mode]
   log_end
   set channel [open $sdc_log]
   foreach line [split [read $channel] \n] {

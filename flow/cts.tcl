@@ -212,7 +212,7 @@ detailed_placement
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 foreach mode {FULL LOW SHIFT} {
-  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  read_sdc -mode $mode [mode_sdc $mode]
 }
 estimate_parasitics -placement
 
@@ -349,8 +349,8 @@ estimate_parasitics -placement
 
 # setup at the slow corner, hold at both in every mode; the hold margin is the ECO's 6 ps and the 95th
 # percentile of the placement estimate's optimism near the margin (runs/hold_margins_01.rst)
-repair_timing -setup -setup_margin 0
-repair_hold 8 40 50
+repair_timing -setup -setup_margin 12
+repair_hold 8 40 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

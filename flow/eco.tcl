@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 # repair aims 1 ps further, so that no end lands on the 6 ps by the rounding of either.
 set_routing_layers -signal M2-M7 -clock M5-M6
 global_route -start_incremental
-repair_hold 7 2 50
+repair_hold 7 2 20
 detailed_placement
 check_placement -verbose
 

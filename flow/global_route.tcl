@@ -5,7 +5,7 @@ read_modes {FULL LOW SHIFT} {ss ff}
 # the port delays count from each scene's mean clock arrival, which a mode's constraints find only once every
 # scene exists
 foreach mode {FULL LOW SHIFT} {
-  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  read_sdc -mode $mode [mode_sdc $mode]
 }
 set reports $env(FLOW_REPORTS)
 set block [ord::get_db_block]
@@ -45,10 +45,10 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 # repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 12
 # the ECO's 6 ps and the 99th percentile of the global-route estimate's optimism near the margin
 # (runs/hold_margins_01.rst)
-repair_hold 10 40 50
+repair_hold 10 40 20
 
 # slews that the timing repair left over its limits
 repair_design

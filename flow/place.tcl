@@ -16,7 +16,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 12
 detailed_placement
 optimize_mirroring
 check_placement -verbose

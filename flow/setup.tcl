@@ -27,6 +27,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # cells that no step may add: the weakest sizes, scan flops and clock gates, flops of other thresholds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFLQ* DFFHQx4* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
 
+# constraints of a mode in the grade that the flow closes
+proc mode_sdc {mode} {
+  return constraints/$::env(FLOW_CONSTRAINTS)_[string tolower $mode].sdc
+}
+
 # modes, each in a scene of each corner: the slow corner (ss) times setup and hold, the fast one (ff) hold;
 # the fakeram views are typical only and serve both
 proc read_modes {modes {corners ss}} {
@@ -38,7 +43,7 @@ proc read_modes {modes {corners ss}} {
     }
   }
   foreach mode $modes {
-    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+    read_sdc -mode $mode [mode_sdc $mode]
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $libraries $corner] $env(MACRO_LIBS)]
     }
@@ -89,7 +94,7 @@ proc read_routed {modes corners spef} {
   foreach mode $modes {
     foreach corner $corners {
       set scene ${mode}_$corner
-      read_sdc -mode $scene constraints/heliotrope_sce_[string tolower $mode].sdc
+      read_sdc -mode $scene [mode_sdc $mode]
       define_scene $scene -mode $scene -liberty [concat [dict get $libraries $corner] $env(MACRO_LIBS)]
     }
   }
@@ -100,7 +105,7 @@ proc read_routed {modes corners spef} {
   }
   foreach mode $modes {
     foreach corner $corners {
-      read_sdc_at_scene ${mode}_$corner ${mode}_$corner constraints/heliotrope_sce_[string tolower $mode].sdc
+      read_sdc_at_scene ${mode}_$corner ${mode}_$corner [mode_sdc $mode]
     }
   }
 }

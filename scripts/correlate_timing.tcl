@@ -22,7 +22,7 @@ if {$env(CORRELATE_SESSION) eq "flow"} {
   set ::clock_tree_built 1
   read_modes $modes $corners
   read_spef $spef
-  read_sdc_at_scene $modes ${modes}_$corners constraints/heliotrope_sce_[string tolower $modes].sdc
+  read_sdc_at_scene $modes ${modes}_$corners [mode_sdc $modes]
 }
 
 # sign-off's slack lines: slack, side, check, at a port, slack in ns, endpoint, startpoint; a check at a register

@@ -28,14 +28,14 @@ set scenes {FULL_ss FULL_ff LOW_ss LOW_ff SHIFT_ss SHIFT_ff}
 set ::clock_tree_built 1
 read_modes {FULL LOW SHIFT} {ss ff}
 foreach mode {FULL LOW SHIFT} {
-  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  read_sdc -mode $mode [mode_sdc $mode]
 }
 if {[info exists env(FLOW_SPEF)] && $env(FLOW_SPEF) ne ""} {
   foreach scene $scenes {
     read_spef -corner $scene $env(FLOW_SPEF)
   }
   foreach mode {FULL LOW SHIFT} {
-    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+    read_sdc -mode $mode [mode_sdc $mode]
   }
   set parasitics "extracted ($env(FLOW_SPEF))"
 } else {

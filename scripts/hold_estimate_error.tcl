@@ -36,7 +36,7 @@ set started [clock seconds]
 # parasitics change
 proc read_budgets {} {
   foreach mode $::modes {
-    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+    read_sdc -mode $mode [mode_sdc $mode]
   }
 }
 

@@ -12,7 +12,7 @@ set margin $env(FLOW_HOLD_MARGIN)
 set ::clock_tree_built 1
 read_modes {FULL LOW} {ss ff}
 foreach mode {FULL LOW} {
-  read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+  read_sdc -mode $mode [mode_sdc $mode]
 }
 
 # with FLOW_WITHOUT_HOLD the repair's hold cells are taken out first, so that the slack is the one that the
@@ -38,7 +38,7 @@ if {[info exists env(FLOW_WITHOUT_HOLD)] && $env(FLOW_WITHOUT_HOLD)} {
     read_spef -corner $scene $env(FLOW_SPEF)
   }
   foreach mode {FULL LOW} {
-    read_sdc -mode $mode constraints/heliotrope_sce_[string tolower $mode].sdc
+    read_sdc -mode $mode [mode_sdc $mode]
   }
   set parasitics "extracted ($env(FLOW_SPEF))"
 } else {
