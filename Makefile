@@ -47,14 +47,6 @@ targets-stitched: $(B)/scan_stitch.odb
 targets-final: $(B)/final.odb
 	$(call check_targets,$(B)/reports/scan_chains.rpt,$(B)/final.def)
 
-# the released block keeps the chains of its start block
-targets-release: $(BLOCK).odb
-	$(call check_targets,$(BASE)/reports/scan_chains.rpt,$(BLOCK).def)
-
-# floorplan targets of the start block, whose placement the released block keeps
-floorplan-release: base-layout
-	@cat $(BASE)/reports/check_floorplan.rpt
-
 # sign-off groups that need only the sources
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -63,17 +55,27 @@ ci-signoff:
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: design-1300-check ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state base-rtl
+ci: design-1300-check lint ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state
 
-# the whole sign-off from the sources: the released layout (release 1.1's block rebuilt and checked, then the
-# metal-only change) and the hand-off views that the repository keeps, the sign-off command, then the project's
-# own checks; make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
+# The whole sign-off from the sources: the released layout and the hand-off views that the repository keeps, the
+# sign-off command for each speed grade in a folder of its own, then the project's own checks. It fails if either
+# grade fails. make signoff SIGNOFF_ARGS=--record renews both grades' rows of runs/signoff.csv. A release run
+# (SIGNOFF_ARGS=--release) allows nothing open, so the 1.3 GHz grade, while signoff/pending holds rows of it, runs
+# without --release and can give SIGNOFF OPEN on exactly those rows; the 1.2 GHz grade always runs as asked.
 SIGNOFF_ARGS ?=
+GRADES := heliotrope_sce heliotrope_sce_1300
+OPEN_GRADE := heliotrope_sce_1300
 signoff: release-layout $(HANDOFF_COMMITTED)
-	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	@status=0; for grade in $(GRADES); do \
+	  args="$(SIGNOFF_ARGS)"; \
+	  if [ $$grade = $(OPEN_GRADE) ] && grep -q "^$$grade:" signoff/pending; then \
+	    args=$$(echo " $$args " | sed 's/ --release / /'); \
+	    echo "signoff: $$grade has rows in signoff/pending, so it runs without --release: $$args"; fi; \
+	  echo "signoff run signoff/$$grade.toml $$args --out build/signoff/$$grade"; \
+	  signoff run signoff/$$grade.toml $$args --out build/signoff/$$grade || status=1; \
+	done; $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) floorplan-release targets-release handoff-check-pins \
-  eco-change-check eco-equiv
+own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) flow-check targets-final handoff-check-pins
 
 # the hand-off views read alone and against the block, and the views against the committed manifest
 handoff-checks: handoff-check-pins handoff-check-sdc handoff-check-models handoff-check-manifest

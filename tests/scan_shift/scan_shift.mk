@@ -1,9 +1,9 @@
-# shift simulation through every scan chain of the released netlist, whose chains are those of its start block
+# shift simulation through every scan chain of the released netlist
 
 SCAN_SHIFT_DIR ?= build/scan_shift
 SCAN_SHIFT_DATABASE ?= $(BLOCK).odb
 SCAN_SHIFT_NETLIST = $(SCAN_SHIFT_DATABASE:.odb=.v)
-SCAN_SHIFT_REPORT ?= $(BASE)/reports/scan_chains.rpt
+SCAN_SHIFT_REPORT ?= $(B)/reports/scan_chains.rpt
 SCAN_SHIFT_SEED ?= 1
 
 # the kit's RVT cell models, named where they lie; LVT and SLVT cells get generated models
