@@ -3,7 +3,6 @@
 module sce_clock_root_tb;
 
   // periods in femtoseconds
-  localparam longint CLK_A_HALF_FS = 416667;
   localparam longint CLK_B_HALF_FS = 625000;
   localparam longint PCLK_HALF_FS = 2500000;
   localparam longint SCAN_HALF_FS = 5000000;
@@ -90,6 +89,9 @@ module sce_clock_root_tb;
   );
 
   int errors = 0;
+  real clk_a_period_ns;
+  longint clk_a_half_fs;
+  longint clk_a_period_fs;
   longint stretch_a_fs = 0;
   longint stretch_b_fs = 0;
   longint stretch_p_fs = 0;
@@ -110,14 +112,26 @@ module sce_clock_root_tb;
     $display("FAIL at %0.6f ns: %s", $realtime, message);
   endtask
 
+  // clk_a from +period_ns; a half period of 384,615.5 fs rounds up, as the simulator rounds the top-level
+  // bench's half period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_a_period_ns)) begin
+      $display("FAIL: no +period_ns for clk_a");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    clk_a_half_fs = (longint'(clk_a_period_ns * 1.0e6) + 1) / 2;
+    clk_a_period_fs = 2 * clk_a_half_fs;
+  end
+
   // clocks; a stretch lengthens one low phase of a clock that is not at the root
   initial begin
     wait_fs(100000);
     forever begin
       clk_a = 1'b1;
-      wait_fs(CLK_A_HALF_FS);
+      wait_fs(clk_a_half_fs);
       clk_a = 1'b0;
-      wait_fs(CLK_A_HALF_FS);
+      wait_fs(clk_a_half_fs);
       if (stretch_a_fs > 0) begin
         wait_fs(stretch_a_fs);
         stretch_a_fs = 0;
@@ -179,7 +193,7 @@ module sce_clock_root_tb;
       if (edge_fs - last_edge_fs < narrowest_fs) begin
         narrowest_fs = edge_fs - last_edge_fs;
       end
-      if (edge_fs - last_edge_fs < CLK_A_HALF_FS) begin
+      if (edge_fs - last_edge_fs < clk_a_half_fs) begin
         fail($sformatf("pulse of %0d fs at the root", edge_fs - last_edge_fs));
       end
     end
@@ -339,7 +353,7 @@ module sce_clock_root_tb;
     if (!found) begin
       fail($sformatf("%s: the new clock never reached the root", where));
     end else begin
-      if (fall_fs - edge_fs != (low ? CLK_B_HALF_FS : CLK_A_HALF_FS)) begin
+      if (fall_fs - edge_fs != (low ? CLK_B_HALF_FS : clk_a_half_fs)) begin
         fail($sformatf("%s: first pulse of the new clock is %0d fs", where, fall_fs - edge_fs));
       end
       if (!hold_at_edge) begin
@@ -440,7 +454,7 @@ module sce_clock_root_tb;
       repeat (3) @(negedge pclk);
       switch_rate(1'b1, 1'b0, 1'b1, $sformatf("FULL to LOW %0d", index));
       @(negedge pclk);
-      stretch_a_fs = longint'($urandom_range(0, 833333));
+      stretch_a_fs = longint'($urandom_range(0, clk_a_period_fs - 1));
       stretch_p_fs = longint'($urandom_range(0, 4999999));
       repeat (3) @(negedge pclk);
       switch_rate(1'b0, 1'b0, 1'b1, $sformatf("LOW to FULL %0d", index));
@@ -595,10 +609,11 @@ module sce_clock_root_tb;
     // results
     $display("FIGURE switch_clk_b_cycles %0.3f", worst_switch_cycles);
     $display("FIGURE narrowest_pulse_ps %0.3f", real'(narrowest_fs) / 1000.0);
+    $display("FIGURE clk_a_half_period_ps %0.3f", real'(clk_a_half_fs) / 1000.0);
     if (switches_measured < 2 * SWEEP_SWITCHES) begin
       fail($sformatf("only %0d switches measured", switches_measured));
     end
-    if (narrowest_fs < CLK_A_HALF_FS) begin
+    if (narrowest_fs < clk_a_half_fs) begin
       fail("narrowest pulse below half the clk_a period");
     end
     if (worst_switch_cycles > SWITCH_LIMIT_CYCLES) begin
