@@ -14,7 +14,7 @@ TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
 BENCH_FILES := tb/sce_tb_pkg.sv tb/sce_reference_model.sv tb/heliotrope_sce_tb.sv
 
-.PHONY: all design-1300 design-1300-check lint bench clock-root ci ci-signoff ci-early signoff own-checks handoff-checks tools-present
+.PHONY: all design-1300 design-1300-check lint bench clock-root coincident-edge ci ci-signoff ci-early signoff own-checks handoff-checks tools-present
 
 all: flow-place
 
@@ -34,9 +34,13 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) \
 	  models/*.v $(RTL_FILES)
 
-# clock-root bench: switch time and narrowest pulse
+# clock-root bench: switch time and narrowest pulse at both clk_a periods
 clock-root:
 	BUILD_DIR=$(CURDIR)/build/clock_root tests/clock_root/run.sh
+
+# testbench runs of the 1.3 GHz grade across the first common rising edge of clk_a and clk_b
+coincident-edge:
+	BUILD_DIR=$(CURDIR)/build/coincident_edge tests/coincident_edge/run.sh
 
 # scan and threshold-voltage targets: $(call check_targets,CHAIN REPORT,DEF)
 check_targets = tclsh scripts/check_targets.tcl $(1) $(2)
