@@ -32,7 +32,9 @@ Clocks and resets
 
 The timescale is 1 ns with a precision of 1 fs, so that the 0.833334 ns
 period of ``clk_a`` is represented exactly. ``clk_a`` takes its period from
-``+period_ns``, ``clk_b`` runs at 1.25 ns and ``pclk`` at 5 ns.
+``+period_ns``, ``clk_b`` runs at 1.25 ns and ``pclk`` at 5 ns. The 1.3 GHz
+grade's period of 0.769231 ns gives a half period of 384,615.5 fs, which the
+simulator rounds to 384,616 fs, so ``clk_a`` then runs at 769.232 ps.
 ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0,
 because shift is tested by the scan shift simulation. The power-on reset holds
 ``rst_n`` and ``presetn`` low together for 20 ``pclk`` cycles.
@@ -258,6 +260,10 @@ the same commit sign-off's coverage check gives 99.7% of lines (1,056 of
 1,059) and 99.5% of branches (430 of 432), and its mutants check catches 27 of
 30 drawn mutants and 20 of 20 in control logic.
 
+Sign-off's bench check of the 1.3 GHz grade runs the same eleven runs with
+``+period_ns=0.769231``. On commit 83ded3f both grades pass every run, and the
+workload run gives 997 beats per 1,000 cycles in both.
+
 Three mutants survive, and no test at the ports can see them:
 
 * Bit 122 of a range-table entry stuck at 1. Bits 127 to 122 of an entry are
@@ -269,18 +275,72 @@ Three mutants survive, and no test at the ports can see them:
 * The packer's count-valid flag reset to 1. The count is 0 in every cycle in
   which the flag holds that value, and the ``BLOCKS`` counter adds the count.
 
+Common clock edges
+~~~~~~~~~~~~~~~~~~
+
+The port models tell which clock rose from the time of the edge, because
+``clk_a`` and ``clk_b`` are taken never to rise together. The simulator
+places every edge on a whole femtosecond. At 1.2 GHz the half periods of
+416,667 fs and 625,000 fs have no common factor, so the first common edge
+comes at 260,416.875 ns, after the 120 us watchdog, and a rising edge of
+``clk_a`` never meets an edge of ``clk_b``. At 1.3 GHz both half periods,
+384,616 fs and 625,000 fs, are multiples of 8 fs, and the two clocks have a
+common edge every 30,048.125 ns. The first is a rising edge of both clocks (the 39,063rd
+of ``clk_a`` and the 24,039th of ``clk_b``), and the second, at 60,096.25 ns,
+is a falling edge of both. A rising edge of one clock never meets a falling
+edge of the other. ``pclk`` first meets an edge of ``clk_a`` at 120,192.5 ns,
+after the watchdog.
+
+Four runs of the 1.3 GHz grade pass the common rising edge at 30,048.125 ns,
+and every one of them passes. No run reaches the common falling edge. The
+simulator wakes the process of the port models once for the two rising
+edges, so the models count one edge of their clock there, as the design
+sees one.
+
+==================================== ============ ============ ================= =======
+Run                                  End, 1.2 GHz End, 1.3 GHz Common rising     Result
+                                                               edge, 1.3 GHz
+==================================== ============ ============ ================= =======
+``+test=workload``                   13,123.1 ns  12,168.1 ns  not reached       pass
+``+test=order +seed=2``              18,083.1 ns  17,988.1 ns  not reached       pass
+``+test=unaligned +seed=3``          28,808.1 ns  27,033.1 ns  not reached       pass
+``+test=largest +seed=4``            34,083.1 ns  30,933.1 ns  passed in FULL    pass
+``+test=errors +seed=5``             17,153.1 ns  16,833.1 ns  not reached       pass
+``+test=reset +seed=6``              30,628.1 ns  29,853.1 ns  not reached       pass
+``+test=apb_reset +seed=7``          23,568.1 ns  23,788.1 ns  not reached       pass
+``+test=rate +seed=8``               53,698.1 ns  53,523.1 ns  passed in LOW     pass
+``+test=cases +seed=9``              56,028.1 ns  52,148.1 ns  passed in FULL    pass
+``+test=order +seed=10 +low=1``      40,188.1 ns  41,048.1 ns  passed in LOW     pass
+``+test=order +seed=11 +foreign=5``  30,068.1 ns  23,873.1 ns  not reached       pass
+==================================== ============ ============ ================= =======
+
+The end times and results come from sign-off's bench check of each grade
+(``--only bench``) on commit 83ded3f. ``make coincident-edge`` builds the
+testbench with a probe bound into it and runs the eleven runs of the 1.3 GHz
+grade. It fails unless every run passes, and every run that reaches
+30,048.125 ns meets the common rising edge at that time and counts exactly
+one edge of its model clock there. It was seen to fail on a copy of the
+testbench whose models take ``clk_a`` and ``clk_b`` in two processes. The
+models then count two edges at 30,048.125 ns, the rate and cases runs stop on
+an assertion inside the design, ``+test=order +seed=10 +low=1`` fails with 46
+errors from that time on, and ``+test=largest +seed=4`` passes its own checks
+and is failed by the probe alone.
+
 Other checks
 ------------
 
 =========================== ======================================================
 Check                       Content
 =========================== ======================================================
-clock-root bench            the control unit alone at 1 fs resolution: 50 rate
-(``make clock-root``)       switches with swept clock phases, a refused switch,
+clock-root bench            the control unit alone at 1 fs resolution, with
+(``make clock-root``)       ``clk_a`` at 0.833334 ns and at 0.769231 ns: 50 rate
+                            switches with swept clock phases, a refused switch,
                             each reset alone; prints the worst switch time in
-                            ``clk_b`` cycles and the narrowest root pulse, and
-                            fails beyond 10 cycles or below half the ``clk_a``
-                            period. Worst of 40 seeds: 8.97 cycles, 416.667 ps
+                            ``clk_b`` cycles and the narrowest root pulse of each
+                            period over seeds 1 to 8, and fails beyond 10 cycles
+                            or below half the generated ``clk_a`` period
+common clock edges          the 1.3 GHz runs of the testbench with a probe, as
+(``make coincident-edge``)  described under Common clock edges
 four-state simulation       every flop starts unknown; power-on reset, a core
 (``make four-state``)       reset in mid-program-unit, an APB reset; no valid,
                             ready or APB control output is unknown from the third
@@ -292,10 +352,34 @@ release models              ``make model``, outside CI
 (``make model``)
 =========================== ======================================================
 
+The clock-root bench gives the figures below. The pulse limit is half the
+generated ``clk_a`` period, which is no shorter than half the grade's period
+(416.667 ps and 384.615 ps).
+
+=========== ============== ============ =============== ===========
+Period      Seeds          Worst switch Narrowest pulse Pulse limit
+=========== ============== ============ =============== ===========
+0.833334 ns 1 to 8         8.834 cycles 416.667 ps      416.667 ps
+0.769231 ns 1 to 8         8.789 cycles 384.616 ps      384.616 ps
+0.833334 ns 1 to 40 but 29 8.972 cycles 416.667 ps      416.667 ps
+0.769231 ns 1 to 40 but 29 8.811 cycles 384.616 ps      384.616 ps
+=========== ============== ============ =============== ===========
+
+Seed 29 fails at both periods, as it does on the bench of commit 83ded3f,
+because no root edge comes during the power-on reset. Its random start sets
+the selection flop to LOW and the output of the flop's power-on reset
+synchronizer already to 1. The simulator then sees no rising edge of that
+reset and never resets the flop, and with LOW selected during the power-on
+reset neither root gate opens. A flop's asynchronous reset acts on its level
+in silicon, so this is a fault of the two-state random start, and the bench
+has no answer to it yet.
+
 Each of these was seen to fail on a bad input: the clock-root bench on a copy
-without the closed-side condition (pulses down to 4 ps), the four-state
-simulation on a copy without the reset of ``prog_valid``, and the shift
-simulation on a netlist with two flops' shift inputs swapped.
+without the closed-side condition (pulses down to 4 ps) and, with the period
+as a parameter, on a copy whose ``clk_a`` high phase is 1 fs short (pulses of
+416,666 fs and 384,615 fs at the two periods), the four-state simulation on a
+copy without the reset of ``prog_valid``, and the shift simulation on a
+netlist with two flops' shift inputs swapped.
 
 Planted faults
 --------------
