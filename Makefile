@@ -54,12 +54,14 @@ targets-final: $(B)/final.odb
 # sign-off groups that need only the sources
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/heliotrope_sce_1300.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_1300
 
 # constraints and taps on the placed design
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: design-1300-check lint ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root four-state
+ci: design-1300-check lint ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root coincident-edge \
+  four-state
 
 # The whole sign-off from the sources: the released layout and the hand-off views that the repository keeps, the
 # sign-off command for each speed grade in a folder of its own, then the project's own checks. It fails if either

@@ -3,13 +3,8 @@ package sce_pkg;
   // sizing
   localparam int SLOTS = 8;
   localparam int SLOT_BITS = 3;
-  localparam int LBA_BITS = 48;
-  localparam int UNIT_BITS = 45;
-  localparam int BEATS_PER_BLOCK = 16;
-  localparam int BLOCKS_PER_UNIT = 8;
   localparam int PI_BEATS_PER_UNIT = 2;
   localparam int DATA_BEATS_PER_UNIT = 128;
-  localparam int FRAMES_PER_PROGRAM = 4;
 
   // command descriptor, header beat (cmd_first = 1)
   typedef struct packed {
