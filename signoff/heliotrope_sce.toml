@@ -1,28 +1,18 @@
 include = ["signoff/heliotrope_sce.limits.toml", "signoff/heliotrope_sce_common.toml"]
 design = "design.json"
 
-# The released block is release 1.1's with the metal-only change; a run on a copy of the layout takes
-# -D layout=FOLDER and -D base=FOLDER
+# the released block, which the 1.3 GHz grade judges too; a run on a copy of the layout takes -D layout=FOLDER,
+# and one on another stage's database -D block=STAGE
 [vars]
 layout = "build/flow"
-base = "build/base"
+block = "final"
 
-# synth is the synthesis of the changed RTL, which the changed block must equal
 [files]
 synth = "$layout/synth/heliotrope_sce.v"
-def = "$layout/eco_metal.def"
-gds = "$layout/eco_metal.gds"
+def = "$layout/$block.def"
+gds = "$layout/$block.gds"
 
-# Against release 1.1's block: the change moves one input pin and routes two nets, so the cells, their places,
-# the tree, the pins and the outline stay, and so do the layers that the change does not touch
-# (build/flow/reports/eco_metal/masks.rpt lists the changed ones).
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 is a metal-only change of release 1.1's routed block"
-
-# the change gives away no margin of release 1.1 and adds or moves no cell
+# margins of the 1.2 GHz grade on the layout closed for 1.3 GHz
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.040
@@ -30,14 +20,6 @@ min = 0.040
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 # modes
 [[mode]]
@@ -109,3 +91,64 @@ built = "build/handoff/pin_order_south.txt"
 committed = "handoff/pin_order_west.txt"
 built = "build/handoff/pin_order_west.txt"
 
+# faults of the design review
+[[fault]]
+patch = "tests/faults/r1_old_read_no_wait.patch"
+fails = "bench:run/test=unaligned,seed=3"
+
+[[fault]]
+patch = "tests/faults/r1_no_old_read.patch"
+fails = "bench:run/test=unaligned,seed=3"
+
+[[fault]]
+patch = "tests/faults/r3_pi_on_phase.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r5_reset_closes_gate.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+patch = "tests/faults/r6_select_reset_by_presetn.patch"
+fails = "bench:run/test=rate,seed=8"
+
+[[fault]]
+patch = "tests/faults/r7_switch_without_idle.patch"
+fails = "bench:run/test=rate,seed=8"
+
+[[fault]]
+patch = "tests/faults/r8_tag_without_generation.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+patch = "tests/faults/r8_generation_not_compared.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/s1_flags_cleared_by_core_reset.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+patch = "tests/faults/s2_range_beat_as_header.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+patch = "tests/faults/s3_update_before_prog_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s5_core_reset_not_synchronized.patch"
+fails = "bench:run/test=reset,seed=6"
+
+# outcomes of the read return table
+[[fault]]
+patch = "tests/faults/protocol_outstanding_only.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/protocol_on_stale_slot.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+patch = "tests/faults/slot_lost_at_reset_start.patch"
+fails = "bench:run/test=reset,seed=6"

@@ -70,65 +70,3 @@ reason = "payload of the register handshake, held while the request is synchroni
 scheme = "qualified"
 from = ["u_control.u_core_registers.response", "u_control.u_core_registers.response_error"]
 reason = "answer of the register handshake, held while the acknowledge is synchronized into the APB domain"
-
-# faults of the design review
-[[fault]]
-patch = "tests/faults/r1_old_read_no_wait.patch"
-fails = "bench:run/test=unaligned,seed=3"
-
-[[fault]]
-patch = "tests/faults/r1_no_old_read.patch"
-fails = "bench:run/test=unaligned,seed=3"
-
-[[fault]]
-patch = "tests/faults/r3_pi_on_phase.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/r5_reset_closes_gate.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/r6_select_reset_by_presetn.patch"
-fails = "bench:run/test=rate,seed=8"
-
-[[fault]]
-patch = "tests/faults/r7_switch_without_idle.patch"
-fails = "bench:run/test=rate,seed=8"
-
-[[fault]]
-patch = "tests/faults/r8_tag_without_generation.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/r8_generation_not_compared.patch"
-fails = "bench:run/test=errors,seed=5"
-
-[[fault]]
-patch = "tests/faults/s1_flags_cleared_by_core_reset.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/s2_range_beat_as_header.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/s3_update_before_prog_last.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/s5_core_reset_not_synchronized.patch"
-fails = "bench:run/test=reset,seed=6"
-
-# outcomes of the read return table
-[[fault]]
-patch = "tests/faults/protocol_outstanding_only.patch"
-fails = "bench:run/test=errors,seed=5"
-
-[[fault]]
-patch = "tests/faults/protocol_on_stale_slot.patch"
-fails = "bench:run/test=reset,seed=6"
-
-[[fault]]
-patch = "tests/faults/slot_lost_at_reset_start.patch"
-fails = "bench:run/test=reset,seed=6"

@@ -17,6 +17,26 @@ the wires by layer are in runs/layout_routing.png. Both are drawn by
 flow/picture_placed.py from the DEF of release 1.2's block at commit c7c370c;
 at this size they do not differ from release 1.1's.
 
+Work in progress: release 1.3, a 1.3 GHz speed grade (`heliotrope_sce_1300`,
+clk_a at 769.231 ps in every mode) from one layout that also signs off at
+1.2 GHz, on release 1.2's outline and pins. The repository's flow now closes
+that layout against the 1.3 GHz grade, and `make signoff` runs both grades.
+Release 1.3 is not signed off and not released. What stands, from runs at
+commit ec069ad to 1e76601 (runs/speed_1300_01.rst, runs/speed_1300_02.rst):
+
+- Release 1.2's block meets 1.3 GHz at +4.0 ps (FULL, SS), with seven
+  endpoints below the grade's +10 ps goal.
+- The first full layout for 1.3 GHz, from synthesis (build folder t13a),
+  gave +28.4 ps of FULL setup and +7.2 ps of hold at sign-off of the 1.3 GHz
+  grade, 6,887.6 um2 of cells and 181.1 mW (estimate). That whole sign-off
+  failed only in faults, since the fault table named the 1.2 GHz runs (now
+  fixed, not run again), and in record, which needs a first `--record` run.
+- The 1.2 GHz grade's sign-off of that layout, the hand-off views of both
+  grades, the release runs and the tag `v1.3` are not done.
+
+Release 1.2 (tag `v1.2`, commit deddaba) signs off; the text below describes
+it.
+
 Release 1.2 (tag `v1.2`) signs off. In a shallow clone with no tags or
 history, an empty build folder and an empty HOME, `make signoff
 SIGNOFF_ARGS=--record` rebuilt release 1.1's block from the sources, found
