@@ -50,6 +50,9 @@ Run                         RTL         Stage reached                           
 ``eco_metal_02``            1.2         metal-only change, extracted, GDS, masks  +43.8 ps   0          +260.2 ps +7.2 ps  n/a      0   n/a
 ``eco_metal_02`` sign-off   1.2         whole sign-off, SIGNOFF PASS              +43.5 ps   0          +259.4 ps +7.2 ps  n/a      0   55.7% of 60,126 um2
 ``release_1_2``             1.2         whole sign-off with release bars, PASS    +43.5 ps   0          +259.4 ps +7.2 ps  n/a      0   55.7% of 60,126 um2
+``speed_1300_01``           1.2         release 1.2's block, 1.3 GHz grade        +4.0 ps    0          +259.4 ps +7.2 ps  n/a      n/a n/a
+``speed_1300_02``           1.3         first 1.3 GHz layout, extracted           +25.7 ps   0          +293.0 ps +7.3 ps  0        0   n/a
+``speed_1300_02`` sign.     1.3         sign-off of the 1.3 GHz grade             +28.4 ps   0          n/a       +7.2 ps  n/a      n/a 6,887.6 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
@@ -65,6 +68,8 @@ router's own check. The hold of ``signoff_pd_01`` is SHIFT's; FULL and LOW
 hold at +5.1 ps there (FF).
 
 Rows named sign-off, and ``signoff_full_02``, give sign-off's own figures
-from its extraction; the others give the flow's. RTL "1.2" is the current RTL
-with the change of release 1.2; its rows are the metal-only change on release
+from its extraction; the others give the flow's. RTL "1.2" is the RTL
+with the change of release 1.2, and "1.3" that with the map update queue's
+counts formed ahead of the handshake; the 1.3 GHz rows give slack at
+769.231 ps; its rows are the metal-only change on release
 1.1's block, whose global route is not run again, so overflow is n/a.
