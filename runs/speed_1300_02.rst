@@ -48,4 +48,17 @@ has no row of the grade yet.
 Against release 1.2: FULL setup at 1.3 GHz went from +4.0 ps to +28.4 ps,
 cell area from 6,875.8 to 6,887.6 um2 (+11.8 um2, sizing and threshold
 voltage for the shorter period), power at 1.3 GHz is 181.1 mW against 1.2's
-167.3 mW at 1.2 GHz. The 1.2 GHz grade was not yet judged on this layout.
+167.3 mW at 1.2 GHz. 
+Sign-off of the 1.2 GHz grade
+-----------------------------
+
+``signoff run signoff/heliotrope_sce.toml -D layout=build/t13a``:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=6887.6 power_mw=167.43 period_ns=0.83333 setup_slack_ns=0.065907 hold_slack_ns=0.007182 ...
+   fail setup_slack_ns: 0.065907, recorded as 0.043452 (within 0.0167)
+   SIGNOFF FAIL heliotrope_sce (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+The layout keeps +65.9 ps at 1.2 GHz, above the grade's +40 ps goal. Only
+the record failed, since the figure moved from release 1.2's.

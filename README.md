@@ -31,8 +31,14 @@ commit ec069ad to 1e76601 (runs/speed_1300_01.rst, runs/speed_1300_02.rst):
   grade, 6,887.6 um2 of cells and 181.1 mW (estimate). That whole sign-off
   failed only in faults, since the fault table named the 1.2 GHz runs (now
   fixed, not run again), and in record, which needs a first `--record` run.
-- The 1.2 GHz grade's sign-off of that layout, the hand-off views of both
-  grades, the release runs and the tag `v1.3` are not done.
+- The whole sign-off of the 1.2 GHz grade on that layout passed 30 checks,
+  with +65.9 ps of FULL setup, +7.2 ps of hold, 167.4 mW, and the hand-off
+  views of release 1.2 rebuilt within their bars. It failed only in record,
+  because FULL setup moved from release 1.2's +43.5 ps. The layout rebuilt in
+  build/flow from commit 1e76601 has the same GDS (SHA-256 804f1d70...).
+- Not done: a `--record` run of both grades, the hand-off views of the
+  1.3 GHz grade, the release runs from a clean checkout, the documents'
+  speed-grade sections and the tag `v1.3`.
 
 Release 1.2 (tag `v1.2`, commit deddaba) signs off; the text below describes
 it.
