@@ -3,16 +3,16 @@ heliotrope_sce,bench_beats_per_kcycle,997
 heliotrope_sce,bench_cycles,15655
 heliotrope_sce,bench_max_release_latency,146
 heliotrope_sce,bench_rate_switch_apb_clkb_cycles,24
-heliotrope_sce,cell_area_um2,6875.83
+heliotrope_sce,cell_area_um2,6887.64
 heliotrope_sce,core_area_um2,60125.6
 heliotrope_sce,die_area_um2,62814.1
-heliotrope_sce,excepted_endpoints,48088
+heliotrope_sce,excepted_endpoints,48092
 heliotrope_sce,exceptions,7
-heliotrope_sce,hold_slack_ns,0.007193
+heliotrope_sce,hold_slack_ns,0.007182
 heliotrope_sce,max_delays_ns,12.0833
 heliotrope_sce,period_ns,0.833334
-heliotrope_sce,power_mw,167.323
-heliotrope_sce,setup_slack_ns,0.043452
-heliotrope_sce,synth_cells,30030
-heliotrope_sce,timed_endpoints,115204
-heliotrope_sce,wire_length_um,725331
+heliotrope_sce,power_mw,167.427
+heliotrope_sce,setup_slack_ns,0.065907
+heliotrope_sce,synth_cells,30231
+heliotrope_sce,timed_endpoints,115206
+heliotrope_sce,wire_length_um,720442

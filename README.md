@@ -36,7 +36,10 @@ commit ec069ad to 1e76601 (runs/speed_1300_01.rst, runs/speed_1300_02.rst):
   views of release 1.2 rebuilt within their bars. It failed only in record,
   because FULL setup moved from release 1.2's +43.5 ps. The layout rebuilt in
   build/flow from commit 1e76601 has the same GDS (SHA-256 804f1d70...).
-- Not done: a `--record` run of both grades, the hand-off views of the
+- `signoff run signoff/heliotrope_sce.toml --record` on build/flow gave
+  SIGNOFF PASS heliotrope_sce: 30 passed (record N/A as it renews the
+  figures), so the 1.2 GHz grade signs off on the new layout.
+- Not done: a `--record` run of the 1.3 GHz grade, the hand-off views of the
   1.3 GHz grade, the release runs from a clean checkout, the documents'
   speed-grade sections and the tag `v1.3`.
 
