@@ -16,3 +16,20 @@ heliotrope_sce,setup_slack_ns,0.065907
 heliotrope_sce,synth_cells,30231
 heliotrope_sce,timed_endpoints,115206
 heliotrope_sce,wire_length_um,720442
+heliotrope_sce_1300,bench_beats_per_kcycle,997
+heliotrope_sce_1300,bench_cycles,15718
+heliotrope_sce_1300,bench_max_release_latency,146
+heliotrope_sce_1300,bench_rate_switch_apb_clkb_cycles,24
+heliotrope_sce_1300,cell_area_um2,6887.64
+heliotrope_sce_1300,core_area_um2,60125.6
+heliotrope_sce_1300,die_area_um2,62814.1
+heliotrope_sce_1300,excepted_endpoints,48092
+heliotrope_sce_1300,exceptions,7
+heliotrope_sce_1300,hold_slack_ns,0.007182
+heliotrope_sce_1300,max_delays_ns,12.0192
+heliotrope_sce_1300,period_ns,0.769231
+heliotrope_sce_1300,power_mw,181.051
+heliotrope_sce_1300,setup_slack_ns,0.028445
+heliotrope_sce_1300,synth_cells,30231
+heliotrope_sce_1300,timed_endpoints,115206
+heliotrope_sce_1300,wire_length_um,720442

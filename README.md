@@ -21,7 +21,8 @@ Work in progress: release 1.3, a 1.3 GHz speed grade (`heliotrope_sce_1300`,
 clk_a at 769.231 ps in every mode) from one layout that also signs off at
 1.2 GHz, on release 1.2's outline and pins. The repository's flow now closes
 that layout against the 1.3 GHz grade, and `make signoff` runs both grades.
-Release 1.3 is not signed off and not released. What stands, from runs at
+Both grades sign off on one layout, by runs in the project checkout, but
+release 1.3 is not released. What stands, from runs at
 commit ec069ad to 1e76601 (runs/speed_1300_01.rst, runs/speed_1300_02.rst):
 
 - Release 1.2's block meets 1.3 GHz at +4.0 ps (FULL, SS), with seven
@@ -39,7 +40,10 @@ commit ec069ad to 1e76601 (runs/speed_1300_01.rst, runs/speed_1300_02.rst):
 - `signoff run signoff/heliotrope_sce.toml --record` on build/flow gave
   SIGNOFF PASS heliotrope_sce: 30 passed (record N/A as it renews the
   figures), so the 1.2 GHz grade signs off on the new layout.
-- Not done: a `--record` run of the 1.3 GHz grade, the hand-off views of the
+- `signoff run signoff/heliotrope_sce_1300.toml --record` on the same
+  layout gave SIGNOFF PASS heliotrope_sce_1300: 29 passed (rebuilt N/A, as
+  no 1.3 GHz hand-off view is kept yet), +28.4 ps FULL setup, +7.2 ps hold.
+- Not done: the hand-off views of the
   1.3 GHz grade, the release runs from a clean checkout, the documents'
   speed-grade sections and the tag `v1.3`.
 
