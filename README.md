@@ -14,8 +14,8 @@ macros, closed at 1.2 GHz (FULL) and 800 MHz (LOW) from one layout, with a
 The picture shows the routed block with its cells coloured by unit, the clock
 tree between its buffers, the spare cells along the logic band and the pins;
 the wires by layer are in runs/layout_routing.png. Both are drawn by
-flow/picture_placed.py from the DEF of release 1.2's block at commit c7c370c;
-at this size they do not differ from release 1.1's.
+flow/picture_placed.py from the DEF of the layout closed for 1.3 GHz
+(build/flow at commit 1e76601), which both grades sign off.
 
 Work in progress: release 1.3, a 1.3 GHz speed grade (`heliotrope_sce_1300`,
 clk_a at 769.231 ps in every mode) from one layout that also signs off at
@@ -96,7 +96,7 @@ them.
 | Insertion delay, FULL and LOW | 350 ps | 313.6 ps (FULL) and 314.9 ps (LOW) at SS | | clock report |
 | Port registers about their mean | 30 ps | 15.4 ps at SS, 11.2 ps at FF (sign-off's port skew 18.4 ps) | | clock report and sign-off |
 | Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload`) | | sign-off |
-| Rate switch | within 10 clk_b cycles | 8.97 cycles, worst of 40 seeds; 8.83 over the 8 seeds of the record run | | clock-root bench, commits da9dbb1 and 3f9d407 |
+| Rate switch | within 10 clk_b cycles | 8.97 cycles, worst of 40 seeds at release 1.2; seed 29 of the clock-root bench now fails on a two-state start that never resets the selection flop, a simulation artefact listed as open; 8.834 (1.2 GHz) and 8.789 (1.3 GHz) over seeds 1 to 8 | | clock-root bench, commits da9dbb1 and 3f9d407 |
 | Narrowest pulse at the clock root | at least 416.667 ps | 416.667 ps | | clock-root bench, commit da9dbb1 |
 | Release of the head slot | within 9 cycles | 6 cycles (assertion on every uncontended release) | | reorder buffer, commit b0567dd |
 | Outline | 4:1, 53% starting utilization; die area at most 62,815 um2 | 501.390 x 125.280 um (62,814 um2), 52.9% | | RTL freeze (runs/rtl_freeze.rst), fixed since; goal in sign-off |
@@ -119,6 +119,10 @@ a map unit's last return beat to its first program beat. The Heliotrope-SCE
 verification description gives both.
 
 ## What is open
+
+- Seed 29 of the clock-root bench fails at both periods: the two-state
+  random start leaves the clock selection flop at LOW with its reset
+  synchronizer already high, so no reset edge reaches it in simulation.
 
 - Power and IR drop rest on the specification's macro power figures, and
   every path through a macro on the macros' typical timing views with a 10%
