@@ -224,17 +224,78 @@ set south_reorder [get_ports {rret_*}]
 set south_packer [get_ports {prog_*}]
 set west_ports [get_ports {apb_* scan_* pclk presetn}]
 set clock_ports [get_ports {clk_a clk_b rst_n}]
-proc pin_names {ports} {
-  lmap port $ports {get_name $port}
+set pin_regions [list \
+  $north_west top $west_low $west_high \
+  $north_east top $east_low $east_high \
+  $clock_ports top [expr {$clock_middle - 5.0}] [expr {$clock_middle + 5.0}] \
+  $south_reorder bottom $reorder_low $reorder_high \
+  $south_packer bottom $packer_low $packer_high \
+  $west_ports left $m $band_top]
+
+# Every release keeps release 1.2's pins, so each pin gets the shape that the committed pin order gives it, at
+# the die edge, and must lie in its region. The depth into the die is the one that release 1.2's pins have.
+set pin_depth [dict create M4 0.084 M5 0.084 M7 0.069]
+set pin_order [dict create]
+foreach {side edge} {top north bottom south left west} {
+  set channel [open [file join $env(FLOW_PIN_ORDER) pin_order_$edge.txt]]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} {
+      continue
+    }
+    if {[llength $line] != 7} {
+      error "floorplan: pin order line not read: $line"
+    }
+    lassign $line position layer width direction bus bit name
+    dict set pin_order $name [list $side $position $layer $width]
+  }
+  close $channel
 }
-set_io_pin_constraint -pin_names [pin_names $north_west] -region top:[format %.3f-%.3f $west_low $west_high]
-set_io_pin_constraint -pin_names [pin_names $north_east] -region top:[format %.3f-%.3f $east_low $east_high]
-set_io_pin_constraint -pin_names [pin_names $clock_ports] \
-  -region top:[format %.3f-%.3f [expr {$clock_middle - 5.0}] [expr {$clock_middle + 5.0}]]
-set_io_pin_constraint -pin_names [pin_names $south_reorder] -region bottom:[format %.3f-%.3f $reorder_low $reorder_high]
-set_io_pin_constraint -pin_names [pin_names $south_packer] -region bottom:[format %.3f-%.3f $packer_low $packer_high]
-set_io_pin_constraint -pin_names [pin_names $west_ports] -region left:[format %.3f-%.3f $m $band_top]
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+set placed 0
+foreach {ports side low high} $pin_regions {
+  foreach port $ports {
+    set name [get_name $port]
+    if {![dict exists $pin_order $name]} {
+      error "floorplan: $name is not in the committed pin order"
+    }
+    lassign [dict get $pin_order $name] pin_side position layer width
+    if {$pin_side ne $side || $position < $low || $position > $high} {
+      error "floorplan: $name at $position um on the $pin_side edge, outside its region $side $low to $high"
+    }
+    set depth [dict get $pin_depth $layer]
+    set along_low [dbu [expr {$position - $width / 2.0}]]
+    set along_high [dbu [expr {$position + $width / 2.0}]]
+    switch $side {
+      top {
+        set box [list $along_low [dbu [expr {$die_height - $depth}]] $along_high [dbu $die_height]]
+      }
+      bottom {
+        set box [list $along_low 0 $along_high [dbu $depth]]
+      }
+      left {
+        set box [list 0 $along_low [dbu $depth] $along_high]
+      }
+    }
+    set bterm [$block findBTerm $name]
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+}
+set ports [llength [get_ports *]]
+if {$placed != $ports || $placed != [dict size $pin_order]} {
+  error "floorplan: $placed pins placed, for $ports ports and [dict size $pin_order] pins in the committed order"
+}
+puts "floorplan: $placed pins placed from the committed pin order"
 
 # supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -77,7 +77,11 @@ endef
 # the router and the repairs behind the tree run on more threads
 ROUTE_THREADS := 8
 
-$(eval $(call layout_step,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
+# the pins of every release are release 1.2's, placed from the committed pin order
+export FLOW_PIN_ORDER := handoff
+PIN_ORDER_FILES := $(foreach edge,north south west,handoff/pin_order_$(edge).txt)
+
+$(eval $(call layout_step,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(PIN_ORDER_FILES)))
 $(eval $(call layout_step,scan,flow/scan_swap.tcl,$(B)/floorplan.odb,))
 $(eval $(call layout_step,pdn,flow/pdn.tcl,$(B)/scan.odb,))
 $(eval $(call layout_step,spares,flow/spares.tcl,$(B)/pdn.odb,))
