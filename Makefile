@@ -14,7 +14,7 @@ TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
 BENCH_FILES := tb/sce_tb_pkg.sv tb/sce_reference_model.sv tb/heliotrope_sce_tb.sv
 
-.PHONY: all design-1300 design-1300-check lint bench clock-root coincident-edge ci ci-signoff ci-early signoff own-checks handoff-checks tools-present
+.PHONY: all design-1300 design-1300-check lint bench clock-root coincident-edge ci ci-signoff ci-early signoff signoff-grades own-checks handoff-checks tools-present
 
 all: flow-place
 
@@ -72,6 +72,10 @@ SIGNOFF_ARGS ?=
 GRADES := heliotrope_sce heliotrope_sce_1300
 OPEN_GRADE := heliotrope_sce_1300
 signoff: release-layout $(HANDOFF_COMMITTED)
+	@status=0; $(MAKE) signoff-grades || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+
+# the sign-off command for each grade on the layout as built
+signoff-grades:
 	@status=0; for grade in $(GRADES); do \
 	  args="$(SIGNOFF_ARGS)"; \
 	  if [ $$grade = $(OPEN_GRADE) ] && grep -q "^$$grade:" signoff/pending; then \
@@ -79,7 +83,7 @@ signoff: release-layout $(HANDOFF_COMMITTED)
 	    echo "signoff: $$grade has rows in signoff/pending, so it runs without --release: $$args"; fi; \
 	  echo "signoff run signoff/$$grade.toml $$args --out build/signoff/$$grade"; \
 	  signoff run signoff/$$grade.toml $$args --out build/signoff/$$grade || status=1; \
-	done; $(MAKE) -k own-checks || status=1; exit $$status
+	done; exit $$status
 
 own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) flow-check targets-final handoff-check-pins
 
