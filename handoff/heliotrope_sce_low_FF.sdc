@@ -43,7 +43,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # the core and APB clocks meet the root's enable synchronizers on clk_a and clk_b, and each other through the
 # register handshake; these are the pairs with paths in each mode
 # the clocks are asynchronous and every path between them enters a synchronizer or the register handshake,
-# so it is bounded by the shorter period and has no hold check
+# so it is bounded by the shorter period and has no hold check; with clk_a at 1.3 GHz the bounds of its pairs
+# tighten to 769.231 ps
 set_max_delay 833.334045 -ignore_clock_latency -from [get_clocks {clk_b}] -to [get_clocks {clk_a}]
 set_false_path -hold -from [get_clocks {clk_b}] -to [get_clocks {clk_a}]
 set_max_delay 833.334045 -ignore_clock_latency -from [get_clocks {clk_a}] -to [get_clocks {clk_b}]
@@ -59,35 +60,35 @@ set_false_path -hold -from [get_clocks {clk_a}] -to [get_clocks {pclk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite clk_a clk_b cmd_data[*] cmd_first cmd_valid mupd_ready pclk presetn prog_ready rreq_ready rret_data[*] rret_error rret_last rret_tag[*] rret_valid rst_n scan_clk scan_en scan_in[*] scan_mode}]
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[*] mupd_valid prog_data[*] prog_first prog_last prog_valid rreq_data[*] rreq_valid rret_ready scan_out[*]}]
 
-# north edge, 45% of the core period
-# port budgets of clk_b count from the mean arrival of clk_b at its registers, 178.08 ps at FF with the hand-off
+# north edge, 45% of the core period in both grades
+# port budgets of clk_b count from the mean arrival of clk_b at its registers, 183.02 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which clk_b reaches 164.49 ps early and 191.68 ps late. A tool that cannot name the pin
+# nearest that mean, which clk_b reaches 169.82 ps early and 196.22 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
 
-# south edge, 40% of the core period
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.line_odd[82]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+# south edge, 40% of the core period in both grades
+set_input_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_command.u_intake.head_data[41]$_DFFE_PP_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
 
 # apb, 2 ns of pclk
-# port budgets of pclk count from the mean arrival of pclk at its registers, 89.62 ps at FF with the hand-off
+# port budgets of pclk count from the mean arrival of pclk at its registers, 83.74 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which pclk reaches 83.01 ps early and 96.21 ps late. A tool that cannot name the pin
+# nearest that mean, which pclk reaches 77.40 ps early and 90.12 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[9]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[9]$_SDFF_PP0_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[9]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[9]$_SDFF_PP0_/CLK}] -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[31]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[31]$_SDFF_PP0_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[31]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.prdata[31]$_SDFF_PP0_/CLK}] -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan_mode is low in FULL and LOW, and each stitched chain reaches scan_out through an AND with it, so
 # scan_out is constant and has no budget here. The low level is held at those AND inputs alone, because

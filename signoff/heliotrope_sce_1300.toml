@@ -34,6 +34,64 @@ sdc = ["constraints/heliotrope_sce_1300_low.sdc"]
 name = "SHIFT"
 sdc = ["constraints/heliotrope_sce_1300_shift.sdc"]
 
+# hand-off views of the 1.3 GHz grade kept in handoff/, each equal to the view built from the layout; the
+# abstract and pin order are the block's own and equal release 1.2's
+[[rebuilt]]
+committed = "handoff/heliotrope_sce.lef"
+built = "build/handoff/heliotrope_sce.lef"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_full_SS.lib"
+built = "build/handoff/heliotrope_sce_1300_full_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_full_FF.lib"
+built = "build/handoff/heliotrope_sce_1300_full_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_low_SS.lib"
+built = "build/handoff/heliotrope_sce_1300_low_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_low_FF.lib"
+built = "build/handoff/heliotrope_sce_1300_low_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_full_SS.sdc"
+built = "build/handoff/heliotrope_sce_1300_full_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_full_FF.sdc"
+built = "build/handoff/heliotrope_sce_1300_full_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_low_SS.sdc"
+built = "build/handoff/heliotrope_sce_1300_low_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_low_FF.sdc"
+built = "build/handoff/heliotrope_sce_1300_low_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_shift_SS.sdc"
+built = "build/handoff/heliotrope_sce_1300_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/heliotrope_sce_1300_shift_FF.sdc"
+built = "build/handoff/heliotrope_sce_1300_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/pin_order_north.txt"
+built = "build/handoff/pin_order_north.txt"
+
+[[rebuilt]]
+committed = "handoff/pin_order_south.txt"
+built = "build/handoff/pin_order_south.txt"
+
+[[rebuilt]]
+committed = "handoff/pin_order_west.txt"
+built = "build/handoff/pin_order_west.txt"
+
 # faults of the design review, caught by the same runs at the 1.3 GHz period
 [[fault]]
 patch = "tests/faults/r1_old_read_no_wait.patch"
