@@ -306,3 +306,71 @@ message model then found M1 and M2.
      - None in release 1.2, as for M1.
      - Message model, counterexample 5 (``FOREIGN_WHOLE`` false). Not in the
        bench
+
+1.3 GHz speed grade
+-------------------
+
+The plan for the 1.3 GHz grade, one layout that signs off at both clock
+rates, was reviewed against the requirements, the limits of both grades, the
+locked testbench and the release procedure of release 1.2, which gave G1 to
+G4. The hand-off's pin check found G5 on the first layout of the grade. M1
+and M2 stay open in release 1.3. They wait for a functional release,
+because the testbench is locked for the speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - LOW and SHIFT constraints shared with the 1.2 GHz grade keep
+       ``clk_a`` at 833.334 ps, which the 1.3 GHz limits reject in both
+       modes, since PLL A runs at 1.3 GHz in every mode of the faster part.
+     - serious
+     - Each grade has its own FULL, LOW and SHIFT files, which set only the
+       grade and the mode and take the clocks and port budgets from the one
+       source with the grade as a parameter.
+     - Sign-off's sdc check of ``heliotrope_sce_1300`` in all three modes,
+       from the diagnosis run ``speed_1300_01`` on
+   * - G2
+     - A 1.3 GHz grade left with pending rows cannot pass a release run,
+       which allows nothing open, so the release would fail on a grade that
+       the plan allows to stay open.
+     - serious
+     - ``make signoff`` runs the 1.3 GHz grade without ``--release`` while
+       ``signoff/pending`` holds rows of it, runs the 1.2 GHz grade as asked,
+       and fails if either grade fails.
+     - ``make signoff``'s rule, seen to fail when one grade that should pass
+       fails (run ``signoff_grades_01``)
+   * - G3
+     - The locked bench at 0.769231 ns rounds the ``clk_a`` half period to
+       384,616 fs, so ``clk_a`` and ``clk_b`` edges can meet, which the bench
+       assumes never happens.
+     - minor
+     - The first common rising edge is at 30,048.125 ns. The runs that reach
+       it (``largest``, ``rate``, ``cases`` and ``order`` seed 10) pass, and
+       a test checks that each run counts that edge once.
+     - ``make coincident-edge``, in CI
+   * - G4
+     - The metal-only table's goals (``cells_added``, ``cells_moved``) and
+       the rebuild of release 1.1's block with its hash check, left in place,
+       fail on a full layout from new RTL.
+     - serious
+     - The ``[frozen]`` table, those goals, the rebuild, its hash check and
+       CI's check that the patch reverses onto ``rtl/`` are removed. The
+       metal-only stage stays and starts from release 1.3's block.
+     - The release run of release 1.3 from a clean checkout
+       (``make signoff``)
+   * - G5
+     - A full layout from new RTL lets the pin placer choose the pins again,
+       so the pin order moves and a chip floorplanned for release 1.2 no
+       longer fits.
+     - serious
+     - The floorplan places every pin from the committed pin order of
+       release 1.2 and stops if one is missing or outside its region.
+     - ``make handoff-check-pins`` and the sign-off's ``rebuilt`` check of
+       the LEF (run ``speed_1300_03``)

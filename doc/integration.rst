@@ -7,6 +7,13 @@ page gives what chip integration needs beyond the Heliotrope-SCE interface:
 the views, the pins, the clocks and modes, the obligations of the neighbors
 and the budgets that the block leaves to the chip.
 
+The one layout is released in two speed grades. The 1.2 GHz grade keeps the
+name ``heliotrope_sce`` and the 1.3 GHz grade, for the part whose flash
+interface runs at 2600 MT/s, is ``heliotrope_sce_1300``. They share the GDS,
+LEF, netlist, SPEF and pins, and each has its own constraints and timing
+models. From release 1.3 on, the LEF and pin order are those of release 1.2,
+so a chip floorplanned for release 1.2 takes either grade unchanged.
+
 Views
 -----
 
@@ -18,15 +25,15 @@ View                Content
 =================== =============================================================
 GDS                 the merged layout, kit cells included, written without dates
 LEF                 abstract of the block, with its pins and obstructions
-Liberty             timing models of FULL and LOW at the slow and fast corners,
-                    one session each
+Liberty             timing models of each grade's FULL and LOW at the slow and
+                    fast corners, one session each
 netlist             the final Verilog netlist, scan chains stitched, spare cells
                     included
 SPEF                parasitics of the routed block, extracted as sign-off
                     extracts them; the kit has one set of rules, so the SS and FF
                     files are equal
-SDC                 the constraints of FULL, LOW and SHIFT as plain SDC, one file
-                    for each mode at SS and at FF
+SDC                 each grade's constraints of FULL, LOW and SHIFT as plain
+                    SDC, one file for each mode at SS and at FF
 pin order           ``pin_order_north.txt`` (FTL), ``pin_order_south.txt`` (flash
                     backend) and ``pin_order_west.txt`` (APB and scan), generated
                     from the routed DEF
@@ -36,8 +43,9 @@ reports             setup, hold, slew, capacitance and period reports of every
                     last whole sign-off run in ``build/signoff``
 =================== =============================================================
 
-The LEF, the four Liberty models, the six SDC files and the pin order are
-kept under ``handoff/``. ``make handoff-commit`` copies them from
+The LEF, the eight Liberty models, the twelve SDC files and the pin order are
+kept under ``handoff/``. A file of the 1.3 GHz grade has the prefix
+``heliotrope_sce_1300_``. ``make handoff-commit`` copies them from
 ``build/handoff``, and the sign-off run checks that each equals the view just
 built. The netlist, SPEF and GDS are built by ``make handoff`` only.
 ``handoff/MANIFEST`` lists every view with its size and SHA-256, and ``make
@@ -49,8 +57,9 @@ constraints, the models and the pin order below.
 Constraints
 -----------
 
-The hand-off constraints are plain SDC in ps and fF, one file for each mode
-and corner (``heliotrope_sce_full_SS.sdc`` and so on). They hold only
+The hand-off constraints are plain SDC in ps and fF, one file for each grade,
+mode and corner (``heliotrope_sce_full_SS.sdc``,
+``heliotrope_sce_1300_full_SS.sdc`` and so on). They hold only
 constraint commands with their values and their objects by name, and source
 no other file. They are generated from the project's mode constraints, which
 take each port budget from the mean clock arrival at the block's registers
@@ -145,33 +154,61 @@ Clocks and modes
 ``clk_a`` and ``clk_b`` come from two PLLs and are asynchronous to each other
 and to ``pclk``. The block selects one of them at its clock root, so the
 neighbors must run on the same PLL output that the block has selected. Each
-mode has its own constraint file.
+grade and mode has its own constraint file.
 
-======= ============================== ===========================================
-Mode    Constraints                    Use
-======= ============================== ===========================================
-FULL    heliotrope_sce_full.sdc        ``clk_a`` at 1.2 GHz drives the core
-LOW     heliotrope_sce_low.sdc         ``clk_b`` at 800 MHz drives the core
-SHIFT   heliotrope_sce_shift.sdc       ``scan_clk`` at 100 MHz shifts every chain
-======= ============================== ===========================================
+======= =================================== ===========================================
+Mode    Constraints                         Use
+======= =================================== ===========================================
+FULL    heliotrope_sce_full.sdc             ``clk_a`` at 1.2 GHz drives the core
+LOW     heliotrope_sce_low.sdc              ``clk_b`` at 800 MHz drives the core
+SHIFT   heliotrope_sce_shift.sdc            ``scan_clk`` at 100 MHz shifts every chain
+FULL    heliotrope_sce_1300_full.sdc        ``clk_a`` at 1.3 GHz drives the core
+LOW     heliotrope_sce_1300_low.sdc         ``clk_b`` at 800 MHz drives the core, and
+                                            ``clk_a`` runs at 1.3 GHz
+SHIFT   heliotrope_sce_1300_shift.sdc       ``scan_clk`` at 100 MHz shifts every chain,
+                                            and ``clk_a`` runs at 1.3 GHz
+======= =================================== ===========================================
+
+In the 1.3 GHz grade PLL A runs at 1.3 GHz in every mode, so its LOW and
+SHIFT files differ from the 1.2 GHz grade's in ``clk_a`` alone. Paths between
+``clk_a`` and the other clocks enter a synchronizer or the register handshake
+and are bounded by the shorter period, so those bounds tighten from 833 ps to
+769 ps in all three modes of the 1.3 GHz grade.
 
 Port delays count from the mean clock arrival at the block's port registers.
 The block's insertion delay from its clock pins is at most 350 ps in FULL and
 LOW. The neighbors are balanced to the same insertion delay, so that the
 input and output delays of the block's constraints (40% of the period on the
 south edge, 45% on the north edge, 2 ns on APB) hold at the chip level. The
-clock report of the routed block of release 1.2, whose tree is release
-1.1's, gives the arrival at the 1,143 port registers, which the neighbors
-must match:
+budgets that the neighbors get are these:
+
+=================================== ========== ========== ==========
+Ports                               1.2 GHz    1.3 GHz    LOW
+=================================== ========== ========== ==========
+south (``rret_``, ``prog_``), 40%   333.3 ps   307.7 ps   500 ps
+north (``cmd_``, ``rreq_``,         375.0 ps   346.2 ps   563 ps
+``mupd_``), 45%
+APB                                 2.0 ns     2.0 ns     2.0 ns
+=================================== ========== ========== ==========
+
+LOW runs from ``clk_b`` in both grades, so its budgets are the same. The
+clock report of the routed block of release 1.3 (``clock_final.rpt``) gives
+the arrival at the 1,143 port registers, which the neighbors must match in
+both grades, since the tree does not depend on the period:
 
 ======= ====== ====================== =================== ================ ===========
 Mode    Corner Mean at port registers Spread about mean   Latest arrival   Skew
 ======= ====== ====================== =================== ================ ===========
-FULL    SS     271.4 ps               15.4 ps             313.6 ps         51.2 ps
-FULL    FF     176.3 ps               11.2 ps             210.0 ps         32.3 ps
-LOW     SS     272.7 ps               15.4 ps             314.9 ps         51.2 ps
-LOW     FF     177.2 ps               11.2 ps             210.9 ps         32.3 ps
+FULL    SS     281.3 ps               17.0 ps             321.3 ps         53.4 ps
+FULL    FF     180.6 ps               9.6 ps              209.7 ps         37.1 ps
+LOW     SS     282.8 ps               17.0 ps             322.7 ps         53.4 ps
+LOW     FF     181.6 ps               9.6 ps              210.7 ps         37.1 ps
 ======= ====== ====================== =================== ================ ===========
+
+The tree of release 1.3 is new. Its mean at the port registers is 9.9 ps
+later than release 1.2's at SS in FULL (271.4 ps) and 4.3 ps later at FF
+(176.3 ps), so a chip balanced to release 1.2 must move its neighbors'
+insertion delay by that much.
 
 The skew counts the macros' clock pins with the registers. The packer's
 macros are clocked up to 33 ps before the registers' mean at SS, ahead of the
@@ -222,12 +259,13 @@ macros' M4 supply pins.
 The static drop is limited to 3% of each rail, and the drops of the chip's
 grid and the block's add. With the block fed over its whole M9 straps at the
 supply and the macro powers of the specification, which are estimates, the
-block's own drop is 2.10% (14.7 mV) in the sign-off of release 1.2, as in
-releases 1.0 and 1.1, and the block draws 167.3 mW on the sign-off workload,
-as in release 1.1 (168.2 mW in release 1.0), of which 140.9 mW is the macros'
-estimate. The chip's grid
-therefore has 0.9% of the supply, about 6 mV, from its source to the block's
-straps.
+block's own drop in the sign-off of release 1.3 is 2.10% (14.7 mV) in the
+1.2 GHz grade and 2.28% (15.9 mV) in the 1.3 GHz grade. On the sign-off
+workload the block draws 167.5 mW at 1.2 GHz, of which 140.9 mW is the
+macros' estimate, and 181.1 mW at 1.3 GHz, of which 152.5 mW is the macros'
+estimate scaled by the clock rate. The chip's grid therefore has 0.7% of the
+supply, about 5 mV, from its source to the block's straps in the 1.3 GHz
+grade, and 0.9% (6 mV) in the 1.2 GHz grade.
 
 Scan
 ----
@@ -266,13 +304,16 @@ OAI22x1, AO22x1 and BUFx2, and two SDFHx1, their inputs held low by tie cells
 of the cluster and their outputs open (instances ``spare_UNIT_N_KIND_I``).
 The Heliotrope-SCE specification gives the mix and the places.
 
-A late functional fix is made in the RTL of record, ``rtl/``, which then
-describes the function of the block that is released. The same change is
-kept in ``eco/`` as a patch whose reverse gives the RTL of the release that
-the fix starts from. The flow rebuilds that release's block from the reversed
-RTL in ``build/base``, at the thread counts that ``make`` sets, and checks
-its GDS against the SHA-256 kept in ``eco/``, so the start block needs no tag
-or history. The build stops when the hash differs.
+A late functional fix is a metal-only change of the released block. The
+fix is made in the RTL of record, ``rtl/``, which then describes the function
+of the block that is released, and the flow's stage for it starts from the
+released block, ``build/flow/final.odb``, which ``make`` builds from the
+commit of the release. From release 1.3 on, the change of a later fix must
+therefore be derived and applied in a checkout of that release, with the fix
+applied to ``rtl/`` only for ``make eco-change``, or be written by hand.
+``eco/`` keeps the change that made release 1.2 from release 1.1's block as a
+record. Release 1.3 is a full layout from new RTL, so its tree no longer
+rebuilds release 1.1's block, and that change cannot be replayed from it.
 
 The netlist change comes from the RTL, not from a reading of the netlist.
 ``make eco-change`` synthesizes ``rtl/``, evaluates the input cone of each
@@ -313,9 +354,8 @@ Statement                                                   Effect
 A spare is free while all its inputs are on its cluster's tie net and its
 output is open. Inputs that no statement names stay tied low.
 
-``make flow-eco-metal`` runs ``flow/eco_metal.tcl`` with the change file
-``eco/protocol_other_generation.change`` (``ECO_CHANGE`` names another) on
-the routed and filled start block ``build/base/final.odb``. It writes
+``make flow-eco-metal ECO_CHANGE=FILE`` runs ``flow/eco_metal.tcl`` with the
+change file on the routed and filled start block ``build/flow/final.odb``. It writes
 ``eco_metal.odb``, ``eco_metal.def`` and ``eco_metal.v`` in ``build/flow``,
 extracts and times them in FULL, LOW and SHIFT at SS and FF (reports in
 ``build/flow/reports/eco_metal``), streams ``eco_metal.gds`` and compares it
@@ -343,12 +383,14 @@ wire and timing, each pin moved, the spare chosen for each label with its
 distance, the timing of each touched net before and after the edits, the
 nets routed again and these counts.
 
-Sign-off of the changed block uses the block's configuration. Its files name
-the changed DEF and GDS and the synthesis of ``rtl/``, and its ``[frozen]``
-table starts from the start block's DEF. It keeps the ports, placement, base
-layers, clock tree, pins, pin order and outline, and the wiring layers that
-the change leaves alone. Goals hold the release's setup and hold margins and
-allow no cell to be added or moved.
+Sign-off of a changed block uses each grade's configuration with its files
+pointed at the changed DEF and GDS and the synthesis of ``rtl/``, and a
+``[frozen]`` table that starts from the start block's DEF. It keeps the
+ports, placement, base layers, clock tree, pins, pin order and outline, and
+the wiring layers that the change leaves alone, and goals hold the release's
+setup and hold margins and allow no cell to be added or moved. Release 1.2
+was signed off in this way. The configurations of release 1.3 hold no such
+table, because the block of release 1.3 is a full layout.
 
 Release 1.2 was made in this way (run ``eco_metal_02``). Its change moves
 one input of the AND2 that sets the protocol flag from the QN of

@@ -5,13 +5,22 @@ A release of Heliotrope-SCE is the block ``heliotrope_sce`` at one commit:
 the RTL of record, its testbench and reference model, the constraints of
 FULL, LOW and SHIFT, the layout flow from synthesis to GDS with the hold ECO
 and the metal-only ECO stage, the sign-off configuration, and the hand-off
-views that integration reads. Every release has the same constraints,
-outline, pins and port timing. Tags are not carried by every clone, so each
-release is named by its commit as well.
+views that integration reads. From release 1.3 on, the one layout is signed
+off in two speed grades, ``heliotrope_sce`` at 1.2 GHz and
+``heliotrope_sce_1300`` at 1.3 GHz, each with its own constraints, sign-off
+configuration and timing models. Every release has the same outline and
+pins, and the 1.2 GHz grade has the same constraints and port budgets in
+every release. Tags are not carried by every clone, so each release is named
+by its commit as well.
 
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
+1.3       ``v1.3`` the commit of its release run              the 1.3 GHz speed grade from a full layout of
+                                                              new RTL on release 1.2's outline, pins and pin
+                                                              order; the map update queue forms its counts
+                                                              ahead of the handshake; the layout closes
+                                                              against the 1.3 GHz grade's modes
 1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c   a return of the other generation for a slot
                                                               whose read is outstanding and not stale sets
                                                               ``STATUS.PROTOCOL``; a metal-only change of
@@ -27,8 +36,21 @@ Release   Tag      Commit                                     What changed
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
 ========= ======== ========================================== ===============================================
 
-Release 1.2's commit is the one of its release run; the tag stands on a
-later commit that adds only the run records and the README. Release 1.2 keeps
+The commit of releases 1.2 and 1.3 is the one of the release run. The tag
+stands on a later commit that adds only the run records, the README and this
+table's commit.
+
+Release 1.3 is a full layout from synthesis. Its RTL differs from release
+1.2's in the map update queue of the packer, which forms the count and the
+released flags for both outcomes of the handshake a cycle ahead, so that the
+handshake only selects between them (runs/speed_1300_01.rst gives the path
+that needed it), and in five unused package parameters that were removed.
+No port sees a difference. The flow repairs setup against the 1.3 GHz
+grade's three modes, with a margin of 12 ps. Every cell, wire and the clock
+tree are new, so the GDS, netlist, SPEF, timing models and constraints
+changed, while the LEF and the pin order are release 1.2's.
+
+ Release 1.2 keeps
 every cell of release 1.1 in its place, with the same
 masters and orientations, and the clock tree, the pins and the outline. Its
 base layers, M1, V1 and the layers from V4 up are those of release 1.1. Only
@@ -47,16 +69,16 @@ Contents
 Item                                 Where
 ==================================== ===========================================================
 RTL and memories' wrappers           ``rtl/``, with the macros' simulation models in ``models/``
-metal-only change                    ``eco/``: the RTL patch whose reverse gives release 1.1's
-                                     RTL, the change file derived from ``rtl/`` and release
-                                     1.1's GDS hash
+metal-only change of release 1.2      ``eco/``, kept as a record: the RTL patch whose reverse
+                                     gives release 1.1's RTL, the change file and release 1.1's
+                                     GDS hash
 testbench and reference model        ``tb/``, with the planted faults in ``tests/faults/``
 constraints                          ``constraints/``
 layout flow and hand-off             ``flow/``, ``scripts/``, the tool commands in ``tools/``
 sign-off configuration               ``signoff/``
-hand-off views kept in the release   ``handoff/``: LEF, Liberty of FULL and LOW at SS and FF,
-                                     plain SDC of each mode and corner, the pin order of each
-                                     neighbour and ``MANIFEST``
+hand-off views kept in the release   ``handoff/``: LEF, Liberty of each grade's FULL and LOW at
+                                     SS and FF, plain SDC of each grade, mode and corner, the
+                                     pin order of each neighbour and ``MANIFEST``
 documents                            ``doc/``: the specification, interface, integration notes,
                                      verification, scan chains and design review
 run records                          ``runs/``
@@ -79,6 +101,22 @@ it, and run:
    make signoff SIGNOFF_ARGS=--release
    make handoff handoff-checks
 
+========= ======== ==========================================
+Release   Tag      Commit
+========= ======== ==========================================
+1.3       ``v1.3`` the commit of its release run
+1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c
+1.1       ``v1.1`` 9baca9921589a37d42c534c96fad9d65cf2d3ca0
+1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e
+========= ======== ==========================================
+
+Each release is rebuilt from its own commit. The tree of release 1.3 builds
+only release 1.3's block, because its RTL and flow differ from the older
+releases'. For release 1.3 the first command builds the layout from the RTL
+and runs the sign-off of both grades, each in its own folder under
+``build/signoff``, then the project's own checks. It fails if either grade
+fails.
+
 For release 1.2 the first command rebuilds release 1.1's block in
 ``build/base`` from ``rtl/`` with the patch of ``eco/`` reversed, checks its
 GDS against the SHA-256 of release 1.1 and stops if it differs, then makes
@@ -93,16 +131,18 @@ is written by its own run, ``make signoff SIGNOFF_ARGS=--record``, before the
 release run.
 
 Release 1.1 can also be rebuilt from a checkout of release 1.2 without its
-history: ``make base-layout`` builds it in ``build/base``, and its GDS is the
-one that ``eco/release_1_1.sha256`` names.
+history: ``make base-layout`` there builds it in ``build/base``, and its GDS
+is the one that ``eco/release_1_1.sha256`` names. That target is not in
+release 1.3.
 
 Figures
 -------
 
-The README's table of targets gives the figures of release 1.2's layout,
-with release 1.1's beside each row that moved. ``runs/release_1_2.rst``,
-``runs/release_1_1.rst`` and ``runs/release_1_0.rst`` give the verdict lines
-of the runs that built and checked each release.
+The README's table of targets gives the figures of release 1.3's layout in
+both grades, with release 1.2's beside each row that moved.
+``runs/release_1_3.rst``, ``runs/release_1_2.rst``, ``runs/release_1_1.rst``
+and ``runs/release_1_0.rst`` give the verdict lines of the runs that built
+and checked each release.
 
 Estimates and limits
 --------------------

@@ -13,7 +13,8 @@ in LBA order.
 
 The block is one flat level, ``heliotrope_sce``, in ASAP7 with 20 SRAM
 macros. It runs at 1.2 GHz from ``clk_a`` (FULL) or at 800 MHz from ``clk_b``
-(LOW), from one layout, and shifts its scan chains at 100 MHz (SHIFT). Ports,
+(LOW), from one layout, and shifts its scan chains at 100 MHz (SHIFT). The
+same layout is also signed off as a 1.3 GHz speed grade. Ports,
 transfer formats and registers are defined in the Heliotrope-SCE interface.
 
 Data flow
@@ -249,9 +250,11 @@ root output within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` edge that
 starts the access. No high or low pulse at the root output may be shorter than
 half the ``clk_a`` period. Both figures are measured at 1 fs resolution in the
 clock-root bench, which drives the control unit alone, because the top-level
-testbench may not look inside the design. Over 40 seeds the worst switch took
-8.97 cycles of ``clk_b``, and the narrowest pulse was 416.667 ps (clock-root
-bench, Verilator, seeds 1 to 40).
+testbench may not look inside the design. Over seeds 1 to 40 the worst switch
+took 8.972 cycles of ``clk_b`` at 1.2 GHz and 8.811 at 1.3 GHz, and the
+narrowest pulse was half the generated ``clk_a`` period (clock-root bench,
+Verilator). Seed 29 fails at both periods on a start-up artefact of the
+two-state simulation, which the verification plan describes.
 
 Resets
 ------
@@ -301,7 +304,9 @@ instead of chains of buffers, and clocks the packer's macros ahead of the
 registers that write them, so the hold cells fell from 5,706 in release 1.0
 to 1,774 and the placed cells from 42,207 to 38,307. The function is the
 same in both releases. Release 1.2 changes the function of one status bit in
-the metal layers of release 1.1's block and keeps its cells.
+the metal layers of release 1.1's block and keeps its cells. Release 1.3 is
+a full layout from synthesis again, on the same outline and pins, for the
+1.3 GHz speed grade.
 
 From west to east the row holds the two 128x64 macros with the command unit,
 the reorder protection macro, the four reorder pairs, a gap of about 30 um
@@ -422,6 +427,58 @@ of insertion delay and 80 ps of skew in FULL and LOW, root included. The stage
 budget at SS with derating is 70 ps for the root, 170 ps for the trunk and
 100 ps for the leaves. Registers on port paths form one group within 30 ps of
 its mean arrival at every corner.
+
+Speed grades
+------------
+
+The block is built once and signed off in two speed grades. The 1.2 GHz
+grade is ``heliotrope_sce``. The 1.3 GHz grade, ``heliotrope_sce_1300``, is
+the part whose flash interface runs at 2600 MT/s, so PLL A runs at 1.3 GHz
+(16 channels x 2600 MT/s over 32 bytes) in FULL, LOW and SHIFT. Both grades
+use the same netlist, layout, outline and pins, and every function is the
+same.
+
+==================================== ==================== ====================
+Figure                               1.2 GHz grade        1.3 GHz grade
+==================================== ==================== ====================
+``clk_a`` period                     833.334 ps           769.231 ps
+``clk_a`` setup uncertainty          25 ps                24 ps
+south port delay, FULL (40%)         333.3 ps             307.7 ps
+north port delay, FULL (45%)         375.0 ps             346.2 ps
+inside the block, south, FULL        500 ps               461.5 ps
+inside the block, north, FULL        458 ps               423.1 ps
+crossing bound of a ``clk_a`` pair   833.334 ps           769.231 ps
+narrowest pulse at the root          416.667 ps           384.615 ps
+256x128 macro power                  4.0 mW               4.333 mW
+64x256 macro power                   3.0 mW               3.25 mW
+128x64 macro power                   1.5 mW               1.625 mW
+FULL setup margin at sign-off        +40 ps               +10 ps
+==================================== ==================== ====================
+
+The setup uncertainty is 3% of the period rounded up, as 37.5 ps is for
+``clk_b``. The pulse limit is half the generated ``clk_a`` period, measured
+at 1 fs. At 1.3 GHz the simulator rounds the half period to 384.616 ps. The
+macro powers are the 1.2 GHz figures scaled by the clock rate, so the power
+and drop figures of the 1.3 GHz grade are estimates as well. The setup margin
+is what sign-off must leave at SS with OCV in FULL. It gives a later
+metal-only change room on the tightest paths.
+
+Everything else is the same in both grades. ``clk_b``, ``pclk`` and
+``scan_clk`` keep their periods and uncertainties, every hold uncertainty is
+8 ps, and LOW keeps its port budgets of 500 ps and 563 ps. The APB and scan
+budgets, skew within 80 ps and insertion delay within 350 ps from the clock
+pin in FULL and LOW, the port register group within 30 ps, a rate switch
+within 10 cycles of ``clk_b``, the head slot's first beat at the realigner
+within 9 cycles of its last return beat, throughput of at least 990 beats in
+1,000 cycles, the release decision in one cycle, at most 35% SLVT instances
+and a static drop within 3% of each rail hold in both.
+
+``clk_a`` is defined in every mode, so the 1.3 GHz grade's LOW and SHIFT
+constraints differ from the 1.2 GHz grade's in ``clk_a`` alone. Its LOW
+core runs from ``clk_b`` as before, and only the bounds on paths between
+``clk_a`` and the other clocks tighten. Both grades' constraints come from
+the same two files, with the grade as a parameter. The layout is optimized
+against the 1.3 GHz grade's three modes and is signed off in all six.
 
 Protocol models
 ---------------

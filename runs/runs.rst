@@ -69,7 +69,8 @@ hold at +5.1 ps there (FF).
 
 Rows named sign-off, and ``signoff_full_02``, give sign-off's own figures
 from its extraction; the others give the flow's. RTL "1.2" is the RTL
-with the change of release 1.2, and "1.3" that with the map update queue's
-counts formed ahead of the handshake; the 1.3 GHz rows give slack at
-769.231 ps; its rows are the metal-only change on release
-1.1's block, whose global route is not run again, so overflow is n/a.
+with the change of release 1.2. Its rows are the metal-only change on
+release 1.1's block, whose global route is not run again, so overflow is
+n/a. RTL "1.3" is the RTL with the map update queue's counts formed ahead of
+the handshake. The ``speed_1300`` rows give FULL slack at the 1.3 GHz period
+of 769.231 ps.
