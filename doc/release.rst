@@ -16,7 +16,7 @@ by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
-1.3       ``v1.3`` the commit of its release run              the 1.3 GHz speed grade from a full layout of
+1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e   the 1.3 GHz speed grade from a full layout of
                                                               new RTL on release 1.2's outline, pins and pin
                                                               order; the map update queue forms its counts
                                                               ahead of the handshake; the layout closes
@@ -50,8 +50,7 @@ grade's three modes, with a margin of 12 ps. Every cell, wire and the clock
 tree are new, so the GDS, netlist, SPEF, timing models and constraints
 changed, while the LEF and the pin order are release 1.2's.
 
- Release 1.2 keeps
-every cell of release 1.1 in its place, with the same
+Release 1.2 keeps every cell of release 1.1 in its place, with the same
 masters and orientations, and the clock tree, the pins and the outline. Its
 base layers, M1, V1 and the layers from V4 up are those of release 1.1. Only
 the wires and vias of two nets differ, on M2, V2, M3, V3 and M4: the net that
@@ -69,7 +68,7 @@ Contents
 Item                                 Where
 ==================================== ===========================================================
 RTL and memories' wrappers           ``rtl/``, with the macros' simulation models in ``models/``
-metal-only change of release 1.2      ``eco/``, kept as a record: the RTL patch whose reverse
+metal-only change of release 1.2     ``eco/``, kept as a record: the RTL patch whose reverse
                                      gives release 1.1's RTL, the change file and release 1.1's
                                      GDS hash
 testbench and reference model        ``tb/``, with the planted faults in ``tests/faults/``
@@ -104,7 +103,7 @@ it, and run:
 ========= ======== ==========================================
 Release   Tag      Commit
 ========= ======== ==========================================
-1.3       ``v1.3`` the commit of its release run
+1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e
 1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c
 1.1       ``v1.1`` 9baca9921589a37d42c534c96fad9d65cf2d3ca0
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e

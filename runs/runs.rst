@@ -53,6 +53,8 @@ Run                         RTL         Stage reached                           
 ``speed_1300_01``           1.2         release 1.2's block, 1.3 GHz grade        +4.0 ps    0          +259.4 ps +7.2 ps  n/a      n/a n/a
 ``speed_1300_02``           1.3         first 1.3 GHz layout, extracted           +25.7 ps   0          +293.0 ps +7.3 ps  0        0   n/a
 ``speed_1300_02`` sign.     1.3         sign-off of the 1.3 GHz grade             +28.4 ps   0          n/a       +7.2 ps  n/a      n/a 6,887.6 um2 of cells
+``speed_1300_03``           1.3         release 1.2's pins, extracted             +36.6 ps   0          +304.7 ps +7.2 ps  0        0   n/a
+``release_1_3``             1.3         both grades, release bars, PASS           +36.7 ps   0          +304.6 ps +6.8 ps  n/a      0   6,860.8 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
