@@ -53,8 +53,10 @@ global_route -start_incremental
 
 # Touched nets are timed in FULL at SS before they are routed, on placement estimates of every wire, so that
 # the figures before and after an edit come from one method. A connection that leaves a path within 20 ps of
-# the release's FULL setup target (+40 ps) is taken only where no other connection serves.
-set setup_target 40.0
+# the release's FULL setup margin is taken only where no other connection serves. The margin is that of the
+# grade whose constraints the flow times: +10 ps at 1.3 GHz, which leaves at least +44 ps at 1.2 GHz on every
+# path class, or +40 ps where the flow times the 1.2 GHz grade.
+set setup_target [dict get {heliotrope_sce 40.0 heliotrope_sce_1300 10.0} $env(FLOW_CONSTRAINTS)]
 set setup_near 20.0
 proc full_setup_through {net} {
   set paths [find_timing_paths -through $net -path_delay max -scenes FULL_ss -group_path_count 1]
