@@ -363,7 +363,9 @@ with the start block's GDS layer by layer, every layer flattened
 (``masks.rpt``). The stage records every cell, opens an incremental global
 route and makes the edits. Each net that an edit touches is timed in FULL at
 SS on placement estimates before and after the edits, and the stage stops if
-an edit takes one below the FULL setup target. A net that lost a pin loses
+an edit takes one below the FULL setup target. The target is the release's
+FULL setup margin in the grade whose constraints the flow times, +10 ps at
+1.3 GHz, which leaves at least +44 ps at 1.2 GHz on every path class. A net that lost a pin loses
 its wires and is routed again. A net that only gained a pin keeps its wires,
 and the router adds the branch to the new pin, so the layers of its old route
 stay as they were. Where the router stops at a pin without an access point on
@@ -388,7 +390,10 @@ pointed at the changed DEF and GDS and the synthesis of ``rtl/``, and a
 ``[frozen]`` table that starts from the start block's DEF. It keeps the
 ports, placement, base layers, clock tree, pins, pin order and outline, and
 the wiring layers that the change leaves alone, and goals hold the release's
-setup and hold margins and allow no cell to be added or moved. Release 1.2
+setup and hold margins and allow no cell to be added or moved. A spare's
+input is reached through a new VIA12 cut on its M1 pin, which the frozen check
+counts as an M1 change even where the M1 mask stays the same, so a change
+that uses spares keeps the layers from V5 up. Release 1.2
 was signed off in this way. The configurations of release 1.3 hold no such
 table, because the block of release 1.3 is a full layout.
 
@@ -400,4 +405,7 @@ layer is release 1.1's, base layers, M1 and V1 included. The block's LEF,
 pins, pin order, constraints and port timing are those of release 1.1, and
 its GDS, netlist and SPEF are new. The procedure had been tried before on
 two changes that the design does not carry, in a scratch build of the routed
-layout of commit a13e442 (run ``eco_metal_01``).
+layout of commit a13e442 (run ``eco_metal_01``). On release 1.3's block, of
+two such trial changes on spare cells, the stage refused the one that took a
+port path below the target and routed the other with no violation, no cell
+moved and M2 to M5 changed (run ``eco_metal_03``).

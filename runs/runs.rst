@@ -55,6 +55,8 @@ Run                         RTL         Stage reached                           
 ``speed_1300_02`` sign.     1.3         sign-off of the 1.3 GHz grade             +28.4 ps   0          n/a       +7.2 ps  n/a      n/a 6,887.6 um2 of cells
 ``speed_1300_03``           1.3         release 1.2's pins, extracted             +36.6 ps   0          +304.7 ps +7.2 ps  0        0   n/a
 ``release_1_3``             1.3         both grades, release bars, PASS           +36.7 ps   0          +304.6 ps +6.8 ps  n/a      0   6,860.8 um2 of cells
+``eco_metal_03`` (a)        1.3         trial change refused by its timing check  n/a        n/a        n/a       n/a      n/a      n/a n/a
+``eco_metal_03``            1.3         trial change on spares, extracted, masks  +36.6 ps   0          +304.7 ps +7.2 ps  n/a      0   n/a
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

@@ -126,9 +126,12 @@ verification description gives both.
   registers for no macro (runs/macro_clock_01.rst).
 - The route and ECO stages count the router's violations with an option of
   the layout tool that OpenROAD lacks (tools/README.rst).
-- The metal-only stage now starts from release 1.3's block and has not been
-  run on it. Its antenna rounds and its retry after a router stop at a pin
-  have never been triggered, and no change has yet needed its spare cells.
+- The metal-only stage starts from release 1.3's block, where it has run
+  only on two trial changes on spare cells (runs/eco_metal_03.rst): it
+  refused the one that took a port path below its target, and routed the
+  other with no violation and no cell moved. Its antenna rounds and its
+  retry after a router stop at a pin have never been triggered, and no
+  released change has yet needed spare cells.
   Release 1.2's change in eco/ is kept as a record and can no longer be
   replayed from this tree (doc/integration.rst).
 - The sign-off DRC deck judges 133 of the die's 663 windows, as the command
