@@ -161,3 +161,32 @@ What was not run
 The clock-root bench in ``make signoff`` runs seeds 1 to 8. Its figures over
 seeds 1 to 40 (8.972 and 8.811 cycles, seed 29 failing) come from the runs
 of commits da9dbb1 and 3f9d407, and the control unit has not changed since.
+
+Repeat on a new machine
+-----------------------
+
+The build machine was replaced after the release. Release 1.3 was rebuilt
+at its tag's commit, 987d998, in a shallow clone with no tags or history, an
+empty build folder and an empty HOME, on the new machine (Debian 13, the
+same tool versions as tools/README.rst gives):
+
+============================================ ========= ============ ==============================================
+Run                                          Commit    Time         Verdict
+============================================ ========= ============ ==============================================
+``make signoff SIGNOFF_ARGS=--release``      987d998   60 min 15 s  the layout built from synthesis; SIGNOFF PASS
+                                                                    for both grades, 30 checks each, the record
+                                                                    check among them; every project check passed
+``make handoff handoff-checks``              987d998   22 min 6 s   12 SDC files and 8 models passed, the largest
+                                                                    model excess 1.71 ps; pin order equal; 28
+                                                                    views equal handoff/MANIFEST
+``.ci/run`` in a fresh clone, empty HOME     987d998   7 min 28 s   passed
+============================================ ========= ============ ==============================================
+
+The GDS has the SHA-256 f75a4c20... of the release, and each of the 34
+figures of both grades in runs/signoff.csv equals the repeat's to the six
+digits that the file keeps, so the release repeats on the new machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS heliotrope_sce: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS heliotrope_sce_1300: 30 passed; not applicable: lock, frozen, antenna, levels

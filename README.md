@@ -40,7 +40,10 @@ record, gave
 with every project check passing. `make handoff handoff-checks` then built
 and checked every hand-off view of both grades (runs/release_1_3.rst,
 doc/release.rst). `signoff/pending` is empty. The lock check is not
-applicable in a clone; `signoff lock` passes in the project checkout.
+applicable in a clone; `signoff lock` passes in the project checkout. On a
+new build machine, the release run and the hand-off checks were repeated at
+the tag's commit, 987d998, with the same verdicts, the same GDS and every
+recorded figure equal (runs/release_1_3.rst).
 
 ## Targets and results
 
