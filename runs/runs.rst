@@ -57,6 +57,7 @@ Run                         RTL         Stage reached                           
 ``release_1_3``             1.3         both grades, release bars, PASS           +36.7 ps   0          +304.6 ps +6.8 ps  n/a      0   6,860.8 um2 of cells
 ``eco_metal_03`` (a)        1.3         trial change refused by its timing check  n/a        n/a        n/a       n/a      n/a      n/a n/a
 ``eco_metal_03``            1.3         trial change on spares, extracted, masks  +36.6 ps   0          +304.7 ps +7.2 ps  n/a      0   n/a
+``drc_draws_01``            1.3         four other DRC draws of sign-off, PASS    n/a        n/a        n/a       n/a      n/a      0   n/a
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

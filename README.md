@@ -138,7 +138,9 @@ verification description gives both.
   Release 1.2's change in eco/ is kept as a record and can no longer be
   replayed from this tree (doc/integration.rst).
 - The sign-off DRC deck judges 133 of the die's 663 windows, as the command
-  draws them.
+  draws them. Four other draws passed on the release layout
+  (runs/drc_draws_01.rst), but the command does not say which windows a
+  draw takes, so the share of the die that was judged is not known.
 
 ## Building and checking
 
