@@ -192,45 +192,71 @@ A protection field holds the guard in bits 63:48, the application tag in bits
 eight blocks of the map unit as read in error. Such blocks are still moved.
 
 Every return is accepted at the port. Its tag names a reorder slot (bits 3:0)
-and a generation (bit 4), and the slot's state decides whether the map unit is
-written into the slot or dropped. A read is outstanding on its slot from the
-acceptance of the request until the last beat of its return, and a read that
-was outstanding at a core reset leaves its slot stale until that return has
+and a generation (bit 4). A read is outstanding on its slot from the
+acceptance of the request until the acceptance of the last beat of its
+return. Each slot also keeps the generation of that read, and a read that was
+outstanding at a core reset leaves its slot stale until its return has
 arrived (see Resets).
 
-=============================================== ======== =========== ===================
-Slot named by the tag                           Map unit ``DROPPED`` ``STATUS.PROTOCOL``
-=============================================== ======== =========== ===================
-no read outstanding, or a slot number above 7   dropped  counted     set
-read outstanding and stale, either generation   dropped  counted     not set
-read outstanding, not stale, current generation written  not counted not set
-read outstanding, not stale, other generation   dropped  counted     set
-=============================================== ======== =========== ===================
+A map unit is classed once, at its first beat, by its slot's state as it
+stood before the edge that accepts that beat, and it keeps that class for all
+130 beats. A read accepted on ``rreq_`` at that edge or later does not count,
+and a return whose last beat was accepted at an earlier edge has already
+freed its slot.
 
-A correct backend sends only the second and third kinds, so ``PROTOCOL``
-reports a return that the engine cannot expect. ``DROPPED`` counts a dropped
-map unit once, and both take effect on its last beat. ``DROPPED`` has counted
-it and ``STATUS.PROTOCOL`` is set from the third rising edge of the core clock
-after the edge that accepts the last beat. A dropped return leaves the
-request that holds the slot as it was: that request's own return is written
-and released whole and in order when it arrives, and the command completes.
+=============================================== ============== =========== ===================
+Slot named by the tag, before the first beat    Map unit       ``DROPPED`` ``STATUS.PROTOCOL``
+=============================================== ============== =========== ===================
+no read outstanding, or a slot number above 7   dropped        counted     set
+read outstanding, other generation than the     dropped        counted     set
+read's
+read outstanding and stale, the read's          dropped, frees counted     not set
+generation                                      the slot
+read outstanding, not stale, the read's         written, frees not counted not set
+generation                                      the slot
+=============================================== ============== =========== ===================
 
-A core reset never sets ``PROTOCOL`` by itself. A return in flight across any
-number of core resets is dropped without it, whichever cycle of the map unit
-each reset falls in, the cycle in which the last beat enters the port
-register included. The core reset clears ``STATUS`` bits 3:1 and
-``DROPPED``.
+A correct backend sends only the last two kinds, so ``PROTOCOL`` reports a
+map unit that the engine cannot expect. The first two kinds are foreign. A
+foreign map unit is dropped whole: it writes no beat, frees no slot and
+completes no read, whatever core resets or read acceptances fall inside it.
+A read that is accepted on its slot during it waits for its own return, which
+is written and released whole and in order when it arrives, and the command
+completes. A map unit that carries exactly the tag of a stale slot's read
+cannot be told from that read's return, and is taken as it.
 
-A map unit's class is the one that its slot has at the last beat. So a
-backend that breaks the interface can go unseen where a core reset, or a new
-read on the same slot, falls inside one of its foreign map units. A foreign
-map unit across a core reset is taken for the slot's stale return and frees
-the slot without ``PROTOCOL``. The slot's own return then sets ``PROTOCOL``
-when it arrives, unless a second core reset has come first, in which case the
-slot can be reused and that return is written as the new read's data. A
-foreign map unit of the current generation for a free slot, during which a
-read is accepted on that slot, is written into it. Neither case arises with a
-correct backend.
+``DROPPED`` counts a dropped map unit once, and both take effect on its last
+beat. ``DROPPED`` has counted it and ``STATUS.PROTOCOL`` is set from the third
+rising edge of the core clock after the edge that accepts the last beat.
+
+A core reset never sets ``PROTOCOL`` by itself, and never makes a foreign map
+unit write a beat or free a slot. A slot's own return during which a
+core reset falls is dropped without ``PROTOCOL`` and frees its slot, whichever
+of its beats the reset falls in. The edges are counted as under Resets, where
+a beat accepted at the first or second edge after ``rst_n`` falls is accepted
+before the reset acts.
+
+=============================== ===========================================================
+Core reset                      Outcome
+=============================== ===========================================================
+acts before the first beat      the map unit is classed after the reset, by the slot's state
+                                then (a read outstanding at the reset has made its slot
+                                stale)
+acts after the first beat is    the class taken at the first beat holds, except that a slot's
+accepted and before the last    own return is dropped and frees its slot, and is counted in
+                                ``DROPPED`` after the reset
+acts in the cycle after the     a slot's own return frees its slot and its data is discarded
+last beat is accepted           with the reset; a foreign map unit frees nothing; neither is
+                                counted in ``DROPPED`` or sets ``PROTOCOL``
+acts later                      the map unit's outcome stands; the reset clears ``DROPPED`` and
+                                ``STATUS`` bits 3:1 as it always does, so they no longer show
+                                the map unit
+=============================== ===========================================================
+
+A power-on reset clears the outstanding and stale flags and the read
+generations. If it falls inside a map unit, the rest of that unit is classed
+as a new map unit at its first beat after the reset, and so is dropped as
+foreign.
 
 Protection information
 ----------------------
@@ -369,6 +395,11 @@ Resets
 
 ``rst_n`` and ``presetn`` low together are the power-on reset. It clears every
 flop of the engine, selects ``clk_a`` and starts the read tag generation at 0.
+The two are low together only in a power-on reset of the whole controller,
+with the backend and the FTL reset with it and no read in flight. A core reset
+and an APB reset that overlap while a map unit is arriving are a power-on
+reset all the same: the slots lose their reads, and the rest of the unit is
+dropped as foreign (see Read return).
 
 ``rst_n`` low alone is a core reset. It passes a two-stage synchronizer in
 the core clock, in both directions, so every output changes on a clock edge.
@@ -382,10 +413,13 @@ leaves the clock selection, the APB registers and the following alone:
 
 * The tag generation bit toggles at each core reset.
 * Each reorder slot keeps an outstanding flag, set when its read request is
-  accepted and cleared when the return's last beat arrives. A slot whose read
-  was outstanding at the core reset is not reused until that return has
-  arrived, and that return is dropped. So a return is never taken for a later
-  request, however many core resets come between.
+  accepted and cleared when the return's last beat arrives, and the
+  generation of that read. A slot whose read was outstanding at the core
+  reset is not reused until that return has arrived, and that return is
+  dropped. So a return is never taken for a later request, however many core
+  resets come between.
+* A map unit that is arriving keeps its class across the reset (see Read
+  return).
 
 After a core reset the engine accepts a descriptor beat only with
 ``cmd_first`` high, and its first program unit starts with ``prog_first``.

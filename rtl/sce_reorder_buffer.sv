@@ -36,39 +36,64 @@ module sce_reorder_buffer
   logic port_valid;
   logic [255:0] port_data;
   logic [SLOT_BITS-1:0] port_slot;
-  logic port_generation;
   logic port_last;
   logic port_error;
-  logic port_outstanding;
-  logic port_stale;
+  logic port_take;
+  logic port_frees;
+  logic rret_transfer;
+  logic [SLOT_BITS-1:0] tag_slot;
+  logic tag_in_range;
+  logic tag_ending;
+  logic tag_read;
+  logic tag_take;
+  logic unit_open;
   logic [SLOTS-1:0] outstanding;
   logic [SLOTS-1:0] stale;
+  logic [SLOTS-1:0] read_generation;
   logic [SLOTS-1:0] outstanding_next;
   logic [SLOTS-1:0] stale_next;
-  logic rret_in_range;
-  logic [SLOT_BITS-1:0] tag_slot;
-  logic tag_issued;
-  logic tag_returning;
   logic reset_delayed;
   logic reset_start;
 
   // the top closes this port during reset; the buffer itself never needs to stall it
   assign rret_ready = ~hold;
-
-  // the slot flags are looked up with this cycle's updates, so the lookup is exact in the port cycle
-  assign rret_in_range = rret_tag[3:0] < 4'(SLOTS);
-  assign tag_slot = rret_tag[SLOT_BITS-1:0];
-  assign tag_issued = issue_valid & ~reset & (issue_slot == tag_slot);
+  assign rret_transfer = rret_valid & ~hold & ~reset;
 
   always_ff @(posedge clk) begin
-    port_valid <= rret_valid & ~hold & ~reset;
+    port_valid <= rret_transfer;
     port_data <= rret_data;
     port_slot <= rret_tag[SLOT_BITS-1:0];
-    port_generation <= rret_tag[4];
     port_last <= rret_last;
     port_error <= rret_error;
-    port_outstanding <= rret_in_range & ~por & (outstanding[tag_slot] | tag_issued) & ~tag_returning;
-    port_stale <= rret_in_range & ~por & (stale[tag_slot] | (outstanding[tag_slot] & reset_start)) & ~tag_returning;
+  end
+
+  // a map unit is classed at its first beat, from the flags as they stood before that edge, and keeps its class to the last
+  // beat. The unit whose last beat is in the port register has already given up its slot, so it is taken out of the lookup.
+  assign tag_slot = rret_tag[SLOT_BITS-1:0];
+  assign tag_in_range = rret_tag[3:0] < 4'(SLOTS);
+  assign tag_ending = port_valid & port_last & port_frees & (port_slot == tag_slot);
+  assign tag_read = tag_in_range & outstanding[tag_slot] & (read_generation[tag_slot] == rret_tag[4]) & ~tag_ending;
+  assign tag_take = tag_read & ~stale[tag_slot];
+
+  // the unit and its class survive the core reset, which turns a unit being written into a stale return
+  always_ff @(posedge clk) begin
+    if (por) begin
+      unit_open <= 1'b0;
+    end else if (rret_transfer) begin
+      unit_open <= ~rret_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (por) begin
+      port_take <= 1'b0;
+      port_frees <= 1'b0;
+    end else if (reset) begin
+      port_take <= 1'b0;
+    end else if (rret_transfer && !unit_open) begin
+      port_take <= tag_take;
+      port_frees <= tag_read;
+    end
   end
 
   // position in the return
@@ -91,22 +116,15 @@ module sce_reorder_buffer
   end
 
   // acceptance
-  logic tag_current;
   logic beat_accepted;
   logic return_end;
   logic return_complete;
-  logic return_stale_end;
-  logic return_discarded;
+  logic return_frees;
 
-  assign tag_current = port_generation == generation;
-  assign beat_accepted = port_valid & port_outstanding & ~port_stale & tag_current;
+  assign beat_accepted = port_valid & port_take;
   assign return_end = port_valid & port_last;
-  assign return_complete = beat_accepted & port_last;
-  assign return_stale_end = return_end & port_stale;
-  assign return_discarded = return_end & ~beat_accepted;
-
-  // the port lookup takes the return end last, because it is the late signal
-  assign tag_returning = (return_complete | return_stale_end) & (port_slot == tag_slot);
+  assign return_complete = return_end & port_take;
+  assign return_frees = return_end & port_frees;
 
   // generation toggles in the first cycle of each core reset
 
@@ -124,13 +142,13 @@ module sce_reorder_buffer
     end
   end
 
-  // outstanding and stale flags survive the core reset
+  // outstanding and stale flags and each read's generation survive the core reset
   logic [SLOTS-1:0] issue_hit;
   logic [SLOTS-1:0] return_hit;
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot_event
     assign issue_hit[s] = issue_valid & ~reset & (issue_slot == SLOT_BITS'(s));
-    assign return_hit[s] = (return_complete | return_stale_end) & (port_slot == SLOT_BITS'(s));
+    assign return_hit[s] = return_frees & (port_slot == SLOT_BITS'(s));
   end
 
   // a beat still in the port register at reset is counted, so its slot is not lost
@@ -149,16 +167,26 @@ module sce_reorder_buffer
     stale <= stale_next;
   end
 
-  // dropped returns
-  // A dropped return is a protocol fault unless a core reset has left its slot stale. A stale slot is always
-  // outstanding, so a return to a slot with no read outstanding is a fault too.
+  always_ff @(posedge clk) begin
+    if (por) begin
+      read_generation <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (issue_hit[s]) begin
+          read_generation[s] <= generation;
+        end
+      end
+    end
+  end
+
+  // dropped returns: a unit that frees no slot is foreign, a protocol fault
   always_ff @(posedge clk) begin
     if (reset) begin
       return_dropped <= 1'b0;
       protocol_error <= 1'b0;
     end else begin
-      return_dropped <= return_discarded;
-      protocol_error <= return_discarded & ~port_stale;
+      return_dropped <= return_end & ~port_take;
+      protocol_error <= return_end & ~port_frees;
     end
   end
 
