@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/clock_root}
-seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
+seeds=${SEEDS:-$(seq -s " " 1 40)}
 periods=${PERIODS:-"0.833334 0.769231"}
 mkdir -p "$build"
 cd "$root"
@@ -26,6 +26,11 @@ for period in $periods; do
     [ "$failures" -le 5 ] || echo "period $period seed $seed: $failures FAIL lines in all"
     if [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" != "BENCH PASS" ]; then
       echo "period $period seed $seed: BENCH FAIL"
+      status=1
+      continue
+    fi
+    if ! grep -q -x 'power-on reset acted on the selection flop' "$log"; then
+      echo "period $period seed $seed: no record that the power-on reset acted on the selection flop"
       status=1
       continue
     fi

@@ -26,8 +26,8 @@ module sce_clock_root_tb;
   logic clk_b = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic apb_psel = 1'b0;
@@ -383,6 +383,23 @@ module sce_clock_root_tb;
     expect_root(low, where);
   endtask
 
+  // This process has the selection flop's own event control, so it records every event at which the flop
+  // takes its reset. The simulator resets a flop on an edge of its reset or on a clock edge while the reset is
+  // high, not on the level alone.
+  bit power_on_applied = 1'b0;
+  bit select_reset_seen = 1'b0;
+
+  always @(posedge core_clk or posedge dut.u_clock_root.select_por) begin
+    if (power_on_applied && dut.u_clock_root.select_por === 1'b1) begin
+      select_reset_seen = 1'b1;
+    end
+  end
+
+  function automatic bit synchronizers_released();
+    return dut.u_clock_root.select_por === 1'b0 && dut.u_clock_root.b_por === 1'b0 && core_reset === 1'b0
+      && core_por === 1'b0 && dut.apb_por === 1'b0;
+  endfunction
+
   // a few root edges pass during a reset
   int reset_edges;
   always @(posedge core_clk) begin
@@ -404,10 +421,43 @@ module sce_clock_root_tb;
   bit current_low;
   longint presetn_release_fs;
 
-  initial begin
-    // power-on reset
+  initial begin : bench_sequence
+    // The random start can hold a reset synchronizer's output high without an edge, so the clocks first run
+    // with both resets high until every reset synchronizer has released. The power-on reset then gives each
+    // asynchronous reset a rising edge, as its level would act in silicon.
     core_idle = 1'b1;
+    $display("start: selection flop %b, its reset input %b", dut.u_clock_root.select_low,
+      dut.u_clock_root.select_por);
+    repeat (2) @(negedge pclk);
+    for (int cycle = 0; cycle < 40 && !synchronizers_released(); cycle++) begin
+      @(negedge pclk);
+    end
+
+    // One simulator runs a process on after $finish up to its next delay, so a stop also disables the sequence.
+    if (!synchronizers_released()) begin
+      fail("reset synchronizers still asserted with both resets high");
+      $display("BENCH FAIL");
+      $finish;
+      disable bench_sequence;
+    end
+
+    // power-on reset
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    power_on_applied = 1'b1;
     #10;
+
+    // nothing is judged unless the selection flop was reset
+    if (!select_reset_seen || dut.u_clock_root.select_por !== 1'b1 || dut.u_clock_root.select_low !== 1'b0) begin
+      fail($sformatf("power-on reset did not act on the selection flop (reset seen %0d, input %b, flop %b)",
+        select_reset_seen, dut.u_clock_root.select_por, dut.u_clock_root.select_low));
+      $display("BENCH FAIL");
+      $finish;
+      disable bench_sequence;
+    end
+    $display("power-on reset acted on the selection flop");
+
     if (core_reset !== 1'b1 || core_por !== 1'b1) begin
       fail("power-on reset did not assert core_reset and core_por at once");
     end
