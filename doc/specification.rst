@@ -253,8 +253,9 @@ clock-root bench, which drives the control unit alone, because the top-level
 testbench may not look inside the design. Over seeds 1 to 40 the worst switch
 took 8.972 cycles of ``clk_b`` at 1.2 GHz and 8.811 at 1.3 GHz, and the
 narrowest pulse was half the generated ``clk_a`` period (clock-root bench,
-Verilator). Seed 29 fails at both periods on a start-up artefact of the
-two-state simulation, which the verification plan describes.
+Verilator, at commit aa1b63f). The bench applies the power-on reset to
+running clocks, so that every asynchronous reset acts as its level would in
+silicon, and judges a seed only after the selection flop has been reset.
 
 Resets
 ------
@@ -487,9 +488,9 @@ The in-order release of out-of-order read returns is model-checked with two
 Murphi models in ``model/``, checked with Rumur (Debian package ``rumur``,
 version 2025.02.02). ``make model`` translates each model, compiles the
 verifier with ``-O2 -mcx16`` and runs it with four threads. It fails on an
-assertion, an invariant, a deadlock (a state without an enabled rule), a
-liveness failure, or a run longer than five minutes. The models are run
-outside CI.
+assertion, an invariant, a cover statement that is never reached, a deadlock
+(a state without an enabled rule), a liveness failure, or a run longer than
+five minutes. The models are run outside CI.
 
 Both models are written at the smallest size at which requests meet on one
 slot. Fields that hold no information in a state (an empty register, a free
@@ -502,38 +503,46 @@ Message model
 ``model/release_messages.m`` follows the read requests, the return beats, the
 releases and the core resets one message at a time. The command unit issues
 request ``n`` on slot ``n mod SLOTS`` with the tag ``{generation, slot}``
-when the slot is free. The backend returns every accepted request exactly
-once, in any order, whole and without beats of another map unit in between,
-and also across core resets. The reorder buffer classifies every beat by its
-tag and the slot's flags, writes or drops it, sets the completion flag at the
-last beat and releases the head slot. The data of a request is represented by
-its sequence number.
+when the slot is free, and the issue reaches the slot's outstanding flag and
+read generation one step later. The backend returns every accepted request
+exactly once, in any order, whole and without beats of another map unit in
+between, and also across core resets. The data of a request is represented
+by its sequence number.
+
+The reorder buffer classes a map unit once, at its first beat, from its tag
+and its slot's outstanding flag, stale flag and read generation, into the
+classes of the table in the Heliotrope-SCE interface, Read return. The class
+is held to the last beat. A unit of the slot's own read is written and
+completes the slot. A stale slot's return is dropped and frees the slot, and
+so is a slot's own return that a core reset interrupts. A foreign unit is
+dropped whole and leaves the flags as they are, whatever core resets or
+issues fall between its beats. Its last beat sets ``STATUS.PROTOCOL``, and a
+core reset clears the flag.
 
 The model also holds a faulty backend, which sends map units that no request
-asked for, called foreign returns here. It sends one of the other generation
-for a slot whose read is outstanding and not stale, and one of either
-generation for a slot with no read outstanding. A foreign return is a whole
-map unit, and it can start at any point between map units. The model
-classifies every beat, of a request's return or of a foreign one, as the
-reorder buffer does, into the four classes of the table in the
-Heliotrope-SCE interface, Read return. The last
-beat of a dropped map unit sets ``STATUS.PROTOCOL`` unless its slot is
-stale, and a core reset clears the flag. A ghost variable records the end of
-each foreign return since the last core reset.
+asked for, called foreign units here. It sends one of the other generation
+than the read for a slot whose read is outstanding and not stale, one of the
+other generation for a stale slot, and one of either generation for a slot
+with no read outstanding. A foreign unit can start at any point between map
+units, also on the slot of an issue that has not reached its flags. A ghost
+variable records the end of each foreign unit since the last core reset.
 
-A beat of a request's return that the buffer cannot expect in its state is
-an error, because a correct backend never sends one. These are a beat for a
-slot that is not outstanding, and a beat of the other generation for an
-outstanding slot that is not stale.
+A return of a correct backend whose first beat finds its slot without an
+outstanding read, or with a read of another generation, is an error, because
+the state cannot expect it.
 
 =========================== ======================================================
 Check                       Condition
 =========================== ======================================================
-Ownership                   An accepted beat belongs to the live request of its
-                            slot. At most one request issued since the last core
-                            reset is in flight on a slot.
-Flag consistency            A slot is outstanding exactly when a request on it is
-                            in flight.
+Ownership                   A read holds its slot from its flag to its return's
+                            last beat. The slot stays outstanding with the read's
+                            generation, and it is stale exactly when a core reset
+                            has passed since the read was issued. A written beat
+                            belongs to the read that holds its slot, and no beat
+                            of a foreign unit is written. At most one request
+                            issued since the last core reset is in flight on a
+                            slot.
+Flags                       An outstanding slot has its read in flight.
 Data                        Both beats of a released slot hold the data of the
                             request that was issued on it.
 Order                       Slots are released in issue order, counted from the
@@ -543,46 +552,90 @@ Deadlock                    A state without an enabled rule is reached only when
 Liveness                    From every state a state is reachable in which no slot
                             is outstanding or holds data.
 Protocol flag               ``STATUS.PROTOCOL`` is set exactly when a foreign
-                            return has ended since the last core reset. No
-                            return of a correct backend sets it, and a return of
-                            the other generation for a live slot always does.
-Foreign data                No beat of a foreign return is written into a slot.
+                            unit has ended since the last core reset. No return of
+                            a correct backend sets it, also when a core reset
+                            interrupts it.
+Reached cases               Cover statements, each of which must be reached: a
+                            foreign unit that starts on the slot of an issue on
+                            its way to the flags, a read accepted during a
+                            foreign unit for its slot, an issue that reaches the
+                            flags of a foreign unit's slot, a foreign unit for a
+                            slot left stale by one or three core resets and one
+                            for a slot left stale by two, a core reset inside a
+                            foreign unit and a core reset inside a slot's own
+                            return.
 =========================== ======================================================
 
 The model sets the flag in the step of the last beat, and the design at the
 third clock edge after it. A core reset in between clears it as it clears a
 set flag, so the outcome is the same. The ghost variable is cleared by the
-core reset too, so the check compares the flag with the foreign returns since
-the last core reset. No foreign return is sent for the slot of an issue that
-has not reached its flag, because the design sets the outstanding flag in the
-cycle of the request transfer. The protocol check applies only with the
-flags (``FLAGS`` true), because with the generation bit alone every return
-that a core reset left behind is dropped with the flag. A foreign return ends
-before a core reset and before a read reaches the flags of its slot
-(``FOREIGN_WHOLE``), which leaves out the cases of counterexamples 4 and 5.
+core reset too, so the check compares the flag with the foreign units since
+the last core reset. The protocol check applies only with the flags
+(``FLAGS`` true), because with the generation bit alone every return that a
+core reset left behind is dropped with the flag.
 
-``make model-faults`` checks the protocol check itself. It builds two copies
-of the message model that differ from it in the line of the ``PROTOCOL``
-rule, runs each with one thread, and passes only when each copy fails with
-the message ``invariant "protocol: STATUS.PROTOCOL set exactly by a foreign
-return since the core reset" failed``. In the run recorded here both copies
+The design sets the outstanding flag and the read generation at the edge that
+accepts the read on ``rreq_``, and the model one step after the issue. A
+foreign unit whose first beat falls between the two steps stands for a first
+beat at the edge that accepts the read, which the interface does not count.
+``make model`` runs with ``FOREIGN_WHOLE`` false, so core resets and issues
+fall inside foreign units. With ``FOREIGN_WHOLE`` true, a foreign unit ends
+before a core reset and before an issue reaches its slot's flags, which was
+the restriction of release 1.3's model.
+
+``make model-faults`` checks the checks themselves. It builds four copies of
+the message model, each with one line changed by sed, and fails when a copy
+equals the model. It runs each copy with one thread and passes only when the
+first error that the verifier reports is the check named for the copy. The
+first two copies take the ``PROTOCOL`` rules of earlier releases and must
+fail the protocol check. The other two take release 1.3's classing rules and
+must fail an ownership or data check. In the run recorded here the copies
 failed so, with these shortest traces:
 
-====================== ======================= ===========================================  ======
-Copy                   ``PROTOCOL`` set by     Trace                                        States
-====================== ======================= ===========================================  ======
-release 1.1's rule     a dropped map unit      request 0 issued on slot 0, its issue        66
-                       whose slot has no read  reaches the flag, a foreign return with the
-                       outstanding             tag {1, 0}, dropped without ``PROTOCOL``
-stale test             a dropped map unit      a foreign return with the tag {0, 0} for     16
-                       whose slot is stale     free slot 0, dropped without ``PROTOCOL``
-====================== ======================= ===========================================  ======
+=========================== ========================================= ========= ===== ======
+Copy                        Rule in the copy                          Check     Rules States
+=========================== ========================================= ========= ===== ======
+``release_1_1_rule``        ``PROTOCOL`` for a dropped unit whose     protocol  4     72
+                            slot has no read outstanding (release
+                            1.1)
+``release_1_3_rule``        ``PROTOCOL`` for a dropped unit whose     protocol  4     84
+                            slot is not stale (release 1.3)
+``last_beat_class``         every beat classed by its slot's state    ownership 4     82
+                            as it arrives (release 1.3)
+``stale_either_generation`` a stale slot takes a unit of either       ownership 5     175
+                            generation (release 1.3)
+=========================== ========================================= ========= ===== ======
 
-The copy with the stale test also fails without foreign returns. There a
-return that a core reset left stale sets the flag (37 states, run by hand).
-The target itself was seen to fail on a copy whose rule was the model's own
-in another form, which then passed, and on an edit that matched no line of
-the model.
+=========================== =========================================================
+Copy                        Shortest trace and first failure
+=========================== =========================================================
+``release_1_1_rule``        Request 0 is issued on slot 0, its issue reaches the
+                            flags, and a foreign unit with the tag {1, 0} is dropped
+                            without ``PROTOCOL`` (protocol invariant).
+``release_1_3_rule``        Request 0 is issued on slot 0, a foreign unit with the
+                            tag {0, 0} starts on slot 0 before the issue reaches the
+                            flags, a core reset marks slot 0 stale, and the unit
+                            ends without ``PROTOCOL`` (protocol invariant).
+``last_beat_class``         Request 0 is issued on slot 0, a foreign unit with the
+                            tag {0, 0} starts on slot 0, the issue reaches the
+                            flags, and the unit's last beat is written into slot 0
+                            (assertion "ownership: foreign unit written into a
+                            slot").
+``stale_either_generation`` Request 0 is issued on slot 0 with the tag {0, 0}, its
+                            issue reaches the flags, a core reset marks slot 0
+                            stale, and a foreign unit with the tag {1, 0} is taken
+                            as request 0's return and frees slot 0 while request 0
+                            is in flight (invariant "ownership: a read holds its
+                            slot until its return ends").
+=========================== =========================================================
+
+The protocol check fails in the last state of the fourth copy's trace as
+well. The copy with the stale test in place of its complement, which
+release 1.3's ``make model-faults`` built, has no counterpart, because the
+``PROTOCOL`` rule no longer reads the stale flag. Release 1.3's rule took its
+place. The target was seen to fail on an edit that matched no line, on a copy
+that passes (a changed comment), and on copies that fail the other check
+than the one named for them.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -598,6 +651,14 @@ bit, the decision register, the reader, the address register, the macro
 output, the read register and the output FIFO with its occupancy. The banks
 and the protection macro are tables of the request that last wrote each line
 and word.
+
+Every map unit of the pipeline model is the own return of its slot's read,
+from a correct backend and without core resets. Its class is the same at
+every beat under release 1.3's rule and under the class held from the first
+beat, so the model has no class register and was not changed for release
+1.4. The occupant bit that tags each beat in the port register is read from
+the slot at every beat, and it cannot change within a map unit, because a
+slot is not issued again while its read is outstanding.
 
 ============================== ======================================================
 Check                          Condition
@@ -626,40 +687,42 @@ Sizes and runs
 ~~~~~~~~~~~~~~
 
 The figures are from ``make model`` on the development machine with four
-verifier threads.
+verifier threads. Three runs gave the same state counts and 1 to 3 s each.
 
 =================== =============================================== ========= ==========
 Model               Size                                            States    Time
 =================== =============================================== ========= ==========
-release_messages    3 slots, 1-bit generation, 6 requests,          49,135    below 1 s
+release_messages    3 slots, 1-bit generation, 6 requests,          128,212   2 s
                     3 core resets, 2 beats per return, one
-                    foreign return for a live slot and one for a
-                    free slot
+                    foreign unit each for a live, a stale and a
+                    free slot, ``FOREIGN_WHOLE`` false
 release_pipeline    3 slots, 2 protection beats and 4 data beats    63,972    3 s
                     per return (2 lines), output FIFO of 5 beats
 =================== =============================================== ========= ==========
 
-Without the foreign returns the message model has 4,693 states, as before
-they were added. Larger sizes were run once by hand and passed: the message
-model with 4 slots and 8 requests (241,755 states, 5 s), with two foreign
-returns of each kind (145,570 states, 2 s) and with 3 beats per return
-(85,335 states, 1 s), and, before the foreign returns were added, the
-pipeline model with 4 slots (238,392 states, 14 s), with a FIFO of 6 beats
-(70,932 states, 3 s) and, at 2 slots, with 6 data beats per return (13,320
-states). None of them is part of ``make model``.
+Larger sizes of the message model were run once by hand, with four threads,
+and passed: 4 slots and 8 requests (640,791 states, 14 s), 3 beats per return
+(230,443 states, 3 s) and two foreign units of each kind (522,135 states,
+7 s). Without the foreign units it has 4,693 states, as before they were
+added, and fails only its cover statements about them. The pipeline model
+was run by hand in the same way with 4 slots (269,480 states, 12 s), with a
+FIFO of 6 beats (71,880 states, 3 s) and, at 2 slots, with 6 data beats per
+return (15,076 states, below 1 s), and passed. None of these runs is part of
+``make model``.
 
-Every check was seen to fail once on a changed copy of a model. The changes
-of the message model listed here were made before the foreign returns were
-added, and those for the protocol check are given under Message model.
-Changes of the message model: the head pointer kept across a core reset (order), a stale
-return written into its slot (ownership), the first beat never written (data),
-a stale return that leaves its slot outstanding (flag consistency, and a
-deadlock with that invariant removed), and an issue that ignores the
-outstanding flag (flag consistency). Changes of the pipeline model: a bound
-of 6 cycles (bound), line reads issued on either phase (bank phase), no
-credits (FIFO overflow), the completion flag at the second-to-last beat
-(read after write), the slot freed at the release decision (ownership), and a
-reader that never finds room for a line read (liveness).
+Every check was seen to fail once on a changed copy of a model, run by hand
+with one thread. Changes of the message model: the head pointer kept across
+a core reset (order, 13 rules, 9,528 states), a stale slot's return classed
+as the slot's own (ownership, 4 rules, 79 states), a written beat that
+carries another request's data (data, 5 rules, 156 states), a stale return
+that leaves its slot outstanding (flags, 5 rules, 158 states, and a deadlock
+with that invariant removed, 11 rules, 6,912 states), and no foreign units
+(the cover statements). The protocol and ownership checks also fail on the
+copies of ``make model-faults``. Changes of the pipeline model: a bound of 6
+cycles (bound), line reads issued on either phase (bank phase), no credits
+(FIFO overflow), the completion flag at the second-to-last beat (read after
+write), the slot freed at the release decision (ownership), and a reader
+that never finds room for a line read (liveness).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,16 +732,29 @@ What the models leave out
   the realigner input.
 * Message model: 2 beats per return instead of 130, a release as one step,
   the command unit as a request counter without descriptors, a bounded number
-  of requests (6), core resets (3) and foreign returns (one of each kind), and
+  of requests (6), core resets (3) and foreign units (one of each kind), and
   no timing. Slot numbers above the last slot, ``ERR_CLEAR`` and the
   ``DROPPED`` counter are not modelled.
-* Message model: no core reset falls inside a foreign return, and no read
-  reaches the flags of a foreign return's slot while that return arrives
-  (``FOREIGN_WHOLE``). Without this restriction the model fails its checks
-  (counterexamples 4 and 5), so it does not cover these cases.
+* Message model: the power-on reset only at the start. A power-on reset
+  inside a map unit, after which the rest of the unit is classed as a new
+  one, is not modelled.
+* Message model: no foreign unit carries exactly the tag of a stale slot's
+  read, because the interface takes such a unit as that read's return. Run
+  by hand with such a unit (one thread, 9 rules, 2,085 states, with the
+  slot-holding, flag and protocol invariants and the backend's errors taken
+  out), request 0 on slot 0 has the tag {0, 0}, a core reset leaves slot 0
+  stale, the unit {0, 0} frees it, a second core reset brings the generation
+  back to 0, request 1 takes slot 0 with the tag {0, 0}, and request 0's
+  return is written into slot 0 as request 1's data.
+* Message model: the end of a map unit and the first beat of the next one are
+  separate steps. The design classes a first beat while the last beat of the
+  unit before it is still in the port register, before the flags have taken
+  that end, and takes the ending slot out of the lookup. Neither model checks
+  that bypass.
 * Pipeline model: 4 data beats (2 lines) per return instead of 128 (64 lines),
   no core reset (its semantics are checked in the message model, the flush of
-  the pipeline at a core reset is not checked), no distinction of the two
+  the pipeline at a core reset is not checked), returns of a correct backend
+  only, so no class register and no foreign unit, no distinction of the two
   banks (both follow one phase bit and at most one line is read or written in
   a cycle), an output FIFO of 5 beats, and no throughput check.
 
@@ -687,29 +763,38 @@ Decisions
 
 The models fix the following rules, which the reorder buffer must follow.
 
-* The outstanding and stale flags of a slot are reset only by the power-on
-  reset. An issue sets the outstanding flag, also while the core reset is
-  asserted. The last beat of a return to the slot clears both flags, whether
-  the return is written or dropped.
+* The outstanding and stale flags and the read generation of a slot are
+  reset only by the power-on reset. An issue sets the outstanding flag and
+  the read generation. The last beat of the slot's own return or of its stale
+  return clears both flags, whether the return is written or dropped. The
+  last beat of a foreign unit changes no flag.
 * Each core reset sets the stale flag of every outstanding slot and of the
   slot whose issue has not yet reached its flag (when ``issue_valid`` passes a
-  register). Without the second term, the return of a request issued in the
-  cycle before the core reset arrives for an outstanding slot that is not
-  stale (counterexample 2).
-* A beat for a stale slot is dropped whatever its generation. The stale test
-  comes before the generation test, because after an even number of core
-  resets an old return carries the current generation (counterexample 1).
-* A beat is classified by its own tag and the flags at the time it arrives.
-  When a core reset falls inside a map unit, the remaining beats are dropped
-  and the last one clears the flags.
+  register). Without the second term, the read issued in the cycle before the
+  core reset holds a slot that is not stale (counterexample 2).
+* A map unit is classed once, at its first beat, from its tag and its slot's
+  flags and read generation as they stood before that beat. A read whose
+  issue reaches the flags at that beat or later does not count. The class is
+  held to the last beat, across core resets and issues. Classing every beat
+  as it arrives lets a foreign unit write the rest of its beats into a slot
+  whose read was accepted during it (counterexample 5, and the copy of
+  ``make model-faults`` that classes every beat).
+* A core reset inside a slot's own return turns it into a dropped return that
+  frees its slot. The beats already written are discarded with the slot's
+  contents.
+* A unit is the slot's own or its stale return only if its generation is the
+  slot's read generation, not the generation in force. A stale slot takes
+  only that generation. A stale slot that takes either generation is freed
+  by a foreign unit while its read is in flight, and after a second core
+  reset the read's return is written into the slot's next request
+  (counterexample 6).
 * The generation toggles once per core reset, however long the reset is
   asserted. The head pointer and the issue counter restart at slot 0, and the
   command unit waits until slot 0 is free.
-* ``STATUS.PROTOCOL`` is set by the last beat of a dropped map unit whose
-  slot is not stale, and cleared by the core reset. A map unit is judged by
-  its last beat alone, so a foreign map unit during which a core reset falls,
-  or a read is accepted on its slot, is taken for what its last beat shows
-  (counterexamples 4 and 5).
+* ``STATUS.PROTOCOL`` is set by the last beat of a foreign unit and by no
+  other map unit, and cleared by the core reset. Release 1.3's rule, the last
+  beat of a dropped unit whose slot is not stale, misses a foreign unit during
+  which a core reset makes its slot stale (the copy with release 1.3's rule).
 * The pipeline of the release is: port register (cycle 0), completion flag
   (1), release decision into the decision register (2), reader into the
   address register (3), protection macro read (4), read register (5), output
@@ -752,7 +837,7 @@ Counterexamples
 Each counterexample is the trace that the verifier printed for the changed
 model, run with one thread so that the search is breadth-first and the trace
 is a shortest one. Each one is described as a testbench scenario in
-``tests/cases/``.
+``tests/cases/``, except counterexample 6.
 
 Counterexample 1, generation bit alone (``FLAGS`` false in the message
 model, where the flags are cleared by the core reset):
@@ -764,16 +849,16 @@ Step   Event                            State after it
 2      core reset                       generation 1, every slot free
 3      core reset                       generation 0, every slot free
 4      request 1 issued on slot 0       tag {0, 0}, slot 0 owned by request 1
-5      issue of request 1 reaches flag  slot 0 outstanding
+5      issue of request 1 reaches flag  slot 0 outstanding, read generation 0
 6      return beat of request 0         tag {0, 0} matches, beat written into
                                         slot 0: ownership assertion fails
 ====== ================================ =========================================
 
 The stale data would then be released as the data of request 1. The fixed
-model keeps slot 0 outstanding and stale from step 2 on, so request 1 waits
-until request 0 has returned and been dropped. (Trace: the message model with
-``FLAGS: false``, 410 states explored, assertion "ownership: return written
-into another request's slot".)
+model keeps slot 0 outstanding and stale, with read generation 0, from step 2
+on, so request 1 waits until request 0 has returned and been dropped.
+(Trace: the message model with ``FLAGS: false``, 492 states explored,
+assertion "ownership: return written into another request's slot".)
 
 Counterexample 2, stale flag without the issue in flight
 (``STALE_AT_ISSUE`` false):
@@ -784,18 +869,18 @@ Step   Event                            State after it
 1      request 0 issued on slot 0       tag {0, 0}, issue on its way to the flag
 2      core reset                       generation 1, slot 0 not outstanding, so
                                         not stale
-3      issue of request 0 reaches flag  slot 0 outstanding, not stale
-4      return beat of request 0         generation 0 for a live slot: error
+3      issue of request 0 reaches flag  slot 0 outstanding with read generation
+                                        0 and not stale, although request 0 was
+                                        issued before the core reset: the
+                                        ownership invariant fails
 ====== ================================ =========================================
 
-A changed copy that drops such a beat by its generation, as the contract
-says, showed both outcomes on the model before the foreign returns were
-added. With one core reset the dropped return leaves slot 0 outstanding, and
-the command unit waits for slot 0 forever (deadlock after 5 steps, 45 states
-explored). When the issue reaches the flag only after two core resets, the
-generation matches again and the return is written into slot 0, which holds
-no live request (ownership assertion after 5 steps). (Trace above: the message model with ``STALE_AT_ISSUE: false``, 77
-states explored, error "return of an earlier generation to a live slot".)
+(Trace: the message model with ``STALE_AT_ISSUE: false``, 43 states
+explored, invariant "ownership: a read holds its slot until its return
+ends".) With that invariant taken out (run by hand, 100 states explored),
+request 0's return matches the slot's read generation and is written into
+slot 0, which no live request owns, and the assertion "ownership: return
+written into another request's slot" fails in step 4.
 
 Counterexample 3, a write queue of one word (``PI_HOLDING_WORD`` false in
 the pipeline model):
@@ -819,61 +904,85 @@ cycle 5, and the two words are written in cycles 6 and 7. (Trace: the
 pipeline model with ``PI_HOLDING_WORD: false``, 444 states explored,
 assertion "protection write queue overflow: return beat lost".)
 
-Counterexample 4, a core reset inside a foreign return for a live slot
-(``FOREIGN_WHOLE`` false and no foreign return for a free slot):
+Counterexamples 4 and 5 were found with release 1.3's rule, under which a
+map unit was judged by its slot's flags beat by beat and set ``PROTOCOL`` by
+its last beat alone. Both are closed by the class held from the first beat.
+``make model`` runs with ``FOREIGN_WHOLE`` false and reaches both cases
+(the cover statements of a core reset inside a foreign unit and of an issue
+that reaches the flags of a foreign unit's slot), and passes. The traces below
+are those of release 1.3's model.
+
+Counterexample 4, a core reset inside a foreign unit for a live slot
+(``FOREIGN_WHOLE`` false and no foreign unit for a free slot, release 1.3):
 
 ====== ================================ =========================================
 Step   Event                            State after it
 ====== ================================ =========================================
 1      request 0 issued on slot 0       tag {0, 0}
 2      issue of request 0 reaches flag  slot 0 outstanding
-3      first beat of a foreign return   dropped, other generation for a live
+3      first beat of a foreign unit     dropped, other generation for a live
        with the tag {1, 0}              slot
 4      core reset                       generation 1, slot 0 stale,
                                         ``PROTOCOL`` clear
-5      last beat of the foreign return  dropped as a stale return without
+5      last beat of the foreign unit    dropped as a stale return without
                                         ``PROTOCOL``, and slot 0's flags are
                                         cleared while request 0 is in flight,
                                         so flag consistency fails
 ====== ================================ =========================================
 
-The flag check and the protocol check both fail in step 5. With both removed,
-request 0's own return then arrives for a slot with no read outstanding
-(error "return to a slot with no outstanding request", 94 states explored),
-and the design would set ``PROTOCOL`` for it. With the errors of a correct
-backend also removed, a second core reset brings the generation back to 0,
-request 1 is issued on slot 0 with the tag {0, 0}, and request 0's return is
-written into it (ownership assertion, 525 states explored). The backend's
-fault then leaves old data in a later command without ``PROTOCOL``. (Trace
-above: 49 states explored, invariant "outstanding flag matches the
-backend".)
+Under release 1.4's rule the unit keeps its foreign class across the core
+reset. Its last beat frees nothing and sets ``PROTOCOL``, and slot 0 stays
+outstanding and stale until request 0's return arrives and is dropped.
+(Trace of release 1.3's model: 49 states explored, invariant "outstanding
+flag matches the backend".)
 
-Counterexample 5, a read issued inside a foreign return for a free slot
-(``FOREIGN_WHOLE`` false and no foreign return for a live slot):
+Counterexample 5, a read issued inside a foreign unit for a free slot
+(``FOREIGN_WHOLE`` false and no foreign unit for a live slot, release 1.3):
 
 ====== ================================ =========================================
 Step   Event                            State after it
 ====== ================================ =========================================
-1      first beat of a foreign return   dropped, slot 0 has no read outstanding
+1      first beat of a foreign unit     dropped, slot 0 has no read outstanding
        with the tag {0, 0}
 2      request 0 issued on slot 0       tag {0, 0}
 3      issue of request 0 reaches flag  slot 0 outstanding
-4      last beat of the foreign return  the tag names the live request, so the
+4      last beat of the foreign unit    the tag names the live request, so the
                                         beat is written into slot 0 and the
                                         assertion fails
 ====== ================================ =========================================
 
-In the design the slot then completes with the foreign data, which is
-released as request 0's. ``PROTOCOL`` is not set, because the last beat was
-written. (Trace: 84 states explored, assertion "ownership: foreign return
-written into a slot". With both kinds of foreign return this trace is the
-shortest, 88 states explored.)
+Under release 1.4's rule the unit keeps the foreign class that it took before
+request 0 reached the flags. No beat is written, ``PROTOCOL`` is set, and
+request 0 waits for its own return. The copy of ``make model-faults`` that
+classes every beat as it arrives finds the same fault with request 0 issued
+before the first beat and reaching the flags after it (4 rules, 82 states). (Trace of release 1.3's model: 84 states
+explored, assertion "ownership: foreign return written into a slot".)
 
-Both counterexamples come from the rule that a map unit is judged by its
-slot's flags beat by beat and sets ``PROTOCOL`` by its last beat alone. The
-Heliotrope-SCE interface does not state the outcome of a map unit during
-which its slot's flags change, so ``make model`` keeps ``FOREIGN_WHOLE``
-true and the two cases are open. The copy with release 1.1's rule gives a
-case of its own, a return of the other generation for a live slot, which
-must set ``PROTOCOL``. These three are described in ``tests/cases/`` and are
-not yet part of the testbench's cases run.
+Counterexample 6, a stale slot that takes a unit of either generation (the
+copy ``stale_either_generation`` of ``make model-faults``, with the
+slot-holding, flag and protocol invariants and the backend's errors taken
+out, run by hand):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      request 0 issued on slot 0       tag {0, 0}
+2      issue of request 0 reaches flag  slot 0 outstanding, read generation 0
+3      core reset                       generation 1, slot 0 stale
+4      first beat of a foreign unit     taken as the stale return, because the
+       with the tag {1, 0}              slot takes either generation
+5      last beat of the foreign unit    dropped without ``PROTOCOL``, slot 0
+                                        freed while request 0 is in flight
+6      core reset                       generation 0
+7      request 1 issued on slot 0       tag {0, 0}
+8      issue of request 1 reaches flag  slot 0 outstanding, read generation 0
+9      return beat of request 0         tag {0, 0} matches, beat written into
+                                        slot 0: ownership assertion fails
+====== ================================ =========================================
+
+Request 0's data would then be released as request 1's. The model's rule
+keeps slot 0 stale in step 5, because the unit's generation is not the
+read's, and the unit sets ``PROTOCOL``.
+(Trace: 2,086 states explored, assertion "ownership: return written into
+another request's slot". The copy as ``make model-faults`` runs it stops
+after step 5.)

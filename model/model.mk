@@ -6,7 +6,7 @@ MODEL_VERIFIERS := $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).verifier
 
 .PHONY: model
 
-# a verifier exits non-zero on an error, a deadlock or a liveness failure
+# a verifier exits non-zero on an error, a deadlock, a liveness failure or a cover statement never reached
 model: $(MODEL_VERIFIERS)
 	@for name in $(MODEL_NAMES); do \
 	  log=$(MODEL_BUILD)/$$name.log; \
@@ -30,39 +30,59 @@ $(MODEL_BUILD)/%.c: model/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	gcc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
-# copies of the message model with another STATUS.PROTOCOL rule, each of which must fail the protocol check
+# copies of the message model with one rule changed, each of which must fail the check named for it
 MODEL_FAULT_BUILD := $(MODEL_BUILD)/faults
-MODEL_PROTOCOL_RULE := if !written & !slots\[s\].stale then
-MODEL_PROTOCOL_CHECK := protocol: STATUS.PROTOCOL set exactly by a foreign return since the core reset
-MODEL_FAULT_NAMES := release_1_1_rule stale_rule
+MODEL_PROTOCOL_RULE := if class = Foreign then
+MODEL_CLASS_RULE := elsif tag_generation != slots\[s\].generation then
+MODEL_PROTOCOL_FAULTS := release_1_1_rule release_1_3_rule
+MODEL_OWNERSHIP_FAULTS := last_beat_class stale_either_generation
+MODEL_FAULT_NAMES := $(MODEL_PROTOCOL_FAULTS) $(MODEL_OWNERSHIP_FAULTS)
 MODEL_FAULT_VERIFIERS := $(foreach name,$(MODEL_FAULT_NAMES),$(MODEL_FAULT_BUILD)/$(name).verifier)
 
-# release 1.1: only a slot with no read outstanding
-MODEL_RULE_release_1_1_rule ?= if !written \& !slots[s].outstanding then
-# the stale test in place of its complement
-MODEL_RULE_stale_rule ?= if !written \& slots[s].stale then
+# release 1.1: PROTOCOL only for a dropped unit whose slot has no read outstanding
+MODEL_EDIT_release_1_1_rule := s/$(MODEL_PROTOCOL_RULE)/if class != Own \& !slots[s].outstanding then/
+
+# release 1.3: PROTOCOL for a dropped unit whose slot is not stale at its last beat
+MODEL_EDIT_release_1_3_rule := s/$(MODEL_PROTOCOL_RULE)/if class != Own \& !slots[s].stale then/
+
+# release 1.3: every beat is classed by its slot's state as it arrives, so the last beat decides
+MODEL_EDIT_last_beat_class := s/CLASS_AT_FIRST_BEAT: true;/CLASS_AT_FIRST_BEAT: false;/
+
+# release 1.3: a stale slot takes a unit of either generation as its read's return
+MODEL_EDIT_stale_either_generation := s/$(MODEL_CLASS_RULE)/elsif tag_generation != slots[s].generation \& !slots[s].stale then/
+
+# the first failure that the verifier reports, an invariant or an assertion
+MODEL_FAILURE_protocol := (invariant "|[0-9]: )protocol:
+MODEL_FAILURE_ownership := (invariant "|[0-9]: )(ownership|data):
 
 .PHONY: model-faults
 .PRECIOUS: $(MODEL_FAULT_BUILD)/%.m
 
 model-faults: $(MODEL_FAULT_VERIFIERS)
-	@for name in $(MODEL_FAULT_NAMES); do \
+	@for entry in $(MODEL_PROTOCOL_FAULTS:%=protocol:%) $(MODEL_OWNERSHIP_FAULTS:%=ownership:%); do \
+	  check=$${entry%%:*}; \
+	  name=$${entry#*:}; \
+	  case $$check in \
+	    protocol) pattern='$(MODEL_FAILURE_protocol)';; \
+	    ownership) pattern='$(MODEL_FAILURE_ownership)';; \
+	  esac; \
 	  log=$(MODEL_FAULT_BUILD)/$$name.log; \
 	  timeout $(MODEL_TIME_LIMIT) $(MODEL_FAULT_BUILD)/$$name.verifier > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "$$name: FAIL, over $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
-	  if [ $$status -eq 0 ] || ! grep -qF 'invariant "$(MODEL_PROTOCOL_CHECK)" failed' $$log; then \
-	    echo "$$name: FAIL, the copy did not fail the protocol check (exit $$status), see $$log"; \
+	  failure=$$(sed -n '/error trace for the error/{n;n;p;q;}' $$log | sed 's/^[[:space:]]*//'); \
+	  if [ $$status -eq 0 ] || ! echo "$$failure" | grep -qE "$$pattern"; then \
+	    echo "$$name: FAIL, the copy did not fail its $$check check (exit $$status), see $$log"; \
 	    exit 1; \
 	  fi; \
-	  echo "$$name: fails as required, $$(grep -F '$(MODEL_PROTOCOL_CHECK)' $$log | sed 's/^[[:space:]]*//'), $$(grep -o '[0-9]* states' $$log | tail -1)"; \
+	  echo "$$name: fails its $$check check as required, $$failure, $$(grep -o '[0-9]* states' $$log | tail -1), $$(grep -c '^Rule' $$log) rules"; \
 	  grep '^Rule' $$log | sed 's/^Rule /  /; s/ fired\.$$//'; \
 	done
 
 # the edit must change the model, or the copy would only repeat it
 $(MODEL_FAULT_BUILD)/%.m: model/release_messages.m
 	mkdir -p $(MODEL_FAULT_BUILD)
-	sed 's/$(MODEL_PROTOCOL_RULE)/$(MODEL_RULE_$*)/' $< > $@.edit
+	sed '$(MODEL_EDIT_$*)' $< > $@.edit
 	! cmp -s $< $@.edit
 	mv $@.edit $@
 

@@ -11,12 +11,16 @@ const
   -- a core reset also marks stale the slot whose issue has not reached its flag yet
   STALE_AT_ISSUE: true;
 
-  -- faulty backend: returns of the other generation to a live slot, and returns to a free slot
+  -- a map unit keeps the class of its first beat (false: every beat is classed as it arrives, release 1.3)
+  CLASS_AT_FIRST_BEAT: true;
+
+  -- faulty backend: units of the other generation for a live and for a stale slot, and units for a free slot
   LIVE_FOREIGN: 1;
+  STALE_FOREIGN: 1;
   FREE_FOREIGN: 1;
 
-  -- a foreign return ends before a core reset and before a read reaches its slot's flags
-  FOREIGN_WHOLE: true;
+  -- a foreign unit ends before a core reset and before a read reaches its slot's flags
+  FOREIGN_WHOLE: false;
 
 type
   slot_t: 0..SLOTS-1;
@@ -26,18 +30,23 @@ type
 
   request_state_t: enum { Unissued, Issued, Returning, Returned };
 
+  -- classes of the interface's Read return table: written, dropped and freeing the slot, dropped
+  class_t: enum { Own, Stale, Foreign };
+
   request_t: record
     state: request_state_t;
     landed: boolean;
     generation: boolean;
     slot: slot_t;
     beat: beat_t;
+    class: class_t;
   end;
 
   -- owner and data are sequence numbers, which stand for the requests' data
   slot_state_t: record
     outstanding: boolean;
     stale: boolean;
+    generation: boolean;
     complete: boolean;
     owner: sequence_t;
     data: array [beat_t] of sequence_t;
@@ -49,6 +58,7 @@ type
     slot: slot_t;
     generation: boolean;
     beat: beat_t;
+    class: class_t;
   end;
 
 var
@@ -64,10 +74,11 @@ var
   requests: array [sequence_t] of request_t;
   foreign: foreign_t;
   live_foreign_left: 0..LIVE_FOREIGN;
+  stale_foreign_left: 0..STALE_FOREIGN;
   free_foreign_left: 0..FREE_FOREIGN;
   protocol: boolean;
 
-  -- ghost: a foreign return has ended since the last core reset
+  -- ghost: a foreign unit has ended since the last core reset
   foreign_ended: boolean;
 
 function slot_free(s: slot_t): boolean;
@@ -99,32 +110,38 @@ begin
   undefine foreign.slot;
   undefine foreign.generation;
   undefine foreign.beat;
+  undefine foreign.class;
 end;
 
--- the buffer's decision for one beat, from its tag and the slot's flags as the beat arrives
-function beat_written(s: slot_t; tag_generation: boolean): boolean;
+-- the buffer's class for a map unit, from its tag and its slot's state before the first beat
+function unit_class(s: slot_t; tag_generation: boolean): class_t;
 begin
-  if FLAGS then
-    return slots[s].outstanding & !slots[s].stale & tag_generation = generation;
+  if !slots[s].outstanding then
+    return Foreign;
+  elsif tag_generation != slots[s].generation then
+    return Foreign;
+  elsif slots[s].stale then
+    return Stale;
   else
-    return slots[s].outstanding & tag_generation = generation;
+    return Own;
   end;
 end;
 
--- last beat of a map unit, written or dropped
-procedure return_end(s: slot_t; written: boolean);
+-- last beat of a map unit
+procedure return_end(s: slot_t; class: class_t);
 begin
   -- STATUS.PROTOCOL
-  if !written & !slots[s].stale then
+  if class = Foreign then
     protocol := true;
   end;
 
-  if written then
+  if class = Own then
     slots[s].complete := true;
-    slots[s].outstanding := false;
-  elsif slots[s].stale then
+  end;
+  if class != Foreign then
     slots[s].outstanding := false;
     slots[s].stale := false;
+    undefine slots[s].generation;
   end;
 end;
 
@@ -134,29 +151,30 @@ var
   s: slot_t;
   b: beat_t;
   last: boolean;
-  written: boolean;
 begin
   s := requests[q].slot;
   b := requests[q].beat;
   last := b = BEATS - 1;
 
-  -- a correct backend never sends these
-  if FLAGS then
+  -- a correct backend's return finds its slot held by its read
+  if FLAGS & b = 0 then
     if !slots[s].outstanding then
       error "return to a slot with no outstanding request";
     end;
-    if !slots[s].stale & requests[q].generation != generation then
-      error "return of an earlier generation to a live slot";
+    if slots[s].generation != requests[q].generation then
+      error "return of another generation than its slot's read";
     end;
   end;
 
-  written := beat_written(s, requests[q].generation);
-  if written then
+  if b = 0 | !CLASS_AT_FIRST_BEAT then
+    requests[q].class := unit_class(s, requests[q].generation);
+  end;
+  if requests[q].class = Own then
     assert !isundefined(slots[s].owner) & slots[s].owner = q "ownership: return written into another request's slot";
     slots[s].data[b] := q;
   end;
   if last then
-    return_end(s, written);
+    return_end(s, requests[q].class);
   end;
 
   -- backend side
@@ -166,23 +184,25 @@ begin
     undefine requests[q].slot;
     undefine requests[q].beat;
     undefine requests[q].landed;
+    undefine requests[q].class;
   else
     requests[q].state := Returning;
     requests[q].beat := b + 1;
   end;
 end;
 
--- one beat of the foreign return
+-- one beat of the foreign unit
 procedure receive_foreign();
 var
   s: slot_t;
-  written: boolean;
 begin
   s := foreign.slot;
-  written := beat_written(s, foreign.generation);
-  assert !written "ownership: foreign return written into a slot";
+  if foreign.beat = 0 | !CLASS_AT_FIRST_BEAT then
+    foreign.class := unit_class(s, foreign.generation);
+  end;
+  assert foreign.class != Own "ownership: foreign unit written into a slot";
   if foreign.beat = BEATS - 1 then
-    return_end(s, written);
+    return_end(s, foreign.class);
     foreign_ended := true;
     clear_foreign();
   else
@@ -192,6 +212,8 @@ end;
 
 procedure start_foreign(s: slot_t; tag_generation: boolean);
 begin
+  cover !isundefined(landing) & requests[landing].slot = s
+    "foreign unit starts on the slot of an issue on its way to the flag";
   foreign.active := true;
   foreign.slot := s;
   foreign.generation := tag_generation;
@@ -212,6 +234,7 @@ begin
   for s: slot_t do
     slots[s].outstanding := false;
     slots[s].stale := false;
+    undefine slots[s].generation;
     clear_slot(s);
   endfor;
   for q: sequence_t do
@@ -220,9 +243,11 @@ begin
     undefine requests[q].generation;
     undefine requests[q].slot;
     undefine requests[q].beat;
+    undefine requests[q].class;
   endfor;
   clear_foreign();
   live_foreign_left := LIVE_FOREIGN;
+  stale_foreign_left := STALE_FOREIGN;
   free_foreign_left := FREE_FOREIGN;
   protocol := false;
   foreign_ended := false;
@@ -233,6 +258,7 @@ rule "issue"
   issued < REQUESTS & isundefined(landing) & slot_free(issue_slot)
 ==>
 begin
+  cover foreign.active & foreign.slot = issue_slot "read accepted during a foreign unit for its slot";
   slots[issue_slot].owner := issued;
   requests[issued].state := Issued;
   requests[issued].landed := false;
@@ -244,13 +270,16 @@ begin
   issue_slot := (issue_slot + 1) % SLOTS;
 end;
 
--- issue_valid reaches the outstanding flag one step later and survives a core reset
+-- the issue reaches the outstanding flag and the read's generation one step later, and survives a core reset
 rule "issue reaches flag"
   !isundefined(landing)
   & !(FOREIGN_WHOLE & foreign.active & foreign.slot = requests[landing].slot)
 ==>
 begin
+  cover foreign.active & foreign.slot = requests[landing].slot
+    "issue reaches the flag of a foreign unit's slot";
   slots[requests[landing].slot].outstanding := true;
+  slots[requests[landing].slot].generation := requests[landing].generation;
   requests[landing].landed := true;
   undefine landing;
 end;
@@ -265,23 +294,36 @@ ruleset q: sequence_t do
   end;
 endruleset;
 
--- the faulty backend's returns, whole map units like the others
+-- the faulty backend's map units, whole like the others
 ruleset s: slot_t do
-  rule "foreign return to a live slot"
+  rule "foreign unit to a live slot"
     live_foreign_left > 0 & port_between_units()
     & slots[s].outstanding & !slots[s].stale
   ==>
   begin
     live_foreign_left := live_foreign_left - 1;
-    start_foreign(s, !generation);
+    start_foreign(s, !slots[s].generation);
   end;
 endruleset;
 
--- the slot of an issue on its way to the flag is outstanding in the design, so it is left out
+-- a unit with the stale read's own tag cannot be told from its return, so only the other generation is sent
+ruleset s: slot_t do
+  rule "foreign unit to a stale slot"
+    stale_foreign_left > 0 & port_between_units()
+    & slots[s].outstanding & slots[s].stale
+  ==>
+  begin
+    cover slots[s].generation != generation "foreign unit to a stale slot, one or three core resets since its read";
+    cover slots[s].generation = generation "foreign unit to a stale slot, two core resets since its read";
+    stale_foreign_left := stale_foreign_left - 1;
+    start_foreign(s, !slots[s].generation);
+  end;
+endruleset;
+
+-- this includes the slot of an issue that has not reached its flag, which is free before the issue's edge
 ruleset s: slot_t; tag_generation: boolean do
-  rule "foreign return to a free slot"
+  rule "foreign unit to a free slot"
     free_foreign_left > 0 & port_between_units() & !slots[s].outstanding
-    & (isundefined(landing) | requests[landing].slot != s)
   ==>
   begin
     free_foreign_left := free_foreign_left - 1;
@@ -289,7 +331,7 @@ ruleset s: slot_t; tag_generation: boolean do
   end;
 endruleset;
 
-rule "foreign return beat"
+rule "foreign unit beat"
   foreign.active
 ==>
 begin
@@ -314,6 +356,9 @@ rule "core reset"
   resets_left > 0 & !(FOREIGN_WHOLE & foreign.active)
 ==>
 begin
+  cover foreign.active "core reset inside a foreign unit";
+  cover exists q: sequence_t do requests[q].state = Returning & requests[q].class = Own endexists
+    "core reset inside a slot's own return";
   resets_left := resets_left - 1;
   generation := !generation;
   for s: slot_t do
@@ -328,8 +373,18 @@ begin
       end;
     else
       slots[s].outstanding := false;
+      undefine slots[s].generation;
     end;
     clear_slot(s);
+  endfor;
+
+  -- a slot's own return that the reset interrupts is dropped and frees its slot
+  for q: sequence_t do
+    if requests[q].state = Returning then
+      if requests[q].class = Own then
+        requests[q].class := Stale;
+      end;
+    end;
   endfor;
 
   -- without the flags the issue register is an ordinary flop and loses the issue
@@ -363,15 +418,24 @@ invariant "ownership: one live request per slot"
     -> requests[q].slot != requests[r].slot
   endforall endforall;
 
--- the flags mirror the requests in flight
-invariant "outstanding flag matches the backend"
-  FLAGS -> forall s: slot_t do
-    slots[s].outstanding
-    = exists q: sequence_t do in_flight(q) & requests[q].landed & requests[q].slot = s endexists
+-- from its flag to its return's last beat a read keeps its slot outstanding with its generation,
+-- and stale once a core reset has passed
+invariant "ownership: a read holds its slot until its return ends"
+  FLAGS -> forall q: sequence_t do
+    (in_flight(q) & requests[q].landed)
+    -> (slots[requests[q].slot].outstanding
+        & slots[requests[q].slot].generation = requests[q].generation
+        & slots[requests[q].slot].stale = (q < epoch))
   endforall;
 
--- legal returns never set the flag, and every foreign return does
-invariant "protocol: STATUS.PROTOCOL set exactly by a foreign return since the core reset"
+invariant "flags: an outstanding slot has its read in flight"
+  FLAGS -> forall s: slot_t do
+    slots[s].outstanding
+    -> exists q: sequence_t do in_flight(q) & requests[q].landed & requests[q].slot = s endexists
+  endforall;
+
+-- legal returns never set the flag, and every foreign unit does
+invariant "protocol: STATUS.PROTOCOL set exactly by a foreign unit's end since the core reset"
   FLAGS -> protocol = foreign_ended;
 
 -- from every state the buffer can drain: nothing outstanding, nothing held
