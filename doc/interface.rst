@@ -223,7 +223,10 @@ completes no read, whatever core resets or read acceptances fall inside it.
 A read that is accepted on its slot during it waits for its own return, which
 is written and released whole and in order when it arrives, and the command
 completes. A map unit that carries exactly the tag of a stale slot's read
-cannot be told from that read's return, and is taken as it.
+cannot be told from that read's return, and is taken as it, so it frees the
+slot without ``PROTOCOL``. The read's own return is then foreign when it
+comes, unless a second core reset and a new read of the same tag on that slot
+have come first, in which case it is written as the new read's data.
 
 ``DROPPED`` counts a dropped map unit once, and both take effect on its last
 beat. ``DROPPED`` has counted it and ``STATUS.PROTOCOL`` is set from the third
@@ -416,8 +419,8 @@ leaves the clock selection, the APB registers and the following alone:
   accepted and cleared when the return's last beat arrives, and the
   generation of that read. A slot whose read was outstanding at the core
   reset is not reused until that return has arrived, and that return is
-  dropped. So a return is never taken for a later request, however many core
-  resets come between.
+  dropped. So a return from a correct backend is never taken for a later
+  request, however many core resets come between.
 * A map unit that is arriving keeps its class across the reset (see Read
   return).
 
