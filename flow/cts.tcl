@@ -138,6 +138,27 @@ dict for {port iterms} $sync_clocks {
   puts "cts: [llength $iterms] synchronizer flops of $port behind their own buffers"
 }
 
+# root trim. The neighbours are balanced to release 1.3's mean arrival at the port registers, and the tree that
+# the builder makes for this netlist reaches them 11.7 ps earlier at SS and 5.2 ps earlier at FF once routed
+# (runs/neighbours_01.rst). One buffer ahead of the builder's root buffer, beside it, delays every sink alike by
+# about 11.5 ps at SS and 7 ps at FF, which brings all four means within their window and leaves the skew as built.
+set root_net [[[$block findInst u_control.u_clock_root.u_core_or.u_cell] findITerm Y] getNet]
+set root_buffer ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  error "cts: no root buffer behind the root OR3"
+}
+lassign [$root_buffer getLocation] x y
+insert_buffer -load_pins [get_pins [$root_buffer getName]/A] -buffer_cell BUFx4f_ASAP7_75t_SL \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+  -buffer_name clock_root_trim -net_name clock_root_trim
+detailed_placement
+estimate_parasitics -placement
+
 # nets of the register tree one level above its leaves: behind the root, not behind a unit's clock gate, and
 # driving a buffer whose net clocks at least four scan flops
 proc clocks_flops {net} {
@@ -149,7 +170,6 @@ proc clocks_flops {net} {
   }
   expr {$flops >= 4}
 }
-set root_net [[[$block findInst u_control.u_clock_root.u_core_or.u_cell] findITerm Y] getNet]
 set parents {}
 set front [list $root_net]
 while {[llength $front]} {

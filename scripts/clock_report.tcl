@@ -7,6 +7,12 @@ if {[info exists env(FLOW_CLOCK_LIMITS)]} {
   set limits [dict merge $limits $env(FLOW_CLOCK_LIMITS)]
 }
 
+# mean arrival at the port registers of release 1.3, to which the neighbours are balanced, and the window that
+# keeps them balanced. A miss is named, and is not counted as met, but it does not fail the report: the
+# integration notes then give the new means that the neighbours must take.
+set neighbour_means {FULL_ss 281.3 FULL_ff 180.6 LOW_ss 282.8 LOW_ff 181.6}
+set neighbour_window 5.0
+
 # both corners, clocks propagated; routed layouts bring their extracted parasitics. The limits hold at each
 # corner, and the fast corner's mean arrival is what a neighbour balanced for hold must match.
 set ::clock_tree_built 1
@@ -132,6 +138,7 @@ proc port_registers {} {
 }
 
 set failed 0
+set neighbours_met 0
 set lines {}
 foreach {mode clock} {FULL clk_a LOW clk_b} {
   foreach corner {ss ff} {
@@ -201,7 +208,24 @@ foreach {mode clock} {FULL clk_a LOW clk_b} {
       }
       lappend lines [format "%s %s %s %.1f ps, limit %s ps: %s" [expr {$ok ? "PASS" : "FAIL"}] $label $name $value $limit $detail]
     }
+
+    set reference [dict get $neighbour_means $scene]
+    set offset [expr {$mean - $reference}]
+    if {abs($offset) <= $neighbour_window} {
+      incr neighbours_met
+      set verdict PASS
+    } else {
+      set verdict MISS
+    }
+    lappend lines [format "%s %s neighbours: mean %.1f ps, %+.1f ps from release 1.3's %.1f ps, window %.1f ps" \
+      $verdict $label $mean $offset $reference $neighbour_window]
   }
+}
+
+if {$neighbours_met == 4} {
+  lappend lines "neighbours: all 4 means within [format %.1f $neighbour_window] ps of release 1.3's"
+} else {
+  lappend lines "neighbours: NOT MET, [expr {4 - $neighbours_met}] of 4 means outside [format %.1f $neighbour_window] ps of release 1.3's; the neighbours must take the means above"
 }
 
 set channel [open $env(FLOW_REPORT) w]
