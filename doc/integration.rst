@@ -192,23 +192,28 @@ APB                                 2.0 ns     2.0 ns     2.0 ns
 =================================== ========== ========== ==========
 
 LOW runs from ``clk_b`` in both grades, so its budgets are the same. The
-clock report of the routed block of release 1.3 (``clock_final.rpt``) gives
-the arrival at the 1,143 port registers, which the neighbors must match in
-both grades, since the tree does not depend on the period:
+clock report of the routed block (``clock_final.rpt``) gives the arrival at
+the port registers, which the neighbors must match in both grades, since the
+tree does not depend on the period. Release 1.4 keeps each mean within 5 ps
+of release 1.3's, to which the neighbors are balanced, and the report checks
+this:
 
-======= ====== ====================== =================== ================ ===========
-Mode    Corner Mean at port registers Spread about mean   Latest arrival   Skew
-======= ====== ====================== =================== ================ ===========
-FULL    SS     281.3 ps               17.0 ps             321.3 ps         53.4 ps
-FULL    FF     180.6 ps               9.6 ps              209.7 ps         37.1 ps
-LOW     SS     282.8 ps               17.0 ps             322.7 ps         53.4 ps
-LOW     FF     181.6 ps               9.6 ps              210.7 ps         37.1 ps
-======= ====== ====================== =================== ================ ===========
+======= ====== ================= ================= ================ ================ ============
+Mode    Corner Mean, release 1.4 Mean, release 1.3 Spread about     Latest arrival,  Skew,
+                                                   mean, 1.4        1.4              1.4
+======= ====== ================= ================= ================ ================ ============
+FULL    SS     280.4 ps          281.3 ps          22.1 ps          327.2 ps         57.9 ps
+FULL    FF     181.3 ps          180.6 ps          11.0 ps          210.8 ps         35.6 ps
+LOW     SS     280.8 ps          282.8 ps          22.2 ps          327.5 ps         57.9 ps
+LOW     FF     181.9 ps          181.6 ps          11.0 ps          211.3 ps         35.6 ps
+======= ====== ================= ================= ================ ================ ============
 
-The tree of release 1.3 is new. Its mean at the port registers is 9.9 ps
-later than release 1.2's at SS in FULL (271.4 ps) and 4.3 ps later at FF
-(176.3 ps), so a chip balanced to release 1.2 must move its neighbors'
-insertion delay by that much.
+A chip balanced to release 1.3 needs no change for release 1.4. Release 1.3's
+tree was new, and its mean at the port registers was 9.9 ps later than
+release 1.2's at SS in FULL (271.4 ps) and 4.3 ps later at FF (176.3 ps). The
+tree of release 1.4 would have arrived about 12 ps earlier than release
+1.3's at SS, so the tree step puts one buffer ahead of the root buffer, which
+delays every sink alike (runs/neighbours_01.rst).
 
 The skew counts the macros' clock pins with the registers. The packer's
 macros are clocked up to 33 ps before the registers' mean at SS, ahead of the
@@ -222,8 +227,14 @@ arrival lies within a few ps of that mean.
 Resets and rate switch
 ----------------------
 
-The power-on reset is ``rst_n`` and ``presetn`` low together. ``presetn`` is
-asserted and released synchronously to ``pclk``, as the APB3 reset is.
+The power-on reset is ``rst_n`` and ``presetn`` low together. The two are low
+together only in a power-on reset of the whole controller, with the backend
+and the FTL reset with it and no read in flight. A core reset and an APB
+reset that overlap while a map unit is arriving are a power-on reset all the
+same: the block forgets every read in flight, drops the rest of that map unit
+as foreign and sets ``STATUS.PROTOCOL``, and a later return of a forgotten read
+is dropped as foreign too. ``presetn`` is asserted and released synchronously
+to ``pclk``, as the APB3 reset is.
 ``rst_n`` alone resets the core and takes effect at the third rising edge of
 the core clock. The neighbors keep running through a core reset, and the
 backend returns every read request that it accepted, also across it.
@@ -244,6 +255,9 @@ Obligations of the neighbors
   command until that command has retired.
 * The backend returns each accepted read request exactly once, whole, with
   its beats contiguous, and also across a core reset.
+* ``rst_n`` and ``presetn`` are low together only in a power-on reset of the
+  whole controller, which also resets the backend and the FTL, with no read
+  in flight.
 * The backend abandons an unfinished program unit when it sees
   ``prog_first``.
 
@@ -312,8 +326,9 @@ commit of the release. From release 1.3 on, the change of a later fix must
 therefore be derived and applied in a checkout of that release, with the fix
 applied to ``rtl/`` only for ``make eco-change``, or be written by hand.
 ``eco/`` keeps the change that made release 1.2 from release 1.1's block as a
-record. Release 1.3 is a full layout from new RTL, so its tree no longer
-rebuilds release 1.1's block, and that change cannot be replayed from it.
+record. Releases 1.3 and 1.4 are full layouts from new RTL, so their tree no
+longer rebuilds release 1.1's block, and that change cannot be replayed from
+it. The stage now starts from release 1.4's block.
 
 The netlist change comes from the RTL, not from a reading of the netlist.
 ``make eco-change`` synthesizes ``rtl/``, evaluates the input cone of each
@@ -394,8 +409,8 @@ setup and hold margins and allow no cell to be added or moved. A spare's
 input is reached through a new VIA12 cut on its M1 pin, which the frozen check
 counts as an M1 change even where the M1 mask stays the same, so a change
 that uses spares keeps the layers from V5 up. Release 1.2
-was signed off in this way. The configurations of release 1.3 hold no such
-table, because the block of release 1.3 is a full layout.
+was signed off in this way. The configurations of releases 1.3 and 1.4 hold
+no such table, because their blocks are full layouts.
 
 Release 1.2 was made in this way (run ``eco_metal_02``). Its change moves
 one input of the AND2 that sets the protocol flag from the QN of
@@ -408,4 +423,6 @@ two changes that the design does not carry, in a scratch build of the routed
 layout of commit a13e442 (run ``eco_metal_01``). On release 1.3's block, of
 two such trial changes on spare cells, the stage refused the one that took a
 port path below the target and routed the other with no violation, no cell
-moved and M2 to M5 changed (run ``eco_metal_03``).
+moved and M2 to M5 changed (run ``eco_metal_03``). Those trial change files
+name cells and nets of release 1.3's netlist, so they do not apply to release
+1.4's block.

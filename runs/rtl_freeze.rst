@@ -62,3 +62,45 @@ packer, map update queue       ``count`` and ``released`` formed one up      ``m
                                and one down ahead of the handshake, which    ``u_packer.u_update.count[2]``,
                                only selects between them                     +9.2 ps, two full adders after the port
 ============================== ============================================ =======================================
+
+Change after the freeze: release 1.4
+------------------------------------
+
+Release 1.4 changes the function of the reorder buffer's port stage, for
+design review findings M1, M2, N1 and N2, and nothing else. Release 1.3 looked
+up each beat's slot as the beat arrived and took a map unit's outcome from the
+lookup at its last beat, with a read transferred in the same cycle counted as
+outstanding. A core reset or a read accepted inside a foreign map unit could
+therefore change its outcome, and a stale slot took a unit of either
+generation. The Heliotrope-SCE interface (Read return) gives the new rules.
+
+============================ =====================================================
+Register                     Function
+============================ =====================================================
+``unit_open``                a map unit's first beat has been accepted and its last
+                             not yet; kept across core resets
+``port_take``                the unit in the port stage is written into its slot;
+                             taken at the first beat, cleared by a core reset
+``port_frees``               the unit frees its slot at its last beat (its own or
+                             its stale return); taken at the first beat
+``read_generation[7:0]``     each slot's read generation, loaded at the read's
+                             transfer, cleared only by the power-on reset
+============================ =====================================================
+
+The first beat is classed from the outstanding and stale flags and the read
+generation as registered, so a read transferred at that edge does not count.
+The one same-edge term left takes out a slot whose own return ends in the port
+register at that edge. The return end now frees and completes a slot from the
+class registers alone, where release 1.3 formed it from the per-beat lookup
+of ``port_outstanding``, ``port_stale`` and the generation compare, which was
+one of the tightest FULL paths of release 1.1 (design review E1).
+
+Synthesis of the changed RTL gives 30,362 cells by sign-off's count
+(``synth_cells``), against 30,231 for release 1.3. The synthesis report gives
+19.5 um2 more area than the same synthesis of release 1.3's RTL (commit
+794a145) on this machine, 30,978.8 um2 against 30,959.4 um2 with the macros.
+On the routed block the worst FULL path at 1.3 GHz has +45.4 ps at SS in
+sign-off, where release 1.3 had +36.7 ps. The new class register
+``u_reorder.port_take`` ends the thirteenth of the flow's twenty worst FULL
+paths, at +58.1 ps, 13 ps above the worst (``final_timing.rpt`` of commit
+206f2cf's layout).
