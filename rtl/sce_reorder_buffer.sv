@@ -475,7 +475,8 @@ module sce_reorder_buffer
   logic release_taken;
   logic [3:0] release_wait;
 
-  assign head_return_end = rret_valid & rret_ready & rret_last & (rret_tag == {generation, 1'b0, head}) & outstanding[head] & ~stale[head];
+  // the head slot's own return ends: the unit's class was taken at its first beat
+  assign head_return_end = rret_valid & rret_ready & rret_last & unit_open & port_take & (port_slot == head);
   assign readout_clear = ~readout_active & ~|token_pi & ~|token_line & queue_empty;
   assign release_taken = (release_valid & release_ready & release_first) | ~release_ready | hold;
 
