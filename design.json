@@ -89,7 +89,8 @@
       "+test=rate +seed=8",
       "+test=cases +seed=9",
       "+test=order +seed=10 +low=1",
-      "+test=order +seed=11 +foreign=5"
+      "+test=order +seed=11 +foreign=5",
+      "+test=foreign +seed=12 +foreign=20 +resets=10 +head=1"
     ],
     "timescale": "1ns/1fs"
   },

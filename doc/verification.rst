@@ -14,16 +14,17 @@ only. Models of the FTL, the flash backend and an APB master surround the
 instance ``dut``, and every transfer is checked against a reference model
 written from the Heliotrope-SCE interface. The testbench reaches no signal
 inside the design, overrides no parameter, uses no DPI and writes no file.
-A run is selected by plusargs (``+test=NAME +seed=N``, with ``+low=1`` and
-``+foreign=P`` where a run uses them), and sign-off appends ``+period_ns`` for
-``clk_a``.
+A run is selected by plusargs (``+test=NAME +seed=N``, with ``+low=1``,
+``+foreign=P``, ``+resets=P`` and ``+head=1`` where a run uses them), and
+sign-off appends ``+period_ns`` for ``clk_a``.
 
 ============================== ==================================================
 File                           Content
 ============================== ==================================================
 ``tb/sce_tb_pkg.sv``           block contents, guard CRC, random numbers, backend
                                memory, descriptor and port field layouts
-``tb/sce_reference_model.sv``  reference model of the engine, one command at a time
+``tb/sce_reference_model.sv``  reference model of the engine, one command at a time,
+                               and of the reorder slots and the table of returns
 ``tb/heliotrope_sce_tb.sv``    clocks, resets, port models, checks and runs
 ============================== ==================================================
 
@@ -61,15 +62,29 @@ protection fields become the destination unit's contents when its map update
 is accepted, so a later read of the old destination sees them.
 
 With ``+foreign=P`` the backend also sends map units that the engine did not
-request. At P percent of its choices it sends a whole unit of the other
-generation, tagged with the slot of a live read, ahead of that read's own
-return. When a read's own return has arrived, the slot is marked with
-probability P, and the next read that takes the slot gets such a unit ahead
-of its own return. The unit holds the blocks of the read's map unit with other
-data and correct protection fields, so only the program data show it if it is
-written. The rate draws from a random stream of its own. The backend drops
-the units that it has not begun at a core reset, because they would then carry
-the current generation.
+request. At P percent of its choices of a read's return it sends a whole
+foreign unit instead: one of the other generation for the read's live slot,
+one for a free slot (the slot that the next read takes, or else another free
+slot), or, while a slot is stale, one for that slot. A unit for a free slot
+carries the other generation than the one in force, and a unit for a stale
+slot the other generation than the slot's read, so a read taken before the
+unit's first beat leaves it foreign. A unit for a free slot starts only while
+the core is out of reset, because a read taken after a reset would carry its
+generation. When a read's own return has arrived, the slot is marked with
+probability P, and the next read that takes the slot gets a unit of the other
+generation ahead of its own return. A unit holds the blocks of a requested map
+unit with other data and correct protection fields, so only the program data
+show it if it is written. With ``+resets=P`` a core reset of 1 to 4 cycles
+falls at a random beat of P percent of the map units, or right after the last
+beat. Both rates draw from a random stream of their own. The backend drops the
+units that it has not begun at a core reset.
+
+The directed cases of foreign units place a unit's first beat on a chosen
+core clock edge and can hold ``rreq_ready`` low except at one chosen edge, so
+that a read transfers at a chosen edge against the unit's first beat. A read
+can be taken on a slot only while the slot is free, so the placed reads go
+with units for a free slot. Core resets are placed by the beats of the unit
+that the port has taken when ``rst_n`` falls.
 
 The FTL model sends descriptor beats with random gaps and takes map updates
 with random gaps in ``mupd_ready``. A command whose sources include an earlier
@@ -88,19 +103,24 @@ holds the result of every earlier command, and that image is taken again from
 the backend memory at each core reset, when the commands in flight are
 abandoned.
 
-The testbench keeps an outstanding and a stale flag for each slot, as the
-Heliotrope-SCE interface defines them (Read return, Resets). A request that
-is taken sets the slot's outstanding flag. A core reset makes every
-outstanding slot stale, and a power-on reset clears both flags. On the last
-beat of each return the testbench finds the return's row in the interface's
-table of returns. A return written into its slot clears the outstanding flag,
-a return dropped as stale clears both flags, and the two other rows leave them
-as they were. Every dropped return adds one to the expected ``DROPPED``, and
-the first and last rows set the expected ``STATUS.PROTOCOL``. A core reset
-clears both expectations, as it clears the registers. A read's own return
-must fall in the written row, or in the stale row once a core reset has come
-between, and a unit that no read requested must never fall in the written row,
-or the run fails.
+The reference model also keeps, for each slot, an outstanding flag, a stale
+flag and the generation of its read, as the Heliotrope-SCE interface defines
+them (Read return, Resets). A request that is taken sets the slot's
+outstanding flag and its read's generation. A core reset makes every
+outstanding slot stale, and a power-on reset clears the flags and the read
+generations. The testbench takes the transfers of a core clock edge in a fixed
+order, so a map unit's first beat is classed before a read taken at the same
+edge counts, and after a return whose last beat was taken at an earlier edge
+has freed its slot. At the first beat the model finds the unit's row in the
+interface's table of returns, and the unit keeps that row to its last beat.
+There a slot's own return and a stale return free their slot and a foreign
+unit frees nothing. A slot's own return that a core reset has reached since
+its first beat is dropped. Every dropped unit adds one to the expected
+``DROPPED``, and the two foreign rows set the expected ``STATUS.PROTOCOL``. A
+core reset clears both expectations at the edge at which the testbench starts
+it, as it clears the registers. A read's own return must fall in the own row,
+or in the stale row when a core reset came before its first beat, and a
+foreign unit must fall in a foreign row, or the run fails.
 
 Checks on every run
 ~~~~~~~~~~~~~~~~~~~
@@ -124,9 +144,12 @@ read requests                   unit, mask and ``OLD`` as predicted, reserved bi
                                 slot ``n mod 8`` since the core reset, ``GEN`` 0 after
                                 the power-on reset and toggled by each core reset, no
                                 request on a slot whose earlier read is outstanding
-read returns                    each return in the row of the table of returns that
-                                the backend model sent it for, as described under
-                                Models
+read returns                    each map unit in the row of the table of returns that
+                                the backend model sent it for, classed at its first
+                                beat as described under Models; a foreign unit
+                                writes no beat (program data), frees no slot (no
+                                request on a slot whose read is outstanding) and
+                                completes no read
 old-destination reads           raised only after every map update of every earlier
                                 command has been accepted
 program units                   every beat as predicted, ``prog_first`` on beat 0 and
@@ -148,69 +171,90 @@ progress                        a run fails when no transfer happens for 6,000 c
 Runs
 ~~~~
 
-==================================== ==============================================================
-Run                                  Content
-==================================== ==============================================================
-``+test=workload``                   four single-unit copies one at a time (release latency), then
-                                     six aligned commands of four 32-block ranges with returns in
-                                     order and no back-pressure; the throughput is counted over a
-                                     window of 8,192 cycles that starts 512 cycles after the first
-                                     program beat
-``+test=order +seed=2``              random aligned and unaligned commands with returns in reverse
-                                     order, then in random order, with back-pressure on every port
-``+test=unaligned +seed=3``          unaligned sources and destinations, destinations inside one
-                                     map unit, back-to-back commands that share destination units,
-                                     two ranges in one source unit, sources that overlap their
-                                     destination, copies of earlier destinations, and chained
-                                     random commands
-``+test=largest +seed=4``            128 one-block ranges in consecutive LBAs, and 128 short ranges
-                                     spread over many units
-``+test=errors +seed=5``             read errors on source and old-destination units, guard,
-                                     application tag and reference tag errors, the 0xFFFF escape,
-                                     ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
-                                     and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
-                                     a return of no request, and map units of another tag while a
-                                     read holds the slot: of the other generation ahead of the head
-                                     slot's own return, ahead of the own return of a slot behind
-                                     the head and right after it (when the slot has no read
-                                     outstanding), for a slot that a ninth read has taken again,
-                                     and with slot number 8 or above; each is dropped, counted in
-                                     ``DROPPED`` and sets ``STATUS.PROTOCOL``, and the command's
-                                     data leave whole and in order
-``+test=reset +seed=6``              ``rst_n`` alone with every slot outstanding, a return on the
-                                     port and a header held through the reset; a header in the
-                                     first cycle after the reset; two core resets before the old
-                                     returns arrive; a core reset in mid-descriptor and in
-                                     mid-program-unit; a core reset with a return on the port after
-                                     0, 1, 2, 3, 64, 126, 127, 128 and 129 of its beats and right
-                                     after its last beat, and two or three core resets across one
-                                     return (after beats 40 and 128; 1, 64 and 127; 20, 90 and 129;
-                                     3, 70 and the last), each followed by a copy and a register
-                                     check with ``STATUS.PROTOCOL`` clear
-``+test=apb_reset +seed=7``          ``presetn`` alone while a core register read waits for the
-                                     core, accesses from the first ``pclk`` cycle after it, and a
-                                     second ``presetn`` in mid-traffic
-``+test=rate +seed=8``               FULL to LOW and back with traffic paused and traffic in LOW,
-                                     a refused switch, fourteen switches racing the first beat of a
-                                     descriptor, a switch in the first ``pclk`` cycle after
-                                     ``presetn``, and LOW kept through each reset alone
-``+test=cases +seed=9``              the counterexamples of the protocol models in tests/cases:
-                                     release while the next return's protection beats arrive
-                                     (gaps of 0 to 10 cycles), a core reset in each of the four
-                                     cycles after a read request (held 1, 2 and 10 cycles, with
-                                     and without a second reset), and two core resets before the
-                                     held returns (0, 1 and 100 cycles later, and a third reset
-                                     across one return)
-``+test=order +seed=10 +low=1``      the run ``+test=order`` in LOW, after a switch with the
-                                     ports idle
-``+test=order +seed=11 +foreign=5``  the run ``+test=order`` with units of the other generation at
-                                     a rate of 5%; the run fails unless both kinds of unit are sent
-==================================== ==============================================================
+========================================================== ==============================================================
+Run                                                        Content
+========================================================== ==============================================================
+``+test=workload``                                         four single-unit copies one at a time (release latency), then
+                                                           six aligned commands of four 32-block ranges with returns in
+                                                           order and no back-pressure; the throughput is counted over a
+                                                           window of 8,192 cycles that starts 512 cycles after the first
+                                                           program beat
+``+test=order +seed=2``                                    random aligned and unaligned commands with returns in reverse
+                                                           order, then in random order, with back-pressure on every port
+``+test=unaligned +seed=3``                                unaligned sources and destinations, destinations inside one
+                                                           map unit, back-to-back commands that share destination units,
+                                                           two ranges in one source unit, sources that overlap their
+                                                           destination, copies of earlier destinations, and chained
+                                                           random commands
+``+test=largest +seed=4``                                  128 one-block ranges in consecutive LBAs, and 128 short ranges
+                                                           spread over many units
+``+test=errors +seed=5``                                   read errors on source and old-destination units, guard,
+                                                           application tag and reference tag errors, the 0xFFFF escape,
+                                                           ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
+                                                           and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
+                                                           a return of no request, and map units of another tag while a
+                                                           read holds the slot: of the other generation ahead of the head
+                                                           slot's own return, ahead of the own return of a slot behind
+                                                           the head and right after it (when the slot has no read
+                                                           outstanding), for a slot that a ninth read has taken again,
+                                                           and with slot number 8 or above; each is dropped, counted in
+                                                           ``DROPPED`` and sets ``STATUS.PROTOCOL``, and the command's
+                                                           data leave whole and in order
+``+test=reset +seed=6``                                    ``rst_n`` alone with every slot outstanding, a return on the
+                                                           port and a header held through the reset; a header in the
+                                                           first cycle after the reset; two core resets before the old
+                                                           returns arrive; a core reset in mid-descriptor and in
+                                                           mid-program-unit; a core reset with a return on the port after
+                                                           0, 1, 2, 3, 64, 126, 127, 128 and 129 of its beats and right
+                                                           after its last beat, and two or three core resets across one
+                                                           return (after beats 40 and 128; 1, 64 and 127; 20, 90 and 129;
+                                                           3, 70 and the last), each followed by a copy and a register
+                                                           check with ``STATUS.PROTOCOL`` clear
+``+test=apb_reset +seed=7``                                ``presetn`` alone while a core register read waits for the
+                                                           core, accesses from the first ``pclk`` cycle after it, and a
+                                                           second ``presetn`` in mid-traffic
+``+test=rate +seed=8``                                     FULL to LOW and back with traffic paused and traffic in LOW,
+                                                           a refused switch, fourteen switches racing the first beat of a
+                                                           descriptor, a switch in the first ``pclk`` cycle after
+                                                           ``presetn``, and LOW kept through each reset alone
+``+test=cases +seed=9``                                    the counterexamples of the protocol models in tests/cases:
+                                                           release while the next return's protection beats arrive
+                                                           (gaps of 0 to 10 cycles), a core reset in each of the four
+                                                           cycles after a read request (held 1, 2 and 10 cycles, with
+                                                           and without a second reset), and two core resets before the
+                                                           held returns (0, 1 and 100 cycles later, and a third reset
+                                                           across one return)
+``+test=order +seed=10 +low=1``                            the run ``+test=order`` in LOW, after a switch with the
+                                                           ports idle
+``+test=order +seed=11 +foreign=5``                        the run ``+test=order`` with foreign units at a rate of 5%
+                                                           (the other generation ahead of a live read's own return or
+                                                           after a slot's own return, and units for a free slot); the run
+                                                           fails unless each kind is sent
+``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``  the foreign map units of tests/cases: a unit for a live slot,
+                                                           for a free slot whose data wait for release and for a slot
+                                                           stale after one and after two core resets, each without a
+                                                           reset and with core resets at beats 0, 64, 127 and 128 of the
+                                                           unit, right after it, before its first beat, and twice (0 and
+                                                           64, 64 and 127, 64 and 128, 3 and the last); a unit with the
+                                                           tag of a return whose last beat was taken at the edge before;
+                                                           a unit for a free slot whose read transfers one edge before
+                                                           its first beat, at that edge, one edge after, at beat 64, at
+                                                           the last beat's edge and one edge after it, three of them with
+                                                           core resets after the read; the same reads on the free head
+                                                           slot, and N2 with slot 2 as the head; design review N1 and
+                                                           N2; then 24
+                                                           random commands, two at a time, with foreign units at 20% and
+                                                           core resets in 10% of the map units; the run fails unless each
+                                                           kind is sent
+========================================================== ==============================================================
 
 In the reset run the testbench also checks that the last beat of the return
 fell where the resets were placed: after the last reset ends, at the second or
 the first core clock edge after ``rst_n`` falls (beats 128 and 129, both taken
-before the synchronized reset starts), or before ``rst_n`` falls.
+before the synchronized reset starts), or before ``rst_n`` falls. The foreign
+run checks in the same way that each unit's first beat, each placed read and
+the unit's last beat fell where the case placed them, and prints one line for
+each directed case (``case passed`` or ``case failed`` with its error count).
 
 The workload run prints ``FIGURE beats_per_kcycle``, the lesser of the beats
 taken at ``rret_`` and sent at ``prog_`` in the window, protection beats
@@ -235,14 +279,19 @@ Not checked
 * A command whose later source range reads a destination unit of an earlier
   program unit of the same command is not run, because the outcome depends on
   when that unit's map update is accepted.
-* A unit of the other generation is never on the port at a core reset. After
-  the reset its tag carries the current generation, so the engine may take it
-  for a new read of its slot, and the testbench has no prediction for its
-  data.
-* The foreign map units that a core reset or a new read on their slot
-  interrupts (design review M1 and M2, counterexamples 4 and 5 of the message
-  model) are not run. The interface states what the engine does with them,
-  and the bench does not check it.
+* A beat of a foreign unit written into a slot whose own return has not
+  arrived yet would be overwritten by that return, and cannot be seen at the
+  ports. Written beats show only where the slot holds data that wait for
+  release, as in the cases of a free slot waiting for release.
+* Where a core reset acts in the cycle after a unit's last beat or later, it
+  clears ``DROPPED`` and ``STATUS``, so a check of them there cannot fail
+  (design review N7). Those cases check the slot's later use instead: a new
+  command that must not take the slot before its old return, and that
+  completes as predicted.
+* A random foreign unit for a free slot never waits on the port through a
+  core reset, because a read taken after the reset would carry its
+  generation and make it the slot's own return. The directed cases hold a
+  unit's first beat through a reset only where no read can take its tag.
 * ``PROTOCOL`` and ``DROPPED`` are read only when the engine is idle, so the
   edge at which they change is not checked.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
@@ -252,17 +301,25 @@ Not checked
 Results
 ~~~~~~~
 
-Sign-off's bench check runs the eleven runs in Verilator (``--binary
---timing``, ``+period_ns=0.833334``). On commit c19488f every run passes, and
-the workload run gives 997 beats per 1,000 cycles. The eleven runs take 4.2 s
-of simulation together, against 3.6 s for the ten runs of commit b42bbcf. On
-the same commit sign-off's coverage check gives 99.7% of lines (1,056 of
-1,059) and 99.5% of branches (430 of 432), and its mutants check catches 27 of
-30 drawn mutants and 20 of 20 in control logic.
+Sign-off's bench check runs the twelve runs in Verilator (``--binary
+--timing``, ``+period_ns=0.833334``). The figures below come from sign-off's
+design, bench, coverage and mutants checks (``--only``) on commit 14b3b24 with
+the testbench of release 1.4 in the working tree, run folder
+``build/signoff/tb14_1200``. Every run passes, and the workload run gives 997
+beats per 1,000 cycles. The twelve runs take 4.6 s of simulation together
+(sign-off's ``rtl_simulation_s``, which moves with the load of the machine),
+of which the foreign run takes 1.0 s of processor time. The coverage check gives 99.7% of lines (1,078 of 1,081) and
+99.6% of branches (453 of 455), and the mutants check catches 27 of 30 drawn
+mutants and 20 of 20 in control logic. None of the 50 drawn mutants lies in
+the class logic of the reorder buffer's port stage, which the planted faults
+of release 1.4 cover instead.
 
-Sign-off's bench check of the 1.3 GHz grade runs the same eleven runs with
-``+period_ns=0.769231``. On commit 83ded3f both grades pass every run, and the
-workload run gives 997 beats per 1,000 cycles in both.
+Sign-off's bench check of the 1.3 GHz grade runs the same twelve runs with
+``+period_ns=0.769231``. In run folder ``build/signoff/tb14_1300``, on the
+same tree, every run passes, the workload run gives 997 beats per 1,000
+cycles, the runs take 4.2 s of simulation, coverage is 99.7% of lines and
+99.6% of branches, and the mutants check catches 27 of 30 and 20 of 20 in
+control logic.
 
 Three mutants survive, and no test at the ports can see them:
 
@@ -291,33 +348,38 @@ is a falling edge of both. A rising edge of one clock never meets a falling
 edge of the other. ``pclk`` first meets an edge of ``clk_a`` at 120,192.5 ns,
 after the watchdog.
 
-Four runs of the 1.3 GHz grade pass the common rising edge at 30,048.125 ns,
-and every one of them passes. No run reaches the common falling edge. The
-simulator wakes the process of the port models once for the two rising
-edges, so the models count one edge of their clock there, as the design
-sees one.
+Five runs of the 1.3 GHz grade pass the common rising edge at 30,048.125 ns,
+and every one of them passes. The foreign run also passes the common falling
+edge at 60,096.25 ns, and ends before the third common edge at
+90,144.375 ns. The simulator wakes the process of the port models once for
+the two rising edges, so the models count one edge of their clock there, as
+the design sees one.
 
-==================================== ============ ============ ================= =======
-Run                                  End, 1.2 GHz End, 1.3 GHz Common rising     Result
-                                                               edge, 1.3 GHz
-==================================== ============ ============ ================= =======
-``+test=workload``                   13,123.1 ns  12,168.1 ns  not reached       pass
-``+test=order +seed=2``              18,083.1 ns  17,988.1 ns  not reached       pass
-``+test=unaligned +seed=3``          28,808.1 ns  27,033.1 ns  not reached       pass
-``+test=largest +seed=4``            34,083.1 ns  30,933.1 ns  passed in FULL    pass
-``+test=errors +seed=5``             17,153.1 ns  16,833.1 ns  not reached       pass
-``+test=reset +seed=6``              30,628.1 ns  29,853.1 ns  not reached       pass
-``+test=apb_reset +seed=7``          23,568.1 ns  23,788.1 ns  not reached       pass
-``+test=rate +seed=8``               53,698.1 ns  53,523.1 ns  passed in LOW     pass
-``+test=cases +seed=9``              56,028.1 ns  52,148.1 ns  passed in FULL    pass
-``+test=order +seed=10 +low=1``      40,188.1 ns  41,048.1 ns  passed in LOW     pass
-``+test=order +seed=11 +foreign=5``  30,068.1 ns  23,873.1 ns  not reached       pass
-==================================== ============ ============ ================= =======
+========================================================== ============ ============ ================= =======
+Run                                                        End, 1.2 GHz End, 1.3 GHz Common rising     Result
+                                                                                     edge, 1.3 GHz
+========================================================== ============ ============ ================= =======
+``+test=workload``                                         13,123.1 ns  12,168.1 ns  not reached       pass
+``+test=order +seed=2``                                    18,083.1 ns  17,988.1 ns  not reached       pass
+``+test=unaligned +seed=3``                                28,808.1 ns  27,033.1 ns  not reached       pass
+``+test=largest +seed=4``                                  34,083.1 ns  30,933.1 ns  passed in FULL    pass
+``+test=errors +seed=5``                                   17,153.1 ns  16,833.1 ns  not reached       pass
+``+test=reset +seed=6``                                    30,628.1 ns  29,853.1 ns  not reached       pass
+``+test=apb_reset +seed=7``                                23,568.1 ns  23,788.1 ns  not reached       pass
+``+test=rate +seed=8``                                     53,698.1 ns  53,523.1 ns  passed in LOW     pass
+``+test=cases +seed=9``                                    56,028.1 ns  52,148.1 ns  passed in FULL    pass
+``+test=order +seed=10 +low=1``                            40,188.1 ns  41,048.1 ns  passed in LOW     pass
+``+test=order +seed=11 +foreign=5``                        26,438.1 ns  25,803.1 ns  not reached       pass
+``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``  94,203.1 ns  89,033.1 ns  passed in FULL    pass
+========================================================== ============ ============ ================= =======
 
-The end times and results come from sign-off's bench check of each grade
-(``--only bench``) on commit 83ded3f. ``make coincident-edge`` builds the
-testbench with a probe bound into it and runs the eleven runs of the 1.3 GHz
-grade. It fails unless every run passes, and every run that reaches
+The end times at 1.3 GHz and the results come from ``make coincident-edge``
+on commit 14b3b24 with the testbench of release 1.4 in the working tree. The
+end times at 1.2 GHz come from the same testbench and probe run at
+0.833334 ns, and every run ends as it did on commit 83ded3f but for the two
+foreign runs, whose foreign units changed. ``make coincident-edge`` builds
+the testbench with a probe bound into it and runs the twelve runs of the
+1.3 GHz grade. It fails unless every run passes, and every run that reaches
 30,048.125 ns meets the common rising edge at that time and counts exactly
 one edge of its model clock there. It was seen to fail on a copy of the
 testbench whose models take ``clk_a`` and ``clk_b`` in two processes. The
@@ -326,6 +388,21 @@ an assertion inside the design, ``+test=order +seed=10 +low=1`` fails with 46
 errors from that time on, and ``+test=largest +seed=4`` passes its own checks
 and is failed by the probe alone.
 
+Release-bound assertion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reads on the free head slot during a foreign map unit first stopped on
+the release-bound assertion inside the reorder buffer, 8 cycles after the
+last beat of the unit whose read came at the first beat's edge (commit
+14b3b24). The assertion still took the head slot's return end from the tag
+and the slot's flags at the last beat, so it expected a release for a unit
+that, by the interface, completes no read. It fired for the reads at the
+first beat's edge, one edge after it and at beat 64, and for N2 on the head
+slot, and a copy of the RTL without the assertion passed every case. The
+assertion now takes the return end from the class taken at the first beat,
+and the cases are in the foreign run. The netlist is unchanged, since the
+assertion's counter has no other load.
+
 Other checks
 ------------
 
@@ -333,12 +410,16 @@ Other checks
 Check                       Content
 =========================== ======================================================
 clock-root bench            the control unit alone at 1 fs resolution, with
-(``make clock-root``)       ``clk_a`` at 0.833334 ns and at 0.769231 ns: 50 rate
-                            switches with swept clock phases, a refused switch,
-                            each reset alone; prints the worst switch time in
-                            ``clk_b`` cycles and the narrowest root pulse of each
-                            period over seeds 1 to 8, and fails beyond 10 cycles
-                            or below half the generated ``clk_a`` period
+(``make clock-root``)       ``clk_a`` at 0.833334 ns and at 0.769231 ns, from a
+                            random two-state start: the power-on reset once every
+                            reset synchronizer has released, 52 rate switches, 48
+                            of them with swept clock phases, a refused switch,
+                            each reset alone; fails unless the power-on reset
+                            acted on the clock selection flop, prints the worst
+                            switch time in ``clk_b`` cycles and the narrowest
+                            root pulse of each period over seeds 1 to 40, and
+                            fails beyond 10 cycles or below half the generated
+                            ``clk_a`` period
 common clock edges          the 1.3 GHz runs of the testbench with a probe, as
 (``make coincident-edge``)  described under Common clock edges
 four-state simulation       every flop starts unknown; power-on reset, a core
@@ -352,34 +433,58 @@ release models              ``make model``, outside CI
 (``make model``)
 =========================== ======================================================
 
-The clock-root bench gives the figures below. The pulse limit is half the
-generated ``clk_a`` period, which is no shorter than half the grade's period
-(416.667 ps and 384.615 ps).
+The clock-root bench gives the figures below over seeds 1 to 40, the set that
+``make clock-root`` runs, and over seeds 1 to 1000, which ``SEEDS`` in the
+environment selects. The pulse limit is half the generated ``clk_a`` period,
+which is no shorter than half the grade's period (416.667 ps and 384.615 ps).
 
-=========== ============== ============ =============== ===========
-Period      Seeds          Worst switch Narrowest pulse Pulse limit
-=========== ============== ============ =============== ===========
-0.833334 ns 1 to 8         8.834 cycles 416.667 ps      416.667 ps
-0.769231 ns 1 to 8         8.789 cycles 384.616 ps      384.616 ps
-0.833334 ns 1 to 40 but 29 8.972 cycles 416.667 ps      416.667 ps
-0.769231 ns 1 to 40 but 29 8.811 cycles 384.616 ps      384.616 ps
-=========== ============== ============ =============== ===========
+=========== ========== ============ =============== ===========
+Period      Seeds      Worst switch Narrowest pulse Pulse limit
+=========== ========== ============ =============== ===========
+0.833334 ns 1 to 40    8.972 cycles 416.667 ps      416.667 ps
+0.769231 ns 1 to 40    8.811 cycles 384.616 ps      384.616 ps
+0.833334 ns 1 to 1000  8.992 cycles 416.667 ps      416.667 ps
+0.769231 ns 1 to 1000  8.841 cycles 384.616 ps      384.616 ps
+=========== ========== ============ =============== ===========
 
-Seed 29 fails at both periods, as it does on the bench of commit 83ded3f,
-because no root edge comes during the power-on reset. Its random start sets
-the selection flop to LOW and the output of the flop's power-on reset
-synchronizer already to 1. The simulator then sees no rising edge of that
-reset and never resets the flop, and with LOW selected during the power-on
-reset neither root gate opens. A flop's asynchronous reset acts on its level
-in silicon, so this is a fault of the two-state random start, and the bench
-has no answer to it yet.
+The simulator resets a flop on an edge of its asynchronous reset, or on a
+clock edge while that reset is high, but not on the level alone, whereas in
+silicon the level acts. A random start can therefore hold the output of a reset
+synchronizer high with no edge to come. The bench first runs the clocks with
+``rst_n`` and ``presetn`` high for two ``pclk`` cycles and until every reset
+synchronizer of the control unit has released, and fails if they have not
+released within 40 more cycles. It then applies the power-on reset, which gives
+every asynchronous reset of the unit a rising edge. Before anything is judged,
+the bench requires that the clock selection flop took its reset, which a
+process with the flop's own event control records, and that the flop reads
+FULL. A run in which the reset did not act fails without figures, and the
+script also fails every run whose log lacks that record.
+
+Seed 29 passes at both periods, with a worst switch of 8.818 cycles at
+0.833334 ns and 8.498 cycles at 0.769231 ns. Its random start sets the
+selection flop to LOW, the output of the flop's power-on reset synchronizer to
+1 and both stages of the ``clk_a`` gate's synchronizer to 0. The bench of
+commit 0dadf1a applied the power-on reset from time zero. With LOW selected
+the ``clk_a`` gate stayed closed, the ``clk_b`` gate was held closed by its
+own power-on reset synchronizer, and no root edge came during the reset, so
+the flop was never reset and the seed failed at both periods. Seeds 1, 20, 21,
+26, 31 and 33 start with the same values of the selection flop and its reset
+synchronizer, and on that bench a root edge from the random start reset the
+flop. Every seed of 1 to 40 gives the same figures on both benches.
 
 Each of these was seen to fail on a bad input: the clock-root bench on a copy
 without the closed-side condition (pulses down to 4 ps) and, with the period
 as a parameter, on a copy whose ``clk_a`` high phase is 1 fs short (pulses of
 416,666 fs and 384,615 fs at the two periods), the four-state simulation on a
 copy without the reset of ``prog_valid``, and the shift simulation on a
-netlist with two flops' shift inputs swapped.
+netlist with two flops' shift inputs swapped. The reset checks of the
+clock-root bench were seen to fail on copies of it run over seeds 1 to 40 at
+both periods. A copy that skips the power-on reset fails every run because the
+selection flop was not reset, and a copy that applies the power-on reset from
+time zero fails on the same check at seed 29 alone. A copy whose ``rst_n``
+starts low fails every run because the synchronizers never release, and a copy
+that does not print its record of the reset is failed by the script on every
+run.
 
 Planted faults
 --------------
@@ -393,11 +498,15 @@ changed. The findings R2, R10 and S6 concern layout and timing, and S4 is a
 rule that the FTL keeps, so they have no fault. Three more faults carry no
 finding. They give wrong outcomes for rows of the table of returns in the
 Heliotrope-SCE interface (Read return) and for a return that ends as a core
-reset starts (Resets).
+reset starts (Resets). Four faults of release 1.4 put back release 1.3's
+class taken at the last beat and the failing cases of design review N1 and
+N2. Release 1.4's reorder buffer has no lookup at each beat, so the five
+earlier patches of that file (both of R8, P1 and both of E4) were written
+anew for it, each with the behaviour that its first lines name.
 
-=================================== ======= ===================================== =============================
+=================================== ======= ===================================== ==========================================================
 Fault                               Finding Behaviour planted                     Run that fails
-=================================== ======= ===================================== =============================
+=================================== ======= ===================================== ==========================================================
 ``r1_old_read_no_wait``             R1      an old-contents read does not wait    ``+test=unaligned +seed=3``
                                             for earlier map updates
 ``r1_no_old_read``                  R1      no old-contents read of a partly      ``+test=unaligned +seed=3``
@@ -431,36 +540,66 @@ Fault                               Finding Behaviour planted                   
 ``slot_lost_at_reset_start``        E4      a return whose last beat is in the    ``+test=reset +seed=6``
                                             port register as a core reset starts
                                             leaves its slot outstanding
-=================================== ======= ===================================== =============================
+``release_13_last_beat``            N1, N2  release 1.3's reorder buffer, which   ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                            looks a map unit up at each beat and
+                                            takes its outcome from the slot at
+                                            the last beat
+``foreign_unit_frees_slot``         N1      the last beat of a foreign unit frees ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                            its slot
+``stale_either_generation``         N1      a stale slot takes a unit of either   ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                            generation as its old return
+``issue_counts_at_first_beat``      N2      a read transferred on ``rreq_`` at    ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                            the edge of a unit's first beat
+                                            counts as outstanding in its class
+=================================== ======= ===================================== ==========================================================
 
 The outstanding and stale flags of S1 already keep every old return out of a
 reused slot, so the generation compare of the reorder buffer shows at the
 ports only for a return of the other generation while the slot's own read is
 outstanding. The errors run sends such a return for that reason.
 
-Sign-off's faults check (``--only faults``, on commit c19488f) caught all
-fifteen faults, and the clean copy passed every run. Four of the failing runs
-end on an assertion inside the design, after the bench's own errors. The
-three faults of the table of returns fail on a register check:
+Sign-off's faults check (``--only faults``) caught all nineteen faults in
+both grades, on commit 14b3b24 with the testbench of release 1.4 in the
+working tree (run folders ``build/signoff/tb14_faults_1200`` and
+``build/signoff/tb14_faults_1300``), and the clean copy passed every run. Four
+of the runs named in the table end on an assertion inside the design, after
+the bench's own errors. The three faults of the table of returns fail on a register
+check:
 
 ============================== ======================================================
 Fault                          Failing checks
 ============================== ======================================================
 ``protocol_outstanding_only``  ``STATUS`` reads 0x1 where 0x9 is expected after the
-                               unit ahead of the head slot's own return, the unit
-                               ahead of a slot behind the head and the unit for a
-                               slot taken again (3 errors in ``+test=errors
-                               +seed=5``); ``+test=order +seed=11 +foreign=5``
-                               fails as well
+                               unit of the other generation ahead of the head
+                               slot's own return, the unit ahead of a slot behind
+                               the head and the unit for a slot taken again (4
+                               errors in ``+test=errors +seed=5``), and after the
+                               foreign units for a live or stale slot in the
+                               foreign run (30 errors)
 ``protocol_on_stale_slot``     ``STATUS`` reads 0xD where 0x5 is expected after the
                                core reset with every slot outstanding (18 errors in
-                               ``+test=reset +seed=6``); the errors, cases and
-                               ``+foreign=5`` runs fail as well
+                               ``+test=reset +seed=6``); the errors, cases, foreign
+                               and ``+foreign=5`` runs fail as well
 ``slot_lost_at_reset_start``   ``STATUS`` reads 0x0 where 0x1 is expected after the
                                core reset placed on beat 128 of a return, and the
                                watchdog then ends ``+test=reset +seed=6``; no
                                other run fails
 ============================== ======================================================
+
+The four faults of release 1.4 fail only the foreign run, except
+``foreign_unit_frees_slot``, which fails the errors run and
+``+test=order +seed=11 +foreign=5`` as well. In the foreign run of the
+1.2 GHz grade, ``release_13_last_beat`` fails 39 of the 56 directed cases:
+every case of a stale slot, the live slot with a core reset before the unit's
+last beat or before its first, the reads at the first beat's edge, one edge
+after it, at beat 64 and at the last beat's edge (with and without later core
+resets), and N1 and N2.
+``stale_either_generation`` fails 24 (the stale slots, the live slot whose
+unit waits through a reset, and N1), and ``issue_counts_at_first_beat`` fails
+3 (the read at the first beat's edge, with and without a later reset, and
+N2). ``foreign_unit_frees_slot`` ends the run at its first case: the unit frees
+the live slot, the slot's own return that follows is dropped, and the command
+never completes.
 
 The last fault shows only at the reset placed on beat 128, whose last beat is
 taken at the second core clock edge after ``rst_n`` falls. The bench of

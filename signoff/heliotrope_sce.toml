@@ -152,3 +152,20 @@ fails = "bench:run/test=reset,seed=6"
 [[fault]]
 patch = "tests/faults/slot_lost_at_reset_start.patch"
 fails = "bench:run/test=reset,seed=6"
+
+# foreign map units classed at their first beat
+[[fault]]
+patch = "tests/faults/release_13_last_beat.patch"
+fails = "bench:run/test=foreign,seed=12,foreign=20,resets=10,head=1"
+
+[[fault]]
+patch = "tests/faults/foreign_unit_frees_slot.patch"
+fails = "bench:run/test=foreign,seed=12,foreign=20,resets=10,head=1"
+
+[[fault]]
+patch = "tests/faults/stale_either_generation.patch"
+fails = "bench:run/test=foreign,seed=12,foreign=20,resets=10,head=1"
+
+[[fault]]
+patch = "tests/faults/issue_counts_at_first_beat.patch"
+fails = "bench:run/test=foreign,seed=12,foreign=20,resets=10,head=1"

@@ -107,6 +107,7 @@ module heliotrope_sce_tb;
   string test_name;
   int seed;
   int start_low;
+  bit head_cases = 0;
   tb_random rng;
   int errors = 0;
   longint cycle = 0;
@@ -124,6 +125,9 @@ module heliotrope_sce_tb;
   int return_spacing = 0;
   bit expect_rret_ready = 0;
   bit hold_program = 0;
+
+  // the one edge at which rreq_ready is high while this is set
+  longint rreq_open_cycle = -1;
 
   // models run on clk_a in FULL and on clk_b in LOW
   bit model_low = 0;
@@ -187,6 +191,12 @@ module heliotrope_sce_tb;
     bit stale;
     bit bogus;
     bit foreign_after;
+    return_row_t row;
+    bit stale_at_first;
+    int first_resets;
+    longint request_cycle;
+    longint first_cycle;
+    read_return follow;
   endclass
 
   class received_unit;
@@ -197,6 +207,11 @@ module heliotrope_sce_tb;
   read_return pending[$];
   read_return current_return;
   read_return last_finished;
+  read_return last_request;
+
+  // a map unit whose first beat goes on the port for a chosen edge
+  read_return placed_unit;
+  longint placed_cycle = 0;
   int current_beat = 0;
   int return_wait = 0;
   longint last_request_cycle = 0;
@@ -209,9 +224,8 @@ module heliotrope_sce_tb;
   int completed_count = 0;
   int program_mismatches = 0;
 
-  // reorder slots as the interface defines them; the class of every return is decided from these
-  bit slot_outstanding [16];
-  bit slot_stale [16];
+  // reorder slots as the interface defines them; the row of every map unit is decided from these
+  reorder_slots slots;
 
   // units of the other generation: a rate of the backend, the slots whose next read gets one, and the units
   // that go before any other return
@@ -221,6 +235,14 @@ module heliotrope_sce_tb;
   read_return foreign_queue[$];
   int foreign_before = 0;
   int foreign_after = 0;
+  int foreign_free = 0;
+  int foreign_stale = 0;
+
+  // with +resets a core reset falls at a random beat of that share of the map units
+  int reset_percent = 0;
+  read_return reset_plan;
+  int reset_plan_beat = 0;
+  int random_resets = 0;
 
   // where the last beat of a return fell against the core resets placed in it
   read_return reset_target;
@@ -403,6 +425,8 @@ module heliotrope_sce_tb;
       take_update();
     if (prog_transfer)
       take_program_beat();
+    if (rret_transfer && current_beat == 0)
+      take_first_beat();
     if (rreq_transfer)
       take_request();
     if (rret_transfer)
@@ -621,7 +645,7 @@ module heliotrope_sce_tb;
     end
     request_sequence++;
     last_request_cycle = cycle;
-    slot_outstanding[request[3:0]] = 1;
+    slots.request(request[4:0]);
 
     // the backend reads the unit when it takes the request
     entry = new;
@@ -634,7 +658,9 @@ module heliotrope_sce_tb;
     entry.stale = 0;
     entry.bogus = 0;
     entry.foreign_after = 0;
+    entry.request_cycle = cycle;
     pending.push_back(entry);
+    last_request = entry;
 
     // a slot whose own return came first gets a unit of the other generation for this read
     if (foreign_armed[request[2:0]]) begin
@@ -647,12 +673,16 @@ module heliotrope_sce_tb;
   // a unit that the backend sends with another tag than the live read's: the same blocks of a later epoch,
   // with correct protection, so only the program data show it if it is written
   function automatic read_return foreign_unit(read_return live, logic [4:0] tag);
+    return foreign_unit_at(live.unit, tag);
+  endfunction
+
+  function automatic read_return foreign_unit_at(longint unit, logic [4:0] tag);
     read_return entry;
     entry = new;
     entry.tag = tag;
-    entry.unit = live.unit;
+    entry.unit = unit;
     for (int index = 0; index < UNIT_BLOCKS; index++)
-      entry.blocks[index] = fresh_block(live.unit * 8 + index, backend_memory.epoch + 1);
+      entry.blocks[index] = fresh_block(unit * 8 + index, backend_memory.epoch + 1);
     entry.error = 0;
     entry.error_beat = 0;
     entry.stale = 0;
@@ -675,45 +705,50 @@ module heliotrope_sce_tb;
     return block_beat(entry.blocks[(beat - 2) / 16], (beat - 2) % 16);
   endfunction
 
+  // the first beat decides the row, from the slots before this edge: a read taken at this edge does not count
+  function automatic void take_first_beat();
+    current_return.row = slots.classify(current_return.tag);
+    current_return.stale_at_first = current_return.stale;
+    current_return.first_resets = reset_count;
+    current_return.first_cycle = cycle;
+  endfunction
+
   function automatic void take_return_beat();
     read_return finished;
     logic [3:0] slot;
+    bit interrupted;
     bit written;
     bit protocol;
+    bit consistent;
     string sent;
-    string classed;
     current_beat++;
     if (current_beat < RETURN_BEATS)
       return;
     finished = current_return;
     slot = finished.tag[3:0];
 
-    // the four classes of return, decided on the last beat
-    written = 0;
-    protocol = 0;
-    if (slot >= SLOT_COUNT || !slot_outstanding[slot]) begin
-      protocol = 1;
-    end else if (slot_stale[slot]) begin
-      slot_outstanding[slot] = 0;
-      slot_stale[slot] = 0;
-    end else if (finished.tag[4] == generation) begin
-      written = 1;
-      slot_outstanding[slot] = 0;
-    end else begin
-      protocol = 1;
-    end
+    // the row taken at the first beat holds; a core reset since then drops a slot's own return
+    interrupted = finished.first_resets != reset_count;
+    written = row_written(finished.row, interrupted);
+    protocol = row_protocol(finished.row);
+    slots.finish(finished.tag, finished.row);
     if (!written)
       expected_dropped++;
     if (protocol)
       protocol_expected = 1;
 
-    // the backend sends a read's own return, stale or live, and other units only where they are dropped
-    if (finished.bogus ? written : (written == finished.stale || protocol)) begin
-      sent = finished.bogus ? "a unit of no read" : finished.stale ? "the return of a stale read" :
+    // the backend sends a read's own return, stale or live, and other units only where they are foreign
+    if (finished.bogus)
+      consistent = protocol;
+    else if (finished.stale_at_first)
+      consistent = finished.row == RETURN_STALE;
+    else
+      consistent = finished.row == RETURN_OWN;
+    if (!consistent) begin
+      sent = finished.bogus ? "a unit of no read" : finished.stale_at_first ? "the return of a stale read" :
              "the return of a live read";
-      classed = written ? "written" : protocol ? "dropped with PROTOCOL" : "dropped as stale";
       fail($sformatf("return of tag %0d sent as %s, which the read return table gives as %s", finished.tag, sent,
-                     classed));
+                     row_text(finished.row, interrupted)));
     end
 
     // a unit of the other generation right after the slot's own return, or once the next read holds the slot
@@ -724,6 +759,12 @@ module heliotrope_sce_tb;
     if (finished == reset_target) begin
       target_edge = edges_since_fall;
       target_resets = reset_count;
+    end
+
+    // a unit that starts at the next edge
+    if (finished.follow != null) begin
+      placed_unit = finished.follow;
+      placed_cycle = cycle + 1;
     end
     last_finished = finished;
     last_return_cycle = cycle;
@@ -821,11 +862,7 @@ module heliotrope_sce_tb;
       pending[index].stale = 1;
 
     // a power-on reset clears the slots; a core reset leaves every outstanding slot stale
-    for (int slot = 0; slot < 16; slot++) begin
-      if (!presetn)
-        slot_outstanding[slot] = 0;
-      slot_stale[slot] = slot_outstanding[slot];
-    end
+    slots.core_reset(!presetn);
 
     // units of the other generation not yet begun would now carry the current one, so the backend drops them
     foreign_queue.delete();
@@ -863,6 +900,20 @@ module heliotrope_sce_tb;
   // backend: returns whole map units in the chosen order
   function automatic void choose_return();
     int index;
+    int slot;
+    int stale_slots[$];
+    int free_slots[$];
+    read_return foreign;
+
+    // a unit placed on a chosen edge keeps the port free until then
+    if (placed_unit != null) begin
+      if (cycle + 1 >= placed_cycle) begin
+        current_return = placed_unit;
+        current_beat = 0;
+        placed_unit = null;
+      end
+      return;
+    end
     if (hold_returns || return_budget == 0)
       return;
     if (foreign_queue.size() > 0) begin
@@ -896,15 +947,73 @@ module heliotrope_sce_tb;
     current_return = pending[index];
     current_beat = 0;
 
-    // a unit of the other generation ahead of a live read's own return
-    if (foreign_percent > 0 && !current_return.stale && foreign_rng.chance(foreign_percent)) begin
-      current_return = foreign_unit(current_return, other_generation(current_return));
-      foreign_before++;
-      return;
+    // ahead of a read's own return: a unit of the other generation for the live slot, a unit for the free slot
+    // that the next read takes, or one for a stale slot; a free slot's unit carries the other generation, so a
+    // read taken before its first beat leaves it foreign, and it starts only outside a core reset
+    if (foreign_percent > 0 && foreign_rng.chance(foreign_percent)) begin
+      foreign = null;
+      for (int candidate = 0; candidate < SLOT_COUNT; candidate++)
+        if (slots.stale[candidate])
+          stale_slots.push_back(candidate);
+      case (stale_slots.size() > 0 && foreign_rng.chance(50) ? 2 : foreign_rng.range(0, 1))
+        0: begin
+          if (!current_return.stale) begin
+            foreign = foreign_unit(current_return, other_generation(current_return));
+            foreign_before++;
+          end
+        end
+        1: begin
+          for (int candidate = 0; candidate < SLOT_COUNT; candidate++)
+            if (!slots.outstanding[candidate])
+              free_slots.push_back(candidate);
+          slot = request_sequence % SLOT_COUNT;
+          if (slots.outstanding[slot] && free_slots.size() > 0)
+            slot = free_slots[foreign_rng.range(0, free_slots.size() - 1)];
+          if (!slots.outstanding[slot] && rst_n && !core_in_reset) begin
+            foreign = foreign_unit(current_return, {~generation, 4'(slot)});
+            foreign_free++;
+          end
+        end
+        default: begin
+          if (stale_slots.size() > 0) begin
+            slot = stale_slots[foreign_rng.range(0, stale_slots.size() - 1)];
+            foreign = foreign_unit(current_return, {~slots.read_generation[slot], 4'(slot)});
+            foreign_stale++;
+          end
+        end
+      endcase
+      if (foreign != null)
+        current_return = foreign;
     end
-    if (return_budget > 0)
+    if (reset_percent > 0 && reset_plan == null && rst_n && !core_in_reset && foreign_rng.chance(reset_percent)) begin
+      reset_plan = current_return;
+      reset_plan_beat = foreign_rng.range(1, RETURN_BEATS);
+    end
+    if (foreign == null && return_budget > 0)
       return_budget--;
   endfunction
+
+  // a core reset at the planned beat of a map unit, or right after its last beat
+  task automatic random_core_resets();
+    forever begin
+      @(model_tick);
+      if (reset_plan != null && ((current_return == reset_plan && current_beat == reset_plan_beat) ||
+                                 (reset_plan_beat == RETURN_BEATS && last_finished == reset_plan))) begin
+        reset_plan = null;
+        #0.3;
+        rst_n = 1'b0;
+        repeat (foreign_rng.range(1, 4))
+          @(model_tick);
+        #0.3;
+        rst_n = 1'b1;
+        random_resets++;
+        while (edges_since_fall != 0)
+          @(model_tick);
+      end else if (reset_plan != null && current_return != reset_plan && last_finished != reset_plan) begin
+        reset_plan = null;
+      end
+    end
+  endtask
 
   task automatic drive_return(bit taken);
     if (rret_valid && !taken)
@@ -923,7 +1032,12 @@ module heliotrope_sce_tb;
   endtask
 
   task automatic drive_readies();
-    rreq_ready <= #DRIVE !rng.chance(rreq_stall_percent);
+    bit stall;
+    stall = rng.chance(rreq_stall_percent);
+    if (rreq_open_cycle >= 0)
+      rreq_ready <= #DRIVE (cycle + 1 == rreq_open_cycle);
+    else
+      rreq_ready <= #DRIVE !stall;
     mupd_ready <= #DRIVE !rng.chance(mupd_stall_percent);
     prog_ready <= #DRIVE !hold_program && !rng.chance(prog_stall_percent);
   endtask
@@ -1093,7 +1207,8 @@ module heliotrope_sce_tb;
   function automatic bit quiet();
     return send_queue.size() == 0 && !cmd_valid && !model.in_command && commands_retired == commands_predicted &&
            expected_reads.size() == 0 && expected_programs.size() == 0 && expected_updates.size() == 0 &&
-           pending.size() == 0 && foreign_queue.size() == 0 && current_return == null && receiving == null &&
+           pending.size() == 0 && foreign_queue.size() == 0 && current_return == null && placed_unit == null &&
+           receiving == null &&
            !rreq_valid && !prog_valid && !mupd_valid && !rret_valid;
   endfunction
 
@@ -2046,6 +2161,416 @@ module heliotrope_sce_tb;
     end
   endtask
 
+  // foreign map units: the state of the slot that the unit names
+  localparam int SLOT_LIVE = 0;
+  localparam int SLOT_FREE_WAITING = 1;
+  localparam int SLOT_FREE_READ = 2;
+  localparam int SLOT_STALE_ONE = 3;
+  localparam int SLOT_STALE_TWO = 4;
+  localparam int SLOT_FREE_HEAD = 5;
+  localparam int SLOT_FREE_ENDED = 6;
+
+  // a core reset placed so that the unit's first beat waits through it, and no read in the case
+  localparam int FALL_BEFORE = -1;
+  localparam int READ_NONE = -1000;
+
+  // rst_n alone with the ports idle, until the bench has seen the reset end
+  task automatic idle_core_reset(input int cycles);
+    core_reset_pulse(cycles);
+    while (edges_since_fall != 0)
+      @(model_tick);
+    wait_cycles(4);
+  endtask
+
+  // after this the next read takes slot 0 with the chosen generation
+  task automatic fresh_slots(input bit want_generation, input string label);
+    wait_quiet({label, ", before it"});
+    idle_core_reset(2);
+    if (generation != want_generation)
+      idle_core_reset(2);
+  endtask
+
+  task automatic wait_finished(input read_return unit, input string label);
+    int waited;
+    waited = 0;
+    while (last_finished != unit && waited < 4000) begin
+      @(model_tick);
+      waited++;
+    end
+    if (last_finished != unit)
+      fail($sformatf("%s: the unit of tag %0d never ended", label, unit.tag));
+  endtask
+
+  function automatic string falls_text(int falls[$]);
+    string text;
+    text = "";
+    foreach (falls[index]) begin
+      if (index > 0)
+        text = {text, ","};
+      text = {text, $sformatf("%0d", falls[index])};
+    end
+    return text;
+  endfunction
+
+  // One foreign map unit for slot 0, or for slot 1 while its data or its read wait behind the head slot. Core
+  // resets are placed as in resets_in_return, and a read on the slot transfers read_at edges after the first
+  // beat. Where a reset or a stale slot holds the old returns, a new command must wait for them.
+  task automatic foreign_unit_case(input int state, input int falls[$], input int read_at, input int number,
+                                   input string label);
+    read_return unit;
+    read_return live;
+    read_return own;
+    longint source;
+    longint dest;
+    int resets_before;
+    int waited;
+    int first_fall;
+    int last;
+    int expected_edge;
+    bit expected_after;
+    bit follow;
+    int slot;
+    int errors_before;
+    string landing;
+    errors_before = errors;
+    source = longint'(64'h20_0000) + 256 * number;
+    dest = longint'(64'h30_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    hold_returns = 1;
+
+    // the slot named by the unit
+    slot = 0;
+    if (state == SLOT_FREE_READ || state == SLOT_FREE_HEAD) begin
+
+      // the head slot's read is held, so the unit's slot is not the head
+      if (state == SLOT_FREE_READ) begin
+        slot = 1;
+        queue_copy(dest + 128, source + 128, 8);
+        while (pending.size() < 1)
+          @(model_tick);
+        wait_quiet_descriptors();
+      end
+      rreq_open_cycle = cycle + 1000000;
+      queue_copy(dest, source, 16);
+      waited = 0;
+      while (!(rreq_valid && request_slot(rreq_data) == 4'(slot)) && waited < 2000) begin
+        @(model_tick);
+        waited++;
+      end
+      if (!rreq_valid || request_slot(rreq_data) != 4'(slot))
+        fail($sformatf("%s: no read for slot %0d waits on rreq_", label, slot));
+
+      // a read taken before the first beat counts, so that unit carries the other generation
+      unit = foreign_unit_at(request_unit(rreq_data), {read_at < 0 ? ~generation : generation, 4'(slot)});
+    end else begin
+      queue_copy(dest, source, 16);
+      while (pending.size() < 2)
+        @(model_tick);
+      wait_quiet_descriptors();
+      live = pending[0];
+      unit = foreign_unit(live, other_generation(live));
+      if (state == SLOT_FREE_WAITING || state == SLOT_FREE_ENDED) begin
+        own = pending[1];
+        pending.delete(1);
+        pending.push_front(own);
+        unit = foreign_unit(own, own.tag);
+        if (state == SLOT_FREE_ENDED)
+          own.follow = unit;
+        return_budget = 1;
+        hold_returns = 0;
+        wait_finished(own, label);
+        hold_returns = 1;
+        return_budget = -1;
+      end
+      if (state == SLOT_STALE_ONE || state == SLOT_STALE_TWO)
+        idle_core_reset(3);
+      if (state == SLOT_STALE_TWO)
+        idle_core_reset(3);
+    end
+
+    // the first beat on a chosen edge, or held on the port through a core reset
+    resets_before = reset_count;
+    reset_target = unit;
+    target_edge = -1;
+    target_resets = -1;
+    first_fall = 0;
+    if (falls.size() > 0 && falls[0] == FALL_BEFORE) begin
+      @(model_tick);
+      #0.3;
+      rst_n = 1'b0;
+      placed_cycle = cycle + 3;
+      placed_unit = unit;
+      repeat (1 + number % 3)
+        @(model_tick);
+      #0.3;
+      rst_n = 1'b1;
+      while (edges_since_fall != 0)
+        @(model_tick);
+      first_fall = 1;
+    end else if (state != SLOT_FREE_ENDED) begin
+      placed_cycle = cycle + 3;
+      placed_unit = unit;
+      if (read_at != READ_NONE)
+        rreq_open_cycle = placed_cycle + read_at;
+    end
+
+    // core resets inside the unit or right after its last beat
+    for (int index = first_fall; index < falls.size(); index++) begin
+      waited = 0;
+      while (!(current_return == unit && current_beat == falls[index]) &&
+             !(falls[index] == RETURN_BEATS && last_finished == unit) && waited < 4000) begin
+        @(model_tick);
+        waited++;
+      end
+      if (waited >= 4000)
+        fail($sformatf("%s: core reset at beat %0d of the unit: the beat never came", label, falls[index]));
+      #0.3;
+      rst_n = 1'b0;
+      repeat (1 + (number + index) % 3)
+        @(model_tick);
+      #0.3;
+      rst_n = 1'b1;
+      while (edges_since_fall != 0)
+        @(model_tick);
+    end
+    wait_finished(unit, label);
+
+    // the case counts only where the first beat, the read and the last beat fell as placed
+    if (first_fall == 1) begin
+      if (unit.first_resets != resets_before + 1)
+        fail($sformatf("%s: the first beat was not held through the core reset", label));
+    end else begin
+      if (unit.first_cycle != placed_cycle || unit.first_resets != resets_before)
+        fail($sformatf("%s: the first beat was taken at cycle %0d, not at cycle %0d as placed", label,
+                       unit.first_cycle, placed_cycle));
+    end
+    if (read_at != READ_NONE) begin
+      while (cycle < unit.first_cycle + read_at)
+        @(model_tick);
+      if (last_request == null || last_request.request_cycle != unit.first_cycle + read_at)
+        fail($sformatf("%s: the read on slot %0d was not taken %0d edges after the first beat", label, slot,
+                       read_at));
+      rreq_open_cycle = -1;
+    end
+    landing = "";
+    if (falls.size() > first_fall) begin
+      last = falls[falls.size() - 1];
+      expected_edge = (last == RETURN_BEATS - 2) ? RESET_OPEN_EDGES : (last == RETURN_BEATS - 1) ? 1 : 0;
+      expected_after = last < RETURN_BEATS - 2;
+      if (target_resets == reset_count)
+        landing = ", last beat after the last reset";
+      else if (target_edge == 0)
+        landing = ", last beat before rst_n fell";
+      else
+        landing = $sformatf(", last beat at edge %0d after rst_n fell", target_edge);
+      if (target_edge != expected_edge || (target_resets == reset_count) != expected_after)
+        fail($sformatf("%s: the last beat was not taken where the reset was placed%s", label, landing));
+    end
+    reset_target = null;
+    $display("%s: tag %0d taken as %s%s", label, unit.tag, row_text(unit.row, 0), landing);
+
+    // the slot's later behaviour: old returns held while a new command wants the slot
+    follow = reset_count != resets_before || state == SLOT_STALE_ONE || state == SLOT_STALE_TWO;
+    if (follow) begin
+      queue_copy(dest + 64, source + 64, 16);
+      wait_cycles(60);
+    end
+    hold_returns = 0;
+    wait_quiet(label);
+    check_registers(label);
+    case_result(label, errors_before);
+  endtask
+
+  function automatic void case_result(string label, int errors_before);
+    if (errors == errors_before)
+      $display("case passed: %s", label);
+    else
+      $display("case failed: %s, %0d error(s)", label, errors - errors_before);
+  endfunction
+
+  // design review N1: read R0 on slot 3 with tag {0,3}; two core resets bring the generation back to 0; a
+  // foreign unit {1,3} must leave slot 3 stale, so a new read on slot 3 waits for R0's return, which is dropped
+  task automatic review_case_stale_two_resets(input int number);
+    read_return held;
+    read_return unit;
+    longint source;
+    longint dest;
+    string label;
+    int errors_before;
+    errors_before = errors;
+    label = "N1: foreign unit {1,3} for slot 3 stale after two core resets";
+    source = longint'(64'h20_0000) + 256 * number;
+    dest = longint'(64'h30_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(0, label);
+    hold_returns = 1;
+    queue_copy(dest, source, 32);
+    while (pending.size() < 4)
+      @(model_tick);
+    wait_quiet_descriptors();
+    held = pending[3];
+    idle_core_reset(3);
+    idle_core_reset(3);
+    if (held.tag != 5'h03 || generation != 0)
+      fail($sformatf("%s: held read has tag %0d, generation %0d", label, held.tag, generation));
+    unit = foreign_unit(held, 5'h13);
+    placed_cycle = cycle + 3;
+    placed_unit = unit;
+    wait_finished(unit, label);
+    $display("%s: taken as %s", label, row_text(unit.row, 0));
+
+    // slots 0 to 2 get their old returns; slot 3 must wait for R0's
+    queue_copy(dest + 64, source + 64, 32);
+    return_budget = 3;
+    hold_returns = 0;
+    wait_cycles(700);
+    foreach (pending[index])
+      if (pending[index] == held && pending.size() != 4)
+        fail($sformatf("%s: %0d reads of the new command taken, expected 3 while slot 3 waits", label,
+                       pending.size() - 1));
+    return_budget = -1;
+    wait_quiet(label);
+    check_registers(label);
+    case_result(label, errors_before);
+  endtask
+
+  // design review N2: a foreign unit {0,2} whose first beat is taken at the edge at which rreq_ transfers the
+  // read for the free slot 2; the unit is dropped with PROTOCOL and the read waits for its own return. Slots 0
+  // and 1 hold their reads, or with head set have been released, so that slot 2 is the head.
+  task automatic review_case_issue_at_first_beat(input int number, input bit head);
+    read_return unit;
+    longint source;
+    longint dest;
+    string label;
+    int errors_before;
+    errors_before = errors;
+    label = head ? "N2: foreign unit {0,2} at the edge of the read on slot 2, the head slot" :
+            "N2: foreign unit {0,2} at the edge of the read on slot 2";
+    source = longint'(64'h20_0000) + 256 * number;
+    dest = longint'(64'h30_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(0, label);
+    hold_returns = !head;
+    queue_copy(dest, source, 16);
+    if (head) begin
+      wait_quiet(label);
+    end else begin
+      while (pending.size() < 2)
+        @(model_tick);
+      wait_quiet_descriptors();
+    end
+    hold_returns = 1;
+    rreq_open_cycle = cycle + 1000000;
+    queue_copy(dest + 64, source + 64, 16);
+    while (!(rreq_valid && request_slot(rreq_data) == 4'd2) && cycle - progress_cycle < 2000)
+      @(model_tick);
+    if (!rreq_valid || rreq_data[4:0] != 5'h02)
+      fail($sformatf("%s: the waiting read is %s", label, request_text(rreq_data)));
+    unit = foreign_unit_at(request_unit(rreq_data), 5'h02);
+    placed_cycle = cycle + 3;
+    placed_unit = unit;
+    rreq_open_cycle = placed_cycle;
+    wait_finished(unit, label);
+    if (unit.first_cycle != placed_cycle || last_request == null || last_request.request_cycle != placed_cycle)
+      fail($sformatf("%s: the first beat and the read were not taken at one edge", label));
+    rreq_open_cycle = -1;
+    $display("%s: taken as %s", label, row_text(unit.row, 0));
+    hold_returns = 0;
+    wait_quiet(label);
+    check_registers(label);
+    case_result(label, errors_before);
+  endtask
+
+  task automatic run_foreign();
+    int states [4] = '{SLOT_LIVE, SLOT_FREE_WAITING, SLOT_STALE_ONE, SLOT_STALE_TWO};
+    string state_names [5] = '{"live slot", "free slot waiting for release", "free slot", "slot stale after one reset",
+                               "slot stale after two resets"};
+    int fall_sets [11][$] = '{'{}, '{0}, '{64}, '{RETURN_BEATS - 3}, '{RETURN_BEATS - 2}, '{RETURN_BEATS},
+                              '{FALL_BEFORE}, '{0, 64}, '{64, RETURN_BEATS - 3}, '{64, RETURN_BEATS - 2},
+                              '{3, RETURN_BEATS}};
+    int read_edges [6] = '{-1, 0, 1, 64, RETURN_BEATS - 1, RETURN_BEATS};
+    int none [$];
+    int number;
+    int rate;
+    int resets;
+    string review;
+
+    // the directed cases place every unit and reset themselves
+    rate = foreign_percent;
+    resets = reset_percent;
+    foreign_percent = 0;
+    reset_percent = 0;
+    number = 0;
+
+    // every slot state, without a reset and with one or two core resets at each place in the unit
+    foreach (states[state]) begin
+      foreach (fall_sets[set]) begin
+        review = "";
+        if (states[state] == SLOT_LIVE && fall_sets[set].size() > 0)
+          review = " (M1)";
+        foreign_unit_case(states[state], fall_sets[set], READ_NONE, number,
+                          $sformatf("foreign unit for a %s, resets at beats {%s}%s", state_names[states[state]],
+                                    falls_text(fall_sets[set]), review));
+        number++;
+      end
+    end
+
+    // a unit with exactly the tag of the return whose last beat was taken at the edge before
+    foreign_unit_case(SLOT_FREE_ENDED, none, READ_NONE, number,
+                      "foreign unit with the tag of the return that ended at the edge before");
+    number++;
+
+    // a read on the free slot at the first beat's edge and one edge either side, in the middle, at the last beat
+    // and after it, then with core resets after the read
+    foreach (read_edges[index]) begin
+      review = "";
+      if (read_edges[index] > 0)
+        review = " (M2)";
+      foreign_unit_case(SLOT_FREE_READ, none, read_edges[index], number,
+                        $sformatf("foreign unit for a free slot, read %0d edges after the first beat%s",
+                                  read_edges[index], review));
+      number++;
+    end
+    foreign_unit_case(SLOT_FREE_READ, '{64}, 0, number, "foreign unit for a free slot, read at the first beat, reset at beat 64");
+    number++;
+    foreign_unit_case(SLOT_FREE_READ, '{100}, 64, number, "foreign unit for a free slot, read at beat 64, reset at beat 100");
+    number++;
+    foreign_unit_case(SLOT_FREE_READ, '{64, RETURN_BEATS - 2}, 1, number,
+                      "foreign unit for a free slot, read after the first beat, resets at beats 64 and 128");
+    number++;
+
+    // the cases of the design review
+    review_case_stale_two_resets(number);
+    number++;
+    review_case_issue_at_first_beat(number, 0);
+    number++;
+
+    // the same on the head slot, whose release the design's own bound assertion then expects (+head=1)
+    if (head_cases) begin
+      foreach (read_edges[index]) begin
+        foreign_unit_case(SLOT_FREE_HEAD, none, read_edges[index], number,
+                          $sformatf("foreign unit for the free head slot, read %0d edges after the first beat",
+                                    read_edges[index]));
+        number++;
+      end
+      review_case_issue_at_first_beat(number, 1);
+      number++;
+    end
+
+    // random commands, two at a time, with foreign units of every kind and core resets at the rates of
+    // +foreign and +resets
+    foreign_percent = rate;
+    reset_percent = resets;
+    traffic(20, 30, 30, 30, 20, ORDER_RANDOM);
+    for (int round = 0; round < 12; round++) begin
+      for (int index = 0; index < 2; index++)
+        random_command(64'h1_0000, 3000, 64'h8_0000, 3000, 3, 24, rng.chance(50));
+      wait_quiet("foreign units and core resets at random");
+    end
+    check_registers("foreign units and core resets at random");
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] value;
     logic [31:0] read_data;
@@ -2189,15 +2714,23 @@ module heliotrope_sce_tb;
     backend_memory = new(seed);
     model_memory = new(seed);
     model = new(model_memory);
+    slots = new;
     if (!$value$plusargs("low=%d", start_low))
       start_low = 0;
+    if (!$value$plusargs("head=%d", head_cases))
+      head_cases = 0;
 
     // the rate draws from its own stream, so the command and traffic draws keep their sequence
     if (!$value$plusargs("foreign=%d", foreign_percent))
       foreign_percent = 0;
     foreign_rng = new(seed + 1000);
+    if (!$value$plusargs("resets=%d", reset_percent))
+      reset_percent = 0;
     $display("test %s seed %0d low %0d foreign %0d", test_name, seed, start_low, foreign_percent);
     power_on_reset();
+    fork
+      random_core_resets();
+    join_none
     if (start_low)
       switch_rate(1, "before the run");
     case (test_name)
@@ -2217,6 +2750,8 @@ module heliotrope_sce_tb;
         run_apb_reset();
       "cases":
         run_cases();
+      "foreign":
+        run_foreign();
       "rate":
         run_rate();
       default:
@@ -2227,8 +2762,11 @@ module heliotrope_sce_tb;
     if (foreign_percent > 0) begin
       $display("units of the other generation: %0d ahead of a live read's own return, %0d after the return of the slot's previous read",
                foreign_before, foreign_after);
-      if (foreign_before == 0 || foreign_after == 0)
-        fail("the rate of units of the other generation left one of the two orders untried");
+      $display("foreign units for a free slot %0d, for a stale slot %0d; core resets in map units %0d", foreign_free,
+               foreign_stale, random_resets);
+      if (foreign_before == 0 || foreign_after == 0 || foreign_free == 0 ||
+          (reset_percent > 0 && (foreign_stale == 0 || random_resets == 0)))
+        fail("the rate of foreign units and core resets left one of their kinds untried");
     end
     finish_test();
   end

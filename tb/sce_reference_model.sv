@@ -50,6 +50,77 @@ package sce_reference_model;
     bit data_error;
   endclass
 
+  // rows of the interface's table of read returns
+  typedef enum int {
+    RETURN_OWN,
+    RETURN_STALE,
+    RETURN_NO_READ,
+    RETURN_OTHER_GENERATION
+  } return_row_t;
+
+  // reorder slots as the interface defines them. A map unit is classed at its first beat by the slots as they
+  // stood before that edge, and keeps its row to its last beat whatever core resets or reads come between.
+  class reorder_slots;
+    bit outstanding [16];
+    bit stale [16];
+    bit read_generation [16];
+
+    function void request(logic [4:0] tag);
+      outstanding[tag[3:0]] = 1;
+      stale[tag[3:0]] = 0;
+      read_generation[tag[3:0]] = tag[4];
+    endfunction
+
+    function return_row_t classify(logic [4:0] tag);
+      if (tag[3:0] >= SLOT_COUNT || !outstanding[tag[3:0]])
+        return RETURN_NO_READ;
+      if (tag[4] != read_generation[tag[3:0]])
+        return RETURN_OTHER_GENERATION;
+      if (stale[tag[3:0]])
+        return RETURN_STALE;
+      return RETURN_OWN;
+    endfunction
+
+    // a foreign unit frees nothing; a slot's own return frees it, also when a core reset fell inside it
+    function void finish(logic [4:0] tag, return_row_t row);
+      if (row == RETURN_OWN || row == RETURN_STALE) begin
+        outstanding[tag[3:0]] = 0;
+        stale[tag[3:0]] = 0;
+      end
+    endfunction
+
+    function void core_reset(bit power_on);
+      for (int slot = 0; slot < 16; slot++) begin
+        if (power_on) begin
+          outstanding[slot] = 0;
+          read_generation[slot] = 0;
+        end
+        stale[slot] = outstanding[slot];
+      end
+    endfunction
+  endclass
+
+  function automatic bit row_written(return_row_t row, bit interrupted);
+    return row == RETURN_OWN && !interrupted;
+  endfunction
+
+  function automatic bit row_protocol(return_row_t row);
+    return row == RETURN_NO_READ || row == RETURN_OTHER_GENERATION;
+  endfunction
+
+  function automatic string row_text(return_row_t row, bit interrupted);
+    case (row)
+      RETURN_OWN:
+        return interrupted ? "the own return cut by a core reset" : "the own return";
+      RETURN_STALE:
+        return "the return of a stale read";
+      RETURN_NO_READ:
+        return "a unit for a slot with no read";
+      default:
+        return "a unit of the other generation";
+    endcase
+  endfunction
+
   // the copy engine as the specification describes it, one command at a time
   class reference_model;
     block_store memory;
