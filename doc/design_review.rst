@@ -290,22 +290,25 @@ message model then found M1 and M2.
        sets ``PROTOCOL``, or, after a second core reset, is written as the
        data of a new read of the same tag.
      - minor
-     - None in release 1.2. Judging a map unit by its first beat needs a
-       register and gates on the return-end lookup into ``port_outstanding``,
-       which a metal-only change should not load (E1). Only a backend that
-       breaks the interface sends such a unit, and the interface states the
-       outcome.
-     - Message model, counterexample 4 (``FOREIGN_WHOLE`` false). Not in the
-       bench
+     - None in release 1.2, because judging a map unit by its first beat
+       needs a register and gates on the return-end lookup into
+       ``port_outstanding``, which a metal-only change should not load (E1).
+       Closed in release 1.4: a map unit is classed at its first beat and
+       keeps its class across core resets (see the release 1.4 table).
+     - Release 1.4: message model with ``FOREIGN_WHOLE`` false and its
+       ``last_beat_class`` copy; the bench run ``test=foreign,seed=12``,
+       foreign units for a live slot with one and two core resets inside;
+       fault ``release_13_last_beat``
    * - M2
      - A read is accepted on a free slot while a foreign map unit of the
        current generation for that slot arrives. The rest of the unit is
        written into the new read's slot and completes it, without
        ``PROTOCOL``.
      - minor
-     - None in release 1.2, as for M1.
-     - Message model, counterexample 5 (``FOREIGN_WHOLE`` false). Not in the
-       bench
+     - None in release 1.2, as for M1. Closed in release 1.4 as M1.
+     - Release 1.4: message model with ``FOREIGN_WHOLE`` false; bench
+       run ``test=foreign,seed=12``, reads accepted during a unit for a
+       free slot; fault ``release_13_last_beat``
 
 1.3 GHz speed grade
 -------------------
@@ -374,3 +377,112 @@ because the testbench is locked for the speed grade.
        release 1.2 and stops if one is missing or outside its region.
      - ``make handoff-check-pins`` and the sign-off's ``rebuilt`` check of
        the LEF (run ``speed_1300_03``)
+
+Functional release 1.4
+----------------------
+
+The plan to class a map unit at its first beat, which closes M1 and M2, was
+reviewed against the requirements, the interface's Read return and Resets
+sections, the reorder buffer's RTL, the message model, the clock-root bench
+and the release procedure, which gave N1 to N8. Found sound in that review: a
+core reset at every position of a slot's own return, a read accepted after a
+foreign map unit's first beat, a rate switch during a foreign map unit (refused
+while any slot is outstanding), ``presetn`` alone, the release bound and the
+bench's run count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - Read R0 on slot 3 with tag {0,3}. Two core resets leave the slot stale
+       and the generation back at 0. A foreign map unit {1,3} is taken as the
+       stale return, since a stale slot took either generation, and frees the
+       slot. R1 takes slot 3 as {0,3}, and R0's real return is written as
+       R1's data.
+     - serious
+     - Each slot keeps its read's generation, cleared only by the power-on
+       reset. A stale slot takes only that generation as its old return. A
+       unit of the other generation is foreign, sets ``PROTOCOL`` and leaves
+       the slot stale. The interface states that a unit with exactly the
+       stale read's tag cannot be told from its return.
+     - The N1 case and foreign units for stale slots in the bench run
+       ``test=foreign,seed=12``; message model with foreign units to stale slots after one
+       and two resets, and its ``stale_either_generation`` copy; fault
+       ``stale_either_generation``
+   * - N2
+     - A foreign map unit {0,2} has its first beat accepted at the edge at
+       which ``rreq_`` transfers the read for free slot 2. The lookup counted
+       a read issued in the same cycle as outstanding, so the unit is written
+       and completes the read without ``PROTOCOL``.
+     - serious
+     - The class is taken from the flags as they stood before the edge of the
+       first beat. A read transferred at or after it waits for its own
+       return.
+     - The N2 case and reads one edge before, at and after the first
+       beat's edge in the bench run ``test=foreign,seed=12``; message model starting foreign units on a slot whose read is
+       on its way to the flags; fault ``issue_counts_at_first_beat``
+   * - N3
+     - Seed 29 of the clock-root bench starts with the selection flop's
+       power-on reset synchronizer output already high. A reset edge on
+       ``rst_n`` and ``presetn`` gives no edge at the flop, the root gates stay
+       closed and the seed fails again, which would read as a design fault.
+     - serious
+     - The bench runs the clocks with both resets high until every reset
+       synchronizer has released, then applies the power-on reset, checks
+       that the selection flop took it, and only then judges.
+     - Clock-root bench over seeds 1 to 40 at both periods, seed 29 included
+       (``make clock-root``)
+   * - N4
+     - Release 1.3's layout moved the mean clock arrival at the port
+       registers by 9.9 ps, so a new layout can miss a 5 ps window, and a
+       listed miss would block a release that allows nothing open.
+     - serious
+     - The clock report checks the four means against release 1.3's
+       (281.3/180.6 ps in FULL, 282.8/181.6 ps in LOW, at SS/FF). After three
+       attempts at different causes a miss is named there, listed in the
+       README and the integration notes with the new means, and the release
+       goes ahead.
+     - Clock report of the routed block; the first layout missed by up to
+       13.2 ps and the root trim brought all four within 2.0 ps
+       (runs/neighbours_01.rst)
+   * - N5
+     - A core reset and an APB reset that overlap while a return arrives are
+       a power-on reset, which clears the flags and generations while the
+       backend keeps returning. The rest of the unit is then taken as a new
+       one.
+     - serious
+     - The interface's Resets section and the integration notes state that
+       both are low together only in a power-on reset of the whole
+       controller with no read in flight, and give the outcome of an overlap.
+     - Interface and integration notes
+   * - N6
+     - A release run with only the limits beside the clean checkout, or with
+       the bench still locked, gives a lock verdict that does not match the
+       checkout.
+     - minor
+     - The testbench is no longer locked. The release run has the whole lock
+       beside the clean checkout, and ``signoff lock`` runs in the project
+       checkout too.
+     - Lock check among the passed checks of the release run
+       (runs/release_1_4.rst)
+   * - N7
+     - A core reset at or after a unit's last beat clears ``DROPPED`` and
+       ``STATUS``, so a check of them there cannot fail.
+     - minor
+     - The interface says so, and those cases check the slot's later
+       behaviour instead.
+     - The foreign run's cases with a core reset at or after the last
+       beat, which check the slot's later use
+   * - N8
+     - ``--record`` and then ``--release`` in one checkout judge an
+       uncommitted record.
+     - minor
+     - The record run is made at one commit, the record committed, and the
+       release run made from a clean checkout of the next commit.
+     - runs/release_1_4.rst

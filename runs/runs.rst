@@ -58,6 +58,9 @@ Run                         RTL         Stage reached                           
 ``eco_metal_03`` (a)        1.3         trial change refused by its timing check  n/a        n/a        n/a       n/a      n/a      n/a n/a
 ``eco_metal_03``            1.3         trial change on spares, extracted, masks  +36.6 ps   0          +304.7 ps +7.2 ps  n/a      0   n/a
 ``drc_draws_01``            1.3         four other DRC draws of sign-off, PASS    n/a        n/a        n/a       n/a      n/a      0   n/a
+``neighbours_01`` (a)       1.4         first layout, port-register means missed  +56.2 ps   0          +309.4 ps +7.2 ps  0        0   n/a
+``neighbours_01``           1.4         root trim, means met, extracted           +45.1 ps   0          +310.6 ps +7.2 ps  0        0   n/a
+``neighbours_01`` sign.     1.4         sign-off timing and layout groups         +45.4 ps   0          +311.4 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
@@ -78,4 +81,5 @@ with the change of release 1.2. Its rows are the metal-only change on
 release 1.1's block, whose global route is not run again, so overflow is
 n/a. RTL "1.3" is the RTL with the map update queue's counts formed ahead of
 the handshake. The ``speed_1300`` rows give FULL slack at the 1.3 GHz period
-of 769.231 ps.
+of 769.231 ps. RTL "1.4" is the RTL whose reorder buffer classes a map
+unit at its first beat, and its rows give FULL slack at 1.3 GHz too.
