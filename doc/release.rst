@@ -16,6 +16,14 @@ by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
+1.4       ``v1.4`` REL14_FULL   a map unit on the read-return port is classed
+                                                              at its first beat and keeps its class across
+                                                              core resets, each slot keeps its read's
+                                                              generation, and a foreign map unit is dropped
+                                                              whole (design review M1, M2, N1, N2); a full
+                                                              layout on release 1.3's outline, pins and pin
+                                                              order, with the port-register means within
+                                                              2.0 ps of release 1.3's
 1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e   the 1.3 GHz speed grade from a full layout of
                                                               new RTL on release 1.2's outline, pins and pin
                                                               order; the map update queue forms its counts
@@ -36,9 +44,24 @@ Release   Tag      Commit                                     What changed
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
 ========= ======== ========================================== ===============================================
 
-The commit of releases 1.2 and 1.3 is the one of the release run. The tag
-stands on a later commit that adds only the run records, the README and this
-table's commit.
+The commit of releases 1.2, 1.3 and 1.4 is the one of the release run. The
+tag stands on a later commit that adds only the run records, the README and
+this table's commit.
+
+Release 1.4 changes the function of the reorder buffer's port stage, and
+nothing else. A map unit's class (written, a stale slot's old return, or
+foreign) is taken at its first beat from the slot's flags and its read's
+generation as they stood before that edge, and held for all 130 beats. A
+foreign map unit writes no beat, frees no slot and completes no read,
+whatever core resets or read acceptances fall inside it, and a stale slot
+takes only a unit of its read's generation. A correct backend sees no change
+at any port. The testbench is no longer part of the locked files, and grew a
+twelfth run with the foreign units of the interface, and four planted faults.
+The layout is new from synthesis, on the flow of release 1.3 with one more
+buffer ahead of the clock tree's root buffer, which keeps the mean clock
+arrival at the port registers where the neighbours are balanced
+(runs/neighbours_01.rst). The GDS, netlist, SPEF, timing models and
+constraints changed. The LEF and the pin order are release 1.3's.
 
 Release 1.3 is a full layout from synthesis. Its RTL differs from release
 1.2's in the map update queue of the packer, which forms the count and the
@@ -100,18 +123,25 @@ it, and run:
    make signoff SIGNOFF_ARGS=--release
    make handoff handoff-checks
 
+Sign-off's lock check compares the project's limits with the locked copies
+that it finds beside the checkout. Without them beside it the check is not
+applicable, and the release run of release 1.4 was made with them there, so
+that the check is among those that passed.
+
 ========= ======== ==========================================
 Release   Tag      Commit
 ========= ======== ==========================================
+1.4       ``v1.4`` REL14_FULL
 1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e
 1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c
 1.1       ``v1.1`` 9baca9921589a37d42c534c96fad9d65cf2d3ca0
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e
 ========= ======== ==========================================
 
-Each release is rebuilt from its own commit. The tree of release 1.3 builds
-only release 1.3's block, because its RTL and flow differ from the older
-releases'. For release 1.3 the first command builds the layout from the RTL
+Each release is rebuilt from its own commit. The trees of releases 1.3 and
+1.4 build only their own block, because their RTL and flow differ from the
+other releases'. For releases 1.3 and 1.4 the first command builds the layout
+from the RTL
 and runs the sign-off of both grades, each in its own folder under
 ``build/signoff``, then the project's own checks. It fails if either grade
 fails.
@@ -137,9 +167,9 @@ release 1.3.
 Figures
 -------
 
-The README's table of targets gives the figures of release 1.3's layout in
-both grades, with release 1.2's beside each row that moved.
-``runs/release_1_3.rst``, ``runs/release_1_2.rst``, ``runs/release_1_1.rst``
+The README's table of targets gives the figures of release 1.4's layout in
+both grades, with release 1.3's beside each row that moved.
+``runs/release_1_4.rst``, ``runs/release_1_3.rst``, ``runs/release_1_2.rst``, ``runs/release_1_1.rst``
 and ``runs/release_1_0.rst`` give the verdict lines of the runs that built
 and checked each release.
 

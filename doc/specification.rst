@@ -140,6 +140,17 @@ return has arrived, and that return is accepted and dropped. At most one
 request is outstanding on a slot at any time, across any number of core
 resets.
 
+Each slot also keeps the generation of its read, loaded when the request is
+accepted on ``rreq_`` and cleared only by the power-on reset. The port stage
+classes a map unit at its first beat, from the flags and the read generation
+as registered, so a read accepted at that edge does not count: the unit is
+written if the slot's read is outstanding, not stale and of the tag's
+generation, is the stale return if the slot is stale and the generation is
+its read's, and is foreign otherwise. The class and an open-unit flag survive
+a core reset, which turns a unit being written into a stale return. A stale
+return frees its slot, and a foreign unit writes no beat and frees nothing
+(Heliotrope-SCE interface, Read return).
+
 Realigner
 ---------
 

@@ -374,9 +374,8 @@ Run                                                        End, 1.2 GHz End, 1.3
 ========================================================== ============ ============ ================= =======
 
 The end times at 1.3 GHz and the results come from ``make coincident-edge``
-on commit 14b3b24 with the testbench of release 1.4 in the working tree. The
-end times at 1.2 GHz come from the same testbench and probe run at
-0.833334 ns, and every run ends as it did on commit 83ded3f but for the two
+on the tree of commit 5c4cf98. The end times at 1.2 GHz come from the same
+testbench and probe run at 0.833334 ns, and every run ends as it did on commit 83ded3f but for the two
 foreign runs, whose foreign units changed. ``make coincident-edge`` builds
 the testbench with a probe bound into it and runs the twelve runs of the
 1.3 GHz grade. It fails unless every run passes, and every run that reaches
