@@ -303,21 +303,20 @@ Results
 
 Sign-off's bench check runs the twelve runs in Verilator (``--binary
 --timing``, ``+period_ns=0.833334``). The figures below come from sign-off's
-design, bench, coverage and mutants checks (``--only``) on commit 14b3b24 with
-the testbench of release 1.4 in the working tree, run folder
-``build/signoff/tb14_1200``. Every run passes, and the workload run gives 997
-beats per 1,000 cycles. The twelve runs take 4.6 s of simulation together
-(sign-off's ``rtl_simulation_s``, which moves with the load of the machine),
-of which the foreign run takes 1.0 s of processor time. The coverage check gives 99.7% of lines (1,078 of 1,081) and
-99.6% of branches (453 of 455), and the mutants check catches 27 of 30 drawn
-mutants and 20 of 20 in control logic. None of the 50 drawn mutants lies in
-the class logic of the reorder buffer's port stage, which the planted faults
-of release 1.4 cover instead.
+design, bench, coverage and mutants checks in the record run of release 1.4
+at commit 6a48c09 (runs/release_1_4.rst). Every run passes, and the workload
+run gives 997 beats per 1,000 cycles. The twelve runs take 5.1 s of
+simulation together (sign-off's ``rtl_simulation_s``, which moves with the
+load of the machine), of which the foreign run takes about 1 s of processor
+time. The coverage check gives 99.7% of lines (1,078 of 1,081) and 99.6% of
+branches (453 of 455), and the mutants check catches 27 of 30 drawn mutants
+and 20 of 20 in control logic. None of the 50 drawn mutants lies in the class
+logic of the reorder buffer's port stage, which the planted faults of release
+1.4 cover instead.
 
 Sign-off's bench check of the 1.3 GHz grade runs the same twelve runs with
-``+period_ns=0.769231``. In run folder ``build/signoff/tb14_1300``, on the
-same tree, every run passes, the workload run gives 997 beats per 1,000
-cycles, the runs take 4.2 s of simulation, coverage is 99.7% of lines and
+``+period_ns=0.769231``. In the same record run every run passes, the
+workload run gives 997 beats per 1,000 cycles, coverage is 99.7% of lines and
 99.6% of branches, and the mutants check catches 27 of 30 and 20 of 20 in
 control logic.
 
@@ -557,10 +556,11 @@ reused slot, so the generation compare of the reorder buffer shows at the
 ports only for a return of the other generation while the slot's own read is
 outstanding. The errors run sends such a return for that reason.
 
-Sign-off's faults check (``--only faults``) caught all nineteen faults in
-both grades, on commit 14b3b24 with the testbench of release 1.4 in the
-working tree (run folders ``build/signoff/tb14_faults_1200`` and
-``build/signoff/tb14_faults_1300``), and the clean copy passed every run. Four
+Sign-off's faults check caught all nineteen faults in both grades in the
+record run of release 1.4 at commit 6a48c09 (runs/release_1_4.rst), and the
+clean copy passed every run. The figures of failing cases below come from
+the same check on the testbench before the head-slot cases joined the foreign
+run (commit 14b3b24 with the testbench in the working tree). Four
 of the runs named in the table end on an assertion inside the design, after
 the bench's own errors. The three faults of the table of returns fail on a register
 check:

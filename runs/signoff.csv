@@ -3,33 +3,33 @@ heliotrope_sce,bench_beats_per_kcycle,997
 heliotrope_sce,bench_cycles,15655
 heliotrope_sce,bench_max_release_latency,146
 heliotrope_sce,bench_rate_switch_apb_clkb_cycles,24
-heliotrope_sce,cell_area_um2,6860.75
+heliotrope_sce,cell_area_um2,6941.92
 heliotrope_sce,core_area_um2,60125.6
 heliotrope_sce,die_area_um2,62814.1
-heliotrope_sce,excepted_endpoints,48092
+heliotrope_sce,excepted_endpoints,48124
 heliotrope_sce,exceptions,7
-heliotrope_sce,hold_slack_ns,0.006831
+heliotrope_sce,hold_slack_ns,0.007154
 heliotrope_sce,max_delays_ns,12.0833
 heliotrope_sce,period_ns,0.833334
-heliotrope_sce,power_mw,167.502
-heliotrope_sce,setup_slack_ns,0.090009
-heliotrope_sce,synth_cells,30231
-heliotrope_sce,timed_endpoints,115206
-heliotrope_sce,wire_length_um,733600
+heliotrope_sce,power_mw,168.204
+heliotrope_sce,setup_slack_ns,0.094294
+heliotrope_sce,synth_cells,30362
+heliotrope_sce,timed_endpoints,115278
+heliotrope_sce,wire_length_um,737802
 heliotrope_sce_1300,bench_beats_per_kcycle,997
 heliotrope_sce_1300,bench_cycles,15718
 heliotrope_sce_1300,bench_max_release_latency,146
 heliotrope_sce_1300,bench_rate_switch_apb_clkb_cycles,24
-heliotrope_sce_1300,cell_area_um2,6860.75
+heliotrope_sce_1300,cell_area_um2,6941.92
 heliotrope_sce_1300,core_area_um2,60125.6
 heliotrope_sce_1300,die_area_um2,62814.1
-heliotrope_sce_1300,excepted_endpoints,48092
+heliotrope_sce_1300,excepted_endpoints,48124
 heliotrope_sce_1300,exceptions,7
-heliotrope_sce_1300,hold_slack_ns,0.006831
+heliotrope_sce_1300,hold_slack_ns,0.007154
 heliotrope_sce_1300,max_delays_ns,12.0192
 heliotrope_sce_1300,period_ns,0.769231
-heliotrope_sce_1300,power_mw,181.132
-heliotrope_sce_1300,setup_slack_ns,0.036664
-heliotrope_sce_1300,synth_cells,30231
-heliotrope_sce_1300,timed_endpoints,115206
-heliotrope_sce_1300,wire_length_um,733600
+heliotrope_sce_1300,power_mw,181.891
+heliotrope_sce_1300,setup_slack_ns,0.045417
+heliotrope_sce_1300,synth_cells,30362
+heliotrope_sce_1300,timed_endpoints,115278
+heliotrope_sce_1300,wire_length_um,737802
