@@ -16,7 +16,7 @@ by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
-1.4       ``v1.4`` REL14_FULL   a map unit on the read-return port is classed
+1.4       ``v1.4`` 2de78a6eceace49fca65b88b1f13b78e4267e6b8   a map unit on the read-return port is classed
                                                               at its first beat and keeps its class across
                                                               core resets, each slot keeps its read's
                                                               generation, and a foreign map unit is dropped
@@ -131,7 +131,7 @@ that the check is among those that passed.
 ========= ======== ==========================================
 Release   Tag      Commit
 ========= ======== ==========================================
-1.4       ``v1.4`` REL14_FULL
+1.4       ``v1.4`` 2de78a6eceace49fca65b88b1f13b78e4267e6b8
 1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e
 1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c
 1.1       ``v1.1`` 9baca9921589a37d42c534c96fad9d65cf2d3ca0

@@ -61,6 +61,7 @@ Run                         RTL         Stage reached                           
 ``neighbours_01`` (a)       1.4         first layout, port-register means missed  +56.2 ps   0          +309.4 ps +7.2 ps  0        0   n/a
 ``neighbours_01``           1.4         root trim, means met, extracted           +45.1 ps   0          +310.6 ps +7.2 ps  0        0   n/a
 ``neighbours_01`` sign.     1.4         sign-off timing and layout groups         +45.4 ps   0          +311.4 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
+``release_1_4``             1.4         both grades, release bars, PASS           +45.4 ps   0          +311.4 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

@@ -33,20 +33,30 @@ backend sees no change at any port. The testbench, the message model and the
 planted faults grew with the change (doc/verification.rst). The layout is new
 from synthesis, on release 1.3's outline, pins and pin order: the LEF and
 the three pin order files are release 1.3's byte for byte, and the mean clock
-arrival at the port registers, to which both neighbours are balanced, is
-within 2.0 ps of release 1.3's (runs/neighbours_01.rst).
+arrival at the port registers, to which both neighbors are balanced, is
+within 2.0 ps of release 1.3's (runs/neighbors_01.rst).
 
-Release 1.4 is signed off in both grades. In a shallow clone with no tags or
-history, an empty build folder, an empty HOME and the locked limits beside
-it, `make signoff SIGNOFF_ARGS=--record` built the layout from the sources at
-commit 6a48c09 and gave SIGNOFF PASS for both grades, with the lock check
-among the passed checks (runs/release_1_4.rst). `signoff/pending` is empty,
-and `signoff lock` passes in the project checkout.
+Release 1.4 (tag `v1.4`, release run at commit 2de78a6) signs off in both
+grades. In shallow clones with no tags or history, an empty build folder, an
+empty HOME and the locked limits beside them, `make signoff
+SIGNOFF_ARGS=--record` built the layout from the sources and gave SIGNOFF
+PASS for both grades at commit 6a48c09, and `make signoff
+SIGNOFF_ARGS=--release` at commit 2de78a6, which adds that record, gave
+
+    SIGNOFF PASS heliotrope_sce: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS heliotrope_sce_1300: 31 passed; not applicable: frozen, antenna, levels
+
+with the lock check among the passed checks and every project check
+passing. `make handoff handoff-checks` then built and checked every hand-off
+view of both grades (runs/release_1_4.rst, doc/release.rst).
+`signoff/pending` is empty, and `signoff lock` passes in the project
+checkout.
 
 ## Targets and results
 
-Figures of release 1.4 from the record run at commit 6a48c09 and its
-layout, unless another run is named, with release 1.3's (commit 37f1e1c) beside each row that moved. Both
+Figures of release 1.4 from the release run at commit 2de78a6 and its
+layout, built by the record run at commit 6a48c09 with the same GDS, unless
+another run is named, with release 1.3's (commit 37f1e1c) beside each row that moved. Both
 grades are judged on the same layout, so a row with one figure holds for
 both.
 
@@ -63,7 +73,7 @@ both.
 | Clock skew, FULL and LOW, macros counted | 80 ps | 57.9 ps at SS, 35.6 ps at FF | the same | 53.4 ps, 37.1 ps | clock report |
 | Insertion delay, FULL and LOW | 350 ps | 327.2 ps (FULL) and 327.5 ps (LOW) at SS | the same | 321.3 ps, 322.7 ps | clock report |
 | Port registers about their mean | 30 ps | 22.1 ps at SS, 11.0 ps at FF (sign-off's port skew 22.3 ps) | the same | 17.0 ps, 9.6 ps (24.8 ps) | clock report and sign-off |
-| Mean clock arrival at the port registers | within 5 ps of release 1.3's, to which the neighbours are balanced | FULL 280.4 ps at SS (-0.9), 181.3 ps at FF (+0.7); LOW 280.8 ps (-2.0), 181.9 ps (+0.3) | the same | 281.3, 180.6, 282.8, 181.6 ps | clock report |
+| Mean clock arrival at the port registers | within 5 ps of release 1.3's, to which the neighbors are balanced | FULL 280.4 ps at SS (-0.9), 181.3 ps at FF (+0.7); LOW 280.8 ps (-2.0), 181.9 ps (+0.3) | the same | 281.3, 180.6, 282.8, 181.6 ps | clock report |
 | Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload` at 0.769231 ns) | 997 | 997 | sign-off |
 | Rate switch | within 10 clk_b cycles | 8.811 cycles, worst of seeds 1 to 40 | 8.972 cycles | 8.811 and 8.972 cycles without seed 29 | clock-root bench |
 | Narrowest pulse at the clock root | at least half the generated clk_a period (384.616 ps at 1.3 GHz, 416.667 ps at 1.2 GHz) | 384.616 ps | 416.667 ps | the same | clock-root bench |
@@ -80,7 +90,7 @@ both.
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | the same | 27 of 30, 20 of 20 | sign-off |
 | Planted faults of the review findings | each caught | 19 of 19, each failing its run at 0.769231 ns | 19 of 19 | 15 of 15 | sign-off |
 | Message model | no error, deadlock or liveness failure; each changed copy fails its check | 128,212 and 63,972 states, both pass; the four changed copies fail (two the protocol check, two the ownership check) | the same | 49,135 and 63,972 states | `make model`, `make model-faults` at commit 594892e |
-| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | 12 plain SDC files and 8 timing models rebuilt from the layout and kept; LEF and pin order equal to release 1.3's | the same | 84 port groups, 8 models within 1.71 ps, 28 views | hand-off checks and sign-off |
+| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | 12 plain SDC files equal to the project's constraints in all 84 port groups; 8 models within 1.26 ps of the block; 24 kept views equal to the built ones; LEF and pin order equal to release 1.3's; 28 views equal to the manifest | the same | 84 port groups, 8 models within 1.71 ps, 28 views | hand-off checks and sign-off |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` and
 `bench_max_release_latency` in runs/signoff.csv measure other spans than the
@@ -153,7 +163,7 @@ the kept views.
 | `make ci` | the CI checks: the 1.3 GHz design description against design.json, lint, both grades' lock, design, bench, coverage and mutants; the flow through global placement with its constraint, macro and supply checks; early sign-off on the placed DEF; equivalence of the placed netlist with the RTL; the floorplan, scan and SLVT checks; the clock-root bench at both periods, the coincident-edge check and the four-state simulation |
 | `make signoff` | the released layout and the kept hand-off views from the sources, the sign-off of both grades, each in its own folder, then every project check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars |
 | `make signoff-grades` | the sign-off of both grades alone, on the layout as built |
-| `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, netlist, SPEF, each grade's Liberty of FULL and LOW and plain SDC of each mode and corner, the pin order of each neighbour, the manifest and the sign-off's timing and IR reports |
+| `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, netlist, SPEF, each grade's Liberty of FULL and LOW and plain SDC of each mode and corner, the pin order of each neighbor, the manifest and the sign-off's timing and IR reports |
 | `make handoff-checks` | the hand-off constraints read alone, the timing models against the block, the pin order and the views against handoff/MANIFEST |
 | `make release-layout` | the released layout from `rtl/`: synthesis to GDS, extraction, timing, the clock report and pictures |
 | `make eco-change ECO_REGISTERS=...` | a change file derived from the synthesis of `rtl/` against the released netlist |
