@@ -173,9 +173,9 @@ write by another agent in between would be overwritten.
 Read return
 -----------
 
-A map unit returns as 130 beats that carry its tag on ``rret_tag`` and arrive
-without beats of another map unit in between. ``rret_last`` is high on the
-last beat only.
+A map unit returns as 130 beats, numbered 0 to 129, that carry its tag on
+``rret_tag`` and arrive without beats of another map unit in between.
+``rret_last`` is high on beat 129 only.
 
 ========= =====================================================================
 Beat      Content
@@ -198,11 +198,17 @@ return. Each slot also keeps the generation of that read, and a read that was
 outstanding at a core reset leaves its slot stale until its return has
 arrived (see Resets).
 
+A map unit ends at its ``rret_last`` or at its beat 129, whichever comes
+first, and the next beat accepted is the first beat of a new map unit. The
+beats are counted from the first beat, and gaps in ``rret_valid`` do not
+count.
+
 A map unit is classed once, at its first beat, by its slot's state as it
-stood before the edge that accepts that beat, and it keeps that class for all
-130 beats. A read accepted on ``rreq_`` at that edge or later does not count,
-and a return whose last beat was accepted at an earlier edge has already
-freed its slot.
+stood before the edge that accepts that beat, and it keeps that class to its
+end. A read accepted on ``rreq_`` at that edge or later does not count, and a
+map unit whose end was accepted at an earlier edge has already freed its
+slot. The slot and the whole tag of the first beat, generation bit included,
+are kept to the end of the unit.
 
 =============================================== ============== =========== ===================
 Slot named by the tag, before the first beat    Map unit       ``DROPPED`` ``STATUS.PROTOCOL``
@@ -232,6 +238,106 @@ have come first, in which case it is written as the new read's data.
 beat. ``DROPPED`` has counted it and ``STATUS.PROTOCOL`` is set from the third
 rising edge of the core clock after the edge that accepts the last beat.
 
+A map unit is malformed when its framing breaks the rule above. Each kind of
+fault shows at one beat:
+
+================================================== ==========================
+Fault                                              Beat that shows it
+================================================== ==========================
+``rret_last`` on beat ``k`` below 129 (early end)  beat ``k``
+beat 129 without ``rret_last`` (missing last)       beat 129
+a beat after the first with another ``rret_tag``,  that beat
+generation bit included (other tag)
+================================================== ==========================
+
+``STATUS.PROTOCOL`` is set from the third rising edge of the core clock after
+the edge that accepts a beat that shows a fault, so a unit with several
+faults sets it at the first. The outcome of a malformed map unit follows its
+class:
+
+====================== ===================================== ================================ =========== ===================
+Class of the first     Beats written                         At its end                       ``DROPPED`` ``STATUS.PROTOCOL``
+beat
+====================== ===================================== ================================ =========== ===================
+the slot's own return  those with the first beat's tag, into completes and frees the slot,    not counted set
+                       the first beat's slot, at their beat  every block of it read in error
+                       numbers
+stale return           none                                  frees the slot                   counted     set
+foreign                none                                  nothing                          counted     set
+====================== ===================================== ================================ =========== ===================
+
+A beat with another tag is never written, and it never completes or frees
+the slot that it names. A malformed own return completes its slot, so its
+eight blocks are released, realigned and programmed as a read in error:
+``rret_error`` on a beat has the same effect. The map update of each
+destination map unit that they reach carries ``ERROR``, ``ERR_CAUSE`` bit 0
+records the read error, ``FIRST_LBA`` the first failing source LBA, and the
+command's last map update has ``STATUS`` 1. Lines of the slot that no beat
+wrote carry whatever the slot held before. The slot is never freed without
+being completed, since a freed slot can take a new read, whose data would
+then be released as the first read's.
+
+Correct traffic is framed as before, and its outcome is unchanged. A core
+reset does not restart the count of a map unit that is arriving, so it never
+makes a correct map unit malformed. A power-on reset clears the count.
+
+A read that the backend abandons after ``k`` beats costs the next map unit
+too. The open unit runs on into the next map unit's beats and ends at its
+beat 129, which is that unit's beat ``129-k`` and lacks ``rret_last``. The
+remaining ``k`` beats of the next map unit form a map unit of their own, which
+ends early at their ``rret_last``. Both are malformed, and the port is back in
+step from that ``rret_last``. A map unit that the core reset leaves open runs
+into the first return after the reset in the same way. The examples below are
+for read A on slot 2, abandoned after ``k`` beats, followed by the correct
+130-beat return of read B on slot 5:
+
+======================== ============================================ ============================================
+Case                     First map unit (A's ``k`` beats and B's      Second map unit (B's last ``k`` beats,
+                         beats 0 to ``129-k``)                        classed by slot 5 at B's beat ``130-k``)
+======================== ============================================ ============================================
+``k`` = 1, 2, 65 or 129, B's beats are not written. Slot 2 completes  B's beats are written into slot 5 at unit
+slot 5 live              in error and is freed at B's beat            beats 0 to ``k-1``. Slot 5 completes in
+                         ``129-k``. ``PROTOCOL`` is set from B's      error and is freed at B's beat 129.
+                         beat 0.
+``k`` as above, slot 5   as above                                     nothing is written, slot 5 is freed at B's
+stale                                                                 beat 129, counted in ``DROPPED``
+``k`` as above, slot 5   as above                                     dropped whole, counted in ``DROPPED``,
+free                                                                  nothing freed
+``k`` = 1                as above; the first unit holds A's beat 0    a one-beat unit, B's beat 129, classed and
+                         and B's beats 0 to 128                       ended at one edge
+core reset after A's     the unit keeps its count and becomes a       classed after the reset: if B is a read
+``k`` beats, then B's    stale return. B's beats are not written;     accepted after the reset, as for slot 5
+return                   slot 2 is freed at B's beat ``129-k``,       live above
+                         counted in ``DROPPED``, with ``PROTOCOL``
+                         set from B's beat 0
+======================== ============================================ ============================================
+
+These outcomes hold for one fault at a time, that is, when the port is back
+in step before the backend's next fault. Two cases with a second fault before
+that have weaker outcomes:
+
+* A read whose whole return falls inside the open unit of an abandoned read,
+  because that return ends early, never has a first beat. Its slot stays
+  outstanding, is made stale by the next core reset and is freed only by the
+  power-on reset, so the command stops at that slot.
+* A foreign map unit that follows an abandoned read is split in the same
+  way. Its remaining beats are classed at the first of them, so a read
+  accepted on the slot that their tag names in the meantime takes them as
+  its own return, which ends early and completes the slot in error. That
+  read's own return is foreign when it comes, or, if a new read with the
+  same tag holds the slot by then, it is written as that read's data without
+  an error, as for a stale slot.
+
+``PROTOCOL`` is set by the first fault in both cases, and only a core reset
+clears it. The FTL therefore treats ``PROTOCOL`` as a fault of the backend
+channel, not of one command (see the integration notes).
+
+Ending a map unit at the first beat with another tag would cost the
+abandoned read alone, and it closes both cases above. That rule compares the tag with the first beat's in
+the class decision on the ``rret_tag`` path, and it ends one map unit and
+starts the next in one port cycle, so it changes more than the metal layers
+of a released block. It is the rule for the next full layout.
+
 A core reset never sets ``PROTOCOL`` by itself, and never makes a foreign map
 unit write a beat or free a slot. A slot's own return during which a
 core reset falls is dropped without ``PROTOCOL`` and frees its slot, whichever
@@ -246,20 +352,22 @@ acts before the first beat      the map unit is classed after the reset, by the 
                                 then (a read outstanding at the reset has made its slot
                                 stale)
 acts after the first beat is    the class taken at the first beat holds, except that a slot's
-accepted and before the last    own return is dropped and frees its slot, and is counted in
-                                ``DROPPED`` after the reset
+accepted and before the end     own return is dropped and frees its slot, and is counted in
+                                ``DROPPED`` after the reset; the beats are counted on across
+                                the reset, and a fault shown after it sets ``PROTOCOL``
 acts in the cycle after the     a slot's own return frees its slot and its data is discarded
-last beat is accepted           with the reset; a foreign map unit frees nothing; neither is
-                                counted in ``DROPPED`` or sets ``PROTOCOL``
+end is accepted                 with the reset; a foreign map unit frees nothing; neither is
+                                counted in ``DROPPED``, and neither sets ``PROTOCOL`` for a
+                                fault shown by that beat
 acts later                      the map unit's outcome stands; the reset clears ``DROPPED`` and
                                 ``STATUS`` bits 3:1 as it always does, so they no longer show
                                 the map unit
 =============================== ===========================================================
 
-A power-on reset clears the outstanding and stale flags and the read
-generations. If it falls inside a map unit, the rest of that unit is classed
-as a new map unit at its first beat after the reset, and so is dropped as
-foreign.
+A power-on reset clears the outstanding and stale flags, the read
+generations and the beat count. If it falls inside a map unit, the rest of
+that unit is classed as a new map unit at its first beat after the reset, and
+so is dropped as foreign.
 
 Protection information
 ----------------------
@@ -421,8 +529,8 @@ leaves the clock selection, the APB registers and the following alone:
   reset is not reused until that return has arrived, and that return is
   dropped. So a return from a correct backend is never taken for a later
   request, however many core resets come between.
-* A map unit that is arriving keeps its class across the reset (see Read
-  return).
+* A map unit that is arriving keeps its class, its first beat's tag and its
+  beat count across the reset (see Read return).
 
 After a core reset the engine accepts a descriptor beat only with
 ``cmd_first`` high, and its first program unit starts with ``prog_first``.
