@@ -515,28 +515,45 @@ Message model
 releases and the core resets one message at a time. The command unit issues
 request ``n`` on slot ``n mod SLOTS`` with the tag ``{generation, slot}``
 when the slot is free, and the issue reaches the slot's outstanding flag and
-read generation one step later. The backend returns every accepted request
-exactly once, in any order, whole and without beats of another map unit in
-between, and also across core resets. The data of a request is represented
-by its sequence number.
+read generation one step later. A correct backend returns every accepted
+request exactly once, in any order, as 3 beats without beats of another map
+unit in between, with the last flag on the third, and also across core
+resets. The data of a beat is represented by its request's sequence number
+and its beat number.
 
-The reorder buffer classes a map unit once, at its first beat, from its tag
-and its slot's outstanding flag, stale flag and read generation, into the
-classes of the table in the Heliotrope-SCE interface, Read return. The class
-is held to the last beat. A unit of the slot's own read is written and
-completes the slot. A stale slot's return is dropped and frees the slot, and
-so is a slot's own return that a core reset interrupts. A foreign unit is
-dropped whole and leaves the flags as they are, whatever core resets or
-issues fall between its beats. Its last beat sets ``STATUS.PROTOCOL``, and a
-core reset clears the flag.
+The port of the reorder buffer frames the beats as the interface's Read
+return section states, scaled to 3 beats. A map unit ends at its last flag
+or at its final beat (beat 2, which stands for beat 129), whichever comes
+first, so beat 1 stands for every beat strictly inside a unit. The port
+keeps the slot and the whole tag of the first beat, its class and its beat
+count to the end of the unit, across core resets, and the power-on reset
+clears them. The class is taken once, at the first beat, from the slot's
+outstanding flag, stale flag and read generation, into the classes of the
+interface's table. A beat is written only when the class is the slot's own
+and the beat carries the first beat's tag. At its end an own unit completes
+its slot, in error when it was malformed, and an own or stale unit frees it.
+A foreign unit changes no flag. A core reset turns an own unit into a stale
+one. ``STATUS.PROTOCOL`` is set at the end of a foreign unit and at every
+beat that shows a fault (an early last flag, a final beat without it, or
+another tag), and a core reset clears it.
 
-The model also holds a faulty backend, which sends map units that no request
-asked for, called foreign units here. It sends one of the other generation
-than the read for a slot whose read is outstanding and not stale, one of the
-other generation for a stale slot, and one of either generation for a slot
-with no read outstanding. A foreign unit can start at any point between map
-units, also on the slot of an issue that has not reached its flags. A ghost
-variable records the end of each foreign unit since the last core reset.
+The model also holds a faulty backend. It sends map units that no request
+asked for, called foreign units here: one of the other generation than the
+read for a slot whose read is outstanding and not stale, one of the other
+generation for a stale slot, and one of either generation for a slot with
+no read outstanding. A foreign unit starts between the backend's map units
+while the port is between units, also on the slot of an issue that has not
+reached its flags. The backend also makes one framing fault in a run, of one
+of four kinds: a return that ends with an early last flag and sends no more
+beats, a return whose final beat lacks the last flag, a beat after the first
+that carries another tag in place of a return's beat (in a read's return or
+in a foreign unit), and a return abandoned after one or two beats. Beats of
+reads after the model's last request are sent only while a unit is open and
+the backend has nothing else to send. They carry the other generation of
+the unit's slot, have no last flag and stand for the traffic that ends a
+unit left open by an abandoned return. Ghost variables record the first
+beat's tag, the end of each foreign unit and each fault shown since the last
+core reset, and any fault of the backend since the power-on reset.
 
 A return of a correct backend whose first beat finds its slot without an
 outstanding read, or with a read of another generation, is an error, because
@@ -545,27 +562,38 @@ the state cannot expect it.
 =========================== ======================================================
 Check                       Condition
 =========================== ======================================================
-Ownership                   A read holds its slot from its flag to its return's
-                            last beat. The slot stays outstanding with the read's
-                            generation, and it is stale exactly when a core reset
-                            has passed since the read was issued. A written beat
-                            belongs to the read that holds its slot, and no beat
-                            of a foreign unit is written. At most one request
-                            issued since the last core reset is in flight on a
-                            slot.
-Flags                       An outstanding slot has its read in flight.
-Data                        Both beats of a released slot hold the data of the
-                            request that was issued on it.
+Ownership                   A beat is written only into the slot of its unit's
+                            first beat and only with that beat's whole tag, and
+                            only the first beat's slot is completed or freed at
+                            the end of a unit. A written beat belongs to the
+                            read that holds its slot, and no beat of a foreign
+                            unit or of later traffic is written. A read holds
+                            its slot from its flag until the backend has sent
+                            or abandoned its return. The slot stays outstanding
+                            with the read's generation, and it is stale exactly
+                            when a core reset has passed since the read was
+                            issued. At most one request issued since the last
+                            core reset is in flight on a slot.
+Data                        A slot released without error holds the data of the
+                            request that was issued on it in all 3 beats, each
+                            at its own beat number.
 Order                       Slots are released in issue order, counted from the
                             first request after the last core reset.
+Liveness (bound)            An outstanding slot has its read in flight at the
+                            backend, or is the first beat's slot of the open
+                            own or stale unit, which ends within its remaining
+                            beats of any kind (an invariant).
+Liveness (drain)            From every state a state is reachable in which no
+                            unit is open, no slot is outstanding or complete,
+                            and every read issued since the last core reset has
+                            been released (Rumur's liveness property).
 Deadlock                    A state without an enabled rule is reached only when
                             every request has returned and been released.
-Liveness                    From every state a state is reachable in which no slot
-                            is outstanding or holds data.
 Protocol flag               ``STATUS.PROTOCOL`` is set exactly when a foreign
-                            unit has ended since the last core reset. No return of
-                            a correct backend sets it, also when a core reset
-                            interrupts it.
+                            unit has ended or a beat has shown a fault since the
+                            last core reset, and only after a fault of the
+                            backend. No return of a correct backend sets it,
+                            also when a core reset interrupts it.
 Reached cases               Cover statements, each of which must be reached: a
                             foreign unit that starts on the slot of an issue on
                             its way to the flags, a read accepted during a
@@ -573,17 +601,31 @@ Reached cases               Cover statements, each of which must be reached: a
                             flags of a foreign unit's slot, a foreign unit for a
                             slot left stale by one or three core resets and one
                             for a slot left stale by two, a core reset inside a
-                            foreign unit and a core reset inside a slot's own
-                            return.
+                            foreign unit, inside a slot's own return and inside
+                            a malformed unit, a beat strictly inside a unit
+                            written, a malformed own, stale and foreign unit
+                            ending, a return that starts inside an open unit, an
+                            early last flag on a first and on an inner beat,
+                            another tag on a final beat, and a slot released in
+                            error.
 =========================== ======================================================
 
-The model sets the flag in the step of the last beat, and the design at the
-third clock edge after it. A core reset in between clears it as it clears a
-set flag, so the outcome is the same. The ghost variable is cleared by the
-core reset too, so the check compares the flag with the foreign units since
-the last core reset. The protocol check applies only with the flags
-(``FLAGS`` true), because with the generation bit alone every return that a
-core reset left behind is dropped with the flag.
+The two liveness checks together say that every accepted read completes,
+in error or not, or is left stale by a core reset and then freed, provided
+beats keep arriving at the port. The bound needs no fairness. The drain
+property may use the core resets that are left on its path, so from a state
+with resets left it shows that the slots are freed but not that every read
+completes without a reset. From the states in which all three core resets
+have been used it shows both. Neither check says how many cycles the
+release takes, which is the pipeline model's bound.
+
+The model sets the flag in the step of the beat, and the design at the third
+clock edge after it. A core reset in between clears it as it clears a set
+flag, so the outcome is the same. The ghost variables are cleared by the
+core reset too, so the check compares the flag with the foreign units and
+faults since the last core reset. The protocol check applies only with the
+flags (``FLAGS`` true), because with the generation bit alone every return
+that a core reset left behind is dropped with the flag.
 
 The design sets the outstanding flag and the read generation at the edge that
 accepts the read on ``rreq_``, and the model one step after the issue. A
@@ -594,51 +636,86 @@ fall inside foreign units. With ``FOREIGN_WHOLE`` true, a foreign unit ends
 before a core reset and before an issue reaches its slot's flags, which was
 the restriction of release 1.3's model.
 
-``make model-faults`` checks the checks themselves. It builds four copies of
-the message model, each with one line changed by sed, and fails when a copy
-equals the model. It runs each copy with one thread and passes only when the
-first error that the verifier reports is the check named for the copy. The
-first two copies take the ``PROTOCOL`` rules of earlier releases and must
-fail the protocol check. The other two take release 1.3's classing rules and
-must fail an ownership or data check. In the run recorded here the copies
+``make model-faults`` checks the checks themselves. It builds eight copies of
+the message model, each with one or two lines changed by sed, and fails when
+a copy equals the model. It runs each copy with one thread and passes only
+when the first error that the verifier reports is the check named for the
+copy. The first two copies take the ``PROTOCOL`` rules of earlier releases
+and must fail the protocol check. The next two take release 1.3's classing
+rules and must fail an ownership or data check. The last four take release
+1.4's framing, in which a unit ends at its last flag only and the port takes
+the tag of each beat, whole or one rule at a time. In the copy with the
+whole framing the ownership assertions fail first, so a fourth copy makes
+them true to show the liveness failure. In the run recorded here the copies
 failed so, with these shortest traces:
 
-=========================== ========================================= ========= ===== ======
-Copy                        Rule in the copy                          Check     Rules States
-=========================== ========================================= ========= ===== ======
-``release_1_1_rule``        ``PROTOCOL`` for a dropped unit whose     protocol  4     72
-                            slot has no read outstanding (release
-                            1.1)
-``release_1_3_rule``        ``PROTOCOL`` for a dropped unit whose     protocol  4     84
-                            slot is not stale (release 1.3)
-``last_beat_class``         every beat classed by its slot's state    ownership 4     82
-                            as it arrives (release 1.3)
-``stale_either_generation`` a stale slot takes a unit of either       ownership 5     175
-                            generation (release 1.3)
-=========================== ========================================= ========= ===== ======
+================================= ========================================= ========= ===== ======
+Copy                              Rule in the copy                          Check     Rules States
+================================= ========================================= ========= ===== ======
+``release_1_1_rule``              ``PROTOCOL`` for a dropped unit whose     protocol  5     332
+                                  slot has no read outstanding (release
+                                  1.1)
+``release_1_3_rule``              ``PROTOCOL`` for a dropped unit whose     protocol  5     375
+                                  slot is not stale (release 1.3)
+``last_beat_class``               every beat classed by its slot's state    ownership 4     145
+                                  as it arrives (release 1.3)
+``stale_either_generation``       a stale slot takes a unit of either       ownership 6     803
+                                  generation (release 1.3)
+``release_1_4_framing``           a unit ends at its last flag only and     ownership 4     181
+                                  the port takes each beat's tag (release
+                                  1.4)
+``release_1_4_tag``               the port takes each beat's tag, the unit  ownership 4     181
+                                  ends at its final beat
+``release_1_4_end``               a unit ends at its last flag only, the    liveness  9     4,189
+                                  first beat's tag kept
+``release_1_4_framing_unchecked`` release 1.4's framing with the ownership  liveness  5     473
+                                  assertions made true
+================================= ========================================= ========= ===== ======
 
-=========================== =========================================================
-Copy                        Shortest trace and first failure
-=========================== =========================================================
-``release_1_1_rule``        Request 0 is issued on slot 0, its issue reaches the
-                            flags, and a foreign unit with the tag {1, 0} is dropped
-                            without ``PROTOCOL`` (protocol invariant).
-``release_1_3_rule``        Request 0 is issued on slot 0, a foreign unit with the
-                            tag {0, 0} starts on slot 0 before the issue reaches the
-                            flags, a core reset marks slot 0 stale, and the unit
-                            ends without ``PROTOCOL`` (protocol invariant).
-``last_beat_class``         Request 0 is issued on slot 0, a foreign unit with the
-                            tag {0, 0} starts on slot 0, the issue reaches the
-                            flags, and the unit's last beat is written into slot 0
-                            (assertion "ownership: foreign unit written into a
-                            slot").
-``stale_either_generation`` Request 0 is issued on slot 0 with the tag {0, 0}, its
-                            issue reaches the flags, a core reset marks slot 0
-                            stale, and a foreign unit with the tag {1, 0} is taken
-                            as request 0's return and frees slot 0 while request 0
-                            is in flight (invariant "ownership: a read holds its
-                            slot until its return ends").
-=========================== =========================================================
+================================= =========================================================
+Copy                              Shortest trace and first failure
+================================= =========================================================
+``release_1_1_rule``              Request 0 is issued on slot 0, its issue reaches the
+                                  flags, and a foreign unit with the tag {1, 0} is dropped
+                                  without ``PROTOCOL`` (protocol invariant).
+``release_1_3_rule``              Request 0 is issued on slot 0, a foreign unit with the
+                                  tag {0, 0} starts on slot 0 before the issue reaches the
+                                  flags, its second beat carries the tag {1, 0}, a core
+                                  reset marks slot 0 stale and clears ``PROTOCOL``, and
+                                  the unit ends without ``PROTOCOL`` (protocol invariant).
+``last_beat_class``               Request 0 is issued on slot 0, a foreign unit with the
+                                  tag {0, 0} starts on slot 0, the issue reaches the
+                                  flags, and the unit's second beat is written into slot 0
+                                  (assertion "ownership: beat of no request written into
+                                  a slot").
+``stale_either_generation``       Request 0 is issued on slot 0 with the tag {0, 0}, its
+                                  issue reaches the flags, a core reset marks slot 0
+                                  stale, and a foreign unit with the tag {1, 0}, whose
+                                  second beat carries another tag, is taken as request
+                                  0's return and frees slot 0 while request 0 is in
+                                  flight (invariant "ownership: a read holds its slot
+                                  until its return ends").
+``release_1_4_framing``           Request 0 is issued on slot 0 with the tag {0, 0}, its
+                                  issue reaches the flags, its first beat is written,
+                                  and its second beat, with the tag {1, 0}, is written
+                                  into slot 0 (assertion "ownership: beat written outside
+                                  its unit's first slot or with another tag").
+``release_1_4_tag``               The same trace and failure.
+``release_1_4_end``               Requests 0 and 1 are issued on slots 0 and 1 and reach
+                                  the flags, request 0's return is abandoned after one
+                                  beat, and request 1's three beats complete slot 0 in
+                                  error at request 1's last flag. Slot 1 stays
+                                  outstanding with nothing more to come (invariant
+                                  "liveness: an outstanding slot has its read in flight or
+                                  ends with the open unit"). This is the case of the
+                                  interface's review that release 1.5 closes, with slot
+                                  0 for slot 2 and slot 1 for slot 3.
+``release_1_4_framing_unchecked`` Request 0 is issued on slot 0 and reaches the flags, its
+                                  first two beats are written, and its final beat, with
+                                  the tag {0, 1}, completes and frees slot 1, which holds
+                                  no read. Slot 0 stays outstanding with nothing more to
+                                  come (liveness invariant).
+================================= =========================================================
 
 The protocol check fails in the last state of the fourth copy's trace as
 well. The copy with the stale test in place of its complement, which
@@ -667,7 +744,8 @@ Every map unit of the pipeline model is the own return of its slot's read,
 from a correct backend and without core resets. Its class is the same at
 every beat under release 1.3's rule and under the class held from the first
 beat, so the model has no class register and was not changed for release
-1.4. The occupant bit that tags each beat in the port register is read from
+1.4. Such a unit also ends at its last flag, which is its final beat, so the
+framing of release 1.5 leaves the model as it was. The occupant bit that tags each beat in the port register is read from
 the slot at every beat, and it cannot change within a map unit, because a
 slot is not issued again while its read is outstanding.
 
@@ -698,42 +776,53 @@ Sizes and runs
 ~~~~~~~~~~~~~~
 
 The figures are from ``make model`` on the development machine with four
-verifier threads. Three runs gave the same state counts and 1 to 3 s each.
+verifier threads. Three runs gave the same state counts and took 43 to 47 s
+for the message model, of which about half is the liveness property, and 3 s
+for the pipeline model. ``make model-faults`` took 31 s for its eight copies.
 
 =================== =============================================== ========= ==========
 Model               Size                                            States    Time
 =================== =============================================== ========= ==========
-release_messages    3 slots, 1-bit generation, 6 requests,          128,212   2 s
-                    3 core resets, 2 beats per return, one
+release_messages    3 slots, 1-bit generation, 6 requests,          1,554,137 43 to 47 s
+                    3 core resets, 3 beats per return, one
                     foreign unit each for a live, a stale and a
-                    free slot, ``FOREIGN_WHOLE`` false
+                    free slot, one framing fault,
+                    ``FOREIGN_WHOLE`` false
 release_pipeline    3 slots, 2 protection beats and 4 data beats    63,972    3 s
                     per return (2 lines), output FIFO of 5 beats
 =================== =============================================== ========= ==========
 
-Larger sizes of the message model were run once by hand, with four threads,
-and passed: 4 slots and 8 requests (640,791 states, 14 s), 3 beats per return
-(230,443 states, 3 s) and two foreign units of each kind (522,135 states,
-7 s). Without the foreign units it has 4,693 states, as before they were
-added, and fails only its cover statements about them. The pipeline model
-was run by hand in the same way with 4 slots (269,480 states, 12 s), with a
+Release 1.4's message model, with 2 beats per return and no framing faults,
+had 128,212 states. Its larger sizes were run once by hand and passed: 4
+slots and 8 requests (640,791 states, 14 s), 3 beats per return (230,443
+states, 3 s) and two foreign units of each kind (522,135 states, 7 s).
+These runs were not repeated with the framing of release 1.5. Two changes of
+the present model were run by hand with one thread and fail, and they are
+counterexamples 7 and 8: two framing faults in a run (1,264 states), and a
+foreign unit that starts while the port is inside a unit (5,208 states). The
+pipeline model was run by hand with 4 slots (269,480 states, 12 s), with a
 FIFO of 6 beats (71,880 states, 3 s) and, at 2 slots, with 6 data beats per
 return (15,076 states, below 1 s), and passed. None of these runs is part of
 ``make model``.
 
 Every check was seen to fail once on a changed copy of a model, run by hand
-with one thread. Changes of the message model: the head pointer kept across
-a core reset (order, 13 rules, 9,528 states), a stale slot's return classed
-as the slot's own (ownership, 4 rules, 79 states), a written beat that
-carries another request's data (data, 5 rules, 156 states), a stale return
-that leaves its slot outstanding (flags, 5 rules, 158 states, and a deadlock
-with that invariant removed, 11 rules, 6,912 states), and no foreign units
-(the cover statements). The protocol and ownership checks also fail on the
-copies of ``make model-faults``. Changes of the pipeline model: a bound of 6
-cycles (bound), line reads issued on either phase (bank phase), no credits
-(FIFO overflow), the completion flag at the second-to-last beat (read after
-write), the slot freed at the release decision (ownership), and a reader
-that never finds room for a line read (liveness).
+with one thread. The order, data and deadlock checks and the cover
+statements were seen to fail on release 1.4's message model: the head
+pointer kept across a core reset (order, 13 rules, 9,528 states), a written
+beat that carries another request's data (data, 5 rules, 156 states), a
+stale return that leaves its slot outstanding (a deadlock with the flag
+invariant removed, 11 rules, 6,912 states), and no foreign units (the cover
+statements). On the present model, a stale return that leaves its slot
+outstanding fails the liveness bound (137 states, with two threads). With
+that invariant taken out and the final rule always enabled, so that no
+deadlock is reported, it fails the liveness property "buffer drains"
+(1,793,829 states, 183 s, with four threads). The protocol, ownership and
+liveness checks also fail on the copies of ``make model-faults``. Changes of
+the pipeline model: a bound of 6 cycles (bound), line reads issued on either
+phase (bank phase), no credits (FIFO overflow), the completion flag at the
+second-to-last beat (read after write), the slot freed at the release
+decision (ownership), and a reader that never finds room for a line read
+(liveness).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,11 +830,26 @@ What the models leave out
 * Both models: 3 slots instead of 8, the error flag ``rret_error``, the
   ``hold`` input of the rate switch, the read contexts and everything after
   the realigner input.
-* Message model: 2 beats per return instead of 130, a release as one step,
+* Message model: 3 beats per return instead of 130, a release as one step,
   the command unit as a request counter without descriptors, a bounded number
-  of requests (6), core resets (3) and foreign units (one of each kind), and
-  no timing. Slot numbers above the last slot, ``ERR_CLEAR`` and the
-  ``DROPPED`` counter are not modelled.
+  of requests (6), core resets (3), foreign units (one of each kind) and
+  framing faults (one in a run), and no timing. Slot numbers above the last
+  slot, ``ERR_CLEAR`` and the ``DROPPED`` counter are not modelled.
+* Message model: a return with an early last flag sends no more beats. A
+  return that goes on after it is not modelled, because its remaining beats
+  form a unit with exactly the read's tag, which the interface takes as that
+  read's return once the slot holds a new read of the same tag, as it does
+  for a stale slot. A beat with another tag takes the place of a return's
+  beat, and an extra beat inserted into a return, which would shift the
+  count, is not modelled.
+* Message model: two framing faults in a run, and a foreign unit that starts
+  while the port is inside a unit (``FOREIGN_IN_STEP`` true), are left out,
+  because the interface's rule fails the liveness or the data check with
+  them (counterexamples 7 and 8).
+* Message model: beats of reads after the last request stand for the traffic
+  that ends a unit left open by an abandoned return. Without them the model
+  deadlocks when the last request's return is abandoned, and so does the
+  design when no further read is issued.
 * Message model: the power-on reset only at the start. A power-on reset
   inside a map unit, after which the rest of the unit is classed as a new
   one, is not modelled.
@@ -762,6 +866,9 @@ What the models leave out
   unit before it is still in the port register, before the flags have taken
   that end, and takes the ending slot out of the lookup. Neither model checks
   that bypass.
+* Pipeline model: malformed units. The timing of a completion at a final
+  beat without a last flag, and of the same-edge lookup that takes the end at
+  beat 129 and the first beat's slot, is not checked.
 * Pipeline model: 4 data beats (2 lines) per return instead of 128 (64 lines),
   no core reset (its semantics are checked in the message model, the flush of
   the pipeline at a core reset is not checked), returns of a correct backend
@@ -799,11 +906,22 @@ The models fix the following rules, which the reorder buffer must follow.
   by a foreign unit while its read is in flight, and after a second core
   reset the read's return is written into the slot's next request
   (counterexample 6).
+* A map unit ends at its last flag or at its final beat, whichever comes
+  first, and keeps the slot and the whole tag of its first beat and its beat
+  count to its end, across core resets. A unit that ends only at its last
+  flag leaves an abandoned read's slot outstanding with nothing more to come
+  (the copy ``release_1_4_end``), and a port that takes the tag of each beat
+  writes a beat with another tag (the copy ``release_1_4_tag``).
+* A beat is written only when the unit is the slot's own and the beat
+  carries the first beat's tag. A malformed own unit completes its slot in
+  error and frees it at its end, a malformed stale unit frees its slot, and a
+  malformed foreign unit changes nothing. Every beat that shows a fault sets
+  ``STATUS.PROTOCOL``.
 * The generation toggles once per core reset, however long the reset is
   asserted. The head pointer and the issue counter restart at slot 0, and the
   command unit waits until slot 0 is free.
-* ``STATUS.PROTOCOL`` is set by the last beat of a foreign unit and by no
-  other map unit, and cleared by the core reset. Release 1.3's rule, the last
+* ``STATUS.PROTOCOL`` is set by the last beat of a foreign unit and by a
+  beat that shows a fault, by no other beat, and cleared by the core reset. Release 1.3's rule, the last
   beat of a dropped unit whose slot is not stale, misses a foreign unit during
   which a core reset makes its slot stale (the copy with release 1.3's rule).
 * The pipeline of the release is: port register (cycle 0), completion flag
@@ -848,7 +966,7 @@ Counterexamples
 Each counterexample is the trace that the verifier printed for the changed
 model, run with one thread so that the search is breadth-first and the trace
 is a shortest one. Each one is described as a testbench scenario in
-``tests/cases/``, except counterexample 6.
+``tests/cases/``, except counterexamples 6, 7 and 8.
 
 Counterexample 1, generation bit alone (``FLAGS`` false in the message
 model, where the flags are cleared by the core reset):
@@ -966,7 +1084,7 @@ Under release 1.4's rule the unit keeps the foreign class that it took before
 request 0 reached the flags. No beat is written, ``PROTOCOL`` is set, and
 request 0 waits for its own return. The copy of ``make model-faults`` that
 classes every beat as it arrives finds the same fault with request 0 issued
-before the first beat and reaching the flags after it (4 rules, 82 states). (Trace of release 1.3's model: 84 states
+before the first beat and reaching the flags after it (4 rules, 145 states). (Trace of release 1.3's model: 84 states
 explored, assertion "ownership: foreign return written into a slot".)
 
 Counterexample 6, a stale slot that takes a unit of either generation (the
@@ -996,4 +1114,71 @@ keeps slot 0 stale in step 5, because the unit's generation is not the
 read's, and the unit sets ``PROTOCOL``.
 (Trace: 2,086 states explored, assertion "ownership: return written into
 another request's slot". The copy as ``make model-faults`` runs it stops
-after step 5.)
+after step 5, with a beat of another tag inside the unit.)
+
+Counterexamples 7 and 8 hold under the framing of release 1.5. They were
+found by hand with one thread on changed copies of the message model, and
+the model leaves both cases out.
+
+Counterexample 7, two framing faults (``FRAMING_FAULTS: 2``):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      request 0 issued on slot 0, and  tag {0, 0}, slot 0 outstanding
+       its issue reaches the flag
+2      request 1 issued on slot 1, and  tag {0, 1}, slot 1 outstanding
+       its issue reaches the flag
+3      beat 0 of request 0              a unit opens as slot 0's own, the beat
+                                        is written
+4      request 0's return is abandoned  the unit stays open at beat 1
+5      beat 0 of request 1 with the     beat 1 of the open unit, with another
+       last flag, and no more beats     tag and an early last flag: the unit
+                                        ends, slot 0 completes in error and is
+                                        freed, ``PROTOCOL`` is set. Slot 1 stays
+                                        outstanding with no beat to come: the
+                                        liveness bound fails
+====== ================================ =========================================
+
+In the design, a read whose whole return falls inside the unit of an
+abandoned read never has a first beat, so its slot stays outstanding, is
+made stale by the next core reset and is freed only by the power-on reset.
+The command unit stops when it reaches that slot. (Trace: 7 rules, 1,264
+states explored, invariant "liveness: an outstanding slot has its read in
+flight or ends with the open unit".)
+
+Counterexample 8, a foreign unit that follows an abandoned return
+(``FOREIGN_IN_STEP: false``):
+
+====== ================================ =========================================
+Step   Event                            State after it
+====== ================================ =========================================
+1      request 0 issued on slot 0, and  tag {0, 0}, slot 0 outstanding
+       its issue reaches the flag
+2      request 1 issued on slot 1       tag {0, 1}, issue on its way to the flag
+3      beats 0 and 1 of request 0       a unit opens as slot 0's own, both beats
+                                        are written
+4      request 0's return is abandoned  the unit stays open at beat 2
+5      first beat of a foreign unit     beat 2 of the open unit, with another
+       with the tag {0, 1}, sent while  tag and without the last flag: the unit
+       slot 1 has no read outstanding   ends, slot 0 completes in error
+6      issue of request 1 reaches flag  slot 1 outstanding, read generation 0
+7      second beat of the foreign unit  first beat of a new unit, classed as slot
+                                        1's own, and written into slot 1: the
+                                        ownership assertion fails
+====== ================================ =========================================
+
+(Trace: 9 rules, 5,208 states explored, assertion "ownership: beat of no
+request written into a slot".) The backend's foreign unit is split by the
+count, and its tail is classed as a new unit after a read has reached the
+flags. With the ownership assertions, the slot-holding, liveness and
+protocol invariants and the backend's errors taken out (18 rules, 189,543
+states), the model releases wrong data without an error. Request 0's unit on
+slot 0 is ended by the first beats of a foreign unit with the tag {1, 0}. A
+core reset follows, request 1 takes slot 0 with the tag {1, 0}, and the
+foreign unit's last beat completes slot 0 in error as request 1's return and
+frees it while request 1 is in flight. Two more core resets bring the
+generation back to 1 and clear ``PROTOCOL``, request 2 takes slot 0 with the
+tag {1, 0}, and request 1's correct return is written as request 2's data
+and completes slot 0 without error (assertion "data: released slot holds
+another request's data").

@@ -35,8 +35,9 @@ MODEL_FAULT_BUILD := $(MODEL_BUILD)/faults
 MODEL_PROTOCOL_RULE := if class = Foreign then
 MODEL_CLASS_RULE := elsif tag_generation != slots\[s\].generation then
 MODEL_PROTOCOL_FAULTS := release_1_1_rule release_1_3_rule
-MODEL_OWNERSHIP_FAULTS := last_beat_class stale_either_generation
-MODEL_FAULT_NAMES := $(MODEL_PROTOCOL_FAULTS) $(MODEL_OWNERSHIP_FAULTS)
+MODEL_OWNERSHIP_FAULTS := last_beat_class stale_either_generation release_1_4_framing release_1_4_tag
+MODEL_LIVENESS_FAULTS := release_1_4_end release_1_4_framing_unchecked
+MODEL_FAULT_NAMES := $(MODEL_PROTOCOL_FAULTS) $(MODEL_OWNERSHIP_FAULTS) $(MODEL_LIVENESS_FAULTS)
 MODEL_FAULT_VERIFIERS := $(foreach name,$(MODEL_FAULT_NAMES),$(MODEL_FAULT_BUILD)/$(name).verifier)
 
 # release 1.1: PROTOCOL only for a dropped unit whose slot has no read outstanding
@@ -51,20 +52,36 @@ MODEL_EDIT_last_beat_class := s/CLASS_AT_FIRST_BEAT: true;/CLASS_AT_FIRST_BEAT: 
 # release 1.3: a stale slot takes a unit of either generation as its read's return
 MODEL_EDIT_stale_either_generation := s/$(MODEL_CLASS_RULE)/elsif tag_generation != slots[s].generation \& !slots[s].stale then/
 
+# release 1.4: a map unit ends at its last flag only, and the port takes the tag of each beat
+MODEL_END_RULE := s/END_AT_FINAL_BEAT: true;/END_AT_FINAL_BEAT: false;/
+MODEL_TAG_RULE := s/TAG_OF_FIRST_BEAT: true;/TAG_OF_FIRST_BEAT: false;/
+MODEL_EDIT_release_1_4_framing := $(MODEL_END_RULE); $(MODEL_TAG_RULE)
+
+# release 1.4's tag rule alone, with the unit ending at its final beat
+MODEL_EDIT_release_1_4_tag := $(MODEL_TAG_RULE)
+
+# release 1.4's end rule alone, with the first beat's tag kept
+MODEL_EDIT_release_1_4_end := $(MODEL_END_RULE)
+
+# release 1.4's framing with the ownership assertions made true, since they fail first
+MODEL_EDIT_release_1_4_framing_unchecked := $(MODEL_EDIT_release_1_4_framing); s/^\( *assert \)\(.*"ownership: \)/\1true | \2/
+
 # the first failure that the verifier reports, an invariant or an assertion
 MODEL_FAILURE_protocol := (invariant "|[0-9]: )protocol:
 MODEL_FAILURE_ownership := (invariant "|[0-9]: )(ownership|data):
+MODEL_FAILURE_liveness := (invariant "|[0-9]: )liveness:
 
 .PHONY: model-faults
 .PRECIOUS: $(MODEL_FAULT_BUILD)/%.m
 
 model-faults: $(MODEL_FAULT_VERIFIERS)
-	@for entry in $(MODEL_PROTOCOL_FAULTS:%=protocol:%) $(MODEL_OWNERSHIP_FAULTS:%=ownership:%); do \
+	@for entry in $(MODEL_PROTOCOL_FAULTS:%=protocol:%) $(MODEL_OWNERSHIP_FAULTS:%=ownership:%) $(MODEL_LIVENESS_FAULTS:%=liveness:%); do \
 	  check=$${entry%%:*}; \
 	  name=$${entry#*:}; \
 	  case $$check in \
 	    protocol) pattern='$(MODEL_FAILURE_protocol)';; \
 	    ownership) pattern='$(MODEL_FAILURE_ownership)';; \
+	    liveness) pattern='$(MODEL_FAILURE_liveness)';; \
 	  esac; \
 	  log=$(MODEL_FAULT_BUILD)/$$name.log; \
 	  timeout $(MODEL_TIME_LIMIT) $(MODEL_FAULT_BUILD)/$$name.verifier > $$log 2>&1; \

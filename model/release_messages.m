@@ -2,8 +2,8 @@ const
   SLOTS: 3;
   REQUESTS: 6;
   RESETS: 3;
-  -- 130 beats in the design
-  BEATS: 2;
+  -- 130 beats in the design, so beat 1 stands for beats 1 to 128
+  BEATS: 3;
 
   -- outstanding and stale flags survive the core reset (false: generation bit alone)
   FLAGS: true;
@@ -14,19 +14,36 @@ const
   -- a map unit keeps the class of its first beat (false: every beat is classed as it arrives, release 1.3)
   CLASS_AT_FIRST_BEAT: true;
 
+  -- a map unit ends at its last flag or at its final beat, whichever comes first (false: at its last flag only, release 1.4)
+  END_AT_FINAL_BEAT: true;
+
+  -- the port keeps the first beat's tag to the end of the unit (false: it takes each beat's tag, release 1.4)
+  TAG_OF_FIRST_BEAT: true;
+
   -- faulty backend: units of the other generation for a live and for a stale slot, and units for a free slot
   LIVE_FOREIGN: 1;
   STALE_FOREIGN: 1;
   FREE_FOREIGN: 1;
 
+  -- faulty backend: framing faults in the returns of reads, of any kind (early last, missing last, other tag, abandoned)
+  FRAMING_FAULTS: 1;
+
   -- a foreign unit ends before a core reset and before a read reaches its slot's flags
   FOREIGN_WHOLE: false;
+
+  -- a foreign unit starts only while the port is between map units
+  FOREIGN_IN_STEP: true;
 
 type
   slot_t: 0..SLOTS-1;
   sequence_t: 0..REQUESTS-1;
   count_t: 0..REQUESTS;
   beat_t: 0..BEATS-1;
+
+  -- the data of a beat: the request that it returns, or REQUESTS for a beat that no request returns,
+  -- and its number in that return, or BEATS
+  datum_t: 0..REQUESTS;
+  position_t: 0..BEATS;
 
   request_state_t: enum { Unissued, Issued, Returning, Returned };
 
@@ -39,7 +56,6 @@ type
     generation: boolean;
     slot: slot_t;
     beat: beat_t;
-    class: class_t;
   end;
 
   -- owner and data are sequence numbers, which stand for the requests' data
@@ -48,8 +64,26 @@ type
     stale: boolean;
     generation: boolean;
     complete: boolean;
+    failed: boolean;
     owner: sequence_t;
-    data: array [beat_t] of sequence_t;
+    data: array [beat_t] of datum_t;
+    misplaced: boolean;
+  end;
+
+  -- the map unit at the port: the first beat's tag, its class and the number of the next beat
+  port_t: record
+    open: boolean;
+    slot: slot_t;
+    generation: boolean;
+    class: class_t;
+    count: beat_t;
+    malformed: boolean;
+  end;
+
+  -- ghost: the tag of the unit's first beat, whatever the port keeps
+  first_t: record
+    slot: slot_t;
+    generation: boolean;
   end;
 
   -- a map unit that no request of the engine asked for
@@ -58,7 +92,6 @@ type
     slot: slot_t;
     generation: boolean;
     beat: beat_t;
-    class: class_t;
   end;
 
 var
@@ -72,14 +105,20 @@ var
   next_release: count_t;
   slots: array [slot_t] of slot_state_t;
   requests: array [sequence_t] of request_t;
+  port: port_t;
   foreign: foreign_t;
   live_foreign_left: 0..LIVE_FOREIGN;
   stale_foreign_left: 0..STALE_FOREIGN;
   free_foreign_left: 0..FREE_FOREIGN;
+  framing_faults_left: 0..FRAMING_FAULTS;
   protocol: boolean;
 
-  -- ghost: a foreign unit has ended since the last core reset
+  -- ghosts: the first beat's tag, a foreign unit's end or a fault shown since the last core reset,
+  -- and any fault of the backend since the power-on reset
+  first: first_t;
   foreign_ended: boolean;
+  fault_shown: boolean;
+  backend_faulty: boolean;
 
 function slot_free(s: slot_t): boolean;
 begin
@@ -91,17 +130,35 @@ begin
   return requests[q].state = Issued | requests[q].state = Returning;
 end;
 
--- beats of one map unit are contiguous, so a new return starts only between map units
-function port_between_units(): boolean;
+-- a correct backend sends the beats of one map unit contiguously, so a new return starts only between map units
+function backend_between_units(): boolean;
 begin
   return !foreign.active & !exists r: sequence_t do requests[r].state = Returning endexists;
+end;
+
+function foreign_may_start(): boolean;
+begin
+  return backend_between_units() & !(FOREIGN_IN_STEP & port.open);
 end;
 
 procedure clear_slot(s: slot_t);
 begin
   slots[s].complete := false;
+  undefine slots[s].failed;
   undefine slots[s].owner;
   undefine slots[s].data;
+  undefine slots[s].misplaced;
+end;
+
+procedure clear_port();
+begin
+  port.open := false;
+  undefine port.slot;
+  undefine port.generation;
+  undefine port.class;
+  undefine port.count;
+  undefine port.malformed;
+  undefine first;
 end;
 
 procedure clear_foreign();
@@ -110,7 +167,6 @@ begin
   undefine foreign.slot;
   undefine foreign.generation;
   undefine foreign.beat;
-  undefine foreign.class;
 end;
 
 -- the buffer's class for a map unit, from its tag and its slot's state before the first beat
@@ -127,9 +183,13 @@ begin
   end;
 end;
 
--- last beat of a map unit
-procedure return_end(s: slot_t; class: class_t);
+-- end of a map unit at the port
+procedure return_end(s: slot_t; class: class_t; malformed: boolean);
 begin
+  if class != Foreign then
+    assert s = first.slot "ownership: unit completes or frees another slot than its first beat's";
+  end;
+
   -- STATUS.PROTOCOL
   if class = Foreign then
     protocol := true;
@@ -137,6 +197,7 @@ begin
 
   if class = Own then
     slots[s].complete := true;
+    slots[s].failed := malformed;
   end;
   if class != Foreign then
     slots[s].outstanding := false;
@@ -145,16 +206,74 @@ begin
   end;
 end;
 
--- one return beat of a request at the port of the reorder buffer
-procedure receive(q: sequence_t);
+-- one beat accepted at the port of the reorder buffer; position is the beat's number in its request's return
+procedure accept(tag_slot: slot_t; tag_generation: boolean; last: boolean; datum: datum_t; position: position_t);
+var
+  other: boolean;
+  final: boolean;
+  ending: boolean;
+  fault: boolean;
+begin
+  if !port.open then
+    port.open := true;
+    port.slot := tag_slot;
+    port.generation := tag_generation;
+    port.count := 0;
+    port.malformed := false;
+    first.slot := tag_slot;
+    first.generation := tag_generation;
+  elsif !TAG_OF_FIRST_BEAT then
+    port.slot := tag_slot;
+    port.generation := tag_generation;
+  end;
+  if port.count = 0 | !CLASS_AT_FIRST_BEAT then
+    port.class := unit_class(port.slot, port.generation);
+  end;
+
+  -- framing
+  other := tag_slot != port.slot | tag_generation != port.generation;
+  final := port.count = BEATS - 1;
+  ending := last | (END_AT_FINAL_BEAT & final);
+  fault := other | (last & !final) | (final & !last);
+  if fault then
+    protocol := true;
+    port.malformed := true;
+    fault_shown := true;
+  end;
+
+  -- write
+  if port.class = Own & !other then
+    assert port.slot = first.slot & tag_slot = first.slot & tag_generation = first.generation "ownership: beat written outside its unit's first slot or with another tag";
+    assert datum != REQUESTS "ownership: beat of no request written into a slot";
+    assert !isundefined(slots[port.slot].owner) & slots[port.slot].owner = datum "ownership: return written into another request's slot";
+    cover port.count = 1 "beat strictly inside a map unit written";
+    slots[port.slot].data[port.count] := datum;
+    if position != port.count then
+      slots[port.slot].misplaced := true;
+    elsif isundefined(slots[port.slot].misplaced) then
+      slots[port.slot].misplaced := false;
+    end;
+  end;
+
+  if ending then
+    cover port.malformed & port.class = Own "malformed own unit ends";
+    cover port.malformed & port.class = Stale "malformed stale unit ends";
+    cover port.malformed & port.class = Foreign "malformed foreign unit ends";
+    return_end(port.slot, port.class, port.malformed);
+    clear_port();
+  elsif port.count < BEATS - 1 then
+    port.count := port.count + 1;
+  end;
+end;
+
+-- next beat of a request's return, sent with the given last flag
+procedure send(q: sequence_t; last: boolean; truncate: boolean);
 var
   s: slot_t;
   b: beat_t;
-  last: boolean;
 begin
   s := requests[q].slot;
   b := requests[q].beat;
-  last := b = BEATS - 1;
 
   -- a correct backend's return finds its slot held by its read
   if FLAGS & b = 0 then
@@ -166,25 +285,14 @@ begin
     end;
   end;
 
-  if b = 0 | !CLASS_AT_FIRST_BEAT then
-    requests[q].class := unit_class(s, requests[q].generation);
-  end;
-  if requests[q].class = Own then
-    assert !isundefined(slots[s].owner) & slots[s].owner = q "ownership: return written into another request's slot";
-    slots[s].data[b] := q;
-  end;
-  if last then
-    return_end(s, requests[q].class);
-  end;
+  accept(s, requests[q].generation, last, q, b);
 
-  -- backend side
-  if last then
+  if b = BEATS - 1 | truncate then
     requests[q].state := Returned;
     undefine requests[q].generation;
     undefine requests[q].slot;
     undefine requests[q].beat;
     undefine requests[q].landed;
-    undefine requests[q].class;
   else
     requests[q].state := Returning;
     requests[q].beat := b + 1;
@@ -192,17 +300,10 @@ begin
 end;
 
 -- one beat of the foreign unit
-procedure receive_foreign();
-var
-  s: slot_t;
+procedure send_foreign();
 begin
-  s := foreign.slot;
-  if foreign.beat = 0 | !CLASS_AT_FIRST_BEAT then
-    foreign.class := unit_class(s, foreign.generation);
-  end;
-  assert foreign.class != Own "ownership: foreign unit written into a slot";
+  accept(foreign.slot, foreign.generation, foreign.beat = BEATS - 1, REQUESTS, BEATS);
   if foreign.beat = BEATS - 1 then
-    return_end(s, foreign.class);
     foreign_ended := true;
     clear_foreign();
   else
@@ -214,11 +315,12 @@ procedure start_foreign(s: slot_t; tag_generation: boolean);
 begin
   cover !isundefined(landing) & requests[landing].slot = s
     "foreign unit starts on the slot of an issue on its way to the flag";
+  backend_faulty := true;
   foreign.active := true;
   foreign.slot := s;
   foreign.generation := tag_generation;
   foreign.beat := 0;
-  receive_foreign();
+  send_foreign();
 end;
 
 startstate "power-on reset"
@@ -243,14 +345,17 @@ begin
     undefine requests[q].generation;
     undefine requests[q].slot;
     undefine requests[q].beat;
-    undefine requests[q].class;
   endfor;
+  clear_port();
   clear_foreign();
   live_foreign_left := LIVE_FOREIGN;
   stale_foreign_left := STALE_FOREIGN;
   free_foreign_left := FREE_FOREIGN;
+  framing_faults_left := FRAMING_FAULTS;
   protocol := false;
   foreign_ended := false;
+  fault_shown := false;
+  backend_faulty := false;
 end;
 
 -- the read request transfer; the tag takes the generation in force
@@ -286,18 +391,112 @@ end;
 
 ruleset q: sequence_t do
   rule "return beat"
-    (requests[q].state = Issued & requests[q].landed & port_between_units())
+    (requests[q].state = Issued & requests[q].landed & backend_between_units())
     | requests[q].state = Returning
   ==>
   begin
-    receive(q);
+    cover port.open & requests[q].beat = 0 "return starts inside an open map unit";
+    send(q, requests[q].beat = BEATS - 1, false);
   end;
 endruleset;
+
+-- framing faults
+ruleset q: sequence_t do
+  rule "early last"
+    framing_faults_left > 0
+    & ((requests[q].state = Issued & requests[q].landed & backend_between_units())
+       | requests[q].state = Returning)
+    & requests[q].beat < BEATS - 1
+  ==>
+  begin
+    cover requests[q].beat = 0 "early last on a return's first beat";
+    cover requests[q].beat = 1 "early last inside a return";
+    framing_faults_left := framing_faults_left - 1;
+    backend_faulty := true;
+    send(q, true, true);
+  end;
+
+  rule "missing last"
+    framing_faults_left > 0 & requests[q].state = Returning & requests[q].beat = BEATS - 1
+  ==>
+  begin
+    framing_faults_left := framing_faults_left - 1;
+    backend_faulty := true;
+    send(q, false, true);
+  end;
+
+  rule "abandoned return"
+    framing_faults_left > 0 & requests[q].state = Returning
+  ==>
+  begin
+    framing_faults_left := framing_faults_left - 1;
+    backend_faulty := true;
+    requests[q].state := Returned;
+    undefine requests[q].generation;
+    undefine requests[q].slot;
+    undefine requests[q].beat;
+    undefine requests[q].landed;
+  end;
+endruleset;
+
+-- a beat after the first with another tag, which takes the place of the return's beat
+ruleset q: sequence_t; tag_slot: slot_t; tag_generation: boolean do
+  rule "other tag"
+    framing_faults_left > 0 & requests[q].state = Returning & port.open
+    & !(tag_slot = first.slot & tag_generation = first.generation)
+  ==>
+  var
+    b: beat_t;
+  begin
+    cover requests[q].beat = BEATS - 1 "other tag on the final beat";
+    framing_faults_left := framing_faults_left - 1;
+    backend_faulty := true;
+    b := requests[q].beat;
+    accept(tag_slot, tag_generation, b = BEATS - 1, q, b);
+    if b = BEATS - 1 then
+      requests[q].state := Returned;
+      undefine requests[q].generation;
+      undefine requests[q].slot;
+      undefine requests[q].beat;
+      undefine requests[q].landed;
+    else
+      requests[q].beat := b + 1;
+    end;
+  end;
+endruleset;
+
+ruleset tag_slot: slot_t; tag_generation: boolean do
+  rule "other tag in a foreign unit"
+    framing_faults_left > 0 & foreign.active & port.open
+    & !(tag_slot = first.slot & tag_generation = first.generation)
+  ==>
+  begin
+    framing_faults_left := framing_faults_left - 1;
+    accept(tag_slot, tag_generation, foreign.beat = BEATS - 1, REQUESTS, BEATS);
+    if foreign.beat = BEATS - 1 then
+      foreign_ended := true;
+      clear_foreign();
+    else
+      foreign.beat := foreign.beat + 1;
+    end;
+  end;
+endruleset;
+
+-- beats of reads after the model's last, which end a unit that has nothing more to come
+rule "later traffic"
+  port.open & !foreign.active
+  & !exists q: sequence_t do
+      (requests[q].state = Issued & requests[q].landed) | requests[q].state = Returning
+    endexists
+==>
+begin
+  accept(first.slot, !first.generation, false, REQUESTS, BEATS);
+end;
 
 -- the faulty backend's map units, whole like the others
 ruleset s: slot_t do
   rule "foreign unit to a live slot"
-    live_foreign_left > 0 & port_between_units()
+    live_foreign_left > 0 & foreign_may_start()
     & slots[s].outstanding & !slots[s].stale
   ==>
   begin
@@ -309,7 +508,7 @@ endruleset;
 -- a unit with the stale read's own tag cannot be told from its return, so only the other generation is sent
 ruleset s: slot_t do
   rule "foreign unit to a stale slot"
-    stale_foreign_left > 0 & port_between_units()
+    stale_foreign_left > 0 & foreign_may_start()
     & slots[s].outstanding & slots[s].stale
   ==>
   begin
@@ -323,7 +522,7 @@ endruleset;
 -- this includes the slot of an issue that has not reached its flag, which is free before the issue's edge
 ruleset s: slot_t; tag_generation: boolean do
   rule "foreign unit to a free slot"
-    free_foreign_left > 0 & port_between_units() & !slots[s].outstanding
+    free_foreign_left > 0 & foreign_may_start() & !slots[s].outstanding
   ==>
   begin
     free_foreign_left := free_foreign_left - 1;
@@ -335,17 +534,22 @@ rule "foreign unit beat"
   foreign.active
 ==>
 begin
-  receive_foreign();
+  send_foreign();
 end;
 
 rule "release head slot"
   slots[head].complete
 ==>
 begin
+  cover slots[head].failed "slot released in error";
   assert !isundefined(slots[head].owner) & slots[head].owner = next_release "order: release out of issue order";
-  for b: beat_t do
-    assert slots[head].data[b] = slots[head].owner "data: released slot holds another request's data";
-  endfor;
+  if !slots[head].failed then
+    for b: beat_t do
+      assert !isundefined(slots[head].data[b]) & slots[head].data[b] = slots[head].owner
+        "data: released slot holds another request's data";
+    endfor;
+    assert !slots[head].misplaced "data: released slot holds a beat at another position";
+  end;
   clear_slot(head);
   head := (head + 1) % SLOTS;
   next_release := next_release + 1;
@@ -357,8 +561,8 @@ rule "core reset"
 ==>
 begin
   cover foreign.active "core reset inside a foreign unit";
-  cover exists q: sequence_t do requests[q].state = Returning & requests[q].class = Own endexists
-    "core reset inside a slot's own return";
+  cover port.open & port.class = Own "core reset inside a slot's own return";
+  cover port.open & port.malformed "core reset inside a malformed unit";
   resets_left := resets_left - 1;
   generation := !generation;
   for s: slot_t do
@@ -378,14 +582,12 @@ begin
     clear_slot(s);
   endfor;
 
-  -- a slot's own return that the reset interrupts is dropped and frees its slot
-  for q: sequence_t do
-    if requests[q].state = Returning then
-      if requests[q].class = Own then
-        requests[q].class := Stale;
-      end;
+  -- the unit at the port keeps its tag and count, and a slot's own return becomes a dropped one that frees its slot
+  if port.open then
+    if port.class = Own then
+      port.class := Stale;
     end;
-  endfor;
+  end;
 
   -- without the flags the issue register is an ordinary flop and loses the issue
   if !FLAGS & !isundefined(landing) then
@@ -401,10 +603,11 @@ begin
   -- the core reset clears STATUS bits 3:1
   protocol := false;
   foreign_ended := false;
+  fault_shown := false;
 end;
 
 rule "all requests done"
-  issued = REQUESTS & isundefined(landing)
+  issued = REQUESTS & isundefined(landing) & !port.open
   & forall q: sequence_t do requests[q].state = Returned endforall
   & forall s: slot_t do !slots[s].complete endforall
 ==>
@@ -428,16 +631,22 @@ invariant "ownership: a read holds its slot until its return ends"
         & slots[requests[q].slot].stale = (q < epoch))
   endforall;
 
-invariant "flags: an outstanding slot has its read in flight"
+-- a slot waits only for beats that will come: its read's, or any beats that end the open unit it began
+invariant "liveness: an outstanding slot has its read in flight or ends with the open unit"
   FLAGS -> forall s: slot_t do
     slots[s].outstanding
-    -> exists q: sequence_t do in_flight(q) & requests[q].landed & requests[q].slot = s endexists
+    -> (exists q: sequence_t do in_flight(q) & requests[q].landed & requests[q].slot = s endexists
+        | (port.open & first.slot = s & port.class != Foreign))
   endforall;
 
--- legal returns never set the flag, and every foreign unit does
-invariant "protocol: STATUS.PROTOCOL set exactly by a foreign unit's end since the core reset"
-  FLAGS -> protocol = foreign_ended;
+-- legal returns never set the flag, and every foreign unit and every fault shown does
+invariant "protocol: STATUS.PROTOCOL set exactly by a foreign unit's end or a fault shown since the core reset"
+  FLAGS -> protocol = (foreign_ended | fault_shown);
 
--- from every state the buffer can drain: nothing outstanding, nothing held
-liveness "buffer drains"
-  forall s: slot_t do !slots[s].outstanding & !slots[s].complete endforall;
+invariant "protocol: STATUS.PROTOCOL only from a faulty backend"
+  FLAGS -> (protocol -> backend_faulty);
+
+-- from every state the buffer can drain: nothing outstanding, nothing held, every read since the core reset released
+liveness "liveness: buffer drains"
+  !port.open & isundefined(landing) & next_release = issued
+  & forall s: slot_t do !slots[s].outstanding & !slots[s].complete endforall;
