@@ -14,7 +14,8 @@ TOP := heliotrope_sce
 CONFIG := signoff/$(TOP).toml
 BENCH_FILES := tb/sce_tb_pkg.sv tb/sce_reference_model.sv tb/heliotrope_sce_tb.sv
 
-.PHONY: all design-1300 design-1300-check lint bench clock-root coincident-edge ci ci-signoff ci-early signoff signoff-grades own-checks handoff-checks tools-present
+.PHONY: all design-1300 design-1300-check lint bench clock-root coincident-edge ci ci-signoff ci-early signoff signoff-grades own-checks handoff-checks tools-present \
+  targets-release floorplan-release
 
 all: flow-place
 
@@ -51,6 +52,15 @@ targets-stitched: $(B)/scan_stitch.odb
 targets-final: $(B)/final.odb
 	$(call check_targets,$(B)/reports/scan_chains.rpt,$(B)/final.def)
 
+# targets of the released block, whose scan chains and floorplan are those of the build that placed it
+SCAN_SHIFT_REPORT := $(BLOCK_PLACED)/reports/scan_chains.rpt
+
+targets-release: $(BLOCK).odb
+	$(call check_targets,$(BLOCK_PLACED)/reports/scan_chains.rpt,$(BLOCK).def)
+
+floorplan-release: $(BLOCK_PLACED)/reports/check_floorplan.rpt
+	@cat $<
+
 # sign-off groups that need only the sources
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -85,7 +95,7 @@ signoff-grades:
 	  signoff run signoff/$$grade.toml $$args --out build/signoff/$$grade || status=1; \
 	done; exit $$status
 
-own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) flow-check targets-final handoff-check-pins
+own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) floorplan-release targets-release handoff-check-pins
 
 # the hand-off views read alone and against the block, and the views against the committed manifest
 handoff-checks: handoff-check-pins handoff-check-sdc handoff-check-models handoff-check-manifest

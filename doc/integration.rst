@@ -194,19 +194,22 @@ APB                                 2.0 ns     2.0 ns     2.0 ns
 LOW runs from ``clk_b`` in both grades, so its budgets are the same. The
 clock report of the routed block (``clock_final.rpt``) gives the arrival at
 the port registers, which the neighbors must match in both grades, since the
-tree does not depend on the period. Release 1.4 keeps each mean within 5 ps
-of release 1.3's, to which the neighbors are balanced, and the report checks
-this:
+tree does not depend on the period. Releases 1.4 and 1.5 keep each mean
+within 5 ps of release 1.3's, to which the neighbors are balanced, and the
+report checks this:
 
-======= ====== ================= ================= ================ ================ ============
-Mode    Corner Mean, release 1.4 Mean, release 1.3 Spread about     Latest arrival,  Skew,
-                                                   mean, 1.4        1.4              1.4
-======= ====== ================= ================= ================ ================ ============
-FULL    SS     280.4 ps          281.3 ps          22.1 ps          327.2 ps         57.9 ps
-FULL    FF     181.3 ps          180.6 ps          11.0 ps          210.8 ps         35.6 ps
-LOW     SS     280.8 ps          282.8 ps          22.2 ps          327.5 ps         57.9 ps
-LOW     FF     181.9 ps          181.6 ps          11.0 ps          211.3 ps         35.6 ps
-======= ====== ================= ================= ================ ================ ============
+======= ====== =========== =========== =========== ============ ============ ============
+Mode    Corner Mean, 1.5   Mean, 1.4   Mean, 1.3   Spread about Latest       Skew, 1.5
+                                                   mean, 1.5    arrival, 1.5
+======= ====== =========== =========== =========== ============ ============ ============
+FULL    SS     280.5 ps    280.4 ps    281.3 ps    22.1 ps      327.2 ps     57.9 ps
+FULL    FF     181.3 ps    181.3 ps    180.6 ps    11.0 ps      210.8 ps     35.6 ps
+LOW     SS     280.9 ps    280.8 ps    282.8 ps    22.1 ps      327.5 ps     57.9 ps
+LOW     FF     181.9 ps    181.9 ps    181.6 ps    11.0 ps      211.3 ps     35.6 ps
+======= ====== =========== =========== =========== ============ ============ ============
+
+Release 1.5 is release 1.4's block with four more registers on two leaf
+nets of the tree, which moved the means by at most 0.1 ps.
 
 A chip balanced to release 1.3 needs no change for release 1.4. Release 1.3's
 tree was new, and its mean at the port registers was 9.9 ps later than
@@ -260,6 +263,32 @@ Obligations of the neighbors
   in flight.
 * The backend abandons an unfinished program unit when it sees
   ``prog_first``.
+
+Faults of the backend
+---------------------
+
+From release 1.5 the block frames each map unit on ``rret_`` by its first
+beat, its ``rret_last`` and its beat 129, and a map unit that breaks the
+framing is malformed (the Heliotrope-SCE interface, Read return). A
+malformed return of a slot's own read completes that slot in error, so its
+blocks are moved as blocks read in error, and every malformed or foreign map
+unit sets ``STATUS.PROTOCOL``.
+
+A map update with ``ERROR`` names a destination map unit that has been
+programmed with at least one block read in error or failing a protection
+check, and ``ERR_CAUSE`` and the first failing LBA say which. The FTL does
+not commit that map update, keeps the destination's old mapping and
+completes the Copy command with an error.
+
+``STATUS.PROTOCOL`` reports a fault of the backend channel, not of one
+command. With a second fault before the port is back in step, a read can
+stay outstanding until the power-on reset, or a later return can be written
+as another read's data without ``ERROR``. When the FTL reads ``PROTOCOL``, it
+therefore stops issuing commands, commits no further map update of any
+command in progress, quiesces and resets the backend channel, applies the
+power-on reset of the block with no read in flight, and issues the commands
+again. A core reset alone clears ``PROTOCOL`` but does not free a slot whose
+read never began a map unit.
 
 Power and drop
 --------------
@@ -319,16 +348,28 @@ of the cluster and their outputs open (instances ``spare_UNIT_N_KIND_I``).
 The Heliotrope-SCE specification gives the mix and the places.
 
 A late functional fix is a metal-only change of the released block. The
-fix is made in the RTL of record, ``rtl/``, which then describes the function
-of the block that is released, and the flow's stage for it starts from the
-released block, ``build/flow/final.odb``, which ``make`` builds from the
-commit of the release. From release 1.3 on, the change of a later fix must
-therefore be derived and applied in a checkout of that release, with the fix
-applied to ``rtl/`` only for ``make eco-change``, or be written by hand.
-``eco/`` keeps the change that made release 1.2 from release 1.1's block as a
-record. Releases 1.3 and 1.4 are full layouts from new RTL, so their tree no
-longer rebuilds release 1.1's block, and that change cannot be replayed from
-it. The stage now starts from release 1.4's block.
+fix is made in the RTL of record, ``rtl/``, which then describes the
+function of the changed block, and ``eco/`` keeps it as a patch whose reverse
+gives the RTL of the release that the change starts from. Release 1.5 is
+made in this way on release 1.4's routed and filled block. ``rtl/`` holds
+release 1.5's function, ``eco/framing.patch`` gives release 1.4's reorder
+buffer when it is reversed, ``eco/framing.change`` is the change of the
+netlist, and ``eco/release_1_4.sha256`` holds the SHA-256 of release 1.4's
+GDS. ``make release-layout`` copies ``rtl/`` to ``build/base/rtl``, reverses
+the patch there and builds the base block in ``build/base`` by the unchanged
+flow at release 1.4's thread counts (4, and 8 from the clock tree on), which
+gives release 1.4's block bit for bit without tags or history. It then
+checks the base's GDS against the stored SHA-256, stops if they differ, and
+only then runs the metal-only stage on ``build/base/final.odb`` with the
+change file. The changed block, ``build/flow/eco_metal``, is the released
+one, which sign-off, the project's checks, the clock report and the hand-off
+views read. Its scan chains and floorplan are those of the base. The flow of
+``rtl/`` itself still runs in ``build/flow`` as the start of the next full
+layout (CI's placement and ``make flow-layout``). A release that is a full
+layout leaves ``ECO_RELEASE`` empty in the flow's make include, and its
+block is the routed one, ``build/flow/final``. ``eco/`` also keeps the
+change that made release 1.2 from release 1.1's block as a record, which the
+tree no longer rebuilds.
 
 The netlist change comes from the RTL, not from a reading of the netlist.
 ``make eco-change`` synthesizes ``rtl/``, evaluates the input cone of each
@@ -370,17 +411,21 @@ A spare is free while all its inputs are on its cluster's tie net and its
 output is open. Inputs that no statement names stay tied low.
 
 ``make flow-eco-metal ECO_CHANGE=FILE`` runs ``flow/eco_metal.tcl`` with the
-change file on the routed and filled start block ``build/flow/final.odb``. It writes
+change file on the routed and filled start block, ``build/base/final.odb`` in
+a metal-only release, where the change file is the release's by default, and
+``build/flow/final.odb`` otherwise. It writes
 ``eco_metal.odb``, ``eco_metal.def`` and ``eco_metal.v`` in ``build/flow``,
 extracts and times them in FULL, LOW and SHIFT at SS and FF (reports in
 ``build/flow/reports/eco_metal``), streams ``eco_metal.gds`` and compares it
 with the start block's GDS layer by layer, every layer flattened
 (``masks.rpt``). The stage records every cell, opens an incremental global
-route and makes the edits. Each net that an edit touches is timed in FULL at
-SS on placement estimates before and after the edits, and the stage stops if
-an edit takes one below the FULL setup target. The target is the release's
+route and makes the edits. Each net that an edit touches is timed on
+placement estimates before and after the edits, setup in FULL at SS and hold
+at FF in FULL, LOW and SHIFT, and the stage stops if an edit takes one below
+the FULL setup target or the hold target. The setup target is the release's
 FULL setup margin in the grade whose constraints the flow times, +10 ps at
-1.3 GHz, which leaves at least +44 ps at 1.2 GHz on every path class. A net that lost a pin loses
+1.3 GHz, which leaves at least +44 ps at 1.2 GHz on every path class. The
+hold target is the release's hold margin, +6 ps in both grades. A net that lost a pin loses
 its wires and is routed again. A net that only gained a pin keeps its wires,
 and the router adds the branch to the new pin, so the layers of its old route
 stay as they were. Where the router stops at a pin without an access point on
@@ -397,8 +442,10 @@ violations than before, when a cell pin of a touched net is reached by no
 wire or via, and when any cell was moved, changed or added or removed. Its
 report ``eco_metal.rpt`` gives each candidate net of a move with its added
 wire and timing, each pin moved, the spare chosen for each label with its
-distance, the timing of each touched net before and after the edits, the
-nets routed again and these counts.
+distance, the setup and hold of each touched net before and after the
+edits, the nets routed again, whether the router's retry ran and with which
+nets, the antenna count after the route and after each repair round, and
+these counts.
 
 Sign-off of a changed block uses each grade's configuration with its files
 pointed at the changed DEF and GDS and the synthesis of ``rtl/``, and a

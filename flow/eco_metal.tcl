@@ -47,23 +47,45 @@ set antennas_before [check_antennas]
 
 # the router orders and spaces the nets by their slack
 set ::clock_tree_built 1
-read_modes {FULL LOW} ss
+read_modes {FULL LOW SHIFT} {ss ff}
+
+# the port delays count from each scene's mean clock arrival, which a mode's constraints find only once every
+# scene exists
+foreach mode {FULL LOW SHIFT} {
+  read_sdc -mode $mode [mode_sdc $mode]
+}
 set_routing_layers -signal M2-M7 -clock M5-M6
 global_route -start_incremental
 
-# Touched nets are timed in FULL at SS before they are routed, on placement estimates of every wire, so that
-# the figures before and after an edit come from one method. A connection that leaves a path within 20 ps of
-# the release's FULL setup margin is taken only where no other connection serves. The margin is that of the
-# grade whose constraints the flow times: +10 ps at 1.3 GHz, which leaves at least +44 ps at 1.2 GHz on every
-# path class, or +40 ps where the flow times the 1.2 GHz grade.
+# Touched nets are timed before they are routed, setup in FULL at SS and hold at FF in every mode, on placement
+# estimates of every wire, so that the figures before and after an edit come from one method. A connection that
+# leaves a path within 20 ps of the release's FULL setup margin, or below its hold margin, is taken only where no
+# other connection serves. The setup margin is that of the grade whose constraints the flow times: +10 ps at
+# 1.3 GHz, which leaves at least +44 ps at 1.2 GHz on every path class, or +40 ps where the flow times the
+# 1.2 GHz grade. The hold margin is +6 ps in both grades.
 set setup_target [dict get {heliotrope_sce 40.0 heliotrope_sce_1300 10.0} $env(FLOW_CONSTRAINTS)]
 set setup_near 20.0
-proc full_setup_through {net} {
-  set paths [find_timing_paths -through $net -path_delay max -scenes FULL_ss -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e6
+set hold_target 6.0
+
+# worst slack in ps of the paths through a net, 1e6 where none passes it
+proc slack_through {net delay scenes} {
+  set worst 1e6
+  foreach path [find_timing_paths -through $net -path_delay $delay -scenes $scenes -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return $worst
+}
+
+proc full_setup_through {net} {
+  return [slack_through $net max FULL_ss]
+}
+
+proc hold_through {net} {
+  return [slack_through $net min {FULL_ff LOW_ff SHIFT_ff}]
+}
+
+proc picoseconds {slack} {
+  return [expr {$slack >= 1e6 ? "no path" : [format "%.1f ps" $slack]}]
 }
 
 proc net_length {net {extra {}}} {
@@ -92,7 +114,8 @@ set slack_before [dict create]
 proc note_before {net} {
   upvar slack_before slack_before
   if {![dict exists $slack_before [$net getName]]} {
-    dict set slack_before [$net getName] [full_setup_through [get_nets [$net getName]]]
+    set timed [get_nets [$net getName]]
+    dict set slack_before [$net getName] [list [full_setup_through $timed] [hold_through $timed]]
   }
 }
 
@@ -207,13 +230,17 @@ foreach statement $statements {
         }
         set load_iterm [find_pin $inst [string range $load [expr {$slash + 1}] end]]
         set old [$load_iterm getNet]
+        set old_name "no net"
         if {$old ne "NULL"} {
           note_before $old
           dict set touched [$old getName] $old
           dict set losing [$old getName] 1
+          set old_name [$old getName]
         }
         $load_iterm disconnect
         $load_iterm connect $net
+        lappend moved [list $load $old_name $net_name]
+        puts $report "  $load moved from $old_name to $net_name"
       }
     }
     {^move \S+/\S+ to( \S+)+$} {
@@ -241,12 +268,13 @@ foreach statement $statements {
         $iterm connect $net
         estimate_parasitics -placement
         set slack [full_setup_through [get_nets $net_name]]
+        set hold [hold_through [get_nets $net_name]]
         $iterm disconnect
         $iterm connect $old
-        set near [expr {$slack < $setup_target + $setup_near}]
+        set near [expr {$slack < $setup_target + $setup_near || $hold < $hold_target}]
         lappend choices [list $near $wire $slack $net]
-        puts $report [format "  %s on %s: %.1f um of wire added, FULL setup %.1f ps through it%s" $pin_name $net_name \
-          $wire $slack [expr {$near ? ", within 20 ps of the target" : ""}]]
+        puts $report [format "  %s on %s: %.1f um of wire added, FULL setup %s and hold at FF %s through it%s" $pin_name \
+          $net_name $wire [picoseconds $slack] [picoseconds $hold] [expr {$near ? ", near or below a target" : ""}]]
       }
       estimate_parasitics -placement
       # connections away from the target first, then the shortest added wire; lsort keeps equal keys in order
@@ -279,23 +307,41 @@ dict for {label inst} $spares {
   }
 }
 
-# every touched net timed again before it is routed; no edit may take a path below the target
+# every touched net timed again before it is routed; no edit may take a path below a target
 estimate_parasitics -placement
-set losses {}
+set setup_losses {}
+set hold_losses {}
 dict for {name net} $touched {
   if {[string match spare_*_low_* $name]} {
     continue
   }
-  set after [full_setup_through [get_nets $name]]
-  set before [expr {[dict exists $slack_before $name] ? [dict get $slack_before $name] : 1e6}]
-  puts $report [format "timing before routing: %s FULL setup %s ps before the edits, %s ps after" $name \
-    [expr {$before >= 1e6 ? "no path" : [format %.1f $before]}] [expr {$after >= 1e6 ? "no path" : [format %.1f $after]}]]
-  if {$after < $setup_target && $after < $before} {
-    lappend losses $name
+  set timed [get_nets $name]
+  set setup_after [full_setup_through $timed]
+  set hold_after [hold_through $timed]
+  set before {1e6 1e6}
+  if {[dict exists $slack_before $name]} {
+    set before [dict get $slack_before $name]
+  }
+  lassign $before setup_before hold_before
+  puts $report "timing before routing: $name FULL setup [picoseconds $setup_before] before the edits,\
+    [picoseconds $setup_after] after, hold at FF [picoseconds $hold_before] before, [picoseconds $hold_after] after"
+  if {$setup_after < $setup_target && $setup_after < $setup_before} {
+    lappend setup_losses $name
+  }
+  if {$hold_after < $hold_target && $hold_after < $hold_before} {
+    lappend hold_losses $name
   }
 }
-if {[llength $losses] > 0} {
-  error "eco_metal: the edits take FULL setup below the target on $losses"
+set misses {}
+if {[llength $setup_losses] > 0} {
+  lappend misses "FULL setup below the target on $setup_losses"
+}
+if {[llength $hold_losses] > 0} {
+  lappend misses "hold at FF below the target on $hold_losses"
+}
+if {[llength $misses] > 0} {
+  close $report
+  error "eco_metal: the edits take [join $misses ", and "]"
 }
 
 # A net that lost a pin is routed again whole. A net that only gained one keeps its wires, and the router adds
@@ -318,7 +364,9 @@ global_route -end_incremental
 
 # An ECO route on this block can stop at a pin without access on a net that it did not touch. The nets that
 # the message names then lose their wires too, and the route runs once more.
+set retried 0
 if {[catch {detailed_route -output_drc $reports/eco_metal_drc.rpt -verbose 1} message]} {
+  set retried 1
   set blocked {}
   foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
     set net [$block findNet $word]
@@ -331,16 +379,23 @@ if {[catch {detailed_route -output_drc $reports/eco_metal_drc.rpt -verbose 1} me
   if {[llength $blocked] == 0} {
     error $message
   }
-  puts $report "route stopped, routed again with the nets it named: $blocked"
+  puts $report "router retry: the route stopped ([lindex [split $message "\n"] 0]), routed again with the nets it\
+    named: $blocked"
   detailed_route -output_drc $reports/eco_metal_drc.rpt -verbose 1
+} else {
+  puts $report "router retry: not needed, the first route ended"
 }
 
 # rerouted nets can break the antenna rules again; jumpers, never diodes, and another route, at most three rounds
 set antennas [check_antennas -report_file $reports/eco_metal_antennas.rpt]
-for {set round 1} {$round <= 3 && $antennas > $antennas_before} {incr round} {
+puts $report "antennas after the route: $antennas, $antennas_before before the change"
+set rounds 0
+while {$rounds < 3 && $antennas > $antennas_before} {
+  incr rounds
   repair_antennas -jumper_only
   detailed_route -output_drc $reports/eco_metal_drc.rpt -verbose 1
   set antennas [check_antennas -report_file $reports/eco_metal_antennas.rpt]
+  puts $report "antenna round $rounds: $antennas after jumpers and another route"
 }
 
 # the router's own check of the finished wires; each marker in its report starts with "violation type"
@@ -425,6 +480,7 @@ foreach net $held_nets {
 
 set summary "eco_metal: [dict size $spares] spares used, [llength $moved] pins moved, [dict size $touched] nets routed again,\
   violations $violations_before before and $violations after, antennas $antennas_before before and $antennas after,\
+  router retry [expr {$retried ? "run" : "not run"}], $rounds antenna rounds,\
   [llength $unrouted] touched nets with a pin unreached, [llength $changed] cells changed of [dict size $cells_before]"
 puts $summary
 puts $report $summary

@@ -108,18 +108,19 @@ flow-layout: flow-place flow-gds flow-timing $(B)/final.png $(B)/units.png $(B)/
 	@$(MAKE) --no-print-directory -k flow-clock
 
 # skew, insertion delay and the port registers' spread at SS in FULL and LOW: after the tree on placement
-# estimates, and on the routed block with its extracted parasitics
+# estimates, and on the routed block and on a metal-only change of it with their extracted parasitics
 $(B)/reports/clock_cts.rpt: $(B)/cts.odb scripts/clock_report.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 	@echo "clock_report: $<"
 	@FLOW_IN=$< FLOW_REPORT=$@.tmp $(call layout_cmd,scripts/clock_report.tcl,$(B)/logs/clock_cts.log) > /dev/null 2>&1; \
 	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_cts.log; exit $$status
 	@mv $@.tmp $@
 
-$(B)/reports/clock_final.rpt: $(B)/final.spef scripts/clock_report.tcl $(LAYOUT_COMMON) $(SDC_FILES)
-	@echo "clock_report: $(B)/final.odb"
-	@FLOW_IN=$(B)/final.odb FLOW_SPEF=$< FLOW_REPORT=$@.tmp \
-	  $(call layout_cmd,scripts/clock_report.tcl,$(B)/logs/clock_final.log) > /dev/null 2>&1; \
-	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_final.log; exit $$status
+$(B)/reports/clock_final.rpt $(B)/reports/clock_eco_metal.rpt: $(B)/reports/clock_%.rpt: $(B)/%.spef scripts/clock_report.tcl \
+  $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "clock_report: $(B)/$*.odb"
+	@FLOW_IN=$(B)/$*.odb FLOW_SPEF=$< FLOW_REPORT=$@.tmp \
+	  $(call layout_cmd,scripts/clock_report.tcl,$(B)/logs/clock_$*.log) > /dev/null 2>&1; \
+	  status=$$?; cat $@.tmp 2>/dev/null || tail -20 $(B)/logs/clock_$*.log; exit $$status
 	@mv $@.tmp $@
 
 # hold cells of each step by the class of the path that each serves: behind the tree and on global routes
@@ -218,32 +219,79 @@ $(B)/reports/hold_estimate_error.rpt: $(B)/final.spef scripts/hold_estimate_erro
 .PHONY: hold-estimate-error
 hold-estimate-error: $(B)/reports/hold_estimate_error.rpt
 
-# A late fix after a release is a metal-only change of the released block: make flow-eco-metal ECO_CHANGE=FILE,
-# with the change file written by hand or by scripts/eco_patch.py (make eco-change ECO_REGISTERS=...). eco/ keeps
-# release 1.2's change of release 1.1's block as a record; its start block is not rebuilt here.
-ECO_CHANGE ?=
+# Release 1.5 is release 1.4's routed and filled block with the metal-only change of eco/. The base is rebuilt
+# here from rtl/ with the change's RTL patch reversed, by the same flow at release 1.4's thread counts, and its
+# GDS must have release 1.4's SHA-256 before the change is made on it. A release that is a full layout leaves
+# ECO_RELEASE empty; a later fix is then a change of the routed block in $(B): make flow-eco-metal ECO_CHANGE=FILE.
+# A change file is written by hand or by scripts/eco_patch.py (make eco-change ECO_REGISTERS=...).
+ECO_RELEASE := framing
+BASE := build/base
+BASE_RELEASE := 1.4
+BASE_SHA256 := eco/release_$(subst .,_,$(BASE_RELEASE)).sha256
+ECO_PATCH := eco/$(ECO_RELEASE).patch
+ECO_CHANGE ?= $(if $(ECO_RELEASE),eco/$(ECO_RELEASE).change)
 ECO_REGISTERS ?=
 ECO_DERIVED = $(B)/eco/derived.change
 
-.PHONY: flow-eco-metal eco-change release-layout
+.PHONY: base-rtl base-layout flow-eco-metal eco-change release-layout
 
-$(ECO_DERIVED): $(SYNTH_NETLIST) $(B)/final.def scripts/eco_patch.py
+ifneq ($(ECO_RELEASE),)
+ECO_START := $(BASE)/final
+ECO_START_CHECKED := $(BASE)/final.gds.checked
+BASE_RTL_FILES := $(patsubst rtl/%,$(BASE)/rtl/%,$(RTL_FILES))
+
+# the RTL of the base; a file is copied only when its content changes
+base-rtl:
+	@rm -rf $(BASE)/rtl.new && mkdir -p $(BASE)/rtl.new/rtl $(BASE)/rtl
+	@cp $(RTL_FILES) $(BASE)/rtl.new/rtl/
+	@patch -R -s -p1 --no-backup-if-mismatch -d $(BASE)/rtl.new < $(ECO_PATCH) \
+	  || { echo "base: $(ECO_PATCH) does not reverse on rtl/"; exit 1; }
+	@for file in $(BASE)/rtl.new/rtl/*; do \
+	  cmp -s $$file $(BASE)/rtl/$${file##*/} || cp $$file $(BASE)/rtl/; done
+	@for file in $(BASE)/rtl/*; do test -f $(BASE)/rtl.new/rtl/$${file##*/} || rm $$file; done
+	@rm -rf $(BASE)/rtl.new
+
+# release 1.4 was built at the thread counts that make sets, 4 and 8 from the clock tree on
+base-layout: base-rtl
+	@$(MAKE) --no-print-directory ECO_RELEASE= FLOW_BUILD=$(BASE) RTL_FILES="$(BASE_RTL_FILES)" THREADS=4 ROUTE_THREADS=8 \
+	  $(BASE)/final.gds $(BASE)/reports/check_floorplan.rpt
+
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/final.gds $(BASE)/reports/check_floorplan.rpt \
+  $(BASE)/reports/scan_chains.rpt &: base-layout
+	@true
+
+# the base is release 1.4's block, or the change stops here
+$(ECO_START_CHECKED): $(BASE)/final.gds $(BASE_SHA256)
+	@expected=$$(grep -v '^#' $(BASE_SHA256) | cut -d' ' -f1); \
+	  built=$$(sha256sum $(BASE)/final.gds | cut -d' ' -f1); \
+	  test -n "$$expected" || { echo "base: no SHA-256 in $(BASE_SHA256)"; exit 1; }; \
+	  if [ "$$built" != "$$expected" ]; then \
+	    echo "base: $(BASE)/final.gds has SHA-256 $$built, release $(BASE_RELEASE) has $$expected"; rm -f $@; exit 1; fi; \
+	  echo "base: $(BASE)/final.gds is release $(BASE_RELEASE)'s block ($$built)"; \
+	  echo "$$built" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+else
+ECO_START := $(B)/final
+ECO_START_CHECKED :=
+endif
+
+$(ECO_DERIVED): $(SYNTH_NETLIST) $(ECO_START).def scripts/eco_patch.py
 	@test -n "$(ECO_REGISTERS)" || { echo "eco_patch: name the changed registers in ECO_REGISTERS"; exit 1; }
 	@echo "eco_patch: $@"
 	@mkdir -p $(B)/eco
-	@$(PYTHON_EXE) scripts/eco_patch.py --released $(B)/final.v --def $(B)/final.def --changed $(SYNTH_NETLIST) \
+	@$(PYTHON_EXE) scripts/eco_patch.py --released $(ECO_START).v --def $(ECO_START).def --changed $(SYNTH_NETLIST) \
 	  $(addprefix --register ,$(ECO_REGISTERS)) --liberty $(SLOW_LIBS) --out $@.tmp \
 	  --header "generated by scripts/eco_patch.py (make eco-change) from the synthesis of rtl/ and the released" \
 	  --header "netlist; do not edit"
 	@mv $@.tmp $@
 
+# the release's own change file is written by hand, so the file to write is always named on the command line
 eco-change: $(ECO_DERIVED)
-	@test -n "$(ECO_CHANGE)" || { echo "eco-change: name the change file in ECO_CHANGE"; exit 1; }
+	@test "$(origin ECO_CHANGE)" = "command line" || { echo "eco-change: name the change file to write in ECO_CHANGE"; exit 1; }
 	cp $< $(ECO_CHANGE)
 
-# the metal-only change on the released block
+# the metal-only change on the base, or on the routed block
 export FLOW_CHANGE = $(ECO_CHANGE)
-$(eval $(call layout_step,eco_metal,flow/eco_metal.tcl,$(B)/final.odb,$(SDC_FILES) $(ECO_CHANGE),$(ROUTE_THREADS)))
+$(eval $(call layout_step,eco_metal,flow/eco_metal.tcl,$(ECO_START).odb,$(SDC_FILES) $(ECO_CHANGE) $(ECO_START_CHECKED),$(ROUTE_THREADS)))
 
 $(B)/eco_metal.spef: $(B)/eco_metal.odb flow/extract.tcl
 	@echo "extract: $@"
@@ -266,23 +314,41 @@ $(B)/eco_metal.gds: $(B)/eco_metal.odb flow/gds.py
 	  --gds $(CELL_GDS) > $(B)/logs/eco_metal_gds.log 2>&1 || { tail -20 $(B)/logs/eco_metal_gds.log; exit 1; }
 	@mv $@.tmp $@
 
-# masks of the change: every layer of the released GDS against the changed one
-$(B)/reports/eco_metal/masks.rpt: $(B)/eco_metal.gds $(B)/final.gds scripts/compare_gds_layers.py
-	@echo "compare_gds_layers: $(B)/final.gds $(B)/eco_metal.gds"
+# masks of the change: every layer of the start block's GDS against the changed one
+$(B)/reports/eco_metal/masks.rpt: $(B)/eco_metal.gds $(ECO_START).gds $(ECO_START_CHECKED) scripts/compare_gds_layers.py
+	@echo "compare_gds_layers: $(ECO_START).gds $(B)/eco_metal.gds"
 	@mkdir -p $(B)/reports/eco_metal
-	@$(PYTHON_EXE) scripts/compare_gds_layers.py $(KLAYOUT_TECH) $(B)/final.gds $(B)/eco_metal.gds $@.tmp \
+	@$(PYTHON_EXE) scripts/compare_gds_layers.py $(KLAYOUT_TECH) $(ECO_START).gds $(B)/eco_metal.gds $@.tmp \
 	  || { rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
 flow-eco-metal: $(B)/eco_metal.gds $(B)/reports/eco_metal/final_timing.rpt $(B)/reports/eco_metal/masks.rpt
 
-# the released block is the routed one; sign-off, the project's checks and the hand-off views read it
-BLOCK := $(B)/final
-BLOCK_CLOCK_REPORT := $(B)/reports/clock_final.rpt
+# pictures of the changed block for the README: cells by unit with the clock tree, and wires by layer
+$(B)/eco_metal_units.png $(B)/eco_metal_routing.png: $(B)/eco_metal_%.png: $(B)/eco_metal.odb flow/picture_placed.py
+	@echo "picture: $@"
+	@FLOW_DEF=$(B)/eco_metal.def FLOW_PNG=$@ FLOW_PICTURE_VIEW=$* $(PYTHON_EXE) flow/picture_placed.py \
+	  > $(B)/logs/picture_eco_metal_$*.log 2>&1 || { tail -20 $(B)/logs/picture_eco_metal_$*.log; exit 1; }
 
-# the layout of the release, from the sources; the tree's limits are judged on the routed block, whose clock check
-# comes last, so that a miss still leaves the block to read
-release-layout: flow-place flow-gds flow-timing $(B)/final.png $(B)/units.png $(B)/routing.png $(BLOCK).spef
+# The released block is the changed one in a metal-only release, else the routed one; sign-off, the project's
+# checks and the hand-off views read it. Its scan chains and floorplan are those of the build that placed it.
+# The layout of a metal-only release is the synthesis of rtl/, which sign-off compares with the block, then the
+# base, its hash check and the change.
+ifneq ($(ECO_RELEASE),)
+BLOCK := $(B)/eco_metal
+BLOCK_PLACED := $(BASE)
+BLOCK_CLOCK_REPORT := $(B)/reports/clock_eco_metal.rpt
+RELEASE_LAYOUT := flow-synth flow-eco-metal $(B)/eco_metal_units.png $(B)/eco_metal_routing.png
+else
+BLOCK := $(B)/final
+BLOCK_PLACED := $(B)
+BLOCK_CLOCK_REPORT := $(B)/reports/clock_final.rpt
+RELEASE_LAYOUT := flow-place flow-gds flow-timing $(B)/final.png $(B)/units.png $(B)/routing.png
+endif
+
+# the layout of the release, from the sources; the tree's limits are judged on the released block, whose clock
+# check comes last, so that a miss still leaves the block to read
+release-layout: $(RELEASE_LAYOUT) $(BLOCK).spef
 	@$(MAKE) --no-print-directory -k $(BLOCK_CLOCK_REPORT)
 
 # GDS: the routed DEF streamed by KLayout with the kit's layer map, the cells' layouts merged as instances
