@@ -486,3 +486,127 @@ bench's run count.
      - The record run is made at one commit, the record committed, and the
        release run made from a clean checkout of the next commit.
      - runs/release_1_4.rst
+
+Framing of map units (release 1.5)
+----------------------------------
+
+Release 1.4 trusts the framing of a map unit (F1). The plan to close it on
+release 1.4's routed block in the metal layers was reviewed against the
+requirements, the interface, the reorder buffer's RTL, the message model, the
+metal-only stage, an earlier trial change and the hand-off constraints, which
+gave F2 to F8. Found sound in that review: correct traffic keeps its end at
+``rret_last`` and its throughput, a core reset inside a correct unit gives no
+false fault when the held tag and the count are cleared only by the power-on
+reset, ``PROTOCOL`` keeps its third-edge timing, the head slot's 9-cycle bound
+holds, spare registers and AO22 cells lie within about 15 um of the reorder
+and realigner logic, and +10 ps at 1.3 GHz leaves at least +40 ps at 1.2 GHz.
+The message model of the change then found F9 and F10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Read A on slot 2 returns two beats and is abandoned, and read B's 130
+       beats follow. Release 1.4 writes B's beats into slot 3 by their own
+       tag while A's unit is open, completes and frees slot 3 at B's last
+       beat, and never completes slot 2, which a core reset leaves stale
+       until the power-on reset. An early ``rret_last`` releases a slot with
+       its stale lines as a read's data.
+     - serious
+     - A map unit ends at its ``rret_last`` or its beat 129. An early end, a
+       missing last flag and another tag are malformed, set ``PROTOCOL``,
+       touch only the first beat's slot, and complete an own slot in error.
+     - Bench run ``test=framing``; message model's ownership and liveness
+       checks; fault ``release_14_framing``
+   * - F2
+     - Under that framing the abandoned read's unit runs into B's beats up to
+       its beat 129, and B's last beats form a short unit, so B completes in
+       error too.
+     - serious
+     - The interface gives the outcome as two reads in error, with the port
+       back in step at B's ``rret_last``. Ending a unit at a changed tag needs
+       a compare in the class decision on the ``rret_tag`` path, which is the
+       rule for the next full layout.
+     - Worked cases of the interface and of the bench run
+       ``test=framing``, with a core reset before the next return
+   * - F3
+     - ``layers`` of the frozen table taken from the GDS comparison lists M1,
+       and the frozen check counts a spare's new VIA12 as an M1 change
+       (runs/eco_metal_03.rst), while a spare register's clock branch changes
+       layers up to M6.
+     - serious
+     - ``layers`` comes from one run of the frozen check with every wiring
+       layer listed, keeping those that pass. The masks are reported from
+       the GDS comparison.
+     - runs/eco_metal_04.rst
+   * - F4
+     - A check of the generation needs ``rret_tag[4:3]`` of each beat, so a
+       spare register becomes a port register with 0 ps minimum input delay,
+       while hold at FF is +7.2 ps and the stage checked setup alone.
+     - serious
+     - The stage times hold at FF before routing and was seen to fail once.
+       The new tag registers take the hold-buffered tag through their select
+       gate, clocked from the port registers' leaf, and the compare's bit 4
+       has a delay of its own branch.
+     - Stage's hold check (runs/eco_metal_04.rst); hold at FF in sign-off
+   * - F5
+     - The hand-off SDC names the register pin nearest the mean clock
+       arrival, which a new clock sink or a rerouted net can move, so SDC
+       files equal to release 1.4's cannot be shown.
+     - serious
+     - The LEF and pin order stay byte-equal. The SDC budgets and port
+       groups are checked equal, and the reference pin follows the block, as
+       the release notes say.
+     - ``make handoff-checks``
+   * - F6
+     - Beats were named 1 to 129 while the interface numbers them 0 to 129,
+       so a one-beat unit and ``rret_last`` on beat 128 could go untested.
+     - minor
+     - Beats are numbered 0 to 129, with directed cases for ``rret_last`` on
+       beats 0, 1, 64 and 128.
+     - Bench run ``test=framing``
+   * - F7
+     - The port lookup's same-edge term followed ``rret_last``. A 130-beat
+       unit without it, followed at the next edge by a retry with the same
+       tag, is written into the slot just completed, whose error flag is
+       then cleared.
+     - minor
+     - The same-edge term takes the end at beat 129 and the first beat's
+       slot.
+     - Retry case of the bench run ``test=framing``; fault
+       ``same_edge_without_final``
+   * - F8
+     - The message model had two beats a unit, so no beat lay strictly inside
+       one and writes after a changed tag were never checked.
+     - minor
+     - Three beats a unit for the framing rules.
+     - ``make model``, ``make model-faults``
+   * - F9
+     - Read A is abandoned after one beat, and read B's return is a single
+       beat with ``rret_last``. B's beat ends A's unit, so B never has a first
+       beat and its slot stays outstanding, stale after a core reset, until
+       the power-on reset.
+     - serious
+     - None in the metal layers. The interface states that the outcomes hold
+       for one fault at a time and gives this one, and the FTL treats
+       ``PROTOCOL`` as a fault of the backend channel. Ending a unit at a
+       changed tag closes it at the next full layout.
+     - Message model counterexample 7 (specification); bench case of the
+       framing run
+   * - F10
+     - Read A is abandoned, a foreign unit follows, and a read is accepted on
+       the slot that the foreign unit's tag names before the foreign unit's
+       remaining beats start a unit. They are taken as that read's return
+       and complete it in error, and the read's own return can later be
+       written as a newer read's data without an error.
+     - serious
+     - As F9: the interface gives the outcome, and the FTL treats
+       ``PROTOCOL`` as a fault of the backend channel.
+     - Message model counterexample 8 (specification); bench case of the
+       framing run

@@ -109,9 +109,30 @@ root gates are clocked by ``clk_a`` and ``clk_b`` ahead of the root, so these
 flops stay out.
 
 The 48 spare flops (``spare_*_flop_*``, two in each cluster of spare cells)
-are on no chain and are not counted in the chain lengths. They have no clock
-and every input tied low, so they hold no state that a test could load or
-observe. The stitch report lists them among the flops outside the chains.
+are on no chain and are not counted in the chain lengths. The stitch report
+of the base block lists them among the flops outside the chains. Release 1.5
+uses four of them as functional registers of the reorder buffer's port
+stage, on the clock tree's leaf nets:
+
+=========================== ==================================== ===========================
+Spare flop                  Register                             Leaf net
+=========================== ==================================== ===========================
+``spare_reorder_2_flop_1``  ``unit_tag_high[0]`` (tag bit 3 of   ``clknet_leaf_143__14358_``
+                            the unit's first beat)
+``spare_reorder_2_flop_0``  ``unit_tag_high[1]`` (tag bit 4)     ``clknet_leaf_143__14358_``
+``spare_reorder_3_flop_0``  ``port_other`` (beat with another    ``clknet_leaf_143__14358_``
+                            tag)
+``spare_reorder_3_flop_1``  ``beat_final_n`` (not beat 129)      ``clknet_leaf_129__14358_``
+=========================== ==================================== ===========================
+
+A metal-only change cannot stitch them, so they stay outside the chains with
+``SE`` and ``SI`` tied low. In scan mode they capture their functional input
+at every ``scan_clk`` edge, shift included, so a pattern can neither load
+nor observe them. The stuck-at faults that only these flops observe, those
+of the gates that feed nothing else (the tag compare, the select gates of
+the tag registers and the beat-129 gate, 20 spare cells with 68 pins, so 136 stuck-at faults), are
+not detected, and the gates that they feed see an uncontrolled value. The
+other 44 spare flops keep no clock and every input tied low.
 
 Stitch report
 -------------

@@ -1,16 +1,37 @@
 include = ["signoff/heliotrope_sce.limits.toml", "signoff/heliotrope_sce_common.toml"]
 design = "design.json"
 
-# the released block, which the 1.3 GHz grade judges too; a run on a copy of the layout takes -D layout=FOLDER,
-# and one on another stage's database -D block=STAGE
+# The released block is release 1.4's routed block with the metal-only change of release 1.5, built by make from
+# the sources: the base in $base from rtl/ with eco/framing.patch reversed, and the change in $layout. A run on
+# copies takes -D layout=FOLDER and -D base=FOLDER.
 [vars]
 layout = "build/flow"
-block = "final"
+base = "build/base"
+block = "eco_metal"
 
 [files]
 synth = "$layout/synth/heliotrope_sce.v"
 def = "$layout/$block.def"
 gds = "$layout/$block.gds"
+
+# Against release 1.4's block: the change connects spare cells and moves cell inputs in the metal layers, so the
+# cells, their places, the pins and the outline stay. The layers are those that a run of this check with every
+# wiring layer listed found unchanged; the masks that changed are in build/flow/reports/eco_metal/masks.rpt.
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_reorder_2_flop_0", "spare_reorder_2_flop_1", "spare_reorder_3_flop_0", "spare_reorder_3_flop_1"]
+reason = "release 1.5 is a metal-only change of release 1.4's routed block; the four spare registers that the change uses move from their cluster's tie net to the leaf nets of the port registers and the beat count, the clock tree's only change"
+
+# the change adds or moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # margins of the 1.2 GHz grade on the layout closed for 1.3 GHz
 [[goal]]
@@ -91,6 +112,14 @@ built = "build/handoff/pin_order_south.txt"
 committed = "handoff/pin_order_west.txt"
 built = "build/handoff/pin_order_west.txt"
 
+# broken framing at random, beside the design's twelve runs, which are the most that the bench may have; it counts
+# for coverage and mutants, and the directed cases of broken framing are in the errors run
+[[extra_bench]]
+top = "heliotrope_sce_tb"
+files = ["tb/sce_tb_pkg.sv", "tb/sce_reference_model.sv", "tb/heliotrope_sce_tb.sv"]
+plusargs = ["+test=framing +seed=13 +malformed=20 +foreign=20 +resets=10"]
+timescale = "1ns/1fs"
+
 # faults of the design review
 [[fault]]
 patch = "tests/faults/r1_old_read_no_wait.patch"
@@ -169,3 +198,28 @@ fails = "bench:run/test=foreign,seed=12,foreign=20,resets=10,head=1"
 [[fault]]
 patch = "tests/faults/issue_counts_at_first_beat.patch"
 fails = "bench:run/test=foreign,seed=12,foreign=20,resets=10,head=1"
+
+# framing of map units (release 1.5)
+[[fault]]
+patch = "tests/faults/release_14_framing.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/count_cleared_by_core_reset.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/other_tag_without_generation.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/other_tag_written_to_named_slot.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/unit_frees_without_completing.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/same_edge_end_at_last_only.patch"
+fails = "bench:run/test=errors,seed=5"
