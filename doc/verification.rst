@@ -15,7 +15,8 @@ instance ``dut``, and every transfer is checked against a reference model
 written from the Heliotrope-SCE interface. The testbench reaches no signal
 inside the design, overrides no parameter, uses no DPI and writes no file.
 A run is selected by plusargs (``+test=NAME +seed=N``, with ``+low=1``,
-``+foreign=P``, ``+resets=P`` and ``+head=1`` where a run uses them), and
+``+foreign=P``, ``+resets=P``, ``+malformed=P`` and ``+head=1`` where a run
+uses them), and
 sign-off appends ``+period_ns`` for ``clk_a``.
 
 ============================== ==================================================
@@ -86,6 +87,18 @@ can be taken on a slot only while the slot is free, so the placed reads go
 with units for a free slot. Core resets are placed by the beats of the unit
 that the port has taken when ``rst_n`` falls.
 
+The backend can also break the framing of a map unit. It then sends
+``rret_last`` on an earlier beat and stops, sends beat 129 without
+``rret_last``, gives one beat another tag (the other generation, or another
+slot), holds ``rret_valid`` low for a chosen number of cycles before a chosen
+beat, or abandons a read after ``k`` beats without ``rret_last`` and goes on
+with the next return. With ``+malformed=P`` it breaks the framing of P percent
+of its returns, of a kind and at a beat drawn from a random stream of its own.
+An abandoned read is sent only where another return is left to follow it, and
+that return is sent whole, because a return that ended inside the open map
+unit would leave its own slot waiting until the next core reset. The directed
+cases send units of a chosen framing in a chosen order.
+
 The FTL model sends descriptor beats with random gaps and takes map updates
 with random gaps in ``mupd_ready``. A command whose sources include an earlier
 command's destination is held until every earlier command has retired. The
@@ -122,6 +135,29 @@ it, as it clears the registers. A read's own return must fall in the own row,
 or in the stale row when a core reset came before its first beat, and a
 foreign unit must fall in a foreign row, or the run fails.
 
+The testbench frames the beats taken at ``rret_`` by the rule of the
+interface, whatever the backend meant to send. A map unit ends at
+``rret_last`` or at its beat 129, its beats are counted across core resets,
+and a power-on reset clears the count. The first beat that shows a fault (an
+early ``rret_last``, beat 129 without it, or another tag) sets the expected
+``STATUS.PROTOCOL``. For each slot the testbench keeps the lines that the
+port has written, beat by beat, and marks a line as unknown when a malformed
+unit wrote one of its two beats, when a core reset cut the slot's own return,
+or after the power-on reset. When a slot's own return ends malformed, the
+command of its read is predicted again from those lines: every block of the
+read is read in error, a block whose lines are all known is checked as its
+contents give, its program data and protection field are predicted, and the
+map updates that the read reaches carry ``ERROR`` and the command's last
+update ``STATUS`` 1. Of a block with an unknown line only the reference tag
+written at the destination is compared, and ``ERR_CAUSE`` only in bit 0 when
+that block holds the first failing LBA. Old-contents reads of later commands
+take the blocks so predicted, and a later command that would copy such a
+block from its source fails the run, because its checks could not be
+predicted. The expected error record is the first failure, in realigner
+order, of the commands since the last ``ERR_CLEAR`` or core reset, so
+failures that a malformed unit adds after its command was predicted keep
+their place.
+
 Checks on every run
 ~~~~~~~~~~~~~~~~~~~
 
@@ -143,7 +179,9 @@ clock of the mode               the five valid and ready outputs change only on 
 read requests                   unit, mask and ``OLD`` as predicted, reserved bits 0,
                                 slot ``n mod 8`` since the core reset, ``GEN`` 0 after
                                 the power-on reset and toggled by each core reset, no
-                                request on a slot whose earlier read is outstanding
+                                request on a slot whose earlier read is outstanding,
+                                by the backend's reads and by the slots of the
+                                interface
 read returns                    each map unit in the row of the table of returns that
                                 the backend model sent it for, classed at its first
                                 beat as described under Models; a foreign unit
@@ -171,82 +209,117 @@ progress                        a run fails when no transfer happens for 6,000 c
 Runs
 ~~~~
 
-========================================================== ==============================================================
-Run                                                        Content
-========================================================== ==============================================================
-``+test=workload``                                         four single-unit copies one at a time (release latency), then
-                                                           six aligned commands of four 32-block ranges with returns in
-                                                           order and no back-pressure; the throughput is counted over a
-                                                           window of 8,192 cycles that starts 512 cycles after the first
-                                                           program beat
-``+test=order +seed=2``                                    random aligned and unaligned commands with returns in reverse
-                                                           order, then in random order, with back-pressure on every port
-``+test=unaligned +seed=3``                                unaligned sources and destinations, destinations inside one
-                                                           map unit, back-to-back commands that share destination units,
-                                                           two ranges in one source unit, sources that overlap their
-                                                           destination, copies of earlier destinations, and chained
-                                                           random commands
-``+test=largest +seed=4``                                  128 one-block ranges in consecutive LBAs, and 128 short ranges
-                                                           spread over many units
-``+test=errors +seed=5``                                   read errors on source and old-destination units, guard,
-                                                           application tag and reference tag errors, the 0xFFFF escape,
-                                                           ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
-                                                           and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
-                                                           a return of no request, and map units of another tag while a
-                                                           read holds the slot: of the other generation ahead of the head
-                                                           slot's own return, ahead of the own return of a slot behind
-                                                           the head and right after it (when the slot has no read
-                                                           outstanding), for a slot that a ninth read has taken again,
-                                                           and with slot number 8 or above; each is dropped, counted in
-                                                           ``DROPPED`` and sets ``STATUS.PROTOCOL``, and the command's
-                                                           data leave whole and in order
-``+test=reset +seed=6``                                    ``rst_n`` alone with every slot outstanding, a return on the
-                                                           port and a header held through the reset; a header in the
-                                                           first cycle after the reset; two core resets before the old
-                                                           returns arrive; a core reset in mid-descriptor and in
-                                                           mid-program-unit; a core reset with a return on the port after
-                                                           0, 1, 2, 3, 64, 126, 127, 128 and 129 of its beats and right
-                                                           after its last beat, and two or three core resets across one
-                                                           return (after beats 40 and 128; 1, 64 and 127; 20, 90 and 129;
-                                                           3, 70 and the last), each followed by a copy and a register
-                                                           check with ``STATUS.PROTOCOL`` clear
-``+test=apb_reset +seed=7``                                ``presetn`` alone while a core register read waits for the
-                                                           core, accesses from the first ``pclk`` cycle after it, and a
-                                                           second ``presetn`` in mid-traffic
-``+test=rate +seed=8``                                     FULL to LOW and back with traffic paused and traffic in LOW,
-                                                           a refused switch, fourteen switches racing the first beat of a
-                                                           descriptor, a switch in the first ``pclk`` cycle after
-                                                           ``presetn``, and LOW kept through each reset alone
-``+test=cases +seed=9``                                    the counterexamples of the protocol models in tests/cases:
-                                                           release while the next return's protection beats arrive
-                                                           (gaps of 0 to 10 cycles), a core reset in each of the four
-                                                           cycles after a read request (held 1, 2 and 10 cycles, with
-                                                           and without a second reset), and two core resets before the
-                                                           held returns (0, 1 and 100 cycles later, and a third reset
-                                                           across one return)
-``+test=order +seed=10 +low=1``                            the run ``+test=order`` in LOW, after a switch with the
-                                                           ports idle
-``+test=order +seed=11 +foreign=5``                        the run ``+test=order`` with foreign units at a rate of 5%
-                                                           (the other generation ahead of a live read's own return or
-                                                           after a slot's own return, and units for a free slot); the run
-                                                           fails unless each kind is sent
-``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``  the foreign map units of tests/cases: a unit for a live slot,
-                                                           for a free slot whose data wait for release and for a slot
-                                                           stale after one and after two core resets, each without a
-                                                           reset and with core resets at beats 0, 64, 127 and 128 of the
-                                                           unit, right after it, before its first beat, and twice (0 and
-                                                           64, 64 and 127, 64 and 128, 3 and the last); a unit with the
-                                                           tag of a return whose last beat was taken at the edge before;
-                                                           a unit for a free slot whose read transfers one edge before
-                                                           its first beat, at that edge, one edge after, at beat 64, at
-                                                           the last beat's edge and one edge after it, three of them with
-                                                           core resets after the read; the same reads on the free head
-                                                           slot, and N2 with slot 2 as the head; design review N1 and
-                                                           N2; then 24
-                                                           random commands, two at a time, with foreign units at 20% and
-                                                           core resets in 10% of the map units; the run fails unless each
-                                                           kind is sent
-========================================================== ==============================================================
+================================================================ ==============================================================
+Run                                                              Content
+================================================================ ==============================================================
+``+test=workload``                                               four single-unit copies one at a time (release latency), then
+                                                                 six aligned commands of four 32-block ranges with returns in
+                                                                 order and no back-pressure; the throughput is counted over a
+                                                                 window of 8,192 cycles that starts 512 cycles after the first
+                                                                 program beat
+``+test=order +seed=2``                                          random aligned and unaligned commands with returns in reverse
+                                                                 order, then in random order, with back-pressure on every port
+``+test=unaligned +seed=3``                                      unaligned sources and destinations, destinations inside one
+                                                                 map unit, back-to-back commands that share destination units,
+                                                                 two ranges in one source unit, sources that overlap their
+                                                                 destination, copies of earlier destinations, and chained
+                                                                 random commands
+``+test=largest +seed=4``                                        128 one-block ranges in consecutive LBAs, and 128 short ranges
+                                                                 spread over many units
+``+test=errors +seed=5``                                         read errors on source and old-destination units, guard,
+                                                                 application tag and reference tag errors, the 0xFFFF escape,
+                                                                 ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
+                                                                 and ``ERR_CLEAR``, malformed descriptors, unlisted addresses,
+                                                                 a return of no request, and map units of another tag while a
+                                                                 read holds the slot: of the other generation ahead of the head
+                                                                 slot's own return, ahead of the own return of a slot behind
+                                                                 the head and right after it (when the slot has no read
+                                                                 outstanding), for a slot that a ninth read has taken again,
+                                                                 and with slot number 8 or above; each is dropped, counted in
+                                                                 ``DROPPED`` and sets ``STATUS.PROTOCOL``, and the command's
+                                                                 data leave whole and in order; then the map units of broken
+                                                                 framing in the Heliotrope-SCE interface (Read return), each on
+                                                                 slots whose lines hold earlier returns and followed by a
+                                                                 register check: ``STATUS.PROTOCOL`` at its edge, found first
+                                                                 with well-formed foreign units and then sampled at the second
+                                                                 and the third edge after an early ``rret_last`` on beat 64, a
+                                                                 one-beat unit, another tag on beat 64 after a gap, beat 129
+                                                                 without ``rret_last`` of a stale return after a gap and
+                                                                 another generation on beat 1 of a foreign unit after a gap;
+                                                                 ``DROPPED`` at the same edge; a slot's own return that is one
+                                                                 beat long (on the head slot and behind it), ends at beat 1, 64
+                                                                 (after a gap) or 128, lacks ``rret_last`` on beat 129 (after a
+                                                                 gap, and on the head slot), or carries another tag on beat 1,
+                                                                 64 or 129, the tag naming the same slot in the other
+                                                                 generation, the live head slot, live slot 1 after a gap, slot
+                                                                 1 complete and waiting for release, a stale slot with exactly
+                                                                 its read's tag, and free slot 5; a core reset at beat 100
+                                                                 after another tag on beat 64, at beat 20 before ``rret_last``
+                                                                 on beat 64, and at beat 64 before beat 129 without
+                                                                 ``rret_last``; design review P7, 130 beats without
+                                                                 ``rret_last`` and the same tag at the next edge; stale returns
+                                                                 and foreign units for a free slot or of the other generation
+                                                                 with each fault, a beat of a foreign unit carrying the live
+                                                                 read's tag on beat 64 and 129, and a foreign unit of one beat;
+                                                                 the worked cases of a read on slot 2 abandoned after 1, 2, 65
+                                                                 and 129 beats, followed by the return of a read on live slot
+                                                                 5, on stale slot 5 or a foreign unit for free slot 5, and
+                                                                 after 2 and 65 beats by a core reset and then the return of a
+                                                                 read taken after it or of a stale read; after each core reset
+                                                                 a command holds reads on all eight slots at once
+``+test=reset +seed=6``                                          ``rst_n`` alone with every slot outstanding, a return on the
+                                                                 port and a header held through the reset; a header in the
+                                                                 first cycle after the reset; two core resets before the old
+                                                                 returns arrive; a core reset in mid-descriptor and in
+                                                                 mid-program-unit; a core reset with a return on the port after
+                                                                 0, 1, 2, 3, 64, 126, 127, 128 and 129 of its beats and right
+                                                                 after its last beat, and two or three core resets across one
+                                                                 return (after beats 40 and 128; 1, 64 and 127; 20, 90 and 129;
+                                                                 3, 70 and the last), each followed by a copy and a register
+                                                                 check with ``STATUS.PROTOCOL`` clear
+``+test=apb_reset +seed=7``                                      ``presetn`` alone while a core register read waits for the
+                                                                 core, accesses from the first ``pclk`` cycle after it, and a
+                                                                 second ``presetn`` in mid-traffic
+``+test=rate +seed=8``                                           FULL to LOW and back with traffic paused and traffic in LOW,
+                                                                 a refused switch, fourteen switches racing the first beat of a
+                                                                 descriptor, a switch in the first ``pclk`` cycle after
+                                                                 ``presetn``, and LOW kept through each reset alone
+``+test=cases +seed=9``                                          the counterexamples of the protocol models in tests/cases:
+                                                                 release while the next return's protection beats arrive
+                                                                 (gaps of 0 to 10 cycles), a core reset in each of the four
+                                                                 cycles after a read request (held 1, 2 and 10 cycles, with
+                                                                 and without a second reset), and two core resets before the
+                                                                 held returns (0, 1 and 100 cycles later, and a third reset
+                                                                 across one return)
+``+test=order +seed=10 +low=1``                                  the run ``+test=order`` in LOW, after a switch with the
+                                                                 ports idle
+``+test=order +seed=11 +foreign=5``                              the run ``+test=order`` with foreign units at a rate of 5%
+                                                                 (the other generation ahead of a live read's own return or
+                                                                 after a slot's own return, and units for a free slot); the run
+                                                                 fails unless each kind is sent
+``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``        the foreign map units of tests/cases: a unit for a live slot,
+                                                                 for a free slot whose data wait for release and for a slot
+                                                                 stale after one and after two core resets, each without a
+                                                                 reset and with core resets at beats 0, 64, 127 and 128 of the
+                                                                 unit, right after it, before its first beat, and twice (0 and
+                                                                 64, 64 and 127, 64 and 128, 3 and the last); a unit with the
+                                                                 tag of a return whose last beat was taken at the edge before;
+                                                                 a unit for a free slot whose read transfers one edge before
+                                                                 its first beat, at that edge, one edge after, at beat 64, at
+                                                                 the last beat's edge and one edge after it, three of them with
+                                                                 core resets after the read; the same reads on the free head
+                                                                 slot, and N2 with slot 2 as the head; design review N1 and
+                                                                 N2; then 24
+                                                                 random commands, two at a time, with foreign units at 20% and
+                                                                 core resets in 10% of the map units; the run fails unless each
+                                                                 kind is sent
+``+test=framing +seed=13 +malformed=20 +foreign=20 +resets=10``  the framing run, beside the twelve (see Results): a copy
+                                                                 that writes every slot's lines, then 24 random commands, two at
+                                                                 a time, with broken framing in 20% of the returns, foreign
+                                                                 units at 20% and core resets in 10% of the map units, and a
+                                                                 register check after each pair; the run fails unless each kind
+                                                                 of broken framing and of foreign unit is sent
+================================================================ ==============================================================
 
 In the reset run the testbench also checks that the last beat of the return
 fell where the resets were placed: after the last reset ends, at the second or
@@ -255,6 +328,23 @@ before the synchronized reset starts), or before ``rst_n`` falls. The foreign
 run checks in the same way that each unit's first beat, each placed read and
 the unit's last beat fell where the case placed them, and prints one line for
 each directed case (``case passed`` or ``case failed`` with its error count).
+The errors run prints the same lines for its cases of broken framing, and one
+line for each map unit that the port frames in them, with its row and its
+first fault.
+
+A core register read samples the core at an edge that the interface does
+not state, so the errors run measures ``STATUS.PROTOCOL`` against a
+reference. It places the last beat of a well-formed foreign unit at chosen
+core clock edges before a ``STATUS`` read that starts at a known ``pclk``
+edge, and finds by bisection the distance from that ``pclk`` edge to the
+sampling edge, taking the interface's rule that such a unit sets
+``PROTOCOL`` from the third edge after its last beat. The faulty beat of
+each case is then placed so that the read samples the second edge after it,
+where ``PROTOCOL`` must be clear, and in a second copy of the case the third
+edge, where it must be set. Every later read starts at a ``pclk`` edge of
+the same phase against the core clock, within 20 ps. The distance was 8
+edges at 0.833334 ns and 9 edges at 0.769231 ns in the runs of the testbench
+in the working tree on the RTL of release 1.5.
 
 The workload run prints ``FIGURE beats_per_kcycle``, the lesser of the beats
 taken at ``rret_`` and sent at ``prog_`` in the window, protection beats
@@ -292,8 +382,23 @@ Not checked
   core reset, because a read taken after the reset would carry its
   generation and make it the slot's own return. The directed cases hold a
   unit's first beat through a reset only where no read can take its tag.
-* ``PROTOCOL`` and ``DROPPED`` are read only when the engine is idle, so the
-  edge at which they change is not checked.
+* The edge at which ``PROTOCOL`` and ``DROPPED`` change is checked only
+  against that of a well-formed foreign unit, because the sampling edge of a
+  register read is found with such units. A design that set both one edge
+  late or early for every unit would pass. Elsewhere they are read only when
+  the engine is idle.
+* A line of a slot of which a malformed unit wrote one beat is not
+  predicted, because the interface does not say whether half a line is
+  written, and neither is a slot after a core reset cut its own return. The
+  blocks that hold such a line are compared only in the reference tag that
+  the destination gives them.
+* An abandoned read is not followed by a return that ends inside the open
+  map unit, in random traffic or in a directed case. That return's own slot
+  would then wait until a core reset, as the interface gives it.
+* The random framing run is an extra bench of sign-off, which counts it for
+  coverage and mutants but not in the bench, gate-level or faults checks, nor
+  at a release. The directed cases of broken framing are in the errors run,
+  which those checks run.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -319,6 +424,21 @@ Sign-off's bench check of the 1.3 GHz grade runs the same twelve runs with
 workload run gives 997 beats per 1,000 cycles, coverage is 99.7% of lines and
 99.6% of branches, and the mutants check catches 27 of 30 and 20 of 20 in
 control logic.
+
+Sign-off allows a design at most twelve runs, so the random framing run is
+given to sign-off as an extra bench in both grades' configurations, and the
+directed cases of broken framing joined the errors run. Sign-off's bench,
+coverage and mutants checks of the 1.2 GHz grade on the RTL of release 1.5,
+with the testbench in the working tree, pass every run, with 997 beats per
+1,000 cycles and 5.7 s of simulation for the twelve runs. The errors run
+takes about 0.9 s of processor time and ends at 93 us, and the framing run
+about 0.3 s. Coverage is 99.7% of lines (1,087 of 1,090) and 99.6% of
+branches (456 of 458), the same with the twelve runs alone, and the mutants
+check catches 27 of 30 drawn mutants and 20 of 20 in control logic, with the
+same three survivors as below. The 1.3 GHz grade's runs, the framing run
+included, were run outside sign-off at 0.769231 ns with the same testbench
+and pass. The errors run ends at 88 us there, and a core register read
+samples the core 9 edges after its ``pclk`` edge.
 
 Three mutants survive, and no test at the ports can see them:
 
@@ -373,7 +493,9 @@ Run                                                        End, 1.2 GHz End, 1.3
 ========================================================== ============ ============ ================= =======
 
 The end times at 1.3 GHz and the results come from ``make coincident-edge``
-on the tree of commit 5c4cf98. The end times at 1.2 GHz come from the same
+on the tree of commit 5c4cf98. The errors run of release 1.5 ends at 88 us
+at 1.3 GHz and passes both common edges there, and ``make coincident-edge``
+has not been run with it. The end times at 1.2 GHz come from the same
 testbench and probe run at 0.833334 ns, and every run ends as it did on commit 83ded3f but for the two
 foreign runs, whose foreign units changed. ``make coincident-edge`` builds
 the testbench with a probe bound into it and runs the twelve runs of the
@@ -500,7 +622,14 @@ reset starts (Resets). Four faults of release 1.4 put back release 1.3's
 class taken at the last beat and the failing cases of design review N1 and
 N2. Release 1.4's reorder buffer has no lookup at each beat, so the five
 earlier patches of that file (both of R8, P1 and both of E4) were written
-anew for it, each with the behaviour that its first lines name.
+anew for it, each with the behaviour that its first lines name. Six faults of
+release 1.5 put back release 1.4's framing and break the rules of a
+malformed map unit one at a time. Release 1.5 changes lines that six earlier
+patches touch or stand beside (both of R8, P1, E4 ahead of a stale slot, N1
+and N2), so they were written anew with the same behaviour, and the malformed
+unit keeps its own ``PROTOCOL`` term in the two faults of the table of
+returns. ``release_13_last_beat`` is the difference from the reorder buffer of
+release 1.5 to that of commit 794a145, as before.
 
 =================================== ======= ===================================== ==========================================================
 Fault                               Finding Behaviour planted                     Run that fails
@@ -549,7 +678,40 @@ Fault                               Finding Behaviour planted                   
 ``issue_counts_at_first_beat``      N2      a read transferred on ``rreq_`` at    ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
                                             the edge of a unit's first beat
                                             counts as outstanding in its class
+``release_14_framing``              P1      release 1.4's reorder buffer, which   ``+test=errors +seed=5``
+                                            takes each beat's tag and ends a map
+                                            unit only at ``rret_last``
+``count_cleared_by_core_reset``     P1      a core reset restarts the beat count  ``+test=errors +seed=5``
+                                            of the arriving map unit
+``other_tag_without_generation``    P1      a later beat's tag is compared with   ``+test=errors +seed=5``
+                                            the first beat's without the
+                                            generation bit
+``other_tag_written_to_named_slot`` P1      a beat with another tag is written    ``+test=errors +seed=5``
+                                            into the slot that its tag names
+``unit_frees_without_completing``   P1      a slot's own malformed map unit frees ``+test=errors +seed=5``
+                                            its slot without completing it
+``same_edge_end_at_last_only``      P7      the port lookup's same-edge term      ``+test=errors +seed=5``
+                                            follows ``rret_last`` alone
 =================================== ======= ===================================== ==========================================================
+
+The six faults of release 1.5 were run on the RTL of release 1.5 with the
+testbench in the working tree. Sign-off's faults check of the 1.2 GHz grade,
+given ``release_14_framing`` and ``unit_frees_without_completing`` alone,
+caught both in the errors run. ``release_14_framing`` fails the bench's own
+checks first (the map update of a return with another tag on beat 64 lacks
+``ERROR``, and ``PROTOCOL`` is clear at the third edge) and then stops on
+release 1.4's length assertion inside the design. ``unit_frees_without_completing``
+stops on the release-bound assertion inside the design, 9 cycles after the
+head slot's malformed return ends, before the bench's own progress check
+would fail. The other four were applied to copies of the RTL and the errors
+run was built and run on each outside sign-off, and each fails on the
+bench's own checks: a ``STATUS`` with ``PROTOCOL`` after a core reset cut a
+return (``count_cleared_by_core_reset``, which also fails the reset run), map
+updates without ``ERROR`` (``other_tag_without_generation``), and program
+data that differ from the prediction (``other_tag_written_to_named_slot``
+and ``same_edge_end_at_last_only``). The whole faults check, with the
+patches that were written anew, has not been run on release 1.5 in either
+grade.
 
 The outstanding and stale flags of S1 already keep every old return out of a
 reused slot, so the generation compare of the reorder buffer shows at the

@@ -155,6 +155,7 @@ module heliotrope_sce_tb;
   typedef struct {
     read_t read;
     int command;
+    int index;
   } expected_read_t;
 
   send_beat_t send_queue[$];
@@ -172,9 +173,11 @@ module heliotrope_sce_tb;
   int commands_retired = 0;
   int program_number_next = 0;
 
-  // error record and counters as the registers should hold them
-  bit record_valid = 0;
-  failure_t record;
+  // error record and counters as the registers should hold them; the record is the first failure of the commands
+  // since the last ERR_CLEAR or core reset, because a malformed map unit adds failures after its command was
+  // predicted
+  command_result record_commands[$];
+  command_result command_results[int];
   int reject_state = 0;
   bit protocol_expected = 0;
   int expected_commands = 0;
@@ -197,6 +200,36 @@ module heliotrope_sce_tb;
     longint request_cycle;
     longint first_cycle;
     read_return follow;
+
+    // framing as the backend sends it: beats sent, the beat with rret_last (-1 for none), one beat with another
+    // tag, and a gap in rret_valid before one beat
+    int length = RETURN_BEATS;
+    int last_at = RETURN_BEATS - 1;
+    int other_beat = -1;
+    logic [4:0] other_tag = '0;
+    int gap_beat = -1;
+    int gap_cycles = 0;
+    int gap_taken = 0;
+
+    // the command and read that the request belongs to, and whether the first beat fell inside an open map unit
+    int command = -1;
+    int read_index = -1;
+    bit started_inside = 0;
+  endclass
+
+  // a map unit as the port frames it: it ends at rret_last or at its beat 129
+  class framing_unit;
+    logic [4:0] tag;
+    return_row_t row;
+    longint first_cycle;
+    int first_resets;
+    int count;
+    int fault_beat = -1;
+    longint fault_cycle = -1;
+    string fault_kind = "";
+    logic [255:0] data [RETURN_BEATS];
+    bit written [RETURN_BEATS];
+    read_return opened_by;
   endclass
 
   class received_unit;
@@ -206,6 +239,17 @@ module heliotrope_sce_tb;
 
   read_return pending[$];
   read_return current_return;
+
+  // the map unit open at the port, the contents of each slot's lines as the port wrote them, and each slot's read
+  framing_unit port_unit;
+  framing_unit last_port_unit;
+  logic [255:0] slot_beats [SLOT_COUNT][RETURN_BEATS];
+  bit slot_known [SLOT_COUNT][RETURN_BEATS];
+  read_return slot_read [SLOT_COUNT];
+  read_return script_queue[$];
+  int malformed_units = 0;
+  bit framing_trace = 0;
+  int malformed_kinds [4] = '{0, 0, 0, 0};
   read_return last_finished;
   read_return last_request;
 
@@ -237,6 +281,10 @@ module heliotrope_sce_tb;
   int foreign_after = 0;
   int foreign_free = 0;
   int foreign_stale = 0;
+
+  // with +malformed that share of the returns is sent with broken framing, from a random stream of its own
+  int malformed_percent = 0;
+  tb_random malformed_rng;
 
   // with +resets a core reset falls at a random beat of that share of the map units
   int reset_percent = 0;
@@ -425,8 +473,11 @@ module heliotrope_sce_tb;
       take_update();
     if (prog_transfer)
       take_program_beat();
-    if (rret_transfer && current_beat == 0)
-      take_first_beat();
+    if (rret_transfer) begin
+      port_first_beat();
+      if (current_beat == 0)
+        take_first_beat();
+    end
     if (rreq_transfer)
       take_request();
     if (rret_transfer)
@@ -590,7 +641,7 @@ module heliotrope_sce_tb;
         fail($sformatf("program unit longer than %0d beats", receiving_expected.beats()));
       end else begin
         expected = receiving_expected.beat(index);
-        if (prog_data !== expected) begin
+        if (((prog_data ^ expected) & receiving_expected.care(index)) != 0) begin
           program_mismatches++;
           if (program_mismatches <= 8)
             fail($sformatf("program unit %0d (first unit 0x%0h) beat %0d: %h, expected %h", completed_count,
@@ -634,6 +685,11 @@ module heliotrope_sce_tb;
                      request_sequence, request[3:0], request[4], request_sequence % SLOT_COUNT, generation));
     if (request[71:59] != 0)
       fail($sformatf("read request reserved bits set: %s", request_text(request)));
+    if (slots.outstanding[request[3:0]])
+      fail($sformatf("read request on slot %0d gen %0d while the slot has a read outstanding%s", request[3:0],
+                     request[4], slots.stale[request[3:0]] ? " from before a core reset" : ""));
+    expected.command = -1;
+    expected.index = -1;
     if (expected_reads.size() == 0) begin
       fail($sformatf("unexpected read request %s", request_text(request)));
     end else begin
@@ -659,8 +715,11 @@ module heliotrope_sce_tb;
     entry.bogus = 0;
     entry.foreign_after = 0;
     entry.request_cycle = cycle;
+    entry.command = expected.command;
+    entry.read_index = expected.index;
     pending.push_back(entry);
     last_request = entry;
+    slot_read[request[2:0]] = entry;
 
     // a slot whose own return came first gets a unit of the other generation for this read
     if (foreign_armed[request[2:0]]) begin
@@ -705,57 +764,221 @@ module heliotrope_sce_tb;
     return block_beat(entry.blocks[(beat - 2) / 16], (beat - 2) % 16);
   endfunction
 
-  // the first beat decides the row, from the slots before this edge: a read taken at this edge does not count
+  // a map unit is classed at its first beat by the slots before this edge: a read taken at this edge does not count
+  function automatic void port_first_beat();
+    if (port_unit != null)
+      return;
+    port_unit = new;
+    port_unit.tag = rret_tag;
+    port_unit.row = slots.classify(rret_tag);
+    port_unit.first_cycle = cycle;
+    port_unit.first_resets = reset_count;
+    port_unit.count = 0;
+    port_unit.opened_by = (current_beat == 0) ? current_return : null;
+  endfunction
+
+  // the first beat that the backend sends of a unit, which may fall inside a map unit that the port holds open
   function automatic void take_first_beat();
-    current_return.row = slots.classify(current_return.tag);
+    current_return.row = port_unit.row;
+    current_return.started_inside = port_unit.count > 0;
     current_return.stale_at_first = current_return.stale;
     current_return.first_resets = reset_count;
     current_return.first_cycle = cycle;
   endfunction
 
-  function automatic void take_return_beat();
+  // the first fault of a map unit sets PROTOCOL three edges on; a core reset that starts later clears it
+  function automatic void port_fault(framing_unit unit, int beat, string kind);
+    if (unit.fault_beat >= 0)
+      return;
+    unit.fault_beat = beat;
+    unit.fault_cycle = cycle;
+    unit.fault_kind = kind;
+    protocol_expected = 1;
+  endfunction
+
+  // one beat taken at the port, framed by the interface's rule
+  function automatic void port_beat(logic [4:0] tag, bit last, logic [255:0] data);
+    framing_unit unit;
+    int beat;
+    bit unit_end;
+    unit = port_unit;
+    beat = unit.count;
+    if (beat > 0 && tag != unit.tag) begin
+      port_fault(unit, beat, "another tag");
+    end else begin
+      unit.data[beat] = data;
+      unit.written[beat] = 1;
+    end
+    if (last && beat < RETURN_BEATS - 1)
+      port_fault(unit, beat, "rret_last before beat 129");
+    if (!last && beat == RETURN_BEATS - 1)
+      port_fault(unit, beat, "beat 129 without rret_last");
+    unit.count++;
+    unit_end = last || beat == RETURN_BEATS - 1;
+    if (unit_end) begin
+      port_unit = null;
+      finish_port_unit(unit);
+    end
+  endfunction
+
+  // the outcome of a map unit at its end, by the row taken at its first beat
+  function automatic void finish_port_unit(framing_unit unit);
     read_return finished;
-    logic [3:0] slot;
+    logic [2:0] slot;
     bit interrupted;
     bit written;
     bit protocol;
     bit consistent;
     string sent;
-    current_beat++;
-    if (current_beat < RETURN_BEATS)
-      return;
-    finished = current_return;
-    slot = finished.tag[3:0];
+    finished = unit.opened_by;
+    slot = unit.tag[2:0];
 
     // the row taken at the first beat holds; a core reset since then drops a slot's own return
-    interrupted = finished.first_resets != reset_count;
-    written = row_written(finished.row, interrupted);
-    protocol = row_protocol(finished.row);
-    slots.finish(finished.tag, finished.row);
+    interrupted = unit.first_resets != reset_count;
+    written = row_written(unit.row, interrupted);
+    protocol = row_protocol(unit.row);
+    slots.finish(unit.tag, unit.row);
     if (!written)
       expected_dropped++;
     if (protocol)
       protocol_expected = 1;
+    if (unit.fault_beat >= 0)
+      malformed_units++;
+
+    // lines that the slot holds: a return cut by a core reset may have written some of them
+    if (unit.row == RETURN_OWN && interrupted)
+      for (int beat = 0; beat < RETURN_BEATS; beat++)
+        slot_known[slot][beat] = 0;
+    if (written) begin
+      for (int beat = 0; beat < RETURN_BEATS; beat++) begin
+        if (unit.written[beat]) begin
+          slot_beats[slot][beat] = unit.data[beat];
+          slot_known[slot][beat] = 1;
+        end
+      end
+
+      // two data beats form one line, which is not predicted when only one of them was written
+      for (int beat = 2; beat < RETURN_BEATS; beat += 2) begin
+        if (unit.written[beat] != unit.written[beat + 1]) begin
+          slot_known[slot][beat] = 0;
+          slot_known[slot][beat + 1] = 0;
+        end
+      end
+      if (unit.fault_beat >= 0)
+        read_completed_in_error(slot);
+    end
+    last_port_unit = unit;
+    if (framing_trace)
+      $display("map unit of tag %0d, %0d beats: %s%s", unit.tag, unit.count, row_text(unit.row, interrupted),
+               unit.fault_beat < 0 ? "" : $sformatf(", %s at beat %0d", unit.fault_kind, unit.fault_beat));
+    if (finished == null)
+      return;
 
     // the backend sends a read's own return, stale or live, and other units only where they are foreign
     if (finished.bogus)
       consistent = protocol;
     else if (finished.stale_at_first)
-      consistent = finished.row == RETURN_STALE;
+      consistent = unit.row == RETURN_STALE;
     else
-      consistent = finished.row == RETURN_OWN;
+      consistent = unit.row == RETURN_OWN;
     if (!consistent) begin
       sent = finished.bogus ? "a unit of no read" : finished.stale_at_first ? "the return of a stale read" :
              "the return of a live read";
       fail($sformatf("return of tag %0d sent as %s, which the read return table gives as %s", finished.tag, sent,
-                     row_text(finished.row, interrupted)));
+                     row_text(unit.row, interrupted)));
     end
 
     // a unit of the other generation right after the slot's own return, or once the next read holds the slot
-    if (written && finished.foreign_after)
-      foreign_queue.push_front(foreign_unit(finished, other_generation(finished)));
-    if (written && foreign_percent > 0 && foreign_rng.chance(foreign_percent))
-      foreign_armed[slot[2:0]] = 1;
+    if (unit.fault_beat < 0) begin
+      if (written && finished.foreign_after)
+        foreign_queue.push_front(foreign_unit(finished, other_generation(finished)));
+      if (written && foreign_percent > 0 && foreign_rng.chance(foreign_percent))
+        foreign_armed[slot] = 1;
+    end
+  endfunction
+
+  // A slot's own read that ends as a malformed map unit completes with every block read in error. Its command's
+  // program data, failures and map updates are predicted again from the lines that the slot now holds.
+  function automatic void read_completed_in_error(logic [2:0] slot);
+    read_return read;
+    command_result result;
+    block_t contents [8];
+    bit known [8];
+    longint first_unit;
+    int unit_index;
+    read = slot_read[slot];
+    if (read == null || read.command < 0 || !command_results.exists(read.command)) begin
+      fail($sformatf("slot %0d completed in error, but the bench holds no command for its read", slot));
+      return;
+    end
+    result = command_results[read.command];
+    for (int block = 0; block < UNIT_BLOCKS; block++) begin
+      contents[block].pi = slot_beats[slot][block / 4][64 * (block % 4) +: 64];
+      known[block] = slot_known[slot][block / 4];
+      for (int beat = 0; beat < BLOCK_BEATS; beat++) begin
+        for (int word = 0; word < 4; word++)
+          contents[block].word[4 * beat + word] = slot_beats[slot][2 + 16 * block + beat][64 * word +: 64];
+        known[block] = known[block] && slot_known[slot][2 + 16 * block + beat];
+      end
+    end
+    model.read_in_error(result, read.read_index, contents, known);
+
+    // every map update that the read reaches carries ERROR, and the command's last one STATUS 1
+    first_unit = result.dest_lba >> 3;
+    foreach (expected_updates[index]) begin
+      if (expected_updates[index].command != read.command)
+        continue;
+      unit_index = int'(longint'(expected_updates[index].value[44:0]) - first_unit);
+      if (unit_index >= 0 && unit_index < result.unit_error.size() && result.unit_error[unit_index])
+        expected_updates[index].value[71] = 1'b1;
+      if (expected_updates[index].value[72])
+        expected_updates[index].value[74:73] = 2'd1;
+    end
+    foreach (result.blocks[index])
+      if (result.blocks[index].read == read.read_index)
+        follow_destination(read.command, result.blocks[index].dest,
+                           result.programs[result.blocks[index].position / 32],
+                           result.blocks[index].position % 32);
+  endfunction
+
+  // a destination block predicted again: old-contents reads of later commands pass it on, and the model's memory
+  // holds it unless a later command copies another block there
+  function automatic void follow_destination(int command, longint dest, program_unit source, int index);
+    command_result later;
+    int position;
+    for (int number = command + 1; number < commands_predicted; number++) begin
+      if (!command_results.exists(number))
+        continue;
+      later = command_results[number];
+      foreach (later.blocks[block]) begin
+        if (!later.blocks[block].old && later.blocks[block].lba == dest) begin
+          fail($sformatf("command %0d copies block %0h, whose contents a malformed map unit changed", number, dest));
+          return;
+        end
+        if (later.blocks[block].dest != dest)
+          continue;
+        if (!later.blocks[block].old)
+          return;
+        position = later.blocks[block].position;
+        later.programs[position / 32].blocks[position % 32] = source.blocks[index];
+        later.programs[position / 32].data_unknown[position % 32] = source.data_unknown[index];
+        later.programs[position / 32].pi_unknown[position % 32] = source.data_unknown[index] ? '1 : '0;
+      end
+    end
+    model.memory.write_block(dest, source.blocks[index]);
+    if (source.data_unknown[index])
+      model.memory.unknown[dest] = 1;
+    else
+      model.memory.unknown.delete(dest);
+  endfunction
+
+  function automatic void take_return_beat();
+    read_return finished;
+    port_beat(rret_tag, rret_last, rret_data);
+    current_beat++;
+    if (current_beat < current_return.length)
+      return;
+    finished = current_return;
     if (finished == reset_target) begin
       target_edge = edges_since_fall;
       target_resets = reset_count;
@@ -812,9 +1035,16 @@ module heliotrope_sce_tb;
     update_t update;
     command = commands_predicted;
     commands_predicted++;
+    command_results[command] = result;
+    record_commands.push_back(result);
+    if (model.unpredictable != 0) begin
+      fail($sformatf("command %0d reads a source block whose contents a malformed map unit left unknown", command));
+      model.unpredictable = 0;
+    end
     foreach (result.reads[index]) begin
       read.read = result.reads[index];
       read.command = command;
+      read.index = index;
       expected_reads.push_back(read);
     end
     base = program_number_next;
@@ -825,13 +1055,8 @@ module heliotrope_sce_tb;
       update = result.updates[index];
       if (!result.rejected)
         update.value[68:53] = 16'(base + update.program_index);
+      update.command = command;
       expected_updates.push_back(update);
-    end
-    foreach (result.failures[index]) begin
-      if (!record_valid) begin
-        record_valid = 1;
-        record = result.failures[index];
-      end
     end
     if (result.rejected && reject_state == 0)
       reject_state = 2;
@@ -860,14 +1085,19 @@ module heliotrope_sce_tb;
     receiving_expected = null;
     foreach (pending[index])
       pending[index].stale = 1;
+    command_results.delete();
+    record_commands.delete();
 
-    // a power-on reset clears the slots; a core reset leaves every outstanding slot stale
+    // a power-on reset clears the slots and the beat count; a core reset leaves every outstanding slot stale
     slots.core_reset(!presetn);
+    if (!presetn) begin
+      port_unit = null;
+      slot_known = '{default: '{default: 0}};
+    end
 
     // units of the other generation not yet begun would now carry the current one, so the backend drops them
     foreign_queue.delete();
     foreign_armed = '{default: 0};
-    record_valid = 0;
     reject_state = 0;
     protocol_expected = 0;
     expected_commands = 0;
@@ -912,6 +1142,13 @@ module heliotrope_sce_tb;
         current_beat = 0;
         placed_unit = null;
       end
+      return;
+    end
+
+    // units of a directed case go in their order, whatever holds the other returns
+    if (script_queue.size() > 0) begin
+      current_return = script_queue.pop_front();
+      current_beat = 0;
       return;
     end
     if (hold_returns || return_budget == 0)
@@ -985,12 +1222,47 @@ module heliotrope_sce_tb;
       if (foreign != null)
         current_return = foreign;
     end
+    if (malformed_whole)
+      malformed_whole = 0;
+    else if (malformed_percent > 0 && malformed_rng.chance(malformed_percent))
+      plan_malformed(current_return);
     if (reset_percent > 0 && reset_plan == null && rst_n && !core_in_reset && foreign_rng.chance(reset_percent)) begin
       reset_plan = current_return;
       reset_plan_beat = foreign_rng.range(1, RETURN_BEATS);
     end
     if (foreign == null && return_budget > 0)
       return_budget--;
+  endfunction
+
+  // A unit sent with broken framing: rret_last early, beat 129 without it, one beat with another tag, or a read
+  // abandoned part-way. An abandoned read goes only where another return will follow it, and that return is sent
+  // whole, because one that ended inside the open map unit would leave its own slot waiting for good.
+  bit malformed_whole = 0;
+
+  function automatic void plan_malformed(read_return entry);
+    int kind;
+    int others;
+    others = entry.bogus ? pending.size() : pending.size() - 1;
+    kind = malformed_rng.range(0, others > 0 ? 3 : 2);
+    case (kind)
+      0: begin
+        entry.last_at = malformed_rng.range(0, RETURN_BEATS - 2);
+        entry.length = entry.last_at + 1;
+      end
+      1:
+        entry.last_at = -1;
+      2: begin
+        entry.other_beat = malformed_rng.range(1, RETURN_BEATS - 1);
+        entry.other_tag = malformed_rng.chance(50) ? {~entry.tag[4], entry.tag[3:0]} :
+                          {entry.tag[4], entry.tag[3:0] ^ 4'(malformed_rng.range(1, 15))};
+      end
+      default: begin
+        entry.last_at = -1;
+        entry.length = malformed_rng.range(1, RETURN_BEATS - 1);
+        malformed_whole = 1;
+      end
+    endcase
+    malformed_kinds[kind]++;
   endfunction
 
   // a core reset at the planned beat of a map unit, or right after its last beat
@@ -1020,14 +1292,20 @@ module heliotrope_sce_tb;
       return;
     if (current_return == null)
       choose_return();
+    if (current_return != null && current_beat == current_return.gap_beat &&
+        current_return.gap_taken < current_return.gap_cycles) begin
+      current_return.gap_taken++;
+      rret_valid <= #DRIVE 1'b0;
+      return;
+    end
     if (current_return == null || rng.chance(rret_gap_percent)) begin
       rret_valid <= #DRIVE 1'b0;
       return;
     end
     rret_valid <= #DRIVE 1'b1;
     rret_data <= #DRIVE return_beat(current_return, current_beat);
-    rret_tag <= #DRIVE current_return.tag;
-    rret_last <= #DRIVE (current_beat == RETURN_BEATS - 1);
+    rret_tag <= #DRIVE (current_beat == current_return.other_beat) ? current_return.other_tag : current_return.tag;
+    rret_last <= #DRIVE (current_beat == current_return.last_at);
     rret_error <= #DRIVE (current_return.error && current_beat == current_return.error_beat);
   endtask
 
@@ -1053,6 +1331,7 @@ module heliotrope_sce_tb;
   bit apb_abandon = 0;
   realtime apb_result_start;
   realtime apb_result_end;
+  longint apb_start_cycle = 0;
 
   initial begin
     int waits;
@@ -1060,6 +1339,7 @@ module heliotrope_sce_tb;
       wait (apb_pending);
       @(posedge pclk);
       apb_result_start = $realtime;
+      apb_start_cycle = cycle;
       apb_psel <= #APB_DRIVE 1'b1;
       apb_penable <= #APB_DRIVE 1'b0;
       apb_pwrite <= #APB_DRIVE apb_request_write;
@@ -1153,17 +1433,31 @@ module heliotrope_sce_tb;
                      expected, care));
   endtask
 
+  // the first failure in the order in which blocks leave the realigner
+  function automatic bit first_failure(output failure_t first);
+    foreach (record_commands[command]) begin
+      if (record_commands[command].failures.size() > 0) begin
+        first = record_commands[command].failures[0];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // registers once the engine is idle
   task automatic check_registers_now(input string label);
     logic [31:0] status;
     logic [31:0] status_care;
+    bit record_valid;
+    failure_t record;
+    record_valid = first_failure(record);
     status = {28'h0, protocol_expected, reject_state == 1, record_valid, 1'b1};
     status_care = (reject_state == 2) ? 32'h0000_000B : 32'h0000_000F;
     expect_register(REG_STATUS, status, status_care, {label, " STATUS"});
     if (record_valid) begin
       expect_register(REG_ERR_LBA_LO, 32'(record.lba), 32'hFFFF_FFFF, {label, " ERR_LBA_LO"});
       expect_register(REG_ERR_LBA_HI, {1'b1, 15'h0, 16'(record.lba >> 32)}, 32'h8000_FFFF, {label, " ERR_LBA_HI"});
-      expect_register(REG_ERR_CAUSE, {28'h0, record.cause}, 32'h0000_000F, {label, " ERR_CAUSE"});
+      expect_register(REG_ERR_CAUSE, {28'h0, record.cause}, {28'h0, record.care}, {label, " ERR_CAUSE"});
     end else begin
       expect_register(REG_ERR_LBA_HI, 32'h0, 32'h8000_0000, {label, " ERR_LBA_HI"});
       expect_register(REG_ERR_CAUSE, 32'h0, 32'h0000_000F, {label, " ERR_CAUSE"});
@@ -1193,7 +1487,7 @@ module heliotrope_sce_tb;
 
   task automatic clear_errors();
     apb_write(REG_ERR_CLEAR, 32'h1);
-    record_valid = 0;
+    record_commands.delete();
     reject_state = 0;
     protocol_expected = 0;
   endtask
@@ -1208,7 +1502,7 @@ module heliotrope_sce_tb;
     return send_queue.size() == 0 && !cmd_valid && !model.in_command && commands_retired == commands_predicted &&
            expected_reads.size() == 0 && expected_programs.size() == 0 && expected_updates.size() == 0 &&
            pending.size() == 0 && foreign_queue.size() == 0 && current_return == null && placed_unit == null &&
-           receiving == null &&
+           receiving == null && port_unit == null && script_queue.size() == 0 &&
            !rreq_valid && !prog_valid && !mupd_valid && !rret_valid;
   endfunction
 
@@ -1833,6 +2127,9 @@ module heliotrope_sce_tb;
       check_registers($sformatf("unit of another tag, case %0d", variant));
       clear_errors();
     end
+
+    // map units whose framing breaks the interface
+    run_framing_cases();
   endtask
 
   function automatic void inject_bogus_return();
@@ -2571,6 +2868,565 @@ module heliotrope_sce_tb;
     check_registers("foreign units and core resets at random");
   endtask
 
+  // framing of map units: the plans that the backend sends
+  function automatic void early_end(read_return entry, int beat);
+    entry.last_at = beat;
+    entry.length = beat + 1;
+  endfunction
+
+  function automatic void without_last(read_return entry);
+    entry.last_at = -1;
+  endfunction
+
+  function automatic void abandon_after(read_return entry, int beats);
+    entry.last_at = -1;
+    entry.length = beats;
+  endfunction
+
+  function automatic void other_tag_on(read_return entry, int beat, logic [4:0] tag);
+    entry.other_beat = beat;
+    entry.other_tag = tag;
+  endfunction
+
+  function automatic void gap_before(read_return entry, int beat, int cycles);
+    entry.gap_beat = beat;
+    entry.gap_cycles = cycles;
+    entry.gap_taken = 0;
+  endfunction
+
+  // a fresh command of count reads on slots 0 to count-1 whose returns the backend holds
+  task automatic held_reads(input int count, input longint source, input longint dest, input string label);
+    int waited;
+    int already;
+    hold_returns = 1;
+    already = pending.size();
+    queue_copy(dest, source, 8 * count);
+    waited = 0;
+    while (pending.size() < already + count && waited < 3000) begin
+      @(model_tick);
+      waited++;
+    end
+    if (pending.size() < already + count)
+      fail($sformatf("%s: %0d of %0d reads taken while the backend held the returns", label, pending.size() - already,
+                     count));
+    wait_quiet_descriptors();
+  endtask
+
+  function automatic read_return pending_on(int slot);
+    foreach (pending[index])
+      if (pending[index].tag[3:0] == 4'(slot))
+        return pending[index];
+    return null;
+  endfunction
+
+  // units of a directed case go in order, each right after the one before
+  task automatic send_units(input read_return units[$], input string label);
+    foreach (units[index]) begin
+      if (units[index] == null) begin
+        fail($sformatf("%s: a unit of the case is missing", label));
+        return;
+      end
+      script_queue.push_back(units[index]);
+    end
+    wait_finished(units[units.size() - 1], label);
+  endtask
+
+  // core reset at a beat of a unit that the backend is sending
+  task automatic reset_at_beat(input read_return unit, input int beat, input string label);
+    int waited;
+    waited = 0;
+    while (!(current_return == unit && current_beat == beat) && waited < 4000) begin
+      @(model_tick);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail($sformatf("%s: core reset at beat %0d: the beat never came", label, beat));
+    #0.3;
+    rst_n = 1'b0;
+    repeat (2)
+      @(model_tick);
+    #0.3;
+    rst_n = 1'b1;
+    while (edges_since_fall != 0)
+      @(model_tick);
+  endtask
+
+  // After a core reset the old returns arrive, and then a command must hold reads on all eight slots at once
+  task automatic all_slots_in_use(input longint source, input longint dest, input string label);
+    hold_returns = 0;
+    wait_quiet({label, ", old returns"});
+    held_reads(SLOT_COUNT, source, dest, {label, ", all eight slots after the core reset"});
+    hold_returns = 0;
+    wait_quiet({label, ", all eight slots after the core reset"});
+  endtask
+
+  task automatic framing_end(input string label, input int errors_before, input bit after_reset, input int number);
+    hold_returns = 0;
+    wait_quiet(label);
+    check_registers(label);
+    if (after_reset) begin
+      all_slots_in_use(longint'(64'h48_0000) + 128 * number, longint'(64'h58_0000) + 128 * number, label);
+      check_registers({label, ", then eight reads"});
+    end
+    case_result(label, errors_before);
+  endtask
+
+  localparam int TAG_GENERATION = 0;
+  localparam int TAG_LIVE = 1;
+  localparam int TAG_FREE = 2;
+  localparam int TAG_COMPLETE = 3;
+  localparam int TAG_STALE = 4;
+  localparam int FAULT_EARLY = 0;
+  localparam int FAULT_NO_LAST = 1;
+  localparam int FAULT_OTHER = 2;
+
+  // A slot's own return with one fault: on slot 1, whose data wait for the head slot 0, or on the head slot. The
+  // other tag names the same slot in the other generation, the other live slot, free slot 5, slot 1 complete and
+  // waiting for release, or a slot stale after a core reset. A core reset can fall at a chosen beat.
+  task automatic own_fault_case(input int number, input bit head, input int fault, input int beat, input int tag_kind,
+                                input int gap, input int reset_beat, input string label);
+    read_return target;
+    read_return units[$];
+    read_return stale_read;
+    longint source;
+    longint dest;
+    logic [4:0] tag;
+    int errors_before;
+    errors_before = errors;
+    source = longint'(64'h40_0000) + 256 * number;
+    dest = longint'(64'h50_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    stale_read = null;
+    if (tag_kind == TAG_STALE) begin
+
+      // slot 2 stale: its old return stays at the backend, and the new reads take slots 0 and 1
+      held_reads(3, source + 128, dest + 128, label);
+      stale_read = pending_on(2);
+      idle_core_reset(2);
+      units = '{pending_on(0), pending_on(1)};
+      send_units(units, label);
+      units.delete();
+    end
+    held_reads(2, source, dest, label);
+    target = pending_on(head ? 0 : 1);
+    case (tag_kind)
+      TAG_GENERATION:
+        tag = other_generation(target);
+      TAG_LIVE:
+        tag = pending_on(head ? 1 : 0).tag;
+      TAG_FREE:
+        tag = {generation, 4'd5};
+      TAG_COMPLETE:
+        tag = pending_on(1).tag;
+      default:
+        tag = stale_read.tag;
+    endcase
+    case (fault)
+      FAULT_EARLY:
+        early_end(target, beat);
+      FAULT_NO_LAST:
+        without_last(target);
+      default:
+        other_tag_on(target, beat, tag);
+    endcase
+    if (gap > 0)
+      gap_before(target, beat, gap);
+    if (tag_kind == TAG_COMPLETE)
+      units.push_back(pending_on(1));
+    units.push_back(target);
+    foreach (units[index])
+      script_queue.push_back(units[index]);
+    if (reset_beat >= 0)
+      reset_at_beat(target, reset_beat, label);
+    wait_finished(target, label);
+    framing_end(label, errors_before, reset_beat >= 0 || tag_kind == TAG_STALE, number);
+  endtask
+
+  // the return of a stale read, or a foreign unit for free slot 5 or of the other generation for live slot 0, with
+  // one fault
+  task automatic dropped_fault_case(input int number, input bit stale_unit, input bit live_slot, input int fault,
+                                    input int beat, input int gap, input string label);
+    read_return target;
+    longint source;
+    longint dest;
+    int errors_before;
+    errors_before = errors;
+    source = longint'(64'h40_0000) + 256 * number;
+    dest = longint'(64'h50_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    held_reads(2, source, dest, label);
+    if (stale_unit) begin
+      idle_core_reset(2);
+      target = pending_on(0);
+    end else if (live_slot) begin
+      target = foreign_unit(pending_on(0), other_generation(pending_on(0)));
+    end else begin
+      target = foreign_unit_at(pending_on(0).unit, {generation, 4'd5});
+    end
+    case (fault)
+      FAULT_EARLY:
+        early_end(target, beat);
+      FAULT_NO_LAST:
+        without_last(target);
+      default:
+        other_tag_on(target, beat, live_slot ? pending_on(0).tag : other_generation(target));
+    endcase
+    if (gap > 0)
+      gap_before(target, beat, gap);
+    script_queue.push_back(target);
+    wait_finished(target, label);
+    framing_end(label, errors_before, stale_unit, number);
+  endtask
+
+  // design review P7: 130 beats without rret_last on slot 1, and at the next edge a retry with the same tag, which
+  // finds the slot freed and is dropped as foreign; the slot keeps its error
+  task automatic retry_case(input int number, input string label);
+    read_return target;
+    read_return retry;
+    longint source;
+    longint dest;
+    int errors_before;
+    errors_before = errors;
+    source = longint'(64'h40_0000) + 256 * number;
+    dest = longint'(64'h50_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    held_reads(2, source, dest, label);
+    target = pending_on(1);
+    without_last(target);
+    retry = foreign_unit_at(target.unit, target.tag);
+    target.follow = retry;
+    script_queue.push_back(target);
+    wait_finished(retry, label);
+    if (retry.first_cycle != target.first_cycle + RETURN_BEATS)
+      fail($sformatf("%s: the retry's first beat was not taken at the edge after the unit's beat 129", label));
+    framing_end(label, errors_before, 0, number);
+  endtask
+
+  localparam int NEXT_LIVE = 0;
+  localparam int NEXT_STALE = 1;
+  localparam int NEXT_FREE = 2;
+  localparam int NEXT_RESET_READ = 3;
+  localparam int NEXT_RESET_STALE = 4;
+
+  // The worked cases of the interface: read A on slot 2 abandoned after k beats, followed by the return of B on
+  // slot 5 (live, stale, or free so that B is foreign), or by a core reset and then the return of a read taken
+  // after it (on slot 0) or of a stale read (slot 5)
+  task automatic abandoned_case(input int number, input int beats, input int next, input string label);
+    read_return read_a;
+    read_return read_b;
+    read_return units[$];
+    longint source;
+    longint dest;
+    int errors_before;
+    errors_before = errors;
+    source = longint'(64'h40_0000) + 256 * number;
+    dest = longint'(64'h50_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    case (next)
+      NEXT_LIVE, NEXT_RESET_STALE: begin
+        held_reads(6, source, dest, label);
+        read_a = pending_on(2);
+        read_b = pending_on(5);
+      end
+      NEXT_STALE: begin
+
+        // slot 5 stale from before a core reset, slot 2 taken again after it
+        held_reads(6, source + 128, dest + 128, label);
+        idle_core_reset(2);
+        read_b = pending_on(5);
+        units = '{pending_on(0), pending_on(1), pending_on(2)};
+        send_units(units, label);
+        units.delete();
+        held_reads(3, source, dest, label);
+        foreach (pending[index])
+          if (pending[index].tag[3:0] == 4'd2 && !pending[index].stale)
+            read_a = pending[index];
+      end
+      NEXT_FREE: begin
+        held_reads(3, source, dest, label);
+        read_a = pending_on(2);
+        read_b = foreign_unit_at(read_a.unit + 1, {generation, 4'd5});
+      end
+      default: begin
+
+        // slots 0 and 1 return first, so that slot 0 is free for the read taken after the reset
+        held_reads(3, source, dest, label);
+        read_a = pending_on(2);
+        units = '{pending_on(0), pending_on(1)};
+        send_units(units, label);
+        units.delete();
+      end
+    endcase
+    abandon_after(read_a, beats);
+    units = '{read_a};
+    send_units(units, label);
+    if (next == NEXT_RESET_READ || next == NEXT_RESET_STALE) begin
+      idle_core_reset(2);
+      if (next == NEXT_RESET_READ) begin
+        held_reads(1, source + 64, dest + 64, label);
+        read_b = pending_on(0);
+      end
+    end
+    units = '{read_b};
+    send_units(units, label);
+    framing_end(label, errors_before, next != NEXT_LIVE && next != NEXT_FREE, number);
+  endtask
+
+  // STATUS.PROTOCOL at its edge. A core register read samples the core some edges after the pclk edge that starts
+  // it, which only the design knows, so that distance is first found with well-formed foreign units, whose PROTOCOL
+  // and DROPPED take effect from the third edge after the last beat, and a fault must then show from the third edge
+  // after its beat and not at the second.
+  longint probe_phase = -1;
+  int probe_distance = 0;
+
+  task automatic protocol_probe(input read_return unit, input int fault_edges, input int offset, input int distance,
+                                input logic [11:0] address, output logic [31:0] value, input string label);
+    longint period_fs;
+    longint start_cycle;
+    longint start_fs;
+    longint edge_fs;
+    longint pclk_fs;
+    longint planned;
+    longint phase;
+    int waited;
+    @(model_tick);
+    start_cycle = cycle;
+    start_fs = now_fs();
+    period_fs = 2 * longint'(half_a * 1.0e6);
+
+    // the first pclk edge far enough ahead, at the phase of the first probe
+    pclk_fs = ((start_fs - 2500000) / 5000000 + 1) * 5000000 + 2500000;
+    forever begin
+      planned = start_cycle + (pclk_fs - start_fs) / period_fs;
+      phase = (pclk_fs - start_fs) % period_fs;
+      if (planned + distance - offset - fault_edges >= start_cycle + 4 && pclk_fs - start_fs > 3000000 &&
+          (probe_phase < 0 || (phase - probe_phase < 20000 && probe_phase - phase < 20000)))
+        break;
+      pclk_fs += 5000000;
+    end
+    if (probe_phase < 0)
+      probe_phase = phase;
+    placed_unit = unit;
+    placed_cycle = planned + distance - offset - fault_edges;
+    #((pclk_fs - now_fs() - 2000000) / 1.0e6);
+    apb_read(address, value);
+    if (apb_start_cycle != planned)
+      fail($sformatf("%s: the register read started after core edge %0d, not %0d", label, apb_start_cycle, planned));
+    wait_finished(unit, label);
+    if (unit.first_cycle != placed_cycle)
+      fail($sformatf("%s: the first beat was taken at cycle %0d, not %0d", label, unit.first_cycle, placed_cycle));
+  endtask
+
+  task automatic protocol_calibrate(input int number);
+    read_return unit;
+    logic [31:0] value;
+    int low;
+    int high;
+    int middle;
+    int step;
+    int offset;
+    logic [11:0] address;
+    string label;
+    low = 0;
+    high = 48;
+    step = 0;
+
+    // bisection on STATUS, then DROPPED at the second and third edge after the last beat
+    while (high - low > 1 || step < 2) begin
+      if (high - low > 1) begin
+        middle = (low + high) / 2;
+        offset = 3;
+        address = REG_STATUS;
+        label = $sformatf("PROTOCOL edge: foreign unit, read %0d edges after the pclk edge", middle);
+      end else begin
+        if (step == 0) begin
+          if (low == 0 || high == 48)
+            fail($sformatf("PROTOCOL edge: no sampling edge found between 1 and 47 edges after the pclk edge (%0d, %0d)",
+                           low, high));
+          probe_distance = low;
+          $display("PROTOCOL edge: a core register read at a pclk edge samples the core %0d edges later", low);
+        end
+        middle = probe_distance;
+        offset = 2 + step;
+        address = REG_DROPPED;
+        label = $sformatf("DROPPED edge: foreign unit whose last beat is %0d edges before the sample", offset);
+        step++;
+      end
+      fresh_slots(number % 2, label);
+      unit = foreign_unit_at(longint'(64'h8000) + number, {generation, 4'd6});
+      protocol_probe(unit, RETURN_BEATS - 1, offset, middle, address, value, label);
+      if (address == REG_DROPPED) begin
+        if (value != (offset == 3 ? 32'd1 : 32'd0))
+          fail($sformatf("%s: DROPPED reads %0d", label, value));
+      end else if (value[3]) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+      wait_quiet(label);
+      number++;
+    end
+  endtask
+
+  // one fault, with the sample at the second and at the third edge after the faulty beat
+  task automatic protocol_edge_case(input int number, input int kind, input int fault, input int beat, input int gap,
+                                    input string label);
+    read_return unit;
+    logic [31:0] value;
+    longint source;
+    longint dest;
+    string name;
+    int errors_before;
+    for (int offset = 2; offset <= 3; offset++) begin
+      errors_before = errors;
+      name = $sformatf("%s, sampled %0d edges after the faulty beat", label, offset);
+      source = longint'(64'h40_0000) + 256 * number;
+      dest = longint'(64'h50_0000) + 256 * number;
+      traffic(0, 0, 0, 0, 0, ORDER_IN);
+      fresh_slots(number % 2, name);
+      if (kind != 2)
+        held_reads(1, source, dest, name);
+      if (kind == 1)
+        idle_core_reset(2);
+      unit = (kind == 2) ? foreign_unit_at(longint'(64'h8000) + number, {generation, 4'd6}) : pending_on(0);
+      case (fault)
+        FAULT_EARLY:
+          early_end(unit, beat);
+        FAULT_NO_LAST:
+          without_last(unit);
+        default:
+          other_tag_on(unit, beat, other_generation(unit));
+      endcase
+      if (gap > 0)
+        gap_before(unit, beat, gap);
+      protocol_probe(unit, beat + gap, offset, probe_distance, REG_STATUS, value, name);
+      if (value[3] != (offset == 3))
+        fail($sformatf("%s: STATUS reads 0x%0h", name, value));
+      framing_end(name, errors_before, kind == 1, number);
+      number++;
+    end
+  endtask
+
+  // framing faults of map units, each case on fresh slots whose lines hold earlier returns
+  task automatic run_framing_cases();
+    int number;
+    int beats [4] = '{1, 2, 65, RETURN_BEATS - 1};
+    string next_names [5] = '{"slot 5 live", "slot 5 stale", "slot 5 free", "a core reset, then a read on slot 0",
+                              "a core reset, then slot 5's stale return"};
+
+    // faults sampled at their edge: own return (0), stale return (1) or foreign unit (2)
+    int edge_kinds [5] = '{0, 0, 0, 1, 2};
+    int edge_faults [5] = '{FAULT_OTHER, FAULT_EARLY, FAULT_EARLY, FAULT_NO_LAST, FAULT_OTHER};
+    int edge_beats [5] = '{64, 64, 0, RETURN_BEATS - 1, 1};
+    int edge_gaps [5] = '{3, 0, 0, 4, 2};
+    string edge_names [5] = '{"PROTOCOL edge: own return, another tag on beat 64 after a gap",
+                              "PROTOCOL edge: own return, rret_last on beat 64", "PROTOCOL edge: own return of one beat",
+                              "PROTOCOL edge: stale return, beat 129 without rret_last after a gap",
+                              "PROTOCOL edge: foreign unit, other generation on beat 1 after a gap"};
+
+    // a slot's own return: on the head slot, fault, beat, what the other tag names, gap before the beat, core reset
+    bit own_head [17] = '{0, 1, 1, 0, 0, 0, 1, 0, 0, 1, 1, 1, 0, 1, 0, 0, 1};
+    int own_faults [17] = '{FAULT_EARLY, FAULT_EARLY, FAULT_EARLY, FAULT_EARLY, FAULT_EARLY, FAULT_NO_LAST,
+                            FAULT_NO_LAST, FAULT_OTHER, FAULT_OTHER, FAULT_OTHER, FAULT_OTHER, FAULT_OTHER, FAULT_OTHER,
+                            FAULT_OTHER, FAULT_OTHER, FAULT_EARLY, FAULT_NO_LAST};
+    int own_beats [17] = '{0, 0, 1, 64, RETURN_BEATS - 2, RETURN_BEATS - 1, RETURN_BEATS - 1, 1, 64, 64, 64, 64,
+                           RETURN_BEATS - 1, RETURN_BEATS - 1, 64, 64, RETURN_BEATS - 1};
+    int own_tags [17] = '{TAG_GENERATION, TAG_GENERATION, TAG_GENERATION, TAG_GENERATION, TAG_GENERATION,
+                          TAG_GENERATION, TAG_GENERATION, TAG_GENERATION, TAG_LIVE, TAG_LIVE, TAG_COMPLETE, TAG_STALE,
+                          TAG_FREE, TAG_GENERATION, TAG_GENERATION, TAG_GENERATION, TAG_GENERATION};
+    int own_gaps [17] = '{0, 0, 0, 5, 0, 3, 0, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0};
+    int own_resets [17] = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 100, 20, 64};
+    string own_names [17] = '{"own return of one beat, behind the head", "own return of one beat, head slot",
+                              "own return, rret_last on beat 1, head slot",
+                              "own return, rret_last on beat 64 after a gap of 5",
+                              "own return, rret_last on beat 128",
+                              "own return, beat 129 without rret_last after a gap of 3",
+                              "own return, beat 129 without rret_last, head slot",
+                              "own return, other generation on beat 1",
+                              "own return, beat 64 names the live head slot",
+                              "own return on the head slot, beat 64 names live slot 1 after a gap of 2",
+                              "own return on the head slot, beat 64 names slot 1 complete and waiting for release",
+                              "own return on the head slot, beat 64 carries the tag of stale slot 2",
+                              "own return, beat 129 names free slot 5",
+                              "own return on the head slot, other generation on beat 129",
+                              "own return, other generation on beat 64, core reset at beat 100",
+                              "own return, core reset at beat 20, rret_last on beat 64",
+                              "own return on the head slot, core reset at beat 64, beat 129 without rret_last"};
+
+    // stale returns and foreign units: stale, of the other generation for live slot 0, fault, beat, gap
+    bit dropped_stale [7] = '{1, 1, 1, 0, 0, 0, 0};
+    bit dropped_live [7] = '{0, 0, 0, 0, 0, 1, 1};
+    int dropped_faults [7] = '{FAULT_EARLY, FAULT_OTHER, FAULT_NO_LAST, FAULT_EARLY, FAULT_NO_LAST, FAULT_OTHER,
+                               FAULT_OTHER};
+    int dropped_beats [7] = '{64, 1, RETURN_BEATS - 1, 0, RETURN_BEATS - 1, RETURN_BEATS - 1, 64};
+    int dropped_gaps [7] = '{0, 0, 2, 0, 6, 0, 0};
+    string dropped_names [7] = '{"stale return, rret_last on beat 64", "stale return, other generation on beat 1",
+                                 "stale return, beat 129 without rret_last",
+                                 "foreign unit of one beat for free slot 5",
+                                 "foreign unit for free slot 5, beat 129 without rret_last",
+                                 "foreign unit of the other generation, beat 129 carries the live read's tag",
+                                 "foreign unit of the other generation, beat 64 carries the live read's tag"};
+    number = 0;
+    framing_trace = 1;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    queue_copy(64'h50_0000, 64'h40_0000, 8 * SLOT_COUNT);
+    wait_quiet("framing: every slot written");
+
+    // STATUS.PROTOCOL at its edge
+    protocol_calibrate(number);
+    number += 8;
+    foreach (edge_kinds[index]) begin
+      protocol_edge_case(number, edge_kinds[index], edge_faults[index], edge_beats[index], edge_gaps[index],
+                         edge_names[index]);
+      number += 2;
+    end
+
+    // a slot's own return: early end, missing last, another tag, on the head slot or behind it, with core resets
+    foreach (own_names[index])
+      own_fault_case(number++, own_head[index], own_faults[index], own_beats[index], own_tags[index], own_gaps[index],
+                     own_resets[index], own_names[index]);
+    retry_case(number++, "P7: 130 beats without rret_last, then the same tag at the next edge");
+
+    // the return of a stale read and foreign units
+    foreach (dropped_names[index])
+      dropped_fault_case(number++, dropped_stale[index], dropped_live[index], dropped_faults[index],
+                         dropped_beats[index], dropped_gaps[index], dropped_names[index]);
+
+    // the worked cases of an abandoned read
+    for (int next = NEXT_LIVE; next <= NEXT_RESET_STALE; next++) begin
+      foreach (beats[index]) begin
+        if (next >= NEXT_RESET_READ && (index == 0 || index == 3))
+          continue;
+        abandoned_case(number++, beats[index], next,
+                       $sformatf("read on slot 2 abandoned after %0d beats, then %s", beats[index], next_names[next]));
+      end
+    end
+    framing_trace = 0;
+    traffic(10, 10, 10, 10, 10, ORDER_RANDOM);
+  endtask
+
+  // broken framing at random, with foreign units and core resets, on random commands two at a time
+  task automatic run_framing();
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    queue_copy(64'h50_0000, 64'h40_0000, 8 * SLOT_COUNT);
+    wait_quiet("framing: every slot written");
+    traffic(20, 30, 30, 30, 20, ORDER_RANDOM);
+    for (int round = 0; round < 12; round++) begin
+      for (int index = 0; index < 2; index++)
+        random_command(64'h1_0000, 3000, longint'(64'h8_0000) + 4096 * round, 3000, 3, 24, rng.chance(50));
+      wait_quiet("broken framing at random");
+      check_registers("broken framing at random");
+    end
+    $display("units with broken framing at the backend: %0d early rret_last, %0d without rret_last, %0d with another tag, %0d abandoned; malformed map units at the port %0d",
+             malformed_kinds[0], malformed_kinds[1], malformed_kinds[2], malformed_kinds[3], malformed_units);
+    if (malformed_kinds[0] == 0 || malformed_kinds[1] == 0 || malformed_kinds[2] == 0 || malformed_kinds[3] == 0)
+      fail("the rate of broken framing left one of its kinds untried");
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] value;
     logic [31:0] read_data;
@@ -2726,6 +3582,9 @@ module heliotrope_sce_tb;
     foreign_rng = new(seed + 1000);
     if (!$value$plusargs("resets=%d", reset_percent))
       reset_percent = 0;
+    if (!$value$plusargs("malformed=%d", malformed_percent))
+      malformed_percent = 0;
+    malformed_rng = new(seed + 2000);
     $display("test %s seed %0d low %0d foreign %0d", test_name, seed, start_low, foreign_percent);
     power_on_reset();
     fork
@@ -2752,6 +3611,8 @@ module heliotrope_sce_tb;
         run_cases();
       "foreign":
         run_foreign();
+      "framing":
+        run_framing();
       "rate":
         run_rate();
       default:

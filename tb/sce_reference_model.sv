@@ -11,13 +11,32 @@ package sce_reference_model;
     logic [95:0] value;
     logic [95:0] care;
     int program_index;
+    int command;
   } update_t;
+
+  // one block that a command moves: the read that brings it, its place in that read's map unit and in the
+  // destination, the lba recorded on a failure, and the checks that apply to it
+  typedef struct {
+    int read;
+    int unit_block;
+    int position;
+    longint lba;
+    longint dest;
+    bit old;
+    logic [2:0] prchk;
+    logic [15:0] app_tag;
+    logic [15:0] app_mask;
+  } block_record_t;
 
   // one expected program unit: frames of eight blocks in destination order
   class program_unit;
     int frames;
     longint first_unit;
     block_t blocks[32];
+
+    // blocks of a read completed in error whose contents were not all written by its return
+    bit data_unknown[32];
+    logic [63:0] pi_unknown[32];
 
     function int beats();
       return RETURN_BEATS * frames;
@@ -35,6 +54,20 @@ package sce_reference_model;
         value[64*field +: 64] = blocks[8*frame + 4*half + field].pi;
       return value;
     endfunction
+
+    // bits of a beat that are predicted
+    function logic [255:0] care(int index);
+      int frame;
+      int half;
+      logic [255:0] value;
+      if (index < 128 * frames)
+        return data_unknown[index / 16] ? '0 : '1;
+      frame = (index - 128 * frames) / 2;
+      half = (index - 128 * frames) % 2;
+      for (int field = 0; field < 4; field++)
+        value[64*field +: 64] = ~pi_unknown[8*frame + 4*half + field];
+      return value;
+    endfunction
   endclass
 
   // everything a command is expected to produce at the ports
@@ -46,6 +79,8 @@ package sce_reference_model;
     program_unit programs[$];
     update_t updates[$];
     failure_t failures[$];
+    block_record_t blocks[$];
+    bit unit_error[];
     int copied_blocks;
     bit data_error;
   endclass
@@ -129,11 +164,13 @@ package sce_reference_model;
     logic [127:0] header;
     logic [127:0] ranges[$];
     int stray_beats;
+    int unpredictable;
     command_result done[$];
 
     // work space of the command being predicted
     block_t work_blocks[];
     bit work_copied[];
+    bit work_unknown[];
     bit work_unit_error[];
     longint work_first_unit;
 
@@ -142,6 +179,7 @@ package sce_reference_model;
       prchk_mask = 3'b111;
       in_command = 0;
       stray_beats = 0;
+      unpredictable = 0;
     endfunction
 
     // a core reset abandons the descriptor being received
@@ -195,6 +233,7 @@ package sce_reference_model;
     function void old_read(command_result result, longint unit, logic [7:0] mask);
       read_t read;
       block_t block;
+      block_record_t record;
       longint lba;
       int position;
       read.unit = unit;
@@ -207,25 +246,22 @@ package sce_reference_model;
           block = memory.read_block(lba);
           position = int'(lba - work_first_unit * 8);
           work_blocks[position] = block;
+          work_unknown[position] = memory.unknown.exists(lba);
+          record = '{result.reads.size() - 1, index, position, lba, lba, 1'b1, 3'b000, 16'h0, 16'h0};
+          result.blocks.push_back(record);
           if (memory.unit_in_error(unit)) begin
             work_unit_error[position / 8] = 1;
-            result.failures.push_back('{lba, CAUSE_READ});
+            result.failures.push_back('{lba, CAUSE_READ, 4'hF, result.reads.size() - 1});
           end
         end
       end
     endfunction
 
-    function void source_block(command_result result, longint lba, longint dest, logic [2:0] prchk,
-                               logic [15:0] app_tag, logic [15:0] app_mask);
-      block_t block;
+    // checks of a source block as it leaves the reorder buffer; an application tag of all ones turns them off
+    function logic [3:0] check_causes(block_t block, longint lba, logic [2:0] prchk, logic [15:0] app_tag,
+                                      logic [15:0] app_mask);
       logic [3:0] cause;
-      int index;
-      block = memory.read_block(lba);
       cause = 4'b0000;
-      if (memory.unit_in_error(lba >> 3))
-        cause = cause | CAUSE_READ;
-
-      // an application tag of all ones turns every check off
       if (block.pi[47:32] != 16'hFFFF) begin
         if (prchk[0] && guard_of(block) != block.pi[63:48])
           cause = cause | CAUSE_GUARD;
@@ -234,15 +270,81 @@ package sce_reference_model;
         if (prchk[2] && block.pi[31:0] != 32'(lba))
           cause = cause | CAUSE_REF;
       end
+      return cause;
+    endfunction
 
+    function void source_block(command_result result, longint lba, longint dest, logic [2:0] prchk,
+                               logic [15:0] app_tag, logic [15:0] app_mask);
+      block_t block;
+      block_record_t record;
+      logic [3:0] cause;
+      int index;
+      block = memory.read_block(lba);
+      if (memory.unknown.exists(lba))
+        unpredictable++;
+      cause = check_causes(block, lba, prchk, app_tag, app_mask);
+      if (memory.unit_in_error(lba >> 3))
+        cause = cause | CAUSE_READ;
       block.pi[31:0] = 32'(dest);
       index = int'(dest - work_first_unit * 8);
       work_blocks[index] = block;
       work_copied[index] = 1;
+      record = '{result.reads.size() - 1, int'(lba & 7), index, lba, dest, 1'b0, prchk, app_tag, app_mask};
+      result.blocks.push_back(record);
       if (cause != 0) begin
         work_unit_error[index / 8] = 1;
-        result.failures.push_back('{lba, cause});
+        result.failures.push_back('{lba, cause, 4'hF, result.reads.size() - 1});
       end
+    endfunction
+
+    // A read that completes as a malformed map unit releases its slot's contents with every block read in error.
+    // Blocks whose lines were not all written are not predicted, but for the reference tag that replaces a
+    // source block's.
+    function void read_in_error(command_result result, int read, block_t contents[8], bit known[8]);
+      block_record_t record;
+      block_t block;
+      program_unit destination;
+      failure_t fresh[$];
+      failure_t others[$];
+      logic [3:0] cause;
+      logic [3:0] care;
+      int index;
+      foreach (result.blocks[position]) begin
+        record = result.blocks[position];
+        if (record.read != read)
+          continue;
+        block = contents[record.unit_block];
+        cause = CAUSE_READ;
+        care = 4'hF;
+        if (!record.old) begin
+          if (known[record.unit_block])
+            cause = cause | check_causes(block, record.lba, record.prchk, record.app_tag, record.app_mask);
+          else
+            care = 4'b0001;
+          block.pi[31:0] = 32'(record.dest);
+        end
+        destination = result.programs[record.position / 32];
+        index = record.position % 32;
+        destination.blocks[index] = block;
+        destination.data_unknown[index] = !known[record.unit_block];
+        destination.pi_unknown[index] = known[record.unit_block] ? 64'h0 :
+                                    record.old ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000;
+        result.unit_error[record.position / 8] = 1;
+        fresh.push_back('{record.lba, cause, care, read});
+      end
+      result.data_error = 1;
+
+      // failures keep the order in which blocks leave the realigner, read by read
+      others = result.failures;
+      result.failures.delete();
+      foreach (others[index2])
+        if (others[index2].read < read)
+          result.failures.push_back(others[index2]);
+      foreach (fresh[index2])
+        result.failures.push_back(fresh[index2]);
+      foreach (others[index2])
+        if (others[index2].read > read)
+          result.failures.push_back(others[index2]);
     endfunction
 
     function command_result execute(logic [127:0] header, logic [127:0] ranges[$]);
@@ -283,6 +385,7 @@ package sce_reference_model;
       last_offset = int'(dest_last & 7);
       work_blocks = new[unit_count * 8];
       work_copied = new[unit_count * 8];
+      work_unknown = new[unit_count * 8];
       work_unit_error = new[unit_count];
 
       // old blocks ahead of the destination
@@ -325,8 +428,13 @@ package sce_reference_model;
         pending_program = new;
         pending_program.frames = (unit_count - first < FRAMES) ? unit_count - first : FRAMES;
         pending_program.first_unit = work_first_unit + first;
-        for (int index = 0; index < 8 * pending_program.frames; index++)
+        for (int index = 0; index < 8 * pending_program.frames; index++) begin
           pending_program.blocks[index] = work_blocks[8 * first + index];
+          if (work_unknown[8 * first + index]) begin
+            pending_program.data_unknown[index] = 1;
+            pending_program.pi_unknown[index] = 64'hFFFF_FFFF_FFFF_FFFF;
+          end
+        end
         result.programs.push_back(pending_program);
       end
 
@@ -348,10 +456,16 @@ package sce_reference_model;
         result.updates.push_back(update);
       end
       result.copied_blocks = int'(total);
+      result.unit_error = work_unit_error;
 
       // the destination units now hold the copy
-      for (int index = 0; index < unit_count * 8; index++)
+      for (int index = 0; index < unit_count * 8; index++) begin
         memory.write_block(work_first_unit * 8 + index, work_blocks[index]);
+        if (work_unknown[index])
+          memory.unknown[work_first_unit * 8 + index] = 1;
+        else
+          memory.unknown.delete(work_first_unit * 8 + index);
+      end
       return result;
     endfunction
   endclass

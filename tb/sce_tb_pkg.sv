@@ -12,9 +12,12 @@ package sce_tb_pkg;
     logic [63:0] word [64];
   } block_t;
 
+  // a failing block; bits of the cause outside care are not predicted, and read is the read that brought it
   typedef struct {
     longint lba;
     logic [3:0] cause;
+    logic [3:0] care;
+    int read;
   } failure_t;
 
   // error causes as in ERR_CAUSE
@@ -135,6 +138,9 @@ package sce_tb_pkg;
   class block_store;
     block_t blocks[longint];
     bit read_error_unit[longint];
+
+    // blocks whose contents the bench cannot predict
+    bit unknown[longint];
     longint epoch;
 
     function new(longint epoch);
@@ -158,6 +164,7 @@ package sce_tb_pkg;
     function void copy_from(block_store other);
       blocks = other.blocks;
       read_error_unit = other.read_error_unit;
+      unknown = other.unknown;
       epoch = other.epoch;
     endfunction
   endclass
