@@ -56,6 +56,30 @@ define equiv_run
 @cd $(1) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -3 equiv.out; exit $$status
 endef
 
+# equivalence of a netlist with an earlier netlist of the same RTL, such as a metal-only change with the
+# synthesis of the changed RTL: $(call equiv_netlist_run,FOLDER,TOP,LIBS,GOLDEN,CANDIDATE,CLOCKS,THREADS[,OUTPUTS LEFT OUT])
+# Both netlists lose the outputs left out, and the macros are taken from their Liberty views.
+define equiv_netlist_run
+@rm -rf $(1) && mkdir -p $(1)/in
+@$(if $(8),$(PYTHON_EXE) scripts/drop_ports.py $(4) $(1)/in/golden.v $(8),cp $(4) $(1)/in/golden.v)
+@$(if $(8),$(PYTHON_EXE) scripts/drop_ports.py $(5) $(1)/in/net.v $(8),cp $(5) $(1)/in/net.v)
+@{ echo "input_paths:"; \
+  echo "  - in/golden.v"; \
+  echo "  - in/net.v"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: $(call equiv_list,$(3))"; \
+  echo "mode: replace"; \
+  echo "clock: $(call equiv_list,$(6))"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "log_file: equiv.log"; \
+  echo "report_json: equiv.json"; \
+  echo "threads: $(7)"; \
+  echo "budget_wall_s: 1200"; } > $(1)/job.yaml
+@cd $(1) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -3 equiv.out; exit $$status
+endef
+
 # the design tools and the sign-off command are on the path
 TOOLS_PRESENT = for tool in gatesyn laypnr poppy eqcheck openroad signoff; do \
   command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
