@@ -95,7 +95,7 @@ signoff-grades:
 	  signoff run signoff/$$grade.toml $$args --out build/signoff/$$grade || status=1; \
 	done; exit $$status
 
-own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) floorplan-release targets-release handoff-check-pins
+own-checks: scan-shift four-state clock-root $(BLOCK_CLOCK_REPORT) floorplan-release targets-release handoff-check-pins $(BLOCK_EQUIV)
 
 # the hand-off views read alone and against the block, and the views against the committed manifest
 handoff-checks: handoff-check-pins handoff-check-sdc handoff-check-models handoff-check-manifest

@@ -338,11 +338,13 @@ ifneq ($(ECO_RELEASE),)
 BLOCK := $(B)/eco_metal
 BLOCK_PLACED := $(BASE)
 BLOCK_CLOCK_REPORT := $(B)/reports/clock_eco_metal.rpt
+BLOCK_EQUIV := eco-equiv
 RELEASE_LAYOUT := flow-synth flow-eco-metal $(B)/eco_metal_units.png $(B)/eco_metal_routing.png
 else
 BLOCK := $(B)/final
 BLOCK_PLACED := $(B)
 BLOCK_CLOCK_REPORT := $(B)/reports/clock_final.rpt
+BLOCK_EQUIV :=
 RELEASE_LAYOUT := flow-place flow-gds flow-timing $(B)/final.png $(B)/units.png $(B)/routing.png
 endif
 
@@ -432,16 +434,27 @@ $(B)/equiv/pass: $(B)/equiv.stamp
 
 flow-equiv: $(B)/equiv/pass
 
-# equivalence of the block after a metal-only change with the RTL, on the same terms, but that the stitched scan
-# outputs are left out
+# Equivalence of the block after a metal-only change with the RTL, in two steps: the synthesis of the RTL
+# against the RTL, and the changed block against that synthesis, with the stitched scan outputs left out. The
+# change is made on a netlist of release 1.4's synthesis, whose names the synthesis of the changed RTL does not
+# share, and the checker found no relation between the changed block and the RTL in one step (runs/eco_metal_04.rst).
+SYNTH_EQUIV_DIR = $(shell realpath -m $(B))/synth_equiv
 ECO_EQUIV_DIR = $(shell realpath -m $(B))/eco_equiv
 
-$(B)/eco_equiv.stamp: $(B)/eco_metal.odb $(RTL_FILES) FORCE
-	@$(call stamp,$(B)/eco_metal.v $(RTL_FILES) $(EQUIV_MODELS) tools/tools.mk,$(EQUIV_CLOCKS) $(THREADS))
+$(B)/synth_equiv.stamp: $(SYNTH_NETLIST) $(RTL_FILES) FORCE
+	@$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_MODELS) tools/tools.mk,$(EQUIV_CLOCKS) $(THREADS))
 
-$(B)/eco_equiv/pass: $(B)/eco_equiv.stamp
-	@echo "equivalence: $(B)/eco_metal.v against the RTL"
-	@$(call equiv_run,$(ECO_EQUIV_DIR),$(FLOW_TOP),$(SLOW_LIBS) $(MACRO_LIBS),$(MACROS),$(EQUIV_MODELS) $(RTL_FILES),$(B)/eco_metal.v,$(B)/synth/stages,$(EQUIV_CLOCKS),$(THREADS),scan_out)
+$(B)/synth_equiv/pass: $(B)/synth_equiv.stamp
+	@echo "equivalence: $(SYNTH_NETLIST) against the RTL"
+	@$(call equiv_run,$(SYNTH_EQUIV_DIR),$(FLOW_TOP),$(SLOW_LIBS) $(MACRO_LIBS),$(MACROS),$(EQUIV_MODELS) $(RTL_FILES),$(SYNTH_NETLIST),$(B)/synth/stages,$(EQUIV_CLOCKS),$(THREADS),scan_out)
+	@touch $@
+
+$(B)/eco_equiv.stamp: $(B)/eco_metal.odb $(SYNTH_NETLIST) FORCE
+	@$(call stamp,$(B)/eco_metal.v $(SYNTH_NETLIST) tools/tools.mk,$(EQUIV_CLOCKS) $(THREADS))
+
+$(B)/eco_equiv/pass: $(B)/eco_equiv.stamp $(B)/synth_equiv/pass
+	@echo "equivalence: $(B)/eco_metal.v against $(SYNTH_NETLIST)"
+	@$(call equiv_netlist_run,$(ECO_EQUIV_DIR),$(FLOW_TOP),$(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_NETLIST),$(B)/eco_metal.v,$(EQUIV_CLOCKS),$(THREADS),scan_out)
 	@touch $@
 
 .PHONY: eco-equiv
