@@ -63,20 +63,20 @@ set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[
 # north edge, 45% of the core period in both grades
 # port budgets of clk_b count from the mean arrival of clk_b at its registers, 182.32 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which clk_b reaches 168.52 ps early and 196.11 ps late. A tool that cannot name the pin
+# nearest that mean, which clk_b reaches 169.47 ps early and 195.18 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
 
 # south edge, 40% of the core period in both grades
-set_input_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_control.u_core_registers.event_count[0]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
 
 # apb, 2 ns of pclk
 # port budgets of pclk count from the mean arrival of pclk at its registers, 86.53 ps at FF with the hand-off

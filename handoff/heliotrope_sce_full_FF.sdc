@@ -61,22 +61,22 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_paddr[*] apb
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[*] mupd_valid prog_data[*] prog_first prog_last prog_valid rreq_data[*] rreq_valid rret_ready scan_out[*]}]
 
 # north edge, 45% of the core period in both grades
-# port budgets of clk_a count from the mean arrival of clk_a at its registers, 181.71 ps at FF with the hand-off
+# port budgets of clk_a count from the mean arrival of clk_a at its registers, 181.72 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which clk_a reaches 167.86 ps early and 195.57 ps late. A tool that cannot name the pin
+# nearest that mean, which clk_a reaches 168.80 ps early and 194.64 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -max 375.001 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_input_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_output_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -max 375.001 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
-set_output_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_input_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -max 375.001 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_input_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_output_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -max 375.001 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_output_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
 
 # south edge, 40% of the core period in both grades
-set_input_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -max 333.334 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_input_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_output_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -max 333.334 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
-set_output_delay -clock clk_a -reference_pin [get_pins {u_control.u_core_registers.error_record_lba[23]$_DFFE_PP_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_input_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -max 333.334 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_input_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_output_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -max 333.334 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_output_delay -clock clk_a -reference_pin [get_pins {u_realigner.u_context_queue.head[18]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
 
 # apb, 2 ns of pclk
 # port budgets of pclk count from the mean arrival of pclk at its registers, 86.53 ps at FF with the hand-off
