@@ -522,8 +522,10 @@ The message model of the change then found F9 and F10.
      - A map unit ends at its ``rret_last`` or its beat 129. An early end, a
        missing last flag and another tag are malformed, set ``PROTOCOL``,
        touch only the first beat's slot, and complete an own slot in error.
-     - Bench run ``test=framing``; message model's ownership and liveness
-       checks; fault ``release_14_framing``
+     - Directed cases of the bench run ``test=errors,seed=5`` and the random
+       run ``test=framing``; message model's ownership and liveness checks;
+       faults ``release_14_framing``, ``other_tag_written_to_named_slot`` and
+       ``unit_frees_without_completing``
    * - F2
      - Under that framing the abandoned read's unit runs into B's beats up to
        its beat 129, and B's last beats form a short unit, so B completes in
@@ -534,7 +536,8 @@ The message model of the change then found F9 and F10.
        a compare in the class decision on the ``rret_tag`` path, which is the
        rule for the next full layout.
      - Worked cases of the interface and of the bench run
-       ``test=framing``, with a core reset before the next return
+       ``test=errors,seed=5``, with a core reset before the next return;
+       fault ``count_cleared_by_core_reset``
    * - F3
      - ``layers`` of the frozen table taken from the GDS comparison lists M1,
        and the frozen check counts a spare's new VIA12 as an M1 change
@@ -570,7 +573,7 @@ The message model of the change then found F9 and F10.
      - minor
      - Beats are numbered 0 to 129, with directed cases for ``rret_last`` on
        beats 0, 1, 64 and 128.
-     - Bench run ``test=framing``
+     - Directed cases of the bench run ``test=errors,seed=5``
    * - F7
      - The port lookup's same-edge term followed ``rret_last``. A 130-beat
        unit without it, followed at the next edge by a retry with the same
@@ -579,8 +582,8 @@ The message model of the change then found F9 and F10.
      - minor
      - The same-edge term takes the end at beat 129 and the first beat's
        slot.
-     - Retry case of the bench run ``test=framing``; fault
-       ``same_edge_without_final``
+     - Retry case of the bench run ``test=errors,seed=5``; fault
+       ``same_edge_end_at_last_only``
    * - F8
      - The message model had two beats a unit, so no beat lay strictly inside
        one and writes after a changed tag were never checked.

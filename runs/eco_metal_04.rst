@@ -163,6 +163,43 @@ changes, and the figures were 0 cells added, removed, resized and moved, and
 and lists the four spare registers under ``except``, with the failure's own
 reason: their clock pins moved from the cluster's tie net to a leaf net.
 
+Equivalence
+-----------
+
+Sign-off's equiv check (against the synthesis of ``rtl/``) and rtl check
+(against ``rtl/``) passed on the changed block, 6 and 7 items, with the usual
+note that 16 of 38,388 compare points of the realigner's guard rest on random
+cycles. The project's equivalence checker, run as the flow runs it for a
+synthesized or placed netlist (the changed netlist against ``rtl/``, with the
+synthesis stages as hints), gave no answer in every form tried:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+It did so with the hints of the changed RTL's synthesis and of release 1.4's,
+without hints, with the four spare registers renamed to the RTL's registers,
+with the power-on reset named, and in mode settled. The same set-up proves
+release 1.4's netlist against release 1.4's RTL in about five minutes and
+finds release 1.4's netlist different from ``rtl/``, so it is the change on a
+netlist of another synthesis that it cannot follow. The proof is therefore
+made in two steps, both by the checker: the synthesis of ``rtl/`` against
+``rtl/`` with its own stages, and the changed block against that synthesis,
+netlist against netlist. Both give
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
+   free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+
+in 18 s together (``make eco-equiv``). The second step with release 1.4's
+netlist in place of the changed one fails, as it must:
+
+.. code-block:: text
+
+   diagnosis: 102 points rest on registers without partner and were not compared in full
+   Verdict: NOT-EQUIVALENT (exit 1)
+
 Checks of the build
 -------------------
 

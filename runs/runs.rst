@@ -62,6 +62,9 @@ Run                         RTL         Stage reached                           
 ``neighbours_01``           1.4         root trim, means met, extracted           +45.1 ps   0          +310.6 ps +7.2 ps  0        0   n/a
 ``neighbours_01`` sign.     1.4         sign-off timing and layout groups         +45.4 ps   0          +311.4 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
 ``release_1_4``             1.4         both grades, release bars, PASS           +45.4 ps   0          +311.4 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
+``eco_metal_04`` trial      1.5         form 1: compare after the hold cells      -306.0 ps  n/a        n/a       n/a      n/a      n/a stopped before routing
+``eco_metal_04``            1.5         38 spares on 1.4's block, routed          +45.1 ps   0          +310.6 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
+``eco_metal_04`` sign.      1.5         sign-off timing and layout groups         +45.4 ps   0          +309.7 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
@@ -83,4 +86,7 @@ release 1.1's block, whose global route is not run again, so overflow is
 n/a. RTL "1.3" is the RTL with the map update queue's counts formed ahead of
 the handshake. The ``speed_1300`` rows give FULL slack at the 1.3 GHz period
 of 769.231 ps. RTL "1.4" is the RTL whose reorder buffer classes a map
-unit at its first beat, and its rows give FULL slack at 1.3 GHz too.
+unit at its first beat, and its rows give FULL slack at 1.3 GHz too. RTL "1.5" is the RTL
+with the framing of map units; its rows are the metal-only change on
+release 1.4's block, and the trial row gives the worst touched net on
+placement estimates before routing.
