@@ -601,7 +601,7 @@ The message model of the change then found F9 and F10.
        ``PROTOCOL`` as a fault of the backend channel. Ending a unit at a
        changed tag closes it at the next full layout.
      - Message model counterexample 7 (specification); bench case of the
-       framing run
+       errors run (``test=errors,seed=5``)
    * - F10
      - Read A is abandoned, a foreign unit follows, and a read is accepted on
        the slot that the foreign unit's tag names before the foreign unit's
@@ -612,4 +612,4 @@ The message model of the change then found F9 and F10.
      - As F9: the interface gives the outcome, and the FTL treats
        ``PROTOCOL`` as a fault of the backend channel.
      - Message model counterexample 8 (specification); bench case of the
-       framing run
+       errors run (``test=errors,seed=5``)

@@ -966,7 +966,8 @@ Counterexamples
 Each counterexample is the trace that the verifier printed for the changed
 model, run with one thread so that the search is breadth-first and the trace
 is a shortest one. Each one is described as a testbench scenario in
-``tests/cases/``, except counterexamples 6, 7 and 8.
+``tests/cases/``, except counterexample 6, and counterexamples 7 and 8, which
+are directed cases of the testbench's errors run (``+test=errors +seed=5``).
 
 Counterexample 1, generation bit alone (``FLAGS`` false in the message
 model, where the flags are cleared by the core reset):

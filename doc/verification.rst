@@ -266,7 +266,21 @@ Run                                                              Content
                                                                  5, on stale slot 5 or a foreign unit for free slot 5, and
                                                                  after 2 and 65 beats by a core reset and then the return of a
                                                                  read taken after it or of a stale read; after each core reset
-                                                                 a command holds reads on all eight slots at once
+                                                                 a command holds reads on all eight slots at once; the message
+                                                                 model's counterexample 7, a read on slot 2 abandoned after 1
+                                                                 or 65 beats and the whole return of a read on slot 5 (1, 64 or
+                                                                 65 beats) ending at its ``rret_last`` inside the open unit,
+                                                                 with ``STATUS.PROTOCOL`` sampled again at the second and the
+                                                                 third edge after that return's first beat: slot 2 completes
+                                                                 in error, the command stops at slot 5 with ``STATUS.IDLE``
+                                                                 low, after a core reset a command of eight reads takes slots 0
+                                                                 to 4 and stops, and after a power-on reset all eight slots
+                                                                 take reads again; counterexample 8, a read on slot 2 abandoned
+                                                                 after 2 or 65 beats and then a foreign unit for free slot 3,
+                                                                 with the read on slot 3 taken at the foreign unit's beat 1 or
+                                                                 64, before its last beats start a new unit: those beats are
+                                                                 the read's own return, which ends early and completes slot 3
+                                                                 in error, and the read's own return is dropped as foreign
 ``+test=reset +seed=6``                                          ``rst_n`` alone with every slot outstanding, a return on the
                                                                  port and a header held through the reset; a header in the
                                                                  first cycle after the reset; two core resets before the old
@@ -342,9 +356,11 @@ sampling edge, taking the interface's rule that such a unit sets
 each case is then placed so that the read samples the second edge after it,
 where ``PROTOCOL`` must be clear, and in a second copy of the case the third
 edge, where it must be set. Every later read starts at a ``pclk`` edge of
-the same phase against the core clock, within 20 ps. The distance was 8
-edges at 0.833334 ns and 9 edges at 0.769231 ns in the runs of the testbench
-in the working tree on the RTL of release 1.5.
+the same phase against the core clock, within 20 ps. The two clocks drift
+apart by a few femtoseconds a cycle, so the distance is found again before
+the cases of counterexample 7. The distance was 8 edges at 0.833334 ns and 9
+edges at 0.769231 ns in the runs of the testbench in the working tree on the
+RTL of release 1.5, and 8 edges at both periods when found again.
 
 The workload run prints ``FIGURE beats_per_kcycle``, the lesser of the beats
 taken at ``rret_`` and sent at ``prog_`` in the window, protection beats
@@ -392,9 +408,11 @@ Not checked
   written, and neither is a slot after a core reset cut its own return. The
   blocks that hold such a line are compared only in the reference tag that
   the destination gives them.
-* An abandoned read is not followed by a return that ends inside the open
-  map unit, in random traffic or in a directed case. That return's own slot
-  would then wait until a core reset, as the interface gives it.
+* In random traffic an abandoned read is not followed by a return that ends
+  inside the open map unit. That return's own slot would then stay
+  outstanding until a power-on reset, as the interface gives it. Only the
+  directed cases of counterexample 7 send such a return, and each ends with
+  a power-on reset.
 * The random framing run is an extra bench of sign-off, which counts it for
   coverage and mutants but not in the bench, gate-level or faults checks, nor
   at a release. The directed cases of broken framing are in the errors run,
@@ -439,6 +457,13 @@ same three survivors as below. The 1.3 GHz grade's runs, the framing run
 included, were run outside sign-off at 0.769231 ns with the same testbench
 and pass. The errors run ends at 88 us there, and a core register read
 samples the core 9 edges after its ``pclk`` edge.
+
+With the cases of counterexamples 7 and 8 added, sign-off's bench check of
+the 1.2 GHz grade, with the testbench in the working tree, passes every run,
+with 997 beats per 1,000 cycles, and its coverage check gives 99.7% of lines
+and 99.6% of branches. The errors run takes about 1.2 s of processor time and ends at 111 us, 9 us
+inside the bench's 120 us limit. Run outside sign-off at 0.769231 ns, it
+passes and ends at 105 us.
 
 Three mutants survive, and no test at the ports can see them:
 

@@ -215,6 +215,9 @@ module heliotrope_sce_tb;
     int command = -1;
     int read_index = -1;
     bit started_inside = 0;
+
+    // another map unit completed the read's slot, so the read's own return is foreign when it comes
+    bit slot_taken = 0;
   endclass
 
   // a map unit as the port frames it: it ends at rret_last or at its beat 129
@@ -866,6 +869,10 @@ module heliotrope_sce_tb;
       end
       if (unit.fault_beat >= 0)
         read_completed_in_error(slot);
+
+      // the tail of a split unit can complete a slot whose read did not send it
+      if (slot_read[slot] != null && slot_read[slot] != finished)
+        slot_read[slot].slot_taken = 1;
     end
     last_port_unit = unit;
     if (framing_trace)
@@ -875,15 +882,16 @@ module heliotrope_sce_tb;
       return;
 
     // the backend sends a read's own return, stale or live, and other units only where they are foreign
-    if (finished.bogus)
+    if (finished.bogus || finished.slot_taken)
       consistent = protocol;
     else if (finished.stale_at_first)
       consistent = unit.row == RETURN_STALE;
     else
       consistent = unit.row == RETURN_OWN;
     if (!consistent) begin
-      sent = finished.bogus ? "a unit of no read" : finished.stale_at_first ? "the return of a stale read" :
-             "the return of a live read";
+      sent = finished.bogus ? "a unit of no read" :
+             finished.slot_taken ? "the return of a read whose slot another unit completed" :
+             finished.stale_at_first ? "the return of a stale read" : "the return of a live read";
       fail($sformatf("return of tag %0d sent as %s, which the read return table gives as %s", finished.tag, sent,
                      row_text(unit.row, interrupted)));
     end
@@ -1834,6 +1842,10 @@ module heliotrope_sce_tb;
   // a power-on reset in mid-run, with the ports idle; it selects clk_a whatever the rate was
   task automatic power_on_reset_in_run(input string label);
     wait_quiet({label, ", before it"});
+    power_on_reset_now(label);
+  endtask
+
+  task automatic power_on_reset_now(input string label);
 
     // the core outputs close at once, off the clock edges
     edge_check_on = 0;
@@ -3192,6 +3204,7 @@ module heliotrope_sce_tb;
     longint pclk_fs;
     longint planned;
     longint phase;
+    longint first_cycle;
     int waited;
     @(model_tick);
     start_cycle = cycle;
@@ -3210,15 +3223,16 @@ module heliotrope_sce_tb;
     end
     if (probe_phase < 0)
       probe_phase = phase;
+    first_cycle = planned + distance - offset - fault_edges;
     placed_unit = unit;
-    placed_cycle = planned + distance - offset - fault_edges;
+    placed_cycle = first_cycle;
     #((pclk_fs - now_fs() - 2000000) / 1.0e6);
     apb_read(address, value);
     if (apb_start_cycle != planned)
       fail($sformatf("%s: the register read started after core edge %0d, not %0d", label, apb_start_cycle, planned));
     wait_finished(unit, label);
-    if (unit.first_cycle != placed_cycle)
-      fail($sformatf("%s: the first beat was taken at cycle %0d, not %0d", label, unit.first_cycle, placed_cycle));
+    if (unit.first_cycle != first_cycle)
+      fail($sformatf("%s: the first beat was taken at cycle %0d, not %0d", label, unit.first_cycle, first_cycle));
   endtask
 
   task automatic protocol_calibrate(input int number);
@@ -3309,6 +3323,131 @@ module heliotrope_sce_tb;
       framing_end(name, errors_before, kind == 1, number);
       number++;
     end
+  endtask
+
+  // until every return is sent and nothing has moved at a port for 300 edges
+  task automatic wait_stopped(input string label);
+    longint start;
+    start = cycle;
+    while (!(pending.size() == 0 && current_return == null && send_queue.size() == 0 && cycle - progress_cycle > 300)
+           && cycle - start < 20000)
+      @(model_tick);
+    if (cycle - start >= 20000)
+      fail($sformatf("%s: the ports kept moving", label));
+  endtask
+
+  // Counterexample 7 of the message model: read A on slot 2 abandoned after some beats, and read B's whole return
+  // on slot 5, ended early by its rret_last, inside A's open map unit. PROTOCOL is sampled at the given edge after
+  // B's first beat, or not at all for offset 0. Slot 2 completes in error, and slot 5 never sees a first beat, so
+  // the command stops there, and after a core reset the next command stops at slot 5 too, until a power-on reset
+  // frees it.
+  task automatic return_inside_open_unit_case(input int number, input int beats, input int sent_beats, input int offset,
+                                              input string label);
+    read_return read_a;
+    read_return read_b;
+    read_return units[$];
+    logic [31:0] value;
+    longint source;
+    longint dest;
+    int errors_before;
+    errors_before = errors;
+    source = longint'(64'h40_0000) + 256 * number;
+    dest = longint'(64'h50_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    held_reads(6, source, dest, label);
+    read_a = pending_on(2);
+    read_b = pending_on(5);
+    abandon_after(read_a, beats);
+    early_end(read_b, sent_beats - 1);
+    if (offset > 0) begin
+      read_a.follow = read_b;
+      protocol_probe(read_a, beats, offset, probe_distance, REG_STATUS, value, label);
+      if (value[3] != (offset == 3))
+        fail($sformatf("%s: STATUS reads 0x%0h %0d edges after B's first beat", label, value, offset));
+      wait_finished(read_b, label);
+    end else begin
+      units = '{read_a, read_b};
+      send_units(units, label);
+    end
+    if (read_b.first_cycle != read_a.first_cycle + beats || last_port_unit == null ||
+        last_port_unit.opened_by != read_a || last_port_unit.count != beats + sent_beats)
+      fail($sformatf("%s: B's return was not sent inside A's map unit", label));
+
+    // the other returns complete slots 0 to 4, so the first program unit leaves with slot 2's blocks in error
+    hold_returns = 0;
+    wait_stopped({label, ", stopped at slot 5"});
+    if (!slots.outstanding[5] || expected_reads.size() != 0 || expected_programs.size() != 1)
+      fail($sformatf("%s: stopped with %0d reads and %0d program units expected, slot 5 outstanding %0d", label,
+                     expected_reads.size(), expected_programs.size(), slots.outstanding[5]));
+    expect_register(REG_STATUS, 32'h8, 32'h9, {label, ", stopped at slot 5, STATUS"});
+    expect_register(REG_DROPPED, 32'(expected_dropped), 32'hFFFF_FFFF, {label, ", stopped at slot 5, DROPPED"});
+
+    // after a core reset slot 5 is stale: a command of eight reads takes slots 0 to 4 and stops
+    idle_core_reset(2);
+    queue_copy(longint'(64'h58_0000) + 128 * number, longint'(64'h48_0000) + 128 * number, 8 * SLOT_COUNT);
+    wait_stopped({label, ", after the core reset"});
+    if (request_sequence != 5 || expected_reads.size() != 3)
+      fail($sformatf("%s: after the core reset %0d reads were taken, expected 5 while slot 5 is stale", label,
+                     request_sequence));
+    expect_register(REG_STATUS, 32'h0, 32'h9, {label, ", stopped after the core reset, STATUS"});
+
+    // only the power-on reset frees slot 5; the ftl is reset with the engine and drops a program unit it was taking
+    power_on_reset_now({label, ", power-on reset"});
+    receiving = null;
+    all_slots_in_use(longint'(64'h48_0000) + 128 * number + 64, longint'(64'h58_0000) + 128 * number + 64, label);
+    check_registers({label, ", then eight reads"});
+    case_result(label, errors_before);
+  endtask
+
+  // Counterexample 8 of the message model: read A on slot 2 abandoned after some beats, then a foreign map unit
+  // for free slot 3, split by the count. The read R on slot 3 transfers at the foreign unit's given beat, before
+  // the unit's last beats start a new map unit, which R then takes as its own return. It ends early, so slot 3
+  // completes in error, and R's own return is foreign when it comes.
+  task automatic split_foreign_unit_case(input int number, input int beats, input int read_beat, input string label);
+    read_return read_a;
+    read_return read_r;
+    read_return unit;
+    longint source;
+    longint dest;
+    longint first_cycle;
+    int errors_before;
+    errors_before = errors;
+    source = longint'(64'h40_0000) + 256 * number;
+    dest = longint'(64'h50_0000) + 256 * number;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    fresh_slots(number % 2, label);
+    held_reads(3, source, dest, label);
+    read_a = pending_on(2);
+
+    // R waits at rreq_ until its one open edge
+    rreq_open_cycle = cycle + 1000000;
+    queue_copy(dest + 64, source + 64, 8);
+    while (!(rreq_valid && request_slot(rreq_data) == 4'd3) && cycle - progress_cycle < 2000)
+      @(model_tick);
+    if (!rreq_valid || rreq_data[4:0] != {generation, 4'd3})
+      fail($sformatf("%s: the waiting read is %s", label, request_text(rreq_data)));
+    unit = foreign_unit_at(request_unit(rreq_data), {generation, 4'd3});
+    abandon_after(read_a, beats);
+    read_a.follow = unit;
+    first_cycle = cycle + 3;
+    placed_cycle = first_cycle;
+    placed_unit = read_a;
+    rreq_open_cycle = first_cycle + beats + read_beat;
+    wait_finished(unit, label);
+    rreq_open_cycle = -1;
+    read_r = last_request;
+    if (read_a.first_cycle != first_cycle || unit.first_cycle != first_cycle + beats)
+      fail($sformatf("%s: A or the foreign unit did not start at its planned edge", label));
+    if (read_r == null || read_r.tag != unit.tag || read_r.request_cycle != first_cycle + beats + read_beat)
+      fail($sformatf("%s: R was not taken at the foreign unit's beat %0d", label, read_beat));
+    if (last_port_unit == null || last_port_unit.opened_by != null || last_port_unit.count != beats ||
+        last_port_unit.row != RETURN_OWN || !read_r.slot_taken)
+      fail($sformatf("%s: the foreign unit's last %0d beats were not taken as R's own return", label, beats));
+    if (read_r != null && command_results.exists(read_r.command) &&
+        !command_results[read_r.command].unit_error[0])
+      fail($sformatf("%s: R's map update is not predicted with ERROR", label));
+    framing_end(label, errors_before, 0, number);
   endtask
 
   // framing faults of map units, each case on fresh slots whose lines hold earlier returns
@@ -3405,6 +3544,22 @@ module heliotrope_sce_tb;
                        $sformatf("read on slot 2 abandoned after %0d beats, then %s", beats[index], next_names[next]));
       end
     end
+
+    // A second framing fault before the port is back in step. The core clock drifts against pclk by a few
+    // femtoseconds a cycle, so the sampling distance of a register read is found again for the PROTOCOL edge.
+    probe_phase = -1;
+    protocol_calibrate(number);
+    number += 8;
+    return_inside_open_unit_case(number++, 1, 64, 2,
+                                 "counterexample 7: A abandoned after 1 beat, B's 64-beat return inside its unit");
+    return_inside_open_unit_case(number++, 65, 65, 3,
+                                 "counterexample 7: A abandoned after 65 beats, B's 65-beat return inside its unit");
+    return_inside_open_unit_case(number++, 1, 1, 0,
+                                 "counterexample 7: A abandoned after 1 beat, B's one-beat return inside its unit");
+    split_foreign_unit_case(number++, 2, 1,
+                            "counterexample 8: A abandoned after 2 beats, foreign unit for slot 3, R at its beat 1");
+    split_foreign_unit_case(number++, 65, 64,
+                            "counterexample 8: A abandoned after 65 beats, foreign unit for slot 3, R at its beat 64");
     framing_trace = 0;
     traffic(10, 10, 10, 10, 10, ORDER_RANDOM);
   endtask
