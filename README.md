@@ -14,13 +14,29 @@ macros, closed at 1.2 GHz or 1.3 GHz (FULL, two speed grades) and 800 MHz
 The picture shows the routed block with its cells coloured by unit, the clock
 tree between its buffers, the spare cells along the logic band and the pins;
 the wires by layer are in runs/layout_routing.png. Both are drawn by
-flow/picture_placed.py from the DEF of release 1.4's layout.
+flow/picture_placed.py from the DEF of release 1.5's changed block.
 
 One layout signs off in two pin-compatible speed grades: `heliotrope_sce` at
 1.2 GHz and `heliotrope_sce_1300`, with clk_a at 769.231 ps in every mode (16
 channels x 2600 MT/s over 32 bytes). Both grades share the GDS, netlist and
 SPEF, and each has its own constraints and timing models
 (doc/integration.rst).
+
+Release 1.5, not yet released, changes the framing of a map unit on the
+read-return port: a unit ends at its `rret_last` or its beat 129, and a unit
+that ends early, lacks its last flag or carries another tag on a later beat
+is malformed, sets `STATUS.PROTOCOL` and completes its own slot in error
+(design review F1 to F10; doc/interface.rst, Read return). It is made as a
+metal-only change of release 1.4's routed block: 38 spare cells, 18 inputs
+moved, 89 nets routed again, masks M2 to M7 and V1 to V6, no cell added or
+moved, FULL setup and hold unchanged (runs/eco_metal_04.rst). `make
+release-layout` rebuilds release 1.4's block from `rtl/` with
+eco/framing.patch reversed, checks its GDS hash and makes the change. Its
+first record run at commit 6996aca passed every check of both grades but
+faults, which could not copy the project for lack of disk space, and every
+project check (runs/release_1_5.rst). The faults checks, the record and the
+release run of release 1.5 are still to be made, so release 1.4 below is the
+signed-off release, and the picture above is release 1.5's block.
 
 Release 1.4 is a functional release. A map unit on the read-return port is
 now classed at its first beat, from its slot's state before that edge, and
@@ -122,23 +138,46 @@ verification description gives both.
   registers for no macro (runs/macro_clock_01.rst).
 - The route and ECO stages count the router's violations with an option of
   the layout tool that OpenROAD lacks (tools/README.rst).
-- The metal-only stage starts from release 1.4's block and has not run on
-  it. Its two trial changes on spare cells ran on release 1.3's block
-  (runs/eco_metal_03.rst) and name that netlist's cells, so they do not apply
-  to this one. Its antenna rounds and its retry after a router stop at a pin
-  have never been triggered, and no released change has yet needed spare
-  cells. Release 1.2's change in eco/ is kept as a record and can no longer
-  be replayed from this tree (doc/integration.rst).
+- With a second fault of the backend before the port is back in step, the
+  framing of release 1.5 can leave a slot outstanding until the power-on
+  reset, or write a late return as another read's data without `ERROR`
+  (design review F9 and F10; doc/interface.rst, Read return). The FTL treats
+  `PROTOCOL` as a fault of the channel and applies the power-on reset
+  (doc/integration.rst). Ending a map unit at a beat with another tag, which
+  closes both and costs an abandoned read alone, needs a compare on the
+  `rret_tag` path and is left for the next full layout.
+- The equivalence checker gives no answer (exit 2) for the changed block
+  against `rtl/` in one step, in every form tried; `make eco-equiv` proves it
+  in two, the synthesis of `rtl/` against `rtl/` and the block against that
+  synthesis (tools/README.rst, runs/eco_metal_04.rst).
+- The metal-only stage times touched nets on placement estimates, and a net
+  that was already below a target and gets no worse passes. A new clock sink
+  on a leaf net is timed only after routing. The router retry and the
+  antenna rounds acted as written only in a scratch copy of the stage that
+  forced them; the real change needed neither (runs/eco_metal_04.rst).
+- The four spare registers that release 1.5 uses are outside the scan
+  chains, so the 136 stuck-at faults of the 20 spare cells that only they
+  observe are not detected by scan, and the gates that they feed see an
+  uncontrolled value in test (doc/scan.rst).
+- The bench checks the `PROTOCOL` edge of a malformed unit against that of a
+  foreign unit, so an edge wrong by one for both would pass. It does not
+  predict a data line of which a malformed unit wrote one beat, its random
+  traffic never sends a return that ends inside an abandoned read's open
+  unit (the directed cases of counterexample 7 do), and the random framing
+  run counts for coverage and mutants only, since sign-off judges twelve
+  runs. The errors run ends 9 us before its watchdog (doc/verification.rst).
 - The sign-off DRC deck judges 133 of the die's 663 windows, as the command
   draws them. Four other draws passed on release 1.3's layout
   (runs/drc_draws_01.rst), but the command does not say which windows a draw
   takes, so the share of the die that was judged is not known. They were not
-  repeated on release 1.4's layout.
+  repeated on release 1.4's or 1.5's layout.
 - The clock-root bench applies the power-on reset to running clocks, so it
   no longer simulates a power-up with the reset held from time zero, and its
   reset check covers the selection flop alone (doc/verification.rst).
 - The message model leaves out a power-on reset inside a map unit, the
-  `DROPPED` counter and slot numbers above the last slot, and no model
+  `DROPPED` counter, slot numbers above the last slot, two framing faults in
+  one run, a foreign unit that starts inside an open unit and a return that
+  goes on after an early last flag, and no model
   follows the port stage's same-edge term that takes out a slot whose own
   return ends at the first beat's edge; the bench covers that term
   (doc/specification.rst, Protocol models).
@@ -165,17 +204,17 @@ the kept views.
 | `make signoff-grades` | the sign-off of both grades alone, on the layout as built |
 | `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, netlist, SPEF, each grade's Liberty of FULL and LOW and plain SDC of each mode and corner, the pin order of each neighbor, the manifest and the sign-off's timing and IR reports |
 | `make handoff-checks` | the hand-off constraints read alone, the timing models against the block, the pin order and the views against handoff/MANIFEST |
-| `make release-layout` | the released layout from `rtl/`: synthesis to GDS, extraction, timing, the clock report and pictures |
-| `make eco-change ECO_REGISTERS=...` | a change file derived from the synthesis of `rtl/` against the released netlist |
-| `make flow-eco-metal ECO_CHANGE=FILE` | a metal-only change on the released block, with its timing, GDS and masks |
-| `make eco-equiv` | equivalence of the changed block's netlist with `rtl/` |
+| `make release-layout` | the released layout: the synthesis of `rtl/`, release 1.4's block in build/base from `rtl/` with eco/framing.patch reversed, its GDS hash check, the metal-only change of eco/framing.change, its extraction, timing, masks, clock report and pictures |
+| `make eco-change ECO_REGISTERS=... ECO_CHANGE=FILE` | a change file derived from the synthesis of `rtl/` against the start block's netlist, where single pin moves serve |
+| `make flow-eco-metal` | the metal-only change on the start block (release 1.4's), with its timing, GDS and masks; `ECO_CHANGE=FILE` names another change file |
+| `make eco-equiv` | equivalence of the changed block with `rtl/`, in two steps through the synthesis of `rtl/` |
 | `make flow-layout` | the full flow of `rtl/` to GDS, with the clock report behind the tree as well as on the routed block |
 | `make correlate` | sign-off's worst paths timed in the flow's own session, on the full flow's layout |
 | `make hold-buffers` | the hold cells of the tree, global-route and ECO steps of the full flow by the class of path that each serves |
 | `make macro-clock` | each macro's clock against the registers that write it, its input hold and its read and write setup, on the full flow's layout |
 | `make hold-estimate-error` | hold slack of the tree's and the global route's parasitic estimates against the routed block's extraction, by path class |
 | `make model` | the two release-protocol models (outside CI) |
-| `make model-faults` | four changed copies of the message model, two with an older `STATUS.PROTOCOL` rule, which must fail the protocol check, and two with release 1.3's return rules, which must fail an ownership check (outside CI; needs the Debian package rumur) |
+| `make model-faults` | eight changed copies of the message model, each of which must fail the check named for it: two older `STATUS.PROTOCOL` rules (protocol), release 1.3's return rules (ownership) and release 1.4's framing, whole or in part (ownership or liveness) (outside CI; needs the Debian package rumur) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
@@ -188,7 +227,7 @@ the kept views.
 - doc/integration.rst: views, constraints, timing models, pins, clocks,
   power, scan, the neighbors' obligations and the procedure for metal-only
   changes
-- doc/release.rst: what releases 1.0 to 1.4 hold, their commits, and how to rebuild and check each
+- doc/release.rst: what releases 1.0 to 1.5 hold, their commits, and how to rebuild and check each
 - doc/verification.rst and doc/scan.rst: the testbench, the project's own
   checks and the scan chains
 - doc/design_review.rst: the review findings and what covers each
