@@ -43,8 +43,15 @@ cells added, moved                     0, 0            0, 0
 nets rerouted (frozen check)           96              96
 ====================================== =============== ===============
 
-Not done: the faults check of either grade at this commit, the commit of the
-record, the release run and the hand-off run from a clean checkout. Space was
-freed, and both faults checks were started again in the record run's clone
-when this record was written. CI from a fresh clone of commit 6996aca with an
+Space was then freed, and the faults check was run again in the record run's
+clone at the same commit (``--only faults``, its own folder). In the 1.2 GHz
+grade it caught every planted fault:
+
+.. code-block:: text
+
+   PASS  faults       25 of 25 items passed, 846 s
+
+Not done: the faults check of the 1.3 GHz grade at this commit (started after
+the other, unfinished when this record was written), the commit of the
+record, the release run and the hand-off run from a clean checkout. CI from a fresh clone of commit 6996aca with an
 empty HOME passed in 19 min 49 s, alongside the record run.
