@@ -51,7 +51,13 @@ grade it caught every planted fault:
 
    PASS  faults       25 of 25 items passed, 846 s
 
-Not done: the faults check of the 1.3 GHz grade at this commit (started after
-the other, unfinished when this record was written), the commit of the
-record, the release run and the hand-off run from a clean checkout. CI from a fresh clone of commit 6996aca with an
+and in the 1.3 GHz grade too:
+
+.. code-block:: text
+
+   PASS  faults       25 of 25 items passed, 817 s
+
+Every check of both grades has thus passed at commit 6996aca, the faults
+checks in a second run. Not done: a record run that passes whole and its
+commit, the release run and the hand-off run from a clean checkout. CI from a fresh clone of commit 6996aca with an
 empty HOME passed in 19 min 49 s, alongside the record run.

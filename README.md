@@ -35,9 +35,8 @@ eco/framing.patch reversed, checks its GDS hash and makes the change. Its
 first record run at commit 6996aca passed every check of both grades but
 faults, which could not copy the project for lack of disk space, and every
 project check (runs/release_1_5.rst). The faults check, run again at that
-commit, caught all 25 planted faults in the 1.2 GHz grade. The 1.3 GHz
-grade's faults check, the record and the release run of release 1.5 are
-still to be made, so release 1.4 below is the
+commit, caught all 25 planted faults in both grades. A record run that
+passes whole, and the release run of release 1.5, are still to be made, so release 1.4 below is the
 signed-off release, and the picture above is release 1.5's block.
 
 Release 1.4 is a functional release. A map unit on the read-return port is
