@@ -455,8 +455,9 @@ the wiring layers that the change leaves alone, and goals hold the release's
 setup and hold margins and allow no cell to be added or moved. A spare's
 input is reached through a new VIA12 cut on its M1 pin, which the frozen check
 counts as an M1 change even where the M1 mask stays the same, so a change
-that uses spares keeps the layers from V5 up. Release 1.2
-was signed off in this way. The configurations of releases 1.3 and 1.4 hold
+that uses spares keeps only the layers above its highest rerouted wire; a
+spare register's clock branch is routed on M5 and M6. Releases 1.2 and 1.5
+were signed off in this way. The configurations of releases 1.3 and 1.4 hold
 no such table, because their blocks are full layouts.
 
 Release 1.2 was made in this way (run ``eco_metal_02``). Its change moves
@@ -473,3 +474,31 @@ port path below the target and routed the other with no violation, no cell
 moved and M2 to M5 changed (run ``eco_metal_03``). Those trial change files
 name cells and nets of release 1.3's netlist, so they do not apply to release
 1.4's block.
+
+Release 1.5 was made in this way on release 1.4's block (run
+``eco_metal_04``). Its change, ``eco/framing.change``, was written by hand
+because no single pin move gives the new framing, and the two-step
+equivalence of ``make eco-equiv`` proves it against ``rtl/``. It moves 18
+input pins, 5 onto existing nets and 13 onto the outputs of 38 spare cells
+of the reorder buffer's clusters 2 to 4 (4 SDFHx1, 6 AO22, 6 AOI22, 1 OAI22,
+6 NAND2, 3 NOR2, 11 INV and 1 BUF, 6.5 to 20.9 um from the cells they serve),
+and routes 89 nets again; the frozen check counts 96 rerouted nets, no cell
+added, removed, resized or moved, and no change of the ports, placement,
+base layers, pins, pin order or outline. The four spare registers
+(``spare_reorder_2_flop_0`` and ``_1``, ``spare_reorder_3_flop_0`` and ``_1``)
+hold the first beat's tag bits 4:3, the flag of a beat with another tag
+and the inverted beat-129 flag; their
+clock pins moved from their cluster's tie net to the leaf nets of the port
+registers and of the beat count, which is the only change of the clock tree.
+The masks M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 changed: M2 and V1
+for the new pin connections, V2 to M5 for the local routes and the routes
+between the clusters, V5 and M6 for the spare registers' clock branches and
+longer signal routes, and V6 and M7 for five rerouted nets that climb to M7,
+the input buffers' outputs of ``rret_tag[3:0]`` and the unit's continue
+flag. The base layers, M1, V7, M8, V8 and M9 are release 1.4's. The LEF and
+the pin order are release 1.4's byte for byte; the six SDC files of each
+grade keep release 1.4's budgets and port groups, but their reference pin
+moved to another register clock pin, since the mean arrival at the
+registers moved by 0.01 ps with the four new sinks (280.73 ps at SS in FULL,
+280.72 ps in release 1.4). The GDS, netlist, SPEF and timing models
+changed.
