@@ -11,11 +11,11 @@ heliotrope_sce,exceptions,7
 heliotrope_sce,hold_slack_ns,0.007154
 heliotrope_sce,max_delays_ns,12.0833
 heliotrope_sce,period_ns,0.833334
-heliotrope_sce,power_mw,168.204
-heliotrope_sce,setup_slack_ns,0.094294
-heliotrope_sce,synth_cells,30362
-heliotrope_sce,timed_endpoints,115278
-heliotrope_sce,wire_length_um,737802
+heliotrope_sce,power_mw,168.216
+heliotrope_sce,setup_slack_ns,0.091673
+heliotrope_sce,synth_cells,30386
+heliotrope_sce,timed_endpoints,115290
+heliotrope_sce,wire_length_um,738879
 heliotrope_sce_1300,bench_beats_per_kcycle,997
 heliotrope_sce_1300,bench_cycles,15718
 heliotrope_sce_1300,bench_max_release_latency,146
@@ -28,8 +28,8 @@ heliotrope_sce_1300,exceptions,7
 heliotrope_sce_1300,hold_slack_ns,0.007154
 heliotrope_sce_1300,max_delays_ns,12.0192
 heliotrope_sce_1300,period_ns,0.769231
-heliotrope_sce_1300,power_mw,181.891
+heliotrope_sce_1300,power_mw,181.904
 heliotrope_sce_1300,setup_slack_ns,0.045417
-heliotrope_sce_1300,synth_cells,30362
-heliotrope_sce_1300,timed_endpoints,115278
-heliotrope_sce_1300,wire_length_um,737802
+heliotrope_sce_1300,synth_cells,30386
+heliotrope_sce_1300,timed_endpoints,115290
+heliotrope_sce_1300,wire_length_um,738879
