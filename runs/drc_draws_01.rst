@@ -28,3 +28,24 @@ to draw, so the draws took different windows. The command does not list the
 windows that it draws, so how many of the 663 the release's draw and these
 four covered together is not known. They made 665 window checks in all,
 some of which may fall on the same windows.
+
+Release 1.5's layout
+--------------------
+
+The same four draws were judged on release 1.5's changed block (GDS SHA-256
+faf68d24..., the one that ``handoff/MANIFEST`` names, built by ``make
+release-layout``), with the same command and seeds, four runs side by side
+while the release run of release 1.5 was going on, which is why each took
+longer:
+
+====== ======= ============================= ============
+Seed   Verdict Markers in the stock rules    Time
+====== ======= ============================= ============
+2      PASS    77,242                        1,256 s
+3      PASS    71,222                        1,251 s
+4      PASS    76,204                        1,255 s
+5      PASS    75,239                        1,227 s
+====== ======= ============================= ============
+
+Each draw again found no marker in a rule that stock blocks keep. Release
+1.4's layout was not judged by other draws.
