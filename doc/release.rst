@@ -4,7 +4,8 @@ Releases
 A release of Heliotrope-SCE is the block ``heliotrope_sce`` at one commit:
 the RTL of record, its testbench and reference model, the constraints of
 FULL, LOW and SHIFT, the layout flow from synthesis to GDS with the hold ECO
-and the metal-only ECO stage, the sign-off configuration, and the hand-off
+and the metal-only ECO stage, the metal-only change that the release makes
+where it is one, the sign-off configuration, and the hand-off
 views that integration reads. From release 1.3 on, the one layout is signed
 off in two speed grades, ``heliotrope_sce`` at 1.2 GHz and
 ``heliotrope_sce_1300`` at 1.3 GHz, each with its own constraints, sign-off
@@ -16,6 +17,15 @@ by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
+1.5       ``v1.5`` 67bca2bd0b72696be4b1105ec71c661c9bc1ed17   a map unit ends at its ``rret_last`` or
+                                                              its beat 129, and a unit that ends early,
+                                                              lacks its last flag or carries another tag
+                                                              later is malformed, sets ``STATUS.PROTOCOL``
+                                                              and completes its own slot in error (design
+                                                              review F1 to F10); a metal-only change of
+                                                              release 1.4's block (38 spare cells, 18
+                                                              inputs moved, 89 nets routed, masks M2 to M7
+                                                              and V1 to V6)
 1.4       ``v1.4`` 2de78a6eceace49fca65b88b1f13b78e4267e6b8   a map unit on the read-return port is classed
                                                               at its first beat and keeps its class across
                                                               core resets, each slot keeps its read's
@@ -44,9 +54,36 @@ Release   Tag      Commit                                     What changed
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
 ========= ======== ========================================== ===============================================
 
-The commit of releases 1.2, 1.3 and 1.4 is the one of the release run. The
+The commit of releases 1.2 to 1.5 is the one of the release run. The
 tag stands on a later commit that adds only the run records, the README and
 this table's commit.
+
+Release 1.5 changes the framing of a map unit on the read-return port and
+nothing else (the Heliotrope-SCE interface, Read return). A unit ends at its
+``rret_last`` or at its beat 129, whichever comes first, and its beats are
+counted from its first beat across core resets. A unit that ends at an
+``rret_last`` before beat 129, lacks ``rret_last`` on beat 129 or carries
+another tag on a later beat is malformed: no beat with another tag is
+written, only the first beat's slot is written, completed or freed, a
+slot's own malformed return completes it in error, so its blocks leave as
+read in error with ``ERROR`` and ``ERR_CAUSE`` bit 0, and ``STATUS.PROTOCOL``
+is set. Legal traffic and every outcome of release 1.4 are unchanged. The
+integration notes give the FTL's handling of ``ERROR`` and ``PROTOCOL``. The
+change is made in the metal layers of release 1.4's routed and filled block:
+38 spare cells of the reorder buffer's clusters (four of them registers,
+outside the scan chains), 18 input pins moved, 89 nets routed again, no cell
+added or moved, and the clock tree changed only by the four spare registers'
+clock pins on two leaf nets (runs/eco_metal_04.rst). The masks M2, V1, V2,
+M3, V3, M4, V4, M5, V5, M6, V6 and M7 changed, for the new pin connections,
+the rerouted nets, the spare registers' clock branches on M5 and M6, and
+five nets that climb to M7; the base layers, M1, V7, M8, V8 and M9 are
+release 1.4's. The GDS, netlist, SPEF and timing models changed. The LEF and
+the pin order are release 1.4's byte for byte, and the SDC files keep
+release 1.4's budgets and port groups; their mean arrival and reference pin
+follow the changed block, since the four new clock sinks moved the mean by
+0.01 ps and the register nearest it is now another one. The testbench, the
+message model and the planted faults grew with the change
+(doc/verification.rst).
 
 Release 1.4 changes the function of the reorder buffer's port stage, and
 nothing else. A map unit's class (written, a stale slot's old return, or
@@ -91,9 +128,10 @@ Contents
 Item                                 Where
 ==================================== ===========================================================
 RTL and memories' wrappers           ``rtl/``, with the macros' simulation models in ``models/``
-metal-only change of release 1.2     ``eco/``, kept as a record: the RTL patch whose reverse
-                                     gives release 1.1's RTL, the change file and release 1.1's
-                                     GDS hash
+metal-only changes                   ``eco/``: for release 1.5, the RTL patch whose reverse
+                                     gives release 1.4's RTL, the change file and release 1.4's
+                                     GDS hash; release 1.2's patch, change file and release
+                                     1.1's GDS hash, kept as a record
 testbench and reference model        ``tb/``, with the planted faults in ``tests/faults/``
 constraints                          ``constraints/``
 layout flow and hand-off             ``flow/``, ``scripts/``, the tool commands in ``tools/``
@@ -125,12 +163,13 @@ it, and run:
 
 Sign-off's lock check compares the project's limits with the locked copies
 that it finds beside the checkout. Without them beside it the check is not
-applicable, and the release run of release 1.4 was made with them there, so
-that the check is among those that passed.
+applicable, and the release runs of releases 1.4 and 1.5 were made with
+them there, so that the check is among those that passed.
 
 ========= ======== ==========================================
 Release   Tag      Commit
 ========= ======== ==========================================
+1.5       ``v1.5`` 67bca2bd0b72696be4b1105ec71c661c9bc1ed17
 1.4       ``v1.4`` 2de78a6eceace49fca65b88b1f13b78e4267e6b8
 1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e
 1.2       ``v1.2`` 8cbcd8965bdeac0f29e9118b7897ffe8d811ae0c
@@ -145,6 +184,16 @@ from the RTL
 and runs the sign-off of both grades, each in its own folder under
 ``build/signoff``, then the project's own checks. It fails if either grade
 fails.
+
+For release 1.5 the first command rebuilds release 1.4's block in
+``build/base`` from ``rtl/`` with ``eco/framing.patch`` reversed, by the
+unchanged flow at release 1.4's thread counts, checks its GDS against the
+SHA-256 of release 1.4 (``eco/release_1_4.sha256``) and stops if it differs,
+then makes the metal-only change of ``eco/framing.change`` and runs the
+sign-off of both grades with the release bars and the project's own checks.
+The base is release 1.4's block, so a checkout of release 1.5 also rebuilds
+release 1.4's GDS, in ``build/base``, though not release 1.4's hand-off
+views.
 
 For release 1.2 the first command rebuilds release 1.1's block in
 ``build/base`` from ``rtl/`` with the patch of ``eco/`` reversed, checks its
@@ -167,9 +216,9 @@ release 1.3.
 Figures
 -------
 
-The README's table of targets gives the figures of release 1.4's layout in
-both grades, with release 1.3's beside each row that moved.
-``runs/release_1_4.rst``, ``runs/release_1_3.rst``, ``runs/release_1_2.rst``, ``runs/release_1_1.rst``
+The README's table of targets gives the figures of release 1.5's layout in
+both grades, with release 1.4's beside each row that moved.
+``runs/release_1_5.rst``, ``runs/release_1_4.rst``, ``runs/release_1_3.rst``, ``runs/release_1_2.rst``, ``runs/release_1_1.rst``
 and ``runs/release_1_0.rst`` give the verdict lines of the runs that built
 and checked each release.
 

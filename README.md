@@ -22,22 +22,36 @@ channels x 2600 MT/s over 32 bytes). Both grades share the GDS, netlist and
 SPEF, and each has its own constraints and timing models
 (doc/integration.rst).
 
-Release 1.5, not yet released, changes the framing of a map unit on the
-read-return port: a unit ends at its `rret_last` or its beat 129, and a unit
-that ends early, lacks its last flag or carries another tag on a later beat
-is malformed, sets `STATUS.PROTOCOL` and completes its own slot in error
-(design review F1 to F10; doc/interface.rst, Read return). It is made as a
-metal-only change of release 1.4's routed block: 38 spare cells, 18 inputs
-moved, 89 nets routed again, masks M2 to M7 and V1 to V6, no cell added or
-moved, FULL setup and hold unchanged (runs/eco_metal_04.rst). `make
-release-layout` rebuilds release 1.4's block from `rtl/` with
-eco/framing.patch reversed, checks its GDS hash and makes the change. Its
-first record run at commit 6996aca passed every check of both grades but
-faults, which could not copy the project for lack of disk space, and every
-project check (runs/release_1_5.rst). The faults check, run again at that
-commit, caught all 25 planted faults in both grades. A record run that
-passes whole, and the release run of release 1.5, are still to be made, so release 1.4 below is the
-signed-off release, and the picture above is release 1.5's block.
+Release 1.5 changes the framing of a map unit on the read-return port: a
+unit ends at its `rret_last` or its beat 129, and a unit that ends early,
+lacks its last flag or carries another tag on a later beat is malformed,
+sets `STATUS.PROTOCOL` and completes its own slot in error, so that no beat
+with another tag is written and only the first beat's slot is written,
+completed or freed (design review F1 to F10; doc/interface.rst, Read
+return). Legal traffic and every outcome of release 1.4 are unchanged. It is
+made as a metal-only change of release 1.4's routed block: 38 spare cells,
+18 inputs moved, 89 nets routed again, masks M2 to M7 and V1 to V6 changed,
+no cell added or moved, and the base layers, M1 and V7 to M9 kept
+(runs/eco_metal_04.rst). `make release-layout` rebuilds release 1.4's block
+from `rtl/` with eco/framing.patch reversed, checks its GDS hash and makes
+the change. The LEF and the pin order are release 1.4's byte for byte.
+
+Release 1.5 (tag `v1.5`, release run at commit 67bca2b) signs off in both
+grades. In shallow clones with no tags or history, an empty build folder, an
+empty HOME and the locked limits beside them, `make signoff
+SIGNOFF_ARGS=--record` rebuilt release 1.4's block, checked its hash, made
+the change and gave SIGNOFF PASS for both grades at commit ce90500, and
+`make signoff SIGNOFF_ARGS=--release` at commit 67bca2b, which adds that
+record, gave
+
+    SIGNOFF PASS heliotrope_sce: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS heliotrope_sce_1300: 32 passed; not applicable: antenna, levels
+
+with the lock, frozen and record checks among the passed checks and every
+project check passing. `make handoff handoff-checks` then built and checked
+every hand-off view of both grades in the same clone (runs/release_1_5.rst,
+doc/release.rst). `signoff/pending` is empty, and `signoff lock` passes in
+the project checkout.
 
 Release 1.4 is a functional release. A map unit on the read-return port is
 now classed at its first beat, from its slot's state before that edge, and
@@ -53,7 +67,7 @@ the three pin order files are release 1.3's byte for byte, and the mean clock
 arrival at the port registers, to which both neighbors are balanced, is
 within 2.0 ps of release 1.3's (runs/neighbors_01.rst).
 
-Release 1.4 (tag `v1.4`, release run at commit 2de78a6) signs off in both
+Release 1.4 (tag `v1.4`, release run at commit 2de78a6) signed off in both
 grades. In shallow clones with no tags or history, an empty build folder, an
 empty HOME and the locked limits beside them, `make signoff
 SIGNOFF_ARGS=--record` built the layout from the sources and gave SIGNOFF
@@ -71,43 +85,43 @@ checkout.
 
 ## Targets and results
 
-Figures of release 1.4 from the release run at commit 2de78a6 and its
-layout, built by the record run at commit 6a48c09 with the same GDS, unless
-another run is named, with release 1.3's (commit 37f1e1c) beside each row that moved. Both
-grades are judged on the same layout, so a row with one figure holds for
-both.
+Figures of release 1.5 from the release run at commit 67bca2b and its
+layout, unless another run is named, with release 1.4's (commit 2de78a6)
+beside each row that moved. Both grades are judged on the same layout, so a
+row with one figure holds for both.
 
-| Target | Limit | 1.3 GHz grade | 1.2 GHz grade | Release 1.3 | Run |
+| Target | Limit | 1.3 GHz grade | 1.2 GHz grade | Release 1.4 | Run |
 |---|---|---|---|---|---|
-| Setup at SS with 5% OCV, FULL | no violation; at least +10 ps kept at 1.3 GHz and +40 ps at 1.2 GHz | +45.4 ps | +94.3 ps | +36.7 ps, +90.0 ps | sign-off |
-| Setup at SS with 5% OCV, LOW | no violation; at least +200 ps kept | +311.4 ps | +311.4 ps | +304.6 ps | sign-off |
-| Setup in SHIFT | no violation | +584.2 ps | +648.3 ps | +524.4 ps, +588.5 ps | sign-off |
-| Hold at SS and FF, every mode | no violation; at least +6 ps at FF | +7.2 ps at FF in every mode, +26.2 ps at SS | the same | +6.8 ps at FF (SHIFT), +21.1 ps at SS | sign-off |
-| Equivalence of the netlists with the RTL | proved | proved | proved | proved | sign-off's equiv, CI's flow-equiv |
-| Hold cells, all repair steps | at most 3,000 and 300 um2 | 1,583, 123.4 um2 | the same | 1,162, 92.9 um2 | `make hold-buffers` on the layout of commit 206f2cf |
-| Standard-cell area, taps and fill left out | growth over release 1.3 given by cause | 6,941.9 um2, 81.1 um2 above release 1.3: hold cells 30.5 um2, the RTL change 19.5 um2 at synthesis, sizing and threshold voltage 31.1 um2, not split further | the same | 6,860.8 um2 | sign-off |
-| Power on the sign-off workload | recorded, against release 1.3's | 181.9 mW (estimate) | 168.2 mW (estimate) | 181.1 mW, 167.5 mW | sign-off |
-| Clock skew, FULL and LOW, macros counted | 80 ps | 57.9 ps at SS, 35.6 ps at FF | the same | 53.4 ps, 37.1 ps | clock report |
-| Insertion delay, FULL and LOW | 350 ps | 327.2 ps (FULL) and 327.5 ps (LOW) at SS | the same | 321.3 ps, 322.7 ps | clock report |
-| Port registers about their mean | 30 ps | 22.1 ps at SS, 11.0 ps at FF (sign-off's port skew 22.3 ps) | the same | 17.0 ps, 9.6 ps (24.8 ps) | clock report and sign-off |
-| Mean clock arrival at the port registers | within 5 ps of release 1.3's, to which the neighbors are balanced | FULL 280.4 ps at SS (-0.9), 181.3 ps at FF (+0.7); LOW 280.8 ps (-2.0), 181.9 ps (+0.3) | the same | 281.3, 180.6, 282.8, 181.6 ps | clock report |
-| Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload` at 0.769231 ns) | 997 | 997 | sign-off |
-| Rate switch | within 10 clk_b cycles | 8.811 cycles, worst of seeds 1 to 40 | 8.972 cycles | 8.811 and 8.972 cycles without seed 29 | clock-root bench |
-| Narrowest pulse at the clock root | at least half the generated clk_a period (384.616 ps at 1.3 GHz, 416.667 ps at 1.2 GHz) | 384.616 ps | 416.667 ps | the same | clock-root bench |
+| Setup at SS with 5% OCV, FULL | no violation; at least +10 ps kept at 1.3 GHz and +40 ps at 1.2 GHz | +45.4 ps | +91.7 ps, on `rret_tag[0]` into the changed port logic | +45.4 ps, +94.3 ps | sign-off |
+| Setup at SS with 5% OCV, LOW | no violation; at least +200 ps kept | +309.7 ps | the same | +311.4 ps | sign-off |
+| Setup in SHIFT | no violation | +584.2 ps | +648.3 ps | | sign-off |
+| Hold at SS and FF, every mode | no violation; at least +6 ps at FF | +7.2 ps at FF in every mode, +25.6 ps at SS (SHIFT) | the same | +7.2 ps at FF, +26.2 ps at SS | sign-off |
+| Metal-only change | 0 cells added and 0 moved; the frozen table's items unchanged | 0 cells added, removed, resized or moved; ports, placement, base layers, pins, pin order and outline unchanged; clock tree changed only by the 4 spare registers' clock pins; 96 nets rerouted; V7, M8, V8 and M9 kept; masks M2 to M7 and V1 to V6 changed | the same | | sign-off's frozen, runs/eco_metal_04.rst |
+| Equivalence of the netlists with the RTL | proved | proved | proved | | sign-off's equiv and rtl, `make eco-equiv` |
+| Hold cells, all repair steps | at most 3,000 and 300 um2 | 1,583, 123.4 um2 (release 1.4's; the change adds none) | the same | | `make hold-buffers` on the layout of commit 206f2cf |
+| Standard-cell area, taps and fill left out | growth over the previous release given by cause | 6,941.9 um2, equal to release 1.4's: the 38 spare cells that the change uses were placed already | the same | | sign-off |
+| Power on the sign-off workload | recorded, against release 1.4's | 181.9 mW (181.904, estimate) | 168.2 mW (168.216, estimate) | 181.891 mW, 168.204 mW | sign-off |
+| Clock skew, FULL and LOW, macros counted | 80 ps | 57.9 ps at SS, 35.6 ps at FF | the same | | clock report |
+| Insertion delay, FULL and LOW | 350 ps | 327.2 ps (FULL) and 327.5 ps (LOW) at SS | the same | | clock report |
+| Port registers about their mean | 30 ps | 22.1 ps at SS, 11.0 ps at FF (sign-off's port skew 22.3 ps) | the same | | clock report and sign-off |
+| Mean clock arrival at the port registers | within 5 ps of release 1.3's, to which the neighbors are balanced | FULL 280.5 ps at SS (-0.8), 181.3 ps at FF (+0.7); LOW 280.9 ps (-1.9), 181.9 ps (+0.3) | the same | 280.4, 181.3, 280.8, 181.9 ps | clock report |
+| Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload` at 0.769231 ns) | 997 | | sign-off |
+| Rate switch | within 10 clk_b cycles | 8.811 cycles, worst of seeds 1 to 40 | 8.972 cycles | | clock-root bench |
+| Narrowest pulse at the clock root | at least half the generated clk_a period (384.616 ps at 1.3 GHz, 416.667 ps at 1.2 GHz) | 384.616 ps | 416.667 ps | | clock-root bench |
 | Release of the head slot | within 9 cycles | 6 cycles (assertion on every uncontended release) | the same | | reorder buffer, commit b0567dd |
-| Outline and pins | 501.390 x 125.280 um; release 1.3's pins and pin order | 501.390 x 125.280 um (62,814 um2); LEF and three pin order files equal to release 1.3's byte for byte | the same | | sign-off's rebuilt check, `make handoff-check-pins` |
-| Placed instances | about 50,000 | 38,853 cells (480 spare cells among them), 9,717 taps, 20 macros; the reorder depth sets the size (specification, Floorplan) | the same | 38,252 cells | sign-off |
-| SLVT share | at most 35% of instances | 9.7% of 38,853 placed cells | the same | 10.0% of 38,252 | targets check |
-| Scan | 16 chains of at most 800 flops | 16 chains, longest 773; shift simulation through every chain of the final netlist, 0 mismatches | the same | | scan report, scan shift simulation |
-| Static IR drop | 3% per rail (estimate) | 2.28% (16.0 mV) | 2.11% (14.8 mV) | 2.28%, 2.10% | sign-off |
+| Outline and pins | 501.390 x 125.280 um; release 1.4's pins and pin order | 501.390 x 125.280 um (62,814 um2); LEF and three pin order files equal to release 1.4's (and 1.3's) byte for byte | the same | | sign-off's rebuilt check, `make handoff-check-pins` |
+| Placed instances | about 50,000 | 38,853 cells (480 spare cells among them, 38 of them now in use), 9,717 taps, 20 macros; the reorder depth sets the size (specification, Floorplan) | the same | | sign-off |
+| SLVT share | at most 35% of instances | 9.7% of 38,853 placed cells | the same | | targets check |
+| Scan | 16 chains of at most 800 flops | 16 chains, longest 773; shift simulation through every chain of the final netlist, 0 mismatches; the 4 spare registers in use are outside the chains (doc/scan.rst) | the same | | scan report, scan shift simulation |
+| Static IR drop | 3% per rail (estimate) | 2.28% (16.0 mV) | 2.11% (14.8 mV) | | sign-off |
 | DRC, LVS | clean | pass (the kit's stock markers aside) | the same | | sign-off |
-| Testbench | every run passes | 12 of 12 runs at 0.769231 ns, on the RTL and both netlists | 12 of 12 runs at 0.833334 ns | 11 of 11 | sign-off |
-| Coincident clock edges at 1.3 GHz | each run that reaches one passes and counts it once | 5 runs reach the first common rising edge at 30,048.125 ns, all pass | n/a | 4 runs | `make coincident-edge`, in CI |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches at 0.769231 ns | the same at 0.833334 ns | 99.7%, 99.5% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | the same | 27 of 30, 20 of 20 | sign-off |
-| Planted faults of the review findings | each caught | 19 of 19, each failing its run at 0.769231 ns | 19 of 19 | 15 of 15 | sign-off |
-| Message model | no error, deadlock or liveness failure; each changed copy fails its check | 128,212 and 63,972 states, both pass; the four changed copies fail (two the protocol check, two the ownership check) | the same | 49,135 and 63,972 states | `make model`, `make model-faults` at commit 594892e |
-| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | 12 plain SDC files equal to the project's constraints in all 84 port groups; 8 models within 1.26 ps of the block; 24 kept views equal to the built ones; LEF and pin order equal to release 1.3's; 28 views equal to the manifest | the same | 84 port groups, 8 models within 1.71 ps, 28 views | hand-off checks and sign-off |
+| Testbench | every run passes | 12 of 12 runs at 0.769231 ns, on the RTL and both netlists; the errors run holds the framing cases | 12 of 12 runs at 0.833334 ns | | sign-off |
+| Coincident clock edges at 1.3 GHz | each run that reaches one passes and counts it once | 6 runs reach the first common rising edge at 30,048.125 ns, all pass | n/a | 5 runs | `make coincident-edge`, in CI at commit 67bca2b |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches at 0.769231 ns | the same at 0.833334 ns | | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | the same | | sign-off |
+| Planted faults of the review findings | each caught | 25 of 25, each failing its run at 0.769231 ns | 25 of 25 | 19 of 19 | sign-off |
+| Message model | no error, deadlock or liveness failure; each changed copy fails its check | 1,554,137 and 63,972 states, both pass; the eight changed copies fail (two the protocol check, two the ownership check, four with release 1.4's framing the ownership or liveness check) | the same | 128,212 and 63,972 states, four copies | `make model`, `make model-faults` at commit 664b466 |
+| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.4 | 12 plain SDC files equal to the project's constraints in all 84 port groups; 8 models within 1.26 ps of the block; 24 kept views equal to the built ones; LEF and pin order equal to release 1.4's; 28 views equal to the manifest | the same | | hand-off checks and sign-off |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` and
 `bench_max_release_latency` in runs/signoff.csv measure other spans than the
@@ -170,8 +184,8 @@ verification description gives both.
 - The sign-off DRC deck judges 133 of the die's 663 windows, as the command
   draws them. Four other draws passed on release 1.3's layout
   (runs/drc_draws_01.rst), but the command does not say which windows a draw
-  takes, so the share of the die that was judged is not known. They were not
-  repeated on release 1.4's or 1.5's layout.
+  takes, so the share of the die that was judged is not known. The same four
+  draws passed on release 1.5's layout; they were not made on release 1.4's.
 - The clock-root bench applies the power-on reset to running clocks, so it
   no longer simulates a power-up with the reset held from time zero, and its
   reset check covers the selection flop alone (doc/verification.rst).
