@@ -45,6 +45,13 @@ module sce_command_intake
   logic         head_valid_next;
   logic         spare_valid_next;
 
+  // descriptor framing at the port
+  cmd_header_t  port_beat;
+  logic         port_header;
+  logic         port_header_next;
+  logic [6:0]   port_ranges_left;
+  logic         intake_free;
+
   // loading command
   logic         loading;
   logic         loaded;
@@ -74,6 +81,29 @@ module sce_command_intake
   assign spare_valid_next = (spare_valid & ~pop) | (push & head_valid & ~pop);
   assign head_valid_next = (head_valid & ~pop) | spare_valid | push;
 
+  // The port counts the range beats of each descriptor. After the last one it takes no beat until the intake
+  // is empty and the range table is free, so that a header is taken only when it can be loaded at once and
+  // its range beats then never wait for the table.
+  assign port_beat = cmd_header_t'(cmd_data);
+  assign port_header_next = push ? (cmd_first ? 1'b0 : port_header | (port_ranges_left == 7'd0)) : port_header;
+  assign intake_free = ~head_valid & ~loading & ~loaded & table_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_header <= 1'b1;
+    end else begin
+      port_header <= port_header_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push & cmd_first) begin
+      port_ranges_left <= port_beat.range_count_minus1;
+    end else if (push) begin
+      port_ranges_left <= port_ranges_left - 7'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -82,7 +112,7 @@ module sce_command_intake
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      cmd_ready <= ~hold & ~spare_valid_next;
+      cmd_ready <= ~hold & ~spare_valid_next & (~port_header_next | intake_free);
     end
   end
 
@@ -102,10 +132,11 @@ module sce_command_intake
   assign header_reserved = (|header.reserved) | (|header.reserved_mid) | header.reserved_low;
   assign range_reserved = |range_beat.reserved;
 
-  // a header that interrupts a command first closes it as rejected, then waits to be taken
+  // A header that interrupts a command first closes it as rejected. A header is loaded only while no command
+  // waits and the table is free, so no range is fetched while a command loads.
   assign interrupt = head_valid & head_first & loading;
-  assign accept_header = head_valid & head_first & ~loading & (~loaded | command_take);
-  assign write_range = head_valid & ~head_first & loading & table_free;
+  assign accept_header = head_valid & head_first & ~loading & ~loaded & table_free;
+  assign write_range = head_valid & ~head_first & loading;
   assign discard_range = head_valid & ~head_first & ~loading;
   assign last_range = write_range & (range_index == range_last);
   assign pop = accept_header | write_range | discard_range;
