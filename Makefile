@@ -15,7 +15,7 @@ CONFIG := signoff/$(TOP).toml
 BENCH_FILES := tb/sce_tb_pkg.sv tb/sce_reference_model.sv tb/heliotrope_sce_tb.sv
 
 .PHONY: all design-1300 design-1300-check lint bench clock-root coincident-edge ci ci-signoff ci-early signoff signoff-grades own-checks handoff-checks tools-present \
-  targets-release floorplan-release
+  targets-release floorplan-release presetn-check
 
 all: flow-place
 
@@ -70,7 +70,22 @@ ci-signoff:
 ci-early: $(B)/global_place.odb
 	signoff run $(CONFIG) --early $(B)/global_place.def --out build/signoff/early
 
-ci: design-1300-check lint ci-signoff ci-place ci-early flow-equiv flow-check targets-stitched clock-root coincident-edge \
+# presetn against pclk in FULL and LOW of both grades, on the synthesized netlist or a placed database
+# (PRESETN_IN=ODB); PRESETN_CONSTRAINTS names another folder of mode files
+PRESETN_CHECK := build/presetn_check
+PRESETN_IN ?= $(SYNTH_NETLIST)
+PRESETN_CONSTRAINTS ?= constraints
+
+presetn-check: $(PRESETN_IN) scripts/check_presetn.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@echo "check_presetn: $(PRESETN_IN) with $(PRESETN_CONSTRAINTS)"
+	@mkdir -p $(PRESETN_CHECK)
+	@rm -f $(PRESETN_CHECK)/presetn.rpt
+	@FLOW_IN=$(PRESETN_IN) CHECK_CONSTRAINTS=$(PRESETN_CONSTRAINTS) FLOW_REPORT=$(PRESETN_CHECK)/presetn.rpt \
+	  $(call layout_cmd,scripts/check_presetn.tcl,$(PRESETN_CHECK)/check_presetn.log) > /dev/null 2>&1; \
+	  status=$$?; cat $(PRESETN_CHECK)/presetn.rpt 2>/dev/null || tail -5 $(PRESETN_CHECK)/check_presetn.log; \
+	  if [ $$status -eq 0 ] && grep -q '^PASS presetn' $(PRESETN_CHECK)/presetn.rpt; then exit 0; fi; exit 1
+
+ci: design-1300-check lint ci-signoff ci-place presetn-check ci-early flow-equiv flow-check targets-stitched clock-root coincident-edge \
   four-state
 
 # The whole sign-off from the sources: the released layout and the hand-off views that the repository keeps, the

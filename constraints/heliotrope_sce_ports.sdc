@@ -22,7 +22,7 @@ set south_inputs [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_
 set south_outputs [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set static_inputs [get_ports {rst_n presetn scan_mode}]
+set static_inputs [get_ports {rst_n scan_mode}]
 
 # neighbors' drivers and loads, loads in fF
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -45,6 +45,9 @@ if {$sce_mode eq "SHIFT"} {
   set_input_delay {*}$core -min 0 $shift_inputs
   set_output_delay {*}$core -max 4000 $shift_outputs
   set_output_delay {*}$core -min 0 $shift_outputs
+
+  # the tester holds presetn still in SHIFT
+  set static_inputs [concat $static_inputs [get_ports presetn]]
 } else {
   # north edge, 45% of the core period in both grades
   set north_share 0.45
@@ -66,6 +69,17 @@ if {$sce_mode eq "SHIFT"} {
   set_output_delay {*}$apb -max 2000 $apb_outputs
   set_output_delay {*}$apb -min 0 $apb_outputs
 
+  # presetn is the APB registers' synchronous reset, sampled on pclk, so it has the APB budget and a hold check
+  set_input_delay {*}$apb -max 2000 [get_ports presetn]
+  set_input_delay {*}$apb -min 0 [get_ports presetn]
+
+  # With rst_n low, presetn also forms the power-on reset, which sets the reset synchronizers asynchronously
+  # and is released through their two stages. That path alone is bounded like rst_n's and has no hold check.
+  # Its arrival counts from the pclk edge with the 2 ns of the port, so the bound is one core period beyond it.
+  set power_on_pins [all_registers -async_pins]
+  set_max_delay [expr {2000 + $core_period}] -ignore_clock_latency -from [get_ports presetn] -to $power_on_pins
+  set_false_path -hold -from [get_ports presetn] -to $power_on_pins
+
   # scan ports outside SHIFT
   set static_inputs [concat $static_inputs [get_ports {scan_en scan_in[*]}]]
 
@@ -81,7 +95,7 @@ if {$sce_mode eq "SHIFT"} {
 
 # static and asynchronous inputs
 set_input_delay -clock $core_clock 0 $static_inputs
-# rst_n and presetn assert asynchronously into the reset synchronizers (the power-on reset is both), and the
-# test controls hold still in each mode, so their paths are bounded to one core period and have no hold check
+# rst_n asserts asynchronously into the reset synchronizers, and the test controls hold still in each mode, so
+# their paths are bounded to one core period and have no hold check
 set_max_delay $core_period -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs

@@ -203,9 +203,9 @@ foreach call $handoff::calls {
   set text [join [concat $command $words]]
   lappend lines $text
   # the timing models leave out the ports' driving cells, whose delay the model writer would add to every arc.
-  # The bound on the static and asynchronous inputs counts from the pin without clock latency and is met inside
-  # the block; the model writer would turn it into a setup arc that credits the insertion delay, so the models
-  # carry no arc from those inputs.
+  # The bound on the static and asynchronous inputs, and on presetn's path into the reset synchronizers, counts
+  # from the pin without clock latency and is met inside the block; the model writer would turn it into a setup
+  # arc that credits the insertion delay, so the models carry no arc for those paths.
   if {$command eq "set_max_delay" && "-ignore_clock_latency" in $words && [lsearch -glob $words {*get_ports*}] >= 0} {
     lappend model_lines [join [concat set_false_path [lrange $words [lsearch -exact $words -from] end]]]
   } elseif {$command ne "set_driving_cell"} {

@@ -109,6 +109,52 @@ with 144 faults, ``check_setup FULL:   spare_command_0_flop_0/CLK`` the first
 of them (48 pins in each of the three modes). The unchanged check passes with
 a note of 48 spare clock pins in each mode.
 
+presetn on pclk (CI and hand-off checks)
+----------------------------------------
+
+In FULL and LOW ``presetn`` is sampled on ``pclk`` (Heliotrope-SCE interface,
+Resets). Three checks hold it to the APB budget: ``make presetn-check`` in CI
+on the FULL and LOW mode files of both grades, ``make handoff-check-sdc`` on
+the hand-off constraints and ``make handoff-check-models`` on the timing
+models. Each was run on release 1.5's inputs, in which ``presetn`` is a static
+input on the core clock, bounded to one core period and without a hold check.
+
+========================================== ====== =================================================================
+Bad input                                  Exit   Report lines
+========================================== ====== =================================================================
+release 1.5's constraints, on the          1      ``FAIL heliotrope_sce_full setup of presetn at u_control.u_apb_registers.done$_SDFFE_PP0P_/D: bounded by a path delay exception, not by a pclk edge (43 of 43 register inputs)``
+synthesized netlist                               and ``FAIL heliotrope_sce_full hold of presetn at ...: no hold path (43 of 43 register inputs)``, the same in the other three mode files
+release 1.5's hand-off constraints,        1      ``FAIL presetn: -max input delay 0 ps on clk_a, 2000 ps on pclk expected`` (clk_b in LOW), the same for ``-min``,
+FULL and LOW of both grades at SS and FF          ``FAIL presetn: excepted beyond asynchronous pins by set_false_path -hold -from [get_ports {rst_n presetn scan_mode scan_en scan_in[*]}]``
+                                                  and the same for its ``set_max_delay``
+release 1.5's timing models, all eight     1      ``check_models: presetn has no setup and no hold arc on the rising edge of pclk``
+========================================== ====== =================================================================
+
+On the constraints now in the tree ``make presetn-check`` ends with 0 and
+``PASS presetn: timed on pclk in FULL and LOW of both grades``. Each mode file
+has setup checks from 2000 ps after a ``pclk`` edge to the next edge and hold
+checks with no input delay at the same edge, at 43 register inputs of the
+synthesized netlist and 86 of the globally placed block, whose scan flops
+take the reset at D and SI alike. Only the paths into the 10 asynchronous
+pins that ``presetn`` reaches are excepted. Scratch copies of the constraints
+made it fail at one register with a multicycle path or a hold false path to
+that register, and at all 43 with a second input delay on the core clock,
+whose paths the crossing bound takes.
+
+The hand-off checks read the hand-off netlist and parasitics, which the next
+hand-off builds. The SDC check was therefore run on the netlist of the scan
+stitch with parasitics that hold no wire. On that netlist the hand-off
+constraint step wrote files at SS from the current mode files, and they pass
+the ``presetn`` rules and the whole SDC check in FULL and LOW of both grades.
+Their copies for the timing models keep the ``-to`` pins of the false path
+that replaces the bound of ``presetn`` into the asynchronous pins. The models
+check judges the arcs before it reads the flat figures. A scratch model with
+the ``pclk`` arcs of ``apb_psel`` given to ``presetn`` passed that step, and
+one with the hold arc alone failed with ``presetn has no setup arc on the
+rising edge of pclk``. The passing case of the models check waits for the
+models built from the new constraints after the layout, so it has not been
+run.
+
 Checks of this closure
 ----------------------
 

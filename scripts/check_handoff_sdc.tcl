@@ -47,6 +47,65 @@ if {$role eq "project"} {
   }
 }
 
+# In FULL and LOW presetn is sampled on pclk with the APB budget, and only its paths into asynchronous pins may
+# be excepted. The hand-off file is read as written, since the timing models take their arcs from it.
+if {$role ne "project" && [regexp {_(full|low)$} $env(CHECK_MODE)]} {
+  set async_pins [lmap pin [all_registers -async_pins] { get_full_name $pin }]
+  set presetn_delays [dict create max {} min {}]
+  set channel [open $sdc]
+  set sdc_lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $sdc_lines {
+    if {[string match "#*" [string trim $line]] || ![regexp {\[get_ports \{[^\}]*\mpresetn\M} $line]} {
+      continue
+    }
+    set command [lindex [split $line] 0]
+    if {$command eq "set_input_delay"} {
+      set value_pattern {\s(-?[\d.]+) \[get_ports \{[^\}]*\}\]$}
+      if {![regexp {\-clock (\S+) } $line -> clock] || ![regexp $value_pattern $line -> value]} {
+        lappend failures "FAIL presetn: an input delay that is not read here: $line"
+        continue
+      }
+      if {[regexp {\s-clock_fall\s} $line]} {
+        set clock "the falling edge of $clock"
+      }
+      set sides {}
+      foreach side {max min} {
+        if {[regexp "\\s-$side\\s" $line]} {
+          lappend sides $side
+        }
+      }
+      foreach side [expr {[llength $sides] ? $sides : {max min}}] {
+        dict lappend presetn_delays $side "$value ps on $clock"
+      }
+    } elseif {$command in {set_false_path set_max_delay set_min_delay set_multicycle_path}} {
+      if {![regexp {\-from \[get_ports \{[^\}]*\}\] -to \[get_pins \{([^\}]*)\}\]$} $line -> pins]} {
+        lappend failures "FAIL presetn: excepted beyond asynchronous pins by [string range $line 0 100]"
+        continue
+      }
+      set others {}
+      foreach pin [regexp -all -inline {\S+} $pins] {
+        if {$pin ni $async_pins} {
+          lappend others $pin
+        }
+      }
+      if {[llength $others]} {
+        lappend failures "FAIL presetn: excepted by $command to [llength $others] pins that are no asynchronous pins,\
+          [lindex $others 0] the first"
+      }
+    } elseif {$command ni {set_driving_cell set_input_transition}} {
+      lappend failures "FAIL presetn: named by $command, which this check does not read"
+    }
+  }
+  foreach side {max min} budget {2000 0} {
+    set delays [dict get $presetn_delays $side]
+    if {[llength $delays] != 1 || ![regexp {^(-?[\d.]+) ps on pclk$} [lindex $delays 0] -> value] || $value != $budget} {
+      lappend failures "FAIL presetn: -$side input delay [expr {[llength $delays] ? [join $delays {, }] : "none"}],\
+        $budget ps on pclk expected"
+    }
+  }
+}
+
 # endpoints without a check and ports without a budget fail; the other findings of check_setup only where the
 # project's file has none of their kind
 set findings {}

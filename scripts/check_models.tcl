@@ -107,6 +107,38 @@ if {![file exists $model]} {
   exit 1
 }
 read_liberty $model
+set cell [get_lib_cells -quiet */$design]
+if {[llength $cell] != 1} {
+  puts "check_models: FAIL, $model has no cell $design"
+  exit 1
+}
+
+# presetn is the APB registers' synchronous reset in FULL and LOW, so the model checks it against the rising
+# edge of pclk both ways
+set presetn_checks {}
+foreach arc_set [$cell timing_arc_sets] {
+  set from [$arc_set from]
+  if {$from ne "NULL" && [get_name $from] eq "pclk" && [get_name [$arc_set to]] eq "presetn"} {
+    foreach arc [$arc_set timing_arcs] {
+      if {[$arc from_edge_name] eq "rise"} {
+        lappend presetn_checks [$arc_set role]
+      }
+    }
+  }
+}
+set presetn_missing {}
+foreach check {setup hold} {
+  if {$check ni $presetn_checks} {
+    lappend presetn_missing $check
+  }
+}
+if {[llength $presetn_missing]} {
+  puts "check_models: presetn has no [join $presetn_missing { and no }] arc on the rising edge of pclk"
+  puts "check_models: FAIL, $model does not time presetn on pclk"
+  exit 1
+}
+puts "check_models: presetn has setup and hold arcs on the rising edge of pclk"
+
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(CHECK_LEF)] {
   read_lef $lef
@@ -130,11 +162,6 @@ foreach line [read_lines $env(CHECK_FLAT)] {
   }
 }
 
-set cell [get_lib_cells -quiet */$design]
-if {[llength $cell] != 1} {
-  puts "check_models: FAIL, $model has no cell $design"
-  exit 1
-}
 set buses {}
 foreach {port direction} $ports {
   if {[llength [get_lib_pins -quiet [get_name [get_property $cell library]]/$design/$port]] == 0} {

@@ -13,6 +13,12 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
+# presetn is the APB3 reset, sampled on pclk, so in FULL and LOW it has the APB ports' 2.0 ns
+[[timing.port]]
+name = "presetn"
+modes = ["FULL", "LOW"]
+input_ns = [0.0, 2.0]
+
 # scan chains are stitched in the layout, so the RTL's tied scan outputs and unread scan inputs differ
 [[inserted]]
 hold = { scan_en = 0 }
@@ -36,12 +42,12 @@ reason = "no register of the map has a field above bit 2"
 scheme = "other"
 from = ["presetn"]
 to = ["u_control.u_apb_registers.*"]
-reason = "presetn is synchronous to pclk by the interface, as the APB3 reset is, and resets the APB registers synchronously"
+reason = "presetn is the synchronous reset of the APB registers and an APB input on pclk: the constraints give it the 2.0 ns APB budget and a hold check at these registers in FULL and LOW"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "the core reset and the power-on reset enter only the reset synchronizers"
+reason = "rst_n, and presetn through the power-on reset that both form when low together, enter only the reset synchronizers; presetn's paths to the APB registers are the entry above"
 
 [[crossing]]
 scheme = "synchroniser"
