@@ -138,10 +138,10 @@ dict for {port iterms} $sync_clocks {
   puts "cts: [llength $iterms] synchronizer flops of $port behind their own buffers"
 }
 
-# root trim. The neighbours are balanced to release 1.3's mean arrival at the port registers, and the tree that
-# the builder makes for this netlist reaches them 11.7 ps earlier at SS and 5.2 ps earlier at FF once routed
-# (runs/neighbours_01.rst). One buffer ahead of the builder's root buffer, beside it, delays every sink alike by
-# about 11.5 ps at SS and 7 ps at FF, which brings all four means within their window and leaves the skew as built.
+# root trim. The neighbours are balanced to release 1.3's mean arrival at the port registers. The builder's
+# root buffer loads the root OR3's 60 um wire with the large input of a BUFx24, and a BUFx10 in its place delays
+# every sink alike, so that this netlist's tree reaches the four means within their window and keeps its skew
+# (runs/neighbours_02.rst).
 set root_net [[[$block findInst u_control.u_clock_root.u_core_or.u_cell] findITerm Y] getNet]
 set root_buffer ""
 foreach iterm [$root_net getITerms] {
@@ -152,10 +152,7 @@ foreach iterm [$root_net getITerms] {
 if {$root_buffer eq ""} {
   error "cts: no root buffer behind the root OR3"
 }
-lassign [$root_buffer getLocation] x y
-insert_buffer -load_pins [get_pins [$root_buffer getName]/A] -buffer_cell BUFx4f_ASAP7_75t_SL \
-  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
-  -buffer_name clock_root_trim -net_name clock_root_trim
+replace_cell [$root_buffer getName] BUFx10_ASAP7_75t_SL
 detailed_placement
 estimate_parasitics -placement
 

@@ -219,12 +219,12 @@ $(B)/reports/hold_estimate_error.rpt: $(B)/final.spef scripts/hold_estimate_erro
 .PHONY: hold-estimate-error
 hold-estimate-error: $(B)/reports/hold_estimate_error.rpt
 
-# Release 1.5 is release 1.4's routed and filled block with the metal-only change of eco/. The base is rebuilt
-# here from rtl/ with the change's RTL patch reversed, by the same flow at release 1.4's thread counts, and its
-# GDS must have release 1.4's SHA-256 before the change is made on it. A release that is a full layout leaves
-# ECO_RELEASE empty; a later fix is then a change of the routed block in $(B): make flow-eco-metal ECO_CHANGE=FILE.
-# A change file is written by hand or by scripts/eco_patch.py (make eco-change ECO_REGISTERS=...).
-ECO_RELEASE := framing
+# A metal-only release names its change in ECO_RELEASE: the base is then rebuilt here from rtl/ with the change's
+# RTL patch reversed, by the same flow at the base release's thread counts, and its GDS must have that release's
+# SHA-256 before the change is made on it. A release that is a full layout leaves ECO_RELEASE empty; a later fix
+# is then a change of the routed block in $(B): make flow-eco-metal ECO_CHANGE=FILE. A change file is written by
+# hand or by scripts/eco_patch.py (make eco-change ECO_REGISTERS=...).
+ECO_RELEASE :=
 BASE := build/base
 BASE_RELEASE := 1.4
 BASE_SHA256 := eco/release_$(subst .,_,$(BASE_RELEASE)).sha256
