@@ -174,6 +174,14 @@ core reset                      ``cmd_ready``, ``rret_ready``, ``rreq_valid``,
                                 ``rst_n`` falls to the second edge after it rises; a
                                 transfer at the first two edges counts as taken
                                 before the reset
+descriptor intake               from the acceptance of a header to that of its
+                                command's last range beat, every range beat that
+                                the FTL offers is taken at that edge, so a
+                                descriptor sent back to back is taken in one cycle
+                                per range beat. A descriptor cut by a core reset or
+                                opened by a header that interrupts a command is not
+                                judged, and a beat held back within 16 cycles of a
+                                ``RATE`` write is only counted
 clock of the mode               the five valid and ready outputs change only on an
                                 edge of the core clock of the mode
 read requests                   unit, mask and ``OLD`` as predicted, reserved bits 0,
@@ -225,7 +233,10 @@ Run                                                              Content
                                                                  destination, copies of earlier destinations, and chained
                                                                  random commands
 ``+test=largest +seed=4``                                        128 one-block ranges in consecutive LBAs, and 128 short ranges
-                                                                 spread over many units
+                                                                 spread over many units; then twelve commands of one to six
+                                                                 ranges of 8 to 127 blocks, each return 0 to 20 cycles after
+                                                                 its request, from an FTL that holds ``mupd_ready`` low from
+                                                                 the acceptance of each header to that of its last range beat
 ``+test=errors +seed=5``                                         read errors on source and old-destination units, guard,
                                                                  application tag and reference tag errors, the 0xFFFF escape,
                                                                  ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
@@ -298,7 +309,11 @@ Run                                                              Content
                                                                  a refused switch, fourteen switches racing the first beat of a
                                                                  descriptor, a switch in the first ``pclk`` cycle after
                                                                  ``presetn``, and LOW kept through each reset alone
-``+test=cases +seed=9``                                          the counterexamples of the protocol models in tests/cases:
+``+test=cases +seed=9``                                          three commands of three 24-block ranges, every beat offered
+                                                                 back to back and every return held for 3,000 cycles, with
+                                                                 each command's last range beat taken at most three cycles
+                                                                 after its header; then the counterexamples of the protocol
+                                                                 models in tests/cases:
                                                                  release while the next return's protection beats arrive
                                                                  (gaps of 0 to 10 cycles), a core reset in each of the four
                                                                  cycles after a read request (held 1, 2 and 10 cycles, with
@@ -417,6 +432,13 @@ Not checked
   coverage and mutants but not in the bench, gate-level or faults checks, nor
   at a release. The directed cases of broken framing are in the errors run,
   which those checks run.
+* The core holds ``cmd_ready`` low for two cycles while it decides a rate
+  switch, also when it refuses the switch during a descriptor, and the
+  129-cycle bound of the Heliotrope-SCE interface (Copy descriptor) leaves
+  those cycles out. The descriptor intake check therefore counts a range beat
+  held back within 16 cycles of a ``RATE`` write and does not fail it, so it
+  does not check that the hold lasts two cycles. The rate run has two such
+  cycles.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -643,7 +665,11 @@ changed. The findings R2, R10 and S6 concern layout and timing, and S4 is a
 rule that the FTL keeps, so they have no fault. Three more faults carry no
 finding. They give wrong outcomes for rows of the table of returns in the
 Heliotrope-SCE interface (Read return) and for a return that ends as a core
-reset starts (Resets). Four faults of release 1.4 put back release 1.3's
+reset starts (Resets). One more, ``intake_header_before_table_free``, breaks
+the bound on the acceptance of a descriptor in the interface (Copy
+descriptor). The descriptor intake of the command unit changed lines that
+``s2_range_beat_as_header`` touches, so that patch was written anew with
+the same behaviour. Four faults of release 1.4 put back release 1.3's
 class taken at the last beat and the failing cases of design review N1 and
 N2. Release 1.4's reorder buffer has no lookup at each beat, so the five
 earlier patches of that file (both of R8, P1 and both of E4) were written
@@ -679,6 +705,9 @@ Fault                               Finding Behaviour planted                   
                                             cleared by the core reset
 ``s2_range_beat_as_header``         S2      a range beat is taken as a header     ``+test=reset +seed=6``
                                             while a header is expected
+``intake_header_before_table_free``         a header is taken while the range     ``+test=cases +seed=9``
+                                            table is still read, so its range
+                                            beats wait for the table
 ``s3_update_before_prog_last``      S3      map updates are released by the       every run
                                             first beat of their program unit
 ``s5_core_reset_not_synchronized``  S5      ``rst_n`` asserts the core reset      ``+test=reset +seed=6``

@@ -1,37 +1,16 @@
 include = ["signoff/heliotrope_sce_1300.limits.toml", "signoff/heliotrope_sce_common.toml"]
 design = "design_1300.json"
 
-# The released block is release 1.4's routed block with the metal-only change of release 1.5, built by make from
-# the sources: the base in $base from rtl/ with eco/framing.patch reversed, and the change in $layout. A run on
-# copies takes -D layout=FOLDER and -D base=FOLDER.
+# the 1.3 GHz grade judges the same block as heliotrope_sce; a run on a copy of the layout takes -D layout=FOLDER,
+# and one on another stage's database -D block=STAGE
 [vars]
 layout = "build/flow"
-base = "build/base"
-block = "eco_metal"
+block = "final"
 
 [files]
 synth = "$layout/synth/heliotrope_sce.v"
 def = "$layout/$block.def"
 gds = "$layout/$block.gds"
-
-# Against release 1.4's block: the change connects spare cells and moves cell inputs in the metal layers, so the
-# cells, their places, the pins and the outline stay. The layers are those that a run of this check with every
-# wiring layer listed found unchanged; the masks that changed are in build/flow/reports/eco_metal/masks.rpt.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_reorder_2_flop_0", "spare_reorder_2_flop_1", "spare_reorder_3_flop_0", "spare_reorder_3_flop_1"]
-reason = "release 1.5 is a metal-only change of release 1.4's routed block; the four spare registers that the change uses move from their cluster's tie net to the leaf nets of the port registers and the beat count, the clock tree's only change"
-
-# the change adds or moves no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 # margins of the 1.3 GHz grade: room on the tightest paths for a later metal-only change
 [[goal]]
@@ -224,3 +203,8 @@ fails = "bench:run/test=errors,seed=5,period_ns=0.769231"
 [[fault]]
 patch = "tests/faults/same_edge_end_at_last_only.patch"
 fails = "bench:run/test=errors,seed=5,period_ns=0.769231"
+
+# descriptor intake bound
+[[fault]]
+patch = "tests/faults/intake_header_before_table_free.patch"
+fails = "bench:run/test=cases,seed=9,period_ns=0.769231"

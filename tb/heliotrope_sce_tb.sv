@@ -123,6 +123,7 @@ module heliotrope_sce_tb;
   bit hold_returns = 0;
   int return_budget = -1;
   int return_spacing = 0;
+  int return_delay_max = 0;
   bit expect_rret_ready = 0;
   bit hold_program = 0;
 
@@ -162,6 +163,32 @@ module heliotrope_sce_tb;
   bit send_release = 0;
   logic [15:0] next_cid = 16'h0100;
 
+  // descriptor intake: the open descriptor from its header's acceptance to its last range beat's, and the spans
+  // that a directed case records
+  typedef struct {
+    logic [15:0] cid;
+    longint header_cycle;
+    int ranges;
+    int span;
+    int gaps;
+  } intake_span_t;
+
+  longint intake_header_cycle = -1;
+  logic [15:0] intake_cid;
+  int intake_ranges = 0;
+  int intake_ranges_left = 0;
+  int intake_gaps = 0;
+  bit intake_judged = 0;
+  int intake_checked = 0;
+  int intake_excused = 0;
+  bit intake_record = 0;
+  intake_span_t intake_spans[$];
+  bit rate_write_pending = 0;
+  longint rate_access_cycle = -1000;
+
+  // the ftl holds mupd_ready low while a descriptor is open
+  bit hold_updates_in_descriptor = 0;
+
   // expectations from the reference model, in port order
   block_store backend_memory;
   block_store model_memory;
@@ -199,6 +226,7 @@ module heliotrope_sce_tb;
     int first_resets;
     longint request_cycle;
     longint first_cycle;
+    longint return_cycle = 0;
     read_return follow;
 
     // framing as the backend sends it: beats sent, the beat with rret_last (-1 for none), one beat with another
@@ -485,6 +513,7 @@ module heliotrope_sce_tb;
       take_request();
     if (rret_transfer)
       take_return_beat();
+    check_intake(rst_now, cmd_transfer);
     if (cmd_transfer)
       take_descriptor();
     if (cmd_transfer || rreq_transfer || rret_transfer || prog_transfer || mupd_transfer)
@@ -571,6 +600,55 @@ module heliotrope_sce_tb;
     number = int'(mupd_data[68:53]);
     if (!completed.exists(number))
       fail($sformatf("map update raised before prog_last of its program unit: %s", update_text(mupd_data)));
+  endfunction
+
+  // Once a header is taken, every range beat that the ftl offers is taken at that edge. A descriptor cut by a core
+  // reset or opened by a header that interrupts another is not judged. The core holds cmd_ready low for two cycles
+  // while it decides a rate switch, so a beat held back within 16 cycles of a RATE write is only counted.
+  function automatic void check_intake(bit rst_now, bit cmd_transfer);
+    intake_span_t entry;
+    if (rate_write_pending)
+      rate_access_cycle = cycle;
+    if (intake_header_cycle >= 0 && (!rst_now || core_in_reset))
+      intake_header_cycle = -1;
+    if (intake_header_cycle >= 0 && !cmd_transfer) begin
+      if (!cmd_valid) begin
+        intake_gaps++;
+      end else if (!cmd_first && cycle - rate_access_cycle <= 16) begin
+        intake_excused++;
+        intake_judged = 0;
+      end else if (!cmd_first && intake_judged) begin
+        fail($sformatf("range beat %0d of %0d of command 0x%04h offered and not taken %0d cycles after its header",
+                       intake_ranges - intake_ranges_left + 1, intake_ranges, intake_cid,
+                       cycle - intake_header_cycle));
+        intake_judged = 0;
+      end
+    end
+    if (!cmd_transfer)
+      return;
+    if (cmd_first) begin
+      intake_judged = intake_header_cycle < 0 && rst_now && !core_in_reset;
+      intake_header_cycle = cycle;
+      intake_cid = cmd_data[79:64];
+      intake_ranges = int'(cmd_data[54:48]) + 1;
+      intake_ranges_left = intake_ranges;
+      intake_gaps = 0;
+    end else if (intake_header_cycle >= 0) begin
+      intake_ranges_left--;
+      if (intake_ranges_left == 0) begin
+        if (intake_judged)
+          intake_checked++;
+        if (intake_record) begin
+          entry.cid = intake_cid;
+          entry.header_cycle = intake_header_cycle;
+          entry.ranges = intake_ranges;
+          entry.span = int'(cycle - intake_header_cycle);
+          entry.gaps = intake_gaps;
+          intake_spans.push_back(entry);
+        end
+        intake_header_cycle = -1;
+      end
+    end
   endfunction
 
   function automatic void take_update();
@@ -718,6 +796,8 @@ module heliotrope_sce_tb;
     entry.bogus = 0;
     entry.foreign_after = 0;
     entry.request_cycle = cycle;
+    if (return_delay_max > 0)
+      entry.return_cycle = cycle + rng.range(0, return_delay_max);
     entry.command = expected.command;
     entry.read_index = expected.index;
     pending.push_back(entry);
@@ -1173,8 +1253,11 @@ module heliotrope_sce_tb;
       return;
     end
     case (return_order)
-      ORDER_IN:
+      ORDER_IN: begin
+        if (pending[0].return_cycle > cycle)
+          return;
         index = 0;
+      end
       ORDER_REVERSE: begin
         if (pending.size() < SLOT_COUNT && cycle - last_request_cycle < 48)
           return;
@@ -1324,7 +1407,8 @@ module heliotrope_sce_tb;
       rreq_ready <= #DRIVE (cycle + 1 == rreq_open_cycle);
     else
       rreq_ready <= #DRIVE !stall;
-    mupd_ready <= #DRIVE !rng.chance(mupd_stall_percent);
+    stall = rng.chance(mupd_stall_percent);
+    mupd_ready <= #DRIVE !stall && !(hold_updates_in_descriptor && intake_header_cycle >= 0);
     prog_ready <= #DRIVE !hold_program && !rng.chance(prog_stall_percent);
   endtask
 
@@ -1388,8 +1472,10 @@ module heliotrope_sce_tb;
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = write_data;
+    rate_write_pending = write && address == REG_RATE;
     apb_pending = 1;
     wait (!apb_pending);
+    rate_write_pending = 0;
     read_data = apb_result_data;
     slave_error = apb_result_error;
     start_time = apb_result_start;
@@ -2004,6 +2090,9 @@ module heliotrope_sce_tb;
     queue_command(64'h5_1000, ranges);
     wait_quiet("largest commands", 40000);
     check_registers("after the largest commands");
+
+    // map updates held while a descriptor is open
+    intake_update_hold_case();
   endtask
 
   task automatic run_errors();
@@ -2393,11 +2482,71 @@ module heliotrope_sce_tb;
     check_registers(label);
   endtask
 
+  // Three commands of three ranges, every beat offered back to back, and every return held for 3,000 cycles.
+  // Each header waits until the range table is free, and its range beats then follow in consecutive cycles.
+  task automatic intake_bound_case();
+    range_spec_t ranges[$];
+    intake_span_t entry;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    hold_returns = 1;
+    intake_spans.delete();
+    intake_record = 1;
+    next_cid = 16'h0000;
+    for (int command = 0; command < 3; command++) begin
+      ranges.delete();
+      for (int index = 0; index < 3; index++)
+        ranges.push_back(make_range(longint'(64'h220_0000) + 4096 * (3 * command + index), 24));
+      queue_command(longint'(64'h150_0000) + 4096 * command, ranges);
+    end
+    wait_cycles(3000);
+    hold_returns = 0;
+    wait_quiet("descriptor intake with held returns");
+    intake_record = 0;
+    if (intake_spans.size() != 3)
+      fail($sformatf("descriptor intake with held returns: %0d of 3 descriptors taken", intake_spans.size()));
+    foreach (intake_spans[index]) begin
+      entry = intake_spans[index];
+      $display("descriptor intake: command 0x%04h header at cycle %0d, last of %0d range beats %0d cycles later",
+               entry.cid, entry.header_cycle, entry.ranges, entry.span);
+      if (entry.gaps != 0 || entry.span > entry.ranges)
+        fail($sformatf("command 0x%04h: last of %0d range beats taken %0d cycles after its header, %0d without a beat offered",
+                       entry.cid, entry.ranges, entry.span, entry.gaps));
+    end
+    check_registers("descriptor intake with held returns");
+  endtask
+
+  // An ftl that holds mupd_ready low from the acceptance of a header to that of its last range beat, which the
+  // bound makes safe: twelve commands of one to six ranges, returns 0 to 20 cycles after their requests.
+  task automatic intake_update_hold_case();
+    range_spec_t ranges[$];
+    longint dest;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    hold_updates_in_descriptor = 1;
+    return_delay_max = 20;
+    dest = 64'h310_0000 + rng.range(0, 7);
+    for (int command = 0; command < 12; command++) begin
+      ranges.delete();
+      for (int index = rng.range(1, 6); index > 0; index--)
+        ranges.push_back(make_range(longint'(64'h300_0000) + rng.range(0, 60000), rng.range(8, 127)));
+      queue_command(dest, ranges);
+      foreach (ranges[index])
+        dest += ranges[index].count;
+      dest += rng.range(0, 20);
+    end
+    wait_quiet("map updates held while a descriptor is open");
+    hold_updates_in_descriptor = 0;
+    return_delay_max = 0;
+    check_registers("map updates held while a descriptor is open");
+  endtask
+
   // the counterexamples of the protocol models
   task automatic run_cases();
     int hold_cycles [3] = '{1, 2, 10};
     int return_delay [3] = '{0, 1, 100};
     longint base;
+
+    // descriptor intake
+    intake_bound_case();
 
     // release of the head slot while the protection beats of the next return arrive
     traffic(0, 0, 0, 0, 0, ORDER_IN);
@@ -3775,6 +3924,8 @@ module heliotrope_sce_tb;
     endcase
     wait_quiet("end of test");
     check_registers("end of test");
+    $display("descriptor intake: %0d descriptors checked, %0d cycles with a range beat held back near a rate switch",
+             intake_checked, intake_excused);
     if (foreign_percent > 0) begin
       $display("units of the other generation: %0d ahead of a live read's own return, %0d after the return of the slot's previous read",
                foreign_before, foreign_after);
