@@ -99,17 +99,24 @@ arcs again. It sets a derate of 1.0 on the model's cell and applies its own
 derates to its own cells and nets only. Derated twice, the models read 13 to
 22 ps (median) below the flat block.
 
-The static and asynchronous inputs (``rst_n``, ``presetn``, ``scan_mode``,
-``scan_en`` and ``scan_in``) have no arcs in the models. The block's
-constraints bound them to one core period from the pin without clock latency,
-a bound that is met inside the block and signed off with it. The model writer
-would turn that bound into a setup arc that credits the block's insertion
-delay, which read 75 to 253 ps optimistic in a first version of the models,
-so the constraints from which the models are written hold a false path from
-those inputs instead. The chip gives these inputs no timing against the
-block beyond its own reset and test distribution. The model writer also
-leaves out exceptions that end at inner pins, so the crossing bounds are not
-in the models either.
+The static and asynchronous inputs (``rst_n``, ``scan_mode``, ``scan_en`` and
+``scan_in``) have no arcs in the models. The block's constraints bound them to
+one core period from the pin without clock latency, a bound that is met
+inside the block and signed off with it. The model writer would turn that
+bound into a setup arc that credits the block's insertion delay, which read
+75 to 253 ps optimistic in a first version of the models, so the constraints
+from which the models are written hold a false path from those inputs
+instead. The chip gives these inputs no timing against the block beyond its
+own reset and test distribution. The model writer also leaves out exceptions
+that end at inner pins, so the crossing bounds are not in the models either.
+
+``presetn`` is the synchronous reset of the APB registers. In FULL and LOW it
+is an APB input with the 2.0 ns budget on ``pclk`` and a hold check, and the
+models of both modes carry its setup and hold arcs to ``pclk``, which the chip
+meets as it does those of the other APB inputs. Only its path into the reset
+synchronizers, where it forms the power-on reset with ``rst_n``, is bounded
+like ``rst_n`` and left out of the models. In SHIFT it is held still like the
+test controls.
 
 Timed in a wrapper with the hand-off budgets, the models read every port's
 slack between 22 ps below and 1.3 ps above the flat block's at SS, and
@@ -194,29 +201,26 @@ APB                                 2.0 ns     2.0 ns     2.0 ns
 LOW runs from ``clk_b`` in both grades, so its budgets are the same. The
 clock report of the routed block (``clock_final.rpt``) gives the arrival at
 the port registers, which the neighbors must match in both grades, since the
-tree does not depend on the period. Releases 1.4 and 1.5 keep each mean
+tree does not depend on the period. Releases 1.4 to 1.6 keep each mean
 within 5 ps of release 1.3's, to which the neighbors are balanced, and the
 report checks this:
 
 ======= ====== =========== =========== =========== ============ ============ ============
-Mode    Corner Mean, 1.5   Mean, 1.4   Mean, 1.3   Spread about Latest       Skew, 1.5
-                                                   mean, 1.5    arrival, 1.5
+Mode    Corner Mean, 1.6   Mean, 1.5   Mean, 1.3   Spread about Latest       Skew, 1.6
+                                                   mean, 1.6    arrival, 1.6
 ======= ====== =========== =========== =========== ============ ============ ============
-FULL    SS     280.5 ps    280.4 ps    281.3 ps    22.1 ps      327.2 ps     57.9 ps
-FULL    FF     181.3 ps    181.3 ps    180.6 ps    11.0 ps      210.8 ps     35.6 ps
-LOW     SS     280.9 ps    280.8 ps    282.8 ps    22.1 ps      327.5 ps     57.9 ps
-LOW     FF     181.9 ps    181.9 ps    181.6 ps    11.0 ps      211.3 ps     35.6 ps
+FULL    SS     280.6 ps    280.5 ps    281.3 ps    19.2 ps      326.6 ps     52.0 ps
+FULL    FF     181.3 ps    181.3 ps    180.6 ps    17.6 ps      208.9 ps     33.0 ps
+LOW     SS     280.7 ps    280.9 ps    282.8 ps    19.2 ps      326.5 ps     52.0 ps
+LOW     FF     181.5 ps    181.9 ps    181.6 ps    17.6 ps      209.0 ps     33.0 ps
 ======= ====== =========== =========== =========== ============ ============ ============
 
-Release 1.5 is release 1.4's block with four more registers on two leaf
-nets of the tree, which moved the means by at most 0.1 ps.
-
-A chip balanced to release 1.3 needs no change for release 1.4. Release 1.3's
-tree was new, and its mean at the port registers was 9.9 ps later than
-release 1.2's at SS in FULL (271.4 ps) and 4.3 ps later at FF (176.3 ps). The
-tree of release 1.4 would have arrived about 12 ps earlier than release
-1.3's at SS, so the tree step puts one buffer ahead of the root buffer, which
-delays every sink alike (runs/neighbours_01.rst).
+A chip balanced to release 1.3 needs no change for release 1.6. Each full
+layout builds a new tree, whose mean at the port registers can move by about
+10 ps, so the tree step sets the root to bring the means back: release 1.4's
+tree needed one buffer ahead of the root buffer (runs/neighbours_01.rst), and
+release 1.6's tree, which is slower, a smaller root buffer in place of that
+buffer (runs/neighbours_02.rst). Both change every sink alike.
 
 The skew counts the macros' clock pins with the registers. The packer's
 macros are clocked up to 33 ps before the registers' mean at SS, ahead of the
@@ -237,7 +241,8 @@ reset that overlap while a map unit is arriving are a power-on reset all the
 same: the block forgets every read in flight, drops the rest of that map unit
 as foreign and sets ``STATUS.PROTOCOL``, and a later return of a forgotten read
 is dropped as foreign too. ``presetn`` is asserted and released synchronously
-to ``pclk``, as the APB3 reset is.
+to ``pclk``, as the APB3 reset is, and its route into the block is timed as
+that of an APB input (Timing models).
 ``rst_n`` alone resets the core and takes effect at the third rising edge of
 the core clock. The neighbors keep running through a core reset, and the
 backend returns every read request that it accepted, also across it.
@@ -288,7 +293,8 @@ therefore stops issuing commands, commits no further map update of any
 command in progress, quiesces and resets the backend channel, applies the
 power-on reset of the block with no read in flight, and issues the commands
 again. A core reset alone clears ``PROTOCOL`` but does not free a slot whose
-read never began a map unit.
+read never began a map unit. Software reads ``PROTOCOL`` in the ``STATUS`` read
+before an ``ERR_CLEAR``, because the clear takes it too.
 
 Power and drop
 --------------
@@ -350,26 +356,22 @@ The Heliotrope-SCE specification gives the mix and the places.
 A late functional fix is a metal-only change of the released block. The
 fix is made in the RTL of record, ``rtl/``, which then describes the
 function of the changed block, and ``eco/`` keeps it as a patch whose reverse
-gives the RTL of the release that the change starts from. Release 1.5 is
-made in this way on release 1.4's routed and filled block. ``rtl/`` holds
-release 1.5's function, ``eco/framing.patch`` gives release 1.4's reorder
-buffer when it is reversed, ``eco/framing.change`` is the change of the
-netlist, and ``eco/release_1_4.sha256`` holds the SHA-256 of release 1.4's
-GDS. ``make release-layout`` copies ``rtl/`` to ``build/base/rtl``, reverses
-the patch there and builds the base block in ``build/base`` by the unchanged
-flow at release 1.4's thread counts (4, and 8 from the clock tree on), which
-gives release 1.4's block bit for bit without tags or history. It then
-checks the base's GDS against the stored SHA-256, stops if they differ, and
-only then runs the metal-only stage on ``build/base/final.odb`` with the
-change file. The changed block, ``build/flow/eco_metal``, is the released
-one, which sign-off, the project's checks, the clock report and the hand-off
-views read. Its scan chains and floorplan are those of the base. The flow of
-``rtl/`` itself still runs in ``build/flow`` as the start of the next full
-layout (CI's placement and ``make flow-layout``). A release that is a full
-layout leaves ``ECO_RELEASE`` empty in the flow's make include, and its
-block is the routed one, ``build/flow/final``. ``eco/`` also keeps the
-change that made release 1.2 from release 1.1's block as a record, which the
-tree no longer rebuilds.
+gives the RTL of the release that the change starts from. ``ECO_RELEASE``
+in the flow's make include names the change of a metal-only release. ``make
+release-layout`` then copies ``rtl/`` to ``build/base/rtl``, reverses the
+patch there and builds the base block in ``build/base`` by the unchanged flow
+at the base release's thread counts, which gives that release's block bit for
+bit without tags or history. It checks the base's GDS against the SHA-256
+stored in ``eco/``, stops if they differ, and only then runs the metal-only
+stage on ``build/base/final.odb`` with the change file. The changed block,
+``build/flow/eco_metal``, is then the released one, which sign-off, the
+project's checks, the clock report and the hand-off views read, and its scan
+chains and floorplan are those of the base. Release 1.6 is a full layout:
+``ECO_RELEASE`` is empty and the released block is the routed one,
+``build/flow/final``. ``eco/`` keeps the changes that made releases 1.2 and
+1.5 as records, which the tree no longer rebuilds. Release 1.5's change
+(``eco/framing.patch``, ``eco/framing.change`` and ``eco/release_1_4.sha256``)
+runs at commit 6e823e3 (tag ``v1.5``).
 
 The netlist change comes from the RTL, not from a reading of the netlist.
 ``make eco-change`` synthesizes ``rtl/``, evaluates the input cone of each
@@ -457,8 +459,8 @@ input is reached through a new VIA12 cut on its M1 pin, which the frozen check
 counts as an M1 change even where the M1 mask stays the same, so a change
 that uses spares keeps only the layers above its highest rerouted wire; a
 spare register's clock branch is routed on M5 and M6. Releases 1.2 and 1.5
-were signed off in this way. The configurations of releases 1.3 and 1.4 hold
-no such table, because their blocks are full layouts.
+were signed off in this way. The configurations of releases 1.3, 1.4 and 1.6
+hold no such table, because their blocks are full layouts.
 
 Release 1.2 was made in this way (run ``eco_metal_02``). Its change moves
 one input of the AND2 that sets the protocol flag from the QN of

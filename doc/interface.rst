@@ -118,11 +118,18 @@ when a header arrives before the previous command's last range beat. A
 malformed command is rejected whole: no read is issued for it, and it gets one
 map update with ``status`` = 2 (rejected). A header that interrupts a command
 rejects the interrupted command and starts a new one. A range beat that
-arrives while a header is expected is accepted and discarded. Both set
-``STATUS.REJECT``.
+arrives while a header is expected is accepted and discarded. Every rejected
+command and every discarded range beat sets ``STATUS.REJECT``.
 
 The engine accepts a whole descriptor before it issues the first read of the
-command, so a command is accepted in at most 129 cycles of the core clock.
+command. After a command's last range beat, ``cmd_ready`` stays low until
+every range of that command has been read out of the range table. Once a
+header is taken, range beats offered back to back are taken in consecutive
+cycles, so a command is accepted in at most 129 cycles of the core clock,
+counted from the acceptance of its header while the FTL offers every beat
+back to back, apart from the cycles in which a rate switch holds every ready
+low (Rate switch). A header that interrupts a command is taken before the table is
+free, so the bound does not hold for it.
 
 Read request
 ------------
@@ -328,9 +335,9 @@ that have weaker outcomes:
   same tag holds the slot by then, it is written as that read's data without
   an error, as for a stale slot.
 
-``PROTOCOL`` is set by the first fault in both cases, and only a core reset
-clears it. The FTL therefore treats ``PROTOCOL`` as a fault of the backend
-channel, not of one command (see the integration notes).
+``PROTOCOL`` is set by the first fault in both cases, and only ``ERR_CLEAR``
+or a reset clears it. The FTL therefore treats ``PROTOCOL`` as a fault of the
+backend channel, not of one command (see the integration notes).
 
 Ending a map unit at the first beat with another tag would cost the
 abandoned read alone, and it closes both cases above. That rule compares the tag with the first beat's in
@@ -431,7 +438,7 @@ Bits     Field                     Meaning
                                    failed a check
 72       ``LAST``                  last map update of the command
 74:73    ``STATUS``                with ``LAST``: 0 success, 1 data error in the
-                                   command, 2 rejected
+                                   command, 2 rejected; 0 without ``LAST``
 79:75    reserved
 95:80    ``CID``                   command identifier from the header
 ======== ========================= =====================================================
@@ -448,8 +455,11 @@ Registers
 The registers lie in the pclk domain, or in the core domain behind a
 handshake. An access to a core register (marked core) holds ``apb_pready``
 low until the core has answered. Such an access waits while the core is in
-reset. An address that is not listed ends with ``apb_pslverr`` high, and a read
-of it returns 0.
+reset. A core register read that waits through a core reset returns the values
+after it, and its ``STATUS.IDLE`` can read 0. An address that is not listed
+ends with ``apb_pslverr`` high, and a read of it returns 0. An address that is
+not a multiple of 4 is not listed. A write to a read-only register is ignored
+and a read of ``ERR_CLEAR`` returns 0, both without ``apb_pslverr``.
 
 ====== ============== ====== ===== =================================================
 Offset Name           Access Where Fields
@@ -458,13 +468,16 @@ Offset Name           Access Where Fields
 0x004  ``CONTROL``    RW     pclk  bits 2:0 ``PRCHK_MASK``, reset 0b111
 0x008  ``RATE``       RW     both  bit 0 ``LOW`` (write: requested rate, read:
                                    rate in force), bit 1 ``DONE`` (RO)
-0x00C  ``STATUS``     RO     core  bit 0 ``IDLE``, bit 1 ``ERROR``, bit 2
-                                   ``REJECT``, bit 3 ``PROTOCOL``
+0x00C  ``STATUS``     RO     core  bit 0 ``IDLE`` (no command, outstanding read,
+                                   stale ones included, program unit or map
+                                   update), bit 1 ``ERROR``, bit 2 ``REJECT``,
+                                   bit 3 ``PROTOCOL``
 0x010  ``ERR_LBA_LO`` RO     core  first failing LBA, bits 31:0
 0x014  ``ERR_LBA_HI`` RO     core  bits 15:0 first failing LBA bits 47:32, bit 31
                                    ``VALID``
-0x018  ``ERR_CAUSE``  RO     core  bit 0 read error, 1 guard, 2 application tag, 3
-                                   reference tag
+0x018  ``ERR_CAUSE``  RO     core  the failures of the block at the first failing
+                                   LBA: bit 0 read error, 1 guard, 2 application
+                                   tag, 3 reference tag
 0x01C  ``ERR_CLEAR``  WO     core  writing 1 to bit 0 clears ``ERR_*`` and
                                    ``STATUS`` bits 3:1
 0x020  ``COMMANDS``   RO     core  commands whose last map update was accepted
@@ -493,13 +506,17 @@ still complete one transfer in the first cycle, which the second cycle then
 sees.) The access then ends with ``apb_pslverr`` low and, once the
 new clock runs at the root, ``RATE.DONE`` is set. If the core was busy, the
 access ends with ``apb_pslverr`` high and the selection unchanged. A write of
-the rate in force ends without a switch and without error. ``DONE`` is cleared
-by the next write to ``RATE``.
+the rate in force ends without a switch and without error, and sets ``DONE``.
+A switch decided in the first cycle of a core reset is taken if the core is
+idle, and one decided later in the reset or in the first cycle after it is
+refused. ``DONE`` is cleared by the next write to ``RATE``.
 
 With traffic paused, the first full-width edge of the new clock reaches the
-core within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` edge that starts
-the access, and the root output has no high or low pulse shorter than half the
-``clk_a`` period. Software selects only a running PLL.
+core within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` rising edge that
+samples the setup phase of the access, and the root output has no high or low
+pulse shorter than half the ``clk_a`` period. Software selects only a running
+PLL. The PLL that is not selected may be stopped once the access that switched
+away from it has ended.
 
 Resets
 ------
@@ -532,17 +549,18 @@ leaves the clock selection, the APB registers and the following alone:
 * A map unit that is arriving keeps its class, its first beat's tag and its
   beat count across the reset (see Read return).
 
-After a core reset the engine accepts a descriptor beat only with
-``cmd_first`` high, and its first program unit starts with ``prog_first``.
+After a core reset the engine expects a header: range beats before it are
+accepted and discarded. Its first program unit starts with ``prog_first``.
 Beats that arrive in the first cycle after the reset ends are accepted.
 
 ``presetn`` is sampled on ``pclk``: it must be asserted and released
 synchronously to ``pclk``, as the APB3 reset is. Low alone, it resets the APB
 registers and the pclk side of the crossings. The clock selection, the core
 and the traffic are not affected. ``RATE.LOW`` reads the selection in force
-after the reset, and an access in the first pclk cycle after the reset is
-served. A core register access or a rate switch that the reset interrupts may
-still be carried out by the core. Its answer is discarded, and the next access
+after the reset. An access whose setup phase is sampled at the first ``pclk``
+rising edge with ``presetn`` high is served. ``presetn`` clears ``RATE.DONE``.
+A core register access or a rate switch that the reset interrupts may still
+be carried out by the core. Its answer is discarded, and the next access
 that needs the core waits until the core has finished the interrupted one.
 
 ``scan_mode`` high stops ``clk_a``, ``clk_b`` and ``pclk`` at the clock roots

@@ -50,40 +50,42 @@ synchronizer stage or on a flop that drives an output port. The first and
 last flops of each chain become port registers of ``scan_in`` and
 ``scan_out``.
 
-The chains of the stitch of the layout that closes with the spare cells and
-the order by clock gate (commit df5c8ab) are listed below, 11,645 scan flops
-in all. The wire figure is the sum of the Manhattan distances between
-consecutive flops and to both ports, 52,517 um in all. Keeping
-each gate's flops together doubled it against the order by location alone
-and took about 4,400 hold buffers off the shift hops.
+The chains of the layout of release 1.6 are listed below, 11,665 scan flops in
+all. The wire figure is the sum of the Manhattan distances between
+consecutive flops and to both ports, 53,829 um in all. On the layout on which
+the order by clock gate was introduced, keeping each gate's flops together
+doubled the wire against the order by location alone and took about 4,400
+hold buffers off the shift hops (run record "Hold buffers by cause: scan
+order by clock gate").
 
 ===== ============= ====== ============= ==================== ===========
 Chain Clock root    Length scan_out      Region (x, um)       Wire (um)
 ===== ============= ====== ============= ==================== ===========
-0     APB           58     not inverted  71.1 to 132.4        368
-1     core          772    not inverted  14.2 to 35.6         1,348
-2     core          773    inverted      35.6 to 52.8         2,418
-3     core          772    not inverted  52.8 to 71.6         2,950
-4     core          773    inverted      71.7 to 129.8        2,746
-5     core          772    not inverted  103.6 to 138.3       3,504
-6     core          773    inverted      138.3 to 154.4       2,656
-7     core          772    not inverted  154.5 to 194.9       3,530
-8     core          773    inverted      194.9 to 258.7       6,884
-9     core          772    not inverted  258.7 to 268.1       3,983
-10    core          773    inverted      268.1 to 275.8       2,900
-11    core          772    not inverted  275.8 to 284.1       3,437
-12    core          773    inverted      284.1 to 328.4       3,851
-13    core          772    not inverted  328.4 to 390.6       4,280
-14    core          773    inverted      390.6 to 435.3       4,230
-15    core          772    not inverted  435.3 to 474.5       3,431
+0     APB           58     not inverted  83.0 to 145.6        391
+1     core          774    not inverted  12.4 to 37.4         1,361
+2     core          774    not inverted  37.4 to 58.9         2,746
+3     core          773    inverted      59.0 to 79.2         2,471
+4     core          774    not inverted  79.2 to 110.1        3,193
+5     core          774    not inverted  109.0 to 148.9       4,191
+6     core          774    not inverted  149.0 to 182.1       3,439
+7     core          774    not inverted  182.2 to 221.1       3,278
+8     core          773    inverted      221.1 to 259.0       5,444
+9     core          774    not inverted  259.1 to 268.6       3,675
+10    core          774    not inverted  268.6 to 276.7       3,028
+11    core          774    not inverted  276.7 to 284.2       3,479
+12    core          774    not inverted  284.2 to 315.9       3,886
+13    core          773    inverted      316.4 to 390.3       5,190
+14    core          774    not inverted  390.4 to 435.3       4,512
+15    core          774    not inverted  435.3 to 477.1       3,545
 ===== ============= ====== ============= ==================== ===========
 
-The specification allows 800 flops in a chain, and the longest holds 773.
+The specification allows 800 flops in a chain, and the longest holds 774.
 
 Flops outside the chains
 ------------------------
 
-The 15 flops outside the chains keep their plain kit cells.
+The stitch report lists 63 flops outside the chains: the 48 spare flops and
+the 15 flops below, which keep their plain kit cells.
 
 =========================================== =============================================
 Flops                                       Reason
@@ -109,30 +111,26 @@ root gates are clocked by ``clk_a`` and ``clk_b`` ahead of the root, so these
 flops stay out.
 
 The 48 spare flops (``spare_*_flop_*``, two in each cluster of spare cells)
-are on no chain and are not counted in the chain lengths. The stitch report
-of the base block lists them among the flops outside the chains. Release 1.5
-uses four of them as functional registers of the reorder buffer's port
-stage, on the clock tree's leaf nets:
+are kit scan flops kept for a metal-only change, and none of them is in use.
+They are on no chain and are not counted in the chain lengths. The ``CLK``,
+``D``, ``SE`` and ``SI`` inputs of each are tied low by a tie cell of its
+cluster, so it has no clock and holds no state that a test could load or
+observe.
 
-=========================== ==================================== ===========================
-Spare flop                  Register                             Leaf net
-=========================== ==================================== ===========================
-``spare_reorder_2_flop_1``  ``unit_tag_high[0]`` (tag bit 3 of   ``clknet_leaf_143__14358_``
-                            the unit's first beat)
-``spare_reorder_2_flop_0``  ``unit_tag_high[1]`` (tag bit 4)     ``clknet_leaf_143__14358_``
-``spare_reorder_3_flop_0``  ``port_other`` (beat with another    ``clknet_leaf_143__14358_``
-                            tag)
-``spare_reorder_3_flop_1``  ``beat_final_n`` (not beat 129)      ``clknet_leaf_129__14358_``
-=========================== ==================================== ===========================
+=============== ======== ===========
+Unit            Clusters Spare flops
+=============== ======== ===========
+control         2        4
+command unit    4        8
+reorder buffer  6        12
+realigner       6        12
+packer          4        8
+map update      2        4
+=============== ======== ===========
 
-A metal-only change cannot stitch them, so they stay outside the chains with
-``SE`` and ``SI`` tied low. In scan mode they capture their functional input
-at every ``scan_clk`` edge, shift included, so a pattern can neither load
-nor observe them. The stuck-at faults that only these flops observe, those
-of the gates that feed nothing else (the tag compare, the select gates of
-the tag registers and the beat-129 gate, 20 spare cells with 68 pins, so 136 stuck-at faults), are
-not detected, and the gates that they feed see an uncontrolled value. The
-other 44 spare flops keep no clock and every input tied low.
+The registers of the reorder buffer's port stage that follow the framing of a
+map unit (``unit_tag_high``, ``port_other`` and ``beat_final_n``) are
+ordinary scan flops on chain 5.
 
 Stitch report
 -------------

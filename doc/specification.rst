@@ -49,15 +49,20 @@ issues the first read, so it knows the destination length and whether the
 first and last destination map units are partly covered. The range table is
 two 128x64 macros side by side, one 128-bit entry for each range. The next
 descriptor is accepted once every range of the current command has been read
-out of the table, which hides the load behind the reads in flight.
+out of the table, which hides the load behind the reads in flight. The port
+counts the range beats of each descriptor and holds ``cmd_ready`` low after
+the last one until the intake is empty and the table is free, so a header is
+loaded at once and its range beats never wait for the table or for the
+reorder slots.
 
 Each range is split into map-unit reads. The mask of a read holds the range's
 blocks in that map unit. The destination is contiguous, so each read also
-carries the destination LBA of its first kept block. A partly covered first
-destination map unit is read before the first source read, and a partly
-covered last one after the last source read, each with the complementary
-mask. Where the whole destination lies inside one map unit, a single read of
-it, before the source reads, carries both the head and the tail blocks. Such a
+carries the destination LBA of its first kept block. A first destination map
+unit that starts after its block 0 is read before the first source read, and
+a partly covered last one that was not read first after the last source read,
+each with the complementary mask. Where the whole destination lies inside one
+map unit and starts after its block 0, a single read of it, before the source
+reads, carries both the head and the tail blocks. Such a
 read of old contents waits until every earlier command has retired, that is
 until its last map update has been accepted. This is stricter than the rule
 that only updates of the same map unit must be accepted, and costs throughput
@@ -257,8 +262,9 @@ selection stays. The selection flop is loaded only by an accepted switch and
 reset only by the power-on reset.
 
 With traffic paused, the first full-width edge of the new clock must reach the
-root output within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` edge that
-starts the access. No high or low pulse at the root output may be shorter than
+root output within 10 cycles of ``clk_b`` (12.5 ns) of the ``pclk`` rising
+edge that samples the setup phase of the access. No high or low pulse at the
+root output may be shorter than
 half the ``clk_a`` period. Both figures are measured at 1 fs resolution in the
 clock-root bench, which drives the control unit alone, because the top-level
 testbench may not look inside the design. Over seeds 1 to 40 the worst switch
@@ -921,7 +927,8 @@ The models fix the following rules, which the reorder buffer must follow.
   asserted. The head pointer and the issue counter restart at slot 0, and the
   command unit waits until slot 0 is free.
 * ``STATUS.PROTOCOL`` is set by the last beat of a foreign unit and by a
-  beat that shows a fault, by no other beat, and cleared by the core reset. Release 1.3's rule, the last
+  beat that shows a fault, by no other beat, and cleared by ``ERR_CLEAR`` and
+  by the core reset. Release 1.3's rule, the last
   beat of a dropped unit whose slot is not stale, misses a foreign unit during
   which a core reset makes its slot stale (the copy with release 1.3's rule).
 * The pipeline of the release is: port register (cycle 0), completion flag
