@@ -61,34 +61,44 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_paddr[*] apb
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[*] mupd_valid prog_data[*] prog_first prog_last prog_valid rreq_data[*] rreq_valid rret_ready scan_out[*]}]
 
 # north edge, 45% of the core period in both grades
-# port budgets of clk_b count from the mean arrival of clk_b at its registers, 182.32 ps at FF with the hand-off
+# port budgets of clk_b count from the mean arrival of clk_b at its registers, 179.44 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which clk_b reaches 169.47 ps early and 195.18 ps late. A tool that cannot name the pin
+# nearest that mean, which clk_b reaches 166.90 ps early and 191.99 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
 
 # south edge, 40% of the core period in both grades
-set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.u_context_queue.head[102]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
 
 # apb, 2 ns of pclk
-# port budgets of pclk count from the mean arrival of pclk at its registers, 86.53 ps at FF with the hand-off
+# port budgets of pclk count from the mean arrival of pclk at its registers, 91.02 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which pclk reaches 80.03 ps early and 93.03 ps late. A tool that cannot name the pin
+# nearest that mean, which pclk reaches 84.32 ps early and 97.72 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_acknowledge.q$_DFF_P_/CLK}] -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_acknowledge.q$_DFF_P_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_acknowledge.q$_DFF_P_/CLK}] -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_acknowledge.q$_DFF_P_/CLK}] -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# presetn is the APB registers' synchronous reset, sampled on pclk, so it has the APB budget and a hold check
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -max 2000 [get_ports {presetn}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -min 0 [get_ports {presetn}]
+
+# With rst_n low, presetn also forms the power-on reset, which sets the reset synchronizers asynchronously
+# and is released through their two stages. That path alone is bounded like rst_n's and has no hold check.
+# Its arrival counts from the pclk edge with the 2 ns of the port, so the bound is one core period beyond it.
+set_max_delay 3250.0 -ignore_clock_latency -from [get_ports {presetn}] -to [get_pins {u_control.u_apb_por.first$_DFF_PP1_/RESETN u_control.u_apb_por.first$_DFF_PP1_/SETN u_control.u_apb_por.reset$_DFF_PP1_/RESETN u_control.u_apb_por.reset$_DFF_PP1_/SETN u_control.u_clock_root.select_low$_DFFE_PP0P_/RESETN u_control.u_clock_root.select_low$_DFFE_PP0P_/SETN u_control.u_clock_root.u_b_por.first$_DFF_PP1_/RESETN u_control.u_clock_root.u_b_por.first$_DFF_PP1_/SETN u_control.u_clock_root.u_b_por.reset$_DFF_PP1_/RESETN u_control.u_clock_root.u_b_por.reset$_DFF_PP1_/SETN u_control.u_clock_root.u_select_por.first$_DFF_PP1_/RESETN u_control.u_clock_root.u_select_por.first$_DFF_PP1_/SETN u_control.u_clock_root.u_select_por.reset$_DFF_PP1_/RESETN u_control.u_clock_root.u_select_por.reset$_DFF_PP1_/SETN u_control.u_clock_root.u_sync_b.first$_DFF_PP0_/RESETN u_control.u_clock_root.u_sync_b.first$_DFF_PP0_/SETN u_control.u_clock_root.u_sync_b.q$_DFF_PP0_/RESETN u_control.u_clock_root.u_sync_b.q$_DFF_PP0_/SETN u_control.u_core_por.first$_DFF_PP1_/RESETN u_control.u_core_por.first$_DFF_PP1_/SETN u_control.u_core_por.reset$_DFF_PP1_/RESETN u_control.u_core_por.reset$_DFF_PP1_/SETN u_control.u_core_reset.first$_DFF_PP1_/RESETN u_control.u_core_reset.first$_DFF_PP1_/SETN u_control.u_core_reset.reset$_DFF_PP1_/RESETN u_control.u_core_reset.reset$_DFF_PP1_/SETN}]
+set_false_path -hold -from [get_ports {presetn}] -to [get_pins {u_control.u_apb_por.first$_DFF_PP1_/RESETN u_control.u_apb_por.first$_DFF_PP1_/SETN u_control.u_apb_por.reset$_DFF_PP1_/RESETN u_control.u_apb_por.reset$_DFF_PP1_/SETN u_control.u_clock_root.select_low$_DFFE_PP0P_/RESETN u_control.u_clock_root.select_low$_DFFE_PP0P_/SETN u_control.u_clock_root.u_b_por.first$_DFF_PP1_/RESETN u_control.u_clock_root.u_b_por.first$_DFF_PP1_/SETN u_control.u_clock_root.u_b_por.reset$_DFF_PP1_/RESETN u_control.u_clock_root.u_b_por.reset$_DFF_PP1_/SETN u_control.u_clock_root.u_select_por.first$_DFF_PP1_/RESETN u_control.u_clock_root.u_select_por.first$_DFF_PP1_/SETN u_control.u_clock_root.u_select_por.reset$_DFF_PP1_/RESETN u_control.u_clock_root.u_select_por.reset$_DFF_PP1_/SETN u_control.u_clock_root.u_sync_b.first$_DFF_PP0_/RESETN u_control.u_clock_root.u_sync_b.first$_DFF_PP0_/SETN u_control.u_clock_root.u_sync_b.q$_DFF_PP0_/RESETN u_control.u_clock_root.u_sync_b.q$_DFF_PP0_/SETN u_control.u_core_por.first$_DFF_PP1_/RESETN u_control.u_core_por.first$_DFF_PP1_/SETN u_control.u_core_por.reset$_DFF_PP1_/RESETN u_control.u_core_por.reset$_DFF_PP1_/SETN u_control.u_core_reset.first$_DFF_PP1_/RESETN u_control.u_core_reset.first$_DFF_PP1_/SETN u_control.u_core_reset.reset$_DFF_PP1_/RESETN u_control.u_core_reset.reset$_DFF_PP1_/SETN}]
 
 # scan_mode is low in FULL and LOW, and each stitched chain reaches scan_out through an AND with it, so
 # scan_out is constant and has no budget here. The low level is held at those AND inputs alone, because
@@ -97,8 +107,8 @@ set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers
 set_case_analysis 0 [get_pins {scan_out_gate_0/B scan_out_gate_1/B scan_out_gate_10/B scan_out_gate_11/B scan_out_gate_12/B scan_out_gate_13/B scan_out_gate_14/B scan_out_gate_15/B scan_out_gate_2/B scan_out_gate_3/B scan_out_gate_4/B scan_out_gate_5/B scan_out_gate_6/B scan_out_gate_7/B scan_out_gate_8/B scan_out_gate_9/B}]
 
 # static and asynchronous inputs
-set_input_delay -clock clk_b 0 [get_ports {rst_n presetn scan_mode scan_en scan_in[*]}]
-# rst_n and presetn assert asynchronously into the reset synchronizers (the power-on reset is both), and the
-# test controls hold still in each mode, so their paths are bounded to one core period and have no hold check
-set_max_delay 1250.000000 -ignore_clock_latency -from [get_ports {rst_n presetn scan_mode scan_en scan_in[*]}]
-set_false_path -hold -from [get_ports {rst_n presetn scan_mode scan_en scan_in[*]}]
+set_input_delay -clock clk_b 0 [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+# rst_n asserts asynchronously into the reset synchronizers, and the test controls hold still in each mode, so
+# their paths are bounded to one core period and have no hold check
+set_max_delay 1250.000000 -ignore_clock_latency -from [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+set_false_path -hold -from [get_ports {rst_n scan_mode scan_en scan_in[*]}]

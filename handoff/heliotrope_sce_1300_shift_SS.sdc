@@ -64,20 +64,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_paddr[*] apb
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[*] mupd_valid prog_data[*] prog_first prog_last prog_valid rreq_data[*] rreq_valid rret_ready scan_out[*]}]
 
 # every port at 4 ns of scan_clk
-# port budgets of scan_clk count from the mean arrival of scan_clk at its registers, 480.82 ps at SS with the hand-off
+# port budgets of scan_clk count from the mean arrival of scan_clk at its registers, 470.80 ps at SS with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which scan_clk reaches 446.87 ps early and 514.78 ps late. A tool that cannot name the pin
+# nearest that mean, which scan_clk reaches 436.61 ps early and 504.98 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_packer.line_odd[251]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_packer.line_odd[251]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_packer.line_odd[251]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_packer.line_odd[251]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 
 # static and asynchronous inputs
-set_input_delay -clock scan_clk 0 [get_ports {rst_n presetn scan_mode}]
-# rst_n and presetn assert asynchronously into the reset synchronizers (the power-on reset is both), and the
-# test controls hold still in each mode, so their paths are bounded to one core period and have no hold check
-set_max_delay 10000.000000 -ignore_clock_latency -from [get_ports {rst_n presetn scan_mode}]
-set_false_path -hold -from [get_ports {rst_n presetn scan_mode}]
+set_input_delay -clock scan_clk 0 [get_ports {rst_n scan_mode presetn}]
+# rst_n asserts asynchronously into the reset synchronizers, and the test controls hold still in each mode, so
+# their paths are bounded to one core period and have no hold check
+set_max_delay 10000.000000 -ignore_clock_latency -from [get_ports {rst_n scan_mode presetn}]
+set_false_path -hold -from [get_ports {rst_n scan_mode presetn}]

@@ -71,7 +71,7 @@ FULL mean, SS / FF        288.6 / 187.4   280.6 / 181.3   280.5 / 181.3
 LOW mean, SS / FF         288.5 / 187.6   280.7 / 181.5   280.9 / 181.9
 skew, SS                  50.8 ps         52.0 ps         57.9 ps
 insertion, SS             333.7 ps        326.6 ps        327.2 ps
-port group spread, SS     18.6 ps         18.6 ps         22.1 ps
+port group spread, SS     18.6 ps         19.2 ps         22.1 ps
 FULL setup at 1.3 GHz     +46.3 ps        +25.0 ps        +45.4 ps
 ========================= =============== =============== ================
 
