@@ -1283,7 +1283,8 @@ module heliotrope_sce_tb;
       for (int candidate = 0; candidate < SLOT_COUNT; candidate++)
         if (slots.stale[candidate])
           stale_slots.push_back(candidate);
-      case (stale_slots.size() > 0 && foreign_rng.chance(50) ? 2 : foreign_rng.range(0, 1))
+      // the first stale slot of a run always gets one, so that every run with core resets tries that kind
+      case (stale_slots.size() > 0 && (foreign_rng.chance(50) || foreign_stale == 0) ? 2 : foreign_rng.range(0, 1))
         0: begin
           if (!current_return.stale) begin
             foreign = foreign_unit(current_return, other_generation(current_return));
