@@ -65,6 +65,9 @@ Run                         RTL         Stage reached                           
 ``eco_metal_04`` trial      1.5         form 1: compare after the hold cells      -306.0 ps  n/a        n/a       n/a      n/a      n/a stopped before routing
 ``eco_metal_04``            1.5         38 spares on 1.4's block, routed          +45.1 ps   0          +310.6 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
 ``eco_metal_04`` sign.      1.5         sign-off timing and layout groups         +45.4 ps   0          +309.7 ps +7.2 ps  n/a      0   6,941.9 um2 of cells
+``neighbours_02`` (a)       1.6         first layout, port-register means missed  +46.3 ps   0          +305.6 ps +7.2 ps  0        0   n/a
+``neighbours_02``           1.6         root buffer resized, means met, extracted +25.0 ps   0          +291.8 ps +7.1 ps  0        0   n/a
+``neighbours_02`` sign.     1.6         sign-off of both grades, record run, PASS +25.6 ps   0          +291.9 ps +7.2 ps  n/a      0   6,980.8 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
@@ -89,4 +92,6 @@ of 769.231 ps. RTL "1.4" is the RTL whose reorder buffer classes a map
 unit at its first beat, and its rows give FULL slack at 1.3 GHz too. RTL "1.5" is the RTL
 with the framing of map units; its rows are the metal-only change on
 release 1.4's block, and the trial row gives the worst touched net on
-placement estimates before routing.
+placement estimates before routing. RTL "1.6" is the RTL whose descriptor
+intake takes a header only when the range table is free, laid out afresh
+with ``presetn`` timed on ``pclk``; its rows give FULL slack at 1.3 GHz.
