@@ -17,6 +17,12 @@ by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
+1.6       ``v1.6`` d94bb706a51446d6ece48c0b54fe9966e5f2dd77   a header is taken only when the range table is
+                                                              free, so a descriptor is accepted within 129
+                                                              cycles of its header; ``presetn`` is timed as
+                                                              an APB input on ``pclk`` and has arcs in the
+                                                              timing models; a full layout on release 1.3's
+                                                              outline, pins and pin order
 1.5       ``v1.5`` 67bca2bd0b72696be4b1105ec71c661c9bc1ed17   a map unit ends at its ``rret_last`` or
                                                               its beat 129, and a unit that ends early,
                                                               lacks its last flag or carries another tag
@@ -54,9 +60,25 @@ Release   Tag      Commit                                     What changed
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
 ========= ======== ========================================== ===============================================
 
-The commit of releases 1.2 to 1.5 is the one of the release run. The
+The commit of releases 1.2 to 1.6 is the one of the release run. The
 tag stands on a later commit that adds only the run records, the README and
 this table's commit.
+
+Release 1.6 changes the descriptor intake of the command unit and the
+timing of ``presetn``. After a command's last range beat ``cmd_ready`` stays
+low until every range of that command has been read out of the range table,
+and a header is then loaded at once, so range beats offered back to back are
+taken in consecutive cycles and no range beat waits for the reorder slots
+(the Heliotrope-SCE interface, Copy descriptor). ``presetn`` has the APB
+budget on ``pclk`` with a hold check in FULL and LOW, in the block's
+constraints, the hand-off SDC and the timing models; only its path into the
+reset synchronizers keeps the asynchronous bound. The layout is new from
+synthesis, on the flow of release 1.4 with the tree's root buffer resized in
+place of the extra buffer, which keeps the mean clock arrival at the port
+registers where the neighbours are balanced (runs/neighbours_02.rst). The
+GDS, netlist, SPEF, timing models and constraints changed. The LEF and the
+pin order are release 1.3's. Release 1.5's metal-only change stays in
+``eco/`` and runs at commit 6e823e3 (tag ``v1.5``), not in this tree's build.
 
 Release 1.5 changes the framing of a map unit on the read-return port and
 nothing else (the Heliotrope-SCE interface, Read return). A unit ends at its
@@ -128,10 +150,8 @@ Contents
 Item                                 Where
 ==================================== ===========================================================
 RTL and memories' wrappers           ``rtl/``, with the macros' simulation models in ``models/``
-metal-only changes                   ``eco/``: for release 1.5, the RTL patch whose reverse
-                                     gives release 1.4's RTL, the change file and release 1.4's
-                                     GDS hash; release 1.2's patch, change file and release
-                                     1.1's GDS hash, kept as a record
+metal-only changes                   ``eco/``: the patches, change files and base GDS hashes of
+                                     releases 1.5 and 1.2, kept as records
 testbench and reference model        ``tb/``, with the planted faults in ``tests/faults/``
 constraints                          ``constraints/``
 layout flow and hand-off             ``flow/``, ``scripts/``, the tool commands in ``tools/``
@@ -163,12 +183,13 @@ it, and run:
 
 Sign-off's lock check compares the project's limits with the locked copies
 that it finds beside the checkout. Without them beside it the check is not
-applicable, and the release runs of releases 1.4 and 1.5 were made with
+applicable, and the release runs of releases 1.4 to 1.6 were made with
 them there, so that the check is among those that passed.
 
 ========= ======== ==========================================
 Release   Tag      Commit
 ========= ======== ==========================================
+1.6       ``v1.6`` d94bb706a51446d6ece48c0b54fe9966e5f2dd77
 1.5       ``v1.5`` 67bca2bd0b72696be4b1105ec71c661c9bc1ed17
 1.4       ``v1.4`` 2de78a6eceace49fca65b88b1f13b78e4267e6b8
 1.3       ``v1.3`` 37f1e1ca8c375b2d9f71bee727f7b8751ead7d1e
@@ -177,9 +198,9 @@ Release   Tag      Commit
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e
 ========= ======== ==========================================
 
-Each release is rebuilt from its own commit. The trees of releases 1.3 and
-1.4 build only their own block, because their RTL and flow differ from the
-other releases'. For releases 1.3 and 1.4 the first command builds the layout
+Each release is rebuilt from its own commit. The trees of releases 1.3, 1.4
+and 1.6 build only their own block, because their RTL and flow differ from the
+other releases'. For releases 1.3, 1.4 and 1.6 the first command builds the layout
 from the RTL
 and runs the sign-off of both grades, each in its own folder under
 ``build/signoff``, then the project's own checks. It fails if either grade

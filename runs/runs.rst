@@ -68,6 +68,7 @@ Run                         RTL         Stage reached                           
 ``neighbours_02`` (a)       1.6         first layout, port-register means missed  +46.3 ps   0          +305.6 ps +7.2 ps  0        0   n/a
 ``neighbours_02``           1.6         root buffer resized, means met, extracted +25.0 ps   0          +291.8 ps +7.1 ps  0        0   n/a
 ``neighbours_02`` sign.     1.6         sign-off of both grades, record run, PASS +25.6 ps   0          +291.9 ps +7.2 ps  n/a      0   6,980.8 um2 of cells
+``release_1_6``             1.6         both grades, release bars, PASS           +25.6 ps   0          +291.9 ps +7.2 ps  n/a      0   6,980.8 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
