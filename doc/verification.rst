@@ -514,38 +514,35 @@ is a falling edge of both. A rising edge of one clock never meets a falling
 edge of the other. ``pclk`` first meets an edge of ``clk_a`` at 120,192.5 ns,
 after the watchdog.
 
-Five runs of the 1.3 GHz grade pass the common rising edge at 30,048.125 ns,
-and every one of them passes. The foreign run also passes the common falling
-edge at 60,096.25 ns, and ends before the third common edge at
-90,144.375 ns. The simulator wakes the process of the port models once for
-the two rising edges, so the models count one edge of their clock there, as
-the design sees one.
+Six runs of the 1.3 GHz grade pass the common rising edge at 30,048.125 ns,
+and every one of them passes. The largest, errors and foreign runs also run
+through the common falling edge at 60,096.25 ns, and the errors run through
+the third common edge at 90,144.375 ns. The simulator wakes the process of the port
+models once for the two rising edges, so the models count one edge of their
+clock there, as the design sees one.
 
-========================================================== ============ ============ ================= =======
-Run                                                        End, 1.2 GHz End, 1.3 GHz Common rising     Result
-                                                                                     edge, 1.3 GHz
-========================================================== ============ ============ ================= =======
-``+test=workload``                                         13,123.1 ns  12,168.1 ns  not reached       pass
-``+test=order +seed=2``                                    18,083.1 ns  17,988.1 ns  not reached       pass
-``+test=unaligned +seed=3``                                28,808.1 ns  27,033.1 ns  not reached       pass
-``+test=largest +seed=4``                                  34,083.1 ns  30,933.1 ns  passed in FULL    pass
-``+test=errors +seed=5``                                   17,153.1 ns  16,833.1 ns  not reached       pass
-``+test=reset +seed=6``                                    30,628.1 ns  29,853.1 ns  not reached       pass
-``+test=apb_reset +seed=7``                                23,568.1 ns  23,788.1 ns  not reached       pass
-``+test=rate +seed=8``                                     53,698.1 ns  53,523.1 ns  passed in LOW     pass
-``+test=cases +seed=9``                                    56,028.1 ns  52,148.1 ns  passed in FULL    pass
-``+test=order +seed=10 +low=1``                            40,188.1 ns  41,048.1 ns  passed in LOW     pass
-``+test=order +seed=11 +foreign=5``                        26,438.1 ns  25,803.1 ns  not reached       pass
-``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``  94,203.1 ns  89,033.1 ns  passed in FULL    pass
-========================================================== ============ ============ ================= =======
+========================================================== ============ ================= =======
+Run                                                        End, 1.3 GHz Common rising     Result
+                                                                        edge, 1.3 GHz
+========================================================== ============ ================= =======
+``+test=workload``                                          12,168.1 ns  not reached       pass
+``+test=order +seed=2``                                     19,743.1 ns  not reached       pass
+``+test=unaligned +seed=3``                                 26,623.1 ns  not reached       pass
+``+test=largest +seed=4``                                   89,523.1 ns  passed in FULL    pass
+``+test=errors +seed=5``                                   104,703.1 ns  passed in FULL    pass
+``+test=reset +seed=6``                                     29,523.1 ns  not reached       pass
+``+test=apb_reset +seed=7``                                 17,953.1 ns  not reached       pass
+``+test=rate +seed=8``                                      51,558.1 ns  passed in LOW     pass
+``+test=cases +seed=9``                                     58,448.1 ns  passed in FULL    pass
+``+test=order +seed=10 +low=1``                             38,093.1 ns  passed in LOW     pass
+``+test=order +seed=11 +foreign=5``                         25,543.1 ns  not reached       pass
+``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``   86,848.1 ns  passed in FULL    pass
+========================================================== ============ ================= =======
 
-The end times at 1.3 GHz and the results come from ``make coincident-edge``
-on the tree of commit 5c4cf98. The errors run of release 1.5 ends at 88 us
-at 1.3 GHz and passes both common edges there, and ``make coincident-edge``
-has not been run with it. The end times at 1.2 GHz come from the same
-testbench and probe run at 0.833334 ns, and every run ends as it did on commit 83ded3f but for the two
-foreign runs, whose foreign units changed. ``make coincident-edge`` builds
-the testbench with a probe bound into it and runs the twelve runs of the
+The end times and the results come from ``make coincident-edge`` on the tree
+of commit 9d56032. At 1.2 GHz no run reaches a common edge, and the end
+times of release 1.6's runs at 0.833334 ns were not measured.
+``make coincident-edge`` builds the testbench with a probe bound into it and runs the twelve runs of the
 1.3 GHz grade. It fails unless every run passes, and every run that reaches
 30,048.125 ns meets the common rising edge at that time and counts exactly
 one edge of its model clock there. It was seen to fail on a copy of the
