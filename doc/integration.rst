@@ -113,9 +113,11 @@ that end at inner pins, so the crossing bounds are not in the models either.
 ``presetn`` is the synchronous reset of the APB registers. In FULL and LOW it
 is an APB input with the 2.0 ns budget on ``pclk`` and a hold check, and the
 models of both modes carry its setup and hold arcs to ``pclk``, which the chip
-meets as it does those of the other APB inputs. Only its path into the reset
-synchronizers, where it forms the power-on reset with ``rst_n``, is bounded
-like ``rst_n`` and left out of the models. In SHIFT it is held still like the
+meets as it does those of the other APB inputs. The models also carry its
+path into the reset synchronizers, where it forms the power-on reset with
+``rst_n``, as setup and hold arcs to ``clk_a`` and ``clk_b`` (``clk_b`` in
+LOW), which the chip leaves untimed, because those synchronizers take
+``presetn`` asynchronously to their clocks. In SHIFT it is held still like the
 test controls.
 
 Timed in a wrapper with the hand-off budgets, the models read every port's
