@@ -16,6 +16,10 @@ set_dont_use {
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 }
 
+# write_timing_model drops the full adder's arc from its carry output to its sum output, so a port path
+# through one reads up to 15 ps optimistic in the timing models
+set_dont_use {FAx1_ASAP7*}
+
 # registers as written
 set_register_policy keep
 set_keep_registers
