@@ -128,8 +128,11 @@ header is taken, range beats offered back to back are taken in consecutive
 cycles, so a command is accepted in at most 129 cycles of the core clock,
 counted from the acceptance of its header while the FTL offers every beat
 back to back, apart from the cycles in which a rate switch holds every ready
-low (Rate switch). A header that interrupts a command is taken before the table is
-free, so the bound does not hold for it.
+low (Rate switch). The bound holds also for a command whose header interrupts
+another, because the engine keeps up to four interrupted commands apart until
+it has issued every read of the commands ahead of them. A header that
+interrupts a command while four wait is taken but loaded only when one of
+them leaves, so its range beats wait until then.
 
 Read request
 ------------

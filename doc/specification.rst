@@ -53,7 +53,11 @@ out of the table, which hides the load behind the reads in flight. The port
 counts the range beats of each descriptor and holds ``cmd_ready`` low after
 the last one until the intake is empty and the table is free, so a header is
 loaded at once and its range beats never wait for the table or for the
-reorder slots.
+reorder slots. A header that interrupts a command is loaded at once too. The
+interrupted command only needs its reject token, so its ``CID`` and
+``SDLBA[47:3]`` move to a reject queue of four entries, which the sequencer
+empties ahead of the loaded command. With the queue full, the interrupting
+header waits in the port buffer until the sequencer takes the oldest entry.
 
 Each range is split into map-unit reads. The mask of a read holds the range's
 blocks in that map unit. The destination is contiguous, so each read also

@@ -65,6 +65,17 @@ module sce_command_intake
   logic [24:0]  dest_low;
   logic [24:0]  dest_end;
 
+  // interrupted commands waiting for their reject token, oldest first
+  localparam int REJECT_DEPTH = 4;
+  logic [44:0]  reject_unit [REJECT_DEPTH];
+  logic [15:0]  reject_cid [REJECT_DEPTH];
+  logic [1:0]   reject_write_pointer;
+  logic [1:0]   reject_read_pointer;
+  logic [2:0]   reject_count;
+  logic         reject_valid;
+  logic         reject_full;
+  logic         reject_pop;
+
   // beat decode
   cmd_header_t  header;
   cmd_range_t   range_beat;
@@ -132,10 +143,11 @@ module sce_command_intake
   assign header_reserved = (|header.reserved) | (|header.reserved_mid) | header.reserved_low;
   assign range_reserved = |range_beat.reserved;
 
-  // A header that interrupts a command first closes it as rejected. A header is loaded only while no command
-  // waits and the table is free, so no range is fetched while a command loads.
-  assign interrupt = head_valid & head_first & loading;
-  assign accept_header = head_valid & head_first & ~loading & ~loaded & table_free;
+  // A header that interrupts a command is loaded at once and the interrupted command waits in the reject queue,
+  // so the new command's range beats are taken in consecutive cycles. Otherwise a header is loaded only while no
+  // command waits and the table is free, so no range is fetched while a command loads.
+  assign interrupt = head_valid & head_first & loading & ~reject_full;
+  assign accept_header = head_valid & head_first & (loading ? ~reject_full : ~loaded & table_free);
   assign write_range = head_valid & ~head_first & loading;
   assign discard_range = head_valid & ~head_first & ~loading;
   assign last_range = write_range & (range_index == range_last);
@@ -150,14 +162,42 @@ module sce_command_intake
       reject_seen <= discard_range | interrupt | (last_range & (bad | range_reserved));
       if (accept_header) begin
         loading <= 1'b1;
-      end else if (interrupt | last_range) begin
+      end else if (last_range) begin
         loading <= 1'b0;
       end
-      if (interrupt | last_range) begin
+      if (last_range) begin
         loaded <= 1'b1;
-      end else if (command_take) begin
+      end else if (command_take & ~reject_valid) begin
         loaded <= 1'b0;
       end
+    end
+  end
+
+  // reject queue, taken ahead of the loaded command, which is always the youngest
+  assign reject_valid = reject_count != 3'd0;
+  assign reject_full = reject_count == 3'(REJECT_DEPTH);
+  assign reject_pop = command_take & reject_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reject_write_pointer <= 2'd0;
+      reject_read_pointer <= 2'd0;
+      reject_count <= 3'd0;
+    end else begin
+      if (interrupt) begin
+        reject_write_pointer <= reject_write_pointer + 2'd1;
+      end
+      if (reject_pop) begin
+        reject_read_pointer <= reject_read_pointer + 2'd1;
+      end
+      reject_count <= reject_count + {2'd0, interrupt} - {2'd0, reject_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (interrupt) begin
+      reject_unit[reject_write_pointer] <= dest_lba[47:3];
+      reject_cid[reject_write_pointer] <= cid;
     end
   end
 
@@ -179,12 +219,8 @@ module sce_command_intake
       range_index <= 7'd0;
       dest_low <= {1'b0, header.dest_lba[23:0]};
     end else begin
-      if (interrupt) begin
-        bad <= 1'b1;
-      end else if (write_range) begin
-        bad <= bad | range_reserved;
-      end
       if (write_range) begin
+        bad <= bad | range_reserved;
         range_index <= range_index + 7'd1;
         dest_low <= dest_low + {9'd0, range_beat.blocks_minus1} + 25'd1;
         dest_end <= dest_low + {9'd0, range_beat.blocks_minus1};
@@ -212,14 +248,14 @@ module sce_command_intake
     end
   end
 
-  assign command_loaded = loaded;
-  assign command_rejected = bad;
-  assign command_dest_lba = dest_lba;
+  assign command_loaded = reject_valid | loaded;
+  assign command_rejected = reject_valid | bad;
+  assign command_dest_lba = reject_valid ? {reject_unit[reject_read_pointer], 3'd0} : dest_lba;
   assign command_dest_last = {dest_end[24] ? dest_high_next : dest_lba[47:24], dest_end[23:0]};
   assign command_dest_high_next = dest_high_next;
   assign command_range_last = range_last;
   assign command_prchk = prchk;
-  assign command_cid = cid;
+  assign command_cid = reject_valid ? reject_cid[reject_read_pointer] : cid;
 
   assign idle = ~head_valid & ~loading & ~loaded & ~table_write & ~(cmd_valid & cmd_ready);
 
