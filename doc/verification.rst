@@ -178,10 +178,18 @@ descriptor intake               from the acceptance of a header to that of its
                                 command's last range beat, every range beat that
                                 the FTL offers is taken at that edge, so a
                                 descriptor sent back to back is taken in one cycle
-                                per range beat. A descriptor cut by a core reset or
-                                opened by a header that interrupts a command is not
-                                judged, and a beat held back within 16 cycles of a
-                                ``RATE`` write is only counted
+                                per range beat. This holds also for a descriptor
+                                opened by a header that interrupts a command. A
+                                descriptor cut by a core reset is not judged, and a
+                                beat held back within 16 cycles of a ``RATE`` write
+                                is only counted. A beat held back after a header
+                                that interrupts a command while four interrupted
+                                commands wait is counted too. The bench counts an
+                                interrupted command as waiting from the header that
+                                interrupts it until three core clock edges after
+                                the last read of the commands ahead of it is taken
+                                at ``rreq_``, with the reads that the reference
+                                model predicts
 clock of the mode               the five valid and ready outputs change only on an
                                 edge of the core clock of the mode
 read requests                   unit, mask and ``OLD`` as predicted, reserved bits 0,
@@ -236,7 +244,14 @@ Run                                                              Content
                                                                  spread over many units; then twelve commands of one to six
                                                                  ranges of 8 to 127 blocks, each return 0 to 20 cycles after
                                                                  its request, from an FTL that holds ``mupd_ready`` low from
-                                                                 the acceptance of each header to that of its last range beat
+                                                                 the acceptance of each header to that of its last range beat;
+                                                                 then twelve more from the same FTL, every second one cut
+                                                                 before its last range beat and followed by the header of a
+                                                                 command of two to four ranges, with ``mupd_ready`` low from
+                                                                 the cut command's header to the last range beat of the command
+                                                                 that interrupts it, and the run fails unless the six
+                                                                 descriptors opened by those headers are judged by the
+                                                                 descriptor intake check
 ``+test=errors +seed=5``                                         read errors on source and old-destination units, guard,
                                                                  application tag and reference tag errors, the 0xFFFF escape,
                                                                  ``PRCHK`` and ``CONTROL.PRCHK_MASK`` subsets, the error record
@@ -309,17 +324,32 @@ Run                                                              Content
                                                                  a refused switch, fourteen switches racing the first beat of a
                                                                  descriptor, a switch in the first ``pclk`` cycle after
                                                                  ``presetn``, and LOW kept through each reset alone
-``+test=cases +seed=9``                                          three commands of three 24-block ranges, every beat offered
-                                                                 back to back and every return held for 3,000 cycles, with
-                                                                 each command's last range beat taken at most three cycles
-                                                                 after its header; then the counterexamples of the protocol
-                                                                 models in tests/cases:
-                                                                 release while the next return's protection beats arrive
-                                                                 (gaps of 0 to 10 cycles), a core reset in each of the four
-                                                                 cycles after a read request (held 1, 2 and 10 cycles, with
-                                                                 and without a second reset), and two core resets before the
-                                                                 held returns (0, 1 and 100 cycles later, and a third reset
-                                                                 across one return)
+``+test=cases +seed=9``                                          a command of three 120-block ranges, the header of a command
+                                                                 of three ranges cut after one range beat, and the header of a
+                                                                 command of three ranges that interrupts it, every beat offered
+                                                                 back to back and every return held for 3,000 cycles, with the
+                                                                 three range beats of the last command taken in the three
+                                                                 cycles after its header; three commands of three 24-block
+                                                                 ranges with the same returns, each command's last range beat
+                                                                 taken at most three cycles after its header; while a command
+                                                                 has reads left to issue behind held returns, from an FTL that
+                                                                 holds ``mupd_ready`` low inside each descriptor, a descriptor
+                                                                 cut after two range beats, the header that interrupts it cut
+                                                                 after one, a third header of three ranges, then a header cut
+                                                                 right after itself by a header of two ranges; five headers in
+                                                                 a row that interrupt a command while the command ahead has
+                                                                 reads left to issue, first behind held returns and then, with
+                                                                 the slots free, behind the map updates of an earlier command
+                                                                 that the FTL holds back, so that the fifth header's range
+                                                                 beats wait until the first interrupted command leaves, each
+                                                                 interrupted command gets its one rejected update in order, and
+                                                                 the run fails unless such a beat was held back; then the
+                                                                 counterexamples of the protocol models in tests/cases: release
+                                                                 while the next return's protection beats arrive (gaps of 0 to
+                                                                 10 cycles), a core reset in each of the four cycles after a
+                                                                 read request (held 1, 2 and 10 cycles, with and without a
+                                                                 second reset), and two core resets before the held returns (0,
+                                                                 1 and 100 cycles later, and a third reset across one return)
 ``+test=order +seed=10 +low=1``                                  the run ``+test=order`` in LOW, after a switch with the
                                                                  ports idle
 ``+test=order +seed=11 +foreign=5``                              the run ``+test=order`` with foreign units at a rate of 5%
@@ -439,6 +469,13 @@ Not checked
   held back within 16 cycles of a ``RATE`` write and does not fail it, so it
   does not check that the hold lasts two cycles. The rate run has two such
   cycles.
+* The bench cannot see when an interrupted command leaves the engine's
+  queue, so it counts the command as waiting until three core clock edges
+  after the last read ahead of it is taken at ``rreq_``, which is when the
+  port takes range beats again if that read left without waiting for a slot.
+  A range beat held back in those three edges, or held back earlier than the
+  engine needs, passes. Only range beats are judged, so a header held back
+  while a descriptor is open is not judged.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -486,6 +523,19 @@ with 997 beats per 1,000 cycles, and its coverage check gives 99.7% of lines
 and 99.6% of branches. The errors run takes about 1.2 s of processor time and ends at 111 us, 9 us
 inside the bench's 120 us limit. Run outside sign-off at 0.769231 ns, it
 passes and ends at 105 us.
+
+With the cases of a header that interrupts a command added, sign-off's bench
+check passes every run in both grades, with 997 beats per 1,000 cycles and
+6.4 s of simulation for the twelve runs of the 1.2 GHz grade. The largest run
+ends at 112 us at 0.833334 ns and at 110 us at 0.769231 ns, 8 us inside the
+bench's 120 us limit, and the cases run ends at 85 us. The coverage check of
+the 1.2 GHz grade gives 100% of lines (1,115 of 1,115) and 99.8% of branches
+(475 of 476), and the mutants check catches 27 of 30 drawn mutants and 20 of
+20 in control logic, with the three survivors below. None of the drawn
+mutants lies in the intake's queue of interrupted commands. Sign-off's faults
+check of the 1.2 GHz grade catches all 27 faults, and that of the 1.3 GHz
+grade was not run. The changed runs also pass in the simulator at both
+periods.
 
 Three mutants survive, and no test at the ports can see them:
 
@@ -662,12 +712,15 @@ changed. The findings R2, R10 and S6 concern layout and timing, and S4 is a
 rule that the FTL keeps, so they have no fault. Three more faults carry no
 finding. They give wrong outcomes for rows of the table of returns in the
 Heliotrope-SCE interface (Read return) and for a return that ends as a core
-reset starts (Resets). One more, ``intake_header_before_table_free``, breaks
-the bound on the acceptance of a descriptor in the interface (Copy
-descriptor). The descriptor intake of the command unit changed lines that
-``s2_range_beat_as_header`` touches, so that patch was written anew with
-the same behaviour. Four faults of release 1.4 put back release 1.3's
-class taken at the last beat and the failing cases of design review N1 and
+reset starts (Resets). Two more break the bound on the acceptance of a
+descriptor in the interface (Copy descriptor),
+``intake_header_before_table_free`` for any header and
+``intake_interrupt_waits_for_loaded`` for a header that interrupts a command.
+The descriptor intake keeps interrupted commands in a queue of its own, in
+lines that ``s2_range_beat_as_header`` and ``intake_header_before_table_free``
+touch, so both patches were written anew with the behaviour that their first
+lines name. Four faults of release 1.4 put back release 1.3's class taken at
+the last beat and the failing cases of design review N1 and
 N2. Release 1.4's reorder buffer has no lookup at each beat, so the five
 earlier patches of that file (both of R8, P1 and both of E4) were written
 anew for it, each with the behaviour that its first lines name. Six faults of
@@ -679,71 +732,78 @@ unit keeps its own ``PROTOCOL`` term in the two faults of the table of
 returns. ``release_13_last_beat`` is the difference from the reorder buffer of
 release 1.5 to that of commit 794a145, as before.
 
-=================================== ======= ===================================== ==========================================================
-Fault                               Finding Behaviour planted                     Run that fails
-=================================== ======= ===================================== ==========================================================
-``r1_old_read_no_wait``             R1      an old-contents read does not wait    ``+test=unaligned +seed=3``
-                                            for earlier map updates
-``r1_no_old_read``                  R1      no old-contents read of a partly      ``+test=unaligned +seed=3``
-                                            covered destination map unit
-``r3_pi_on_phase``                  R3      the reorder protection macro is read  ``+test=workload``
-                                            only in read cycles of the data banks
-``r5_reset_closes_gate``            R5      ``rst_n`` closes the ``clk_a`` and    ``+test=reset +seed=6``
-                                            ``clk_b`` root gates
-``r6_select_reset_by_presetn``      R6      ``presetn`` alone resets the rate     ``+test=rate +seed=8``
-                                            selection
-``r7_switch_without_idle``          R7      a rate switch is taken without the    ``+test=rate +seed=8``
-                                            core's idle check
-``r8_tag_without_generation``       R8      requests carry ``GEN`` 0 and returns  ``+test=reset +seed=6``
-                                            are not compared by generation
-``r8_generation_not_compared``      R8      returns are not compared by           ``+test=errors +seed=5``
-                                            generation
-``s1_flags_cleared_by_core_reset``  S1      the outstanding and stale flags are   ``+test=reset +seed=6``
-                                            cleared by the core reset
-``s2_range_beat_as_header``         S2      a range beat is taken as a header     ``+test=reset +seed=6``
-                                            while a header is expected
-``intake_header_before_table_free``         a header is taken while the range     ``+test=cases +seed=9``
-                                            table is still read, so its range
-                                            beats wait for the table
-``s3_update_before_prog_last``      S3      map updates are released by the       every run
-                                            first beat of their program unit
-``s5_core_reset_not_synchronized``  S5      ``rst_n`` asserts the core reset      ``+test=reset +seed=6``
-                                            asynchronously
-``protocol_outstanding_only``       P1      a dropped return sets ``PROTOCOL``    ``+test=errors +seed=5``
-                                            only when its slot has no read
-                                            outstanding, as in release 1.1
-``protocol_on_stale_slot``          E4      a dropped return sets ``PROTOCOL``    ``+test=reset +seed=6``
-                                            when its slot is stale and not when
-                                            it is live
-``slot_lost_at_reset_start``        E4      a return whose last beat is in the    ``+test=reset +seed=6``
-                                            port register as a core reset starts
-                                            leaves its slot outstanding
-``release_13_last_beat``            N1, N2  release 1.3's reorder buffer, which   ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
-                                            looks a map unit up at each beat and
-                                            takes its outcome from the slot at
-                                            the last beat
-``foreign_unit_frees_slot``         N1      the last beat of a foreign unit frees ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
-                                            its slot
-``stale_either_generation``         N1      a stale slot takes a unit of either   ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
-                                            generation as its old return
-``issue_counts_at_first_beat``      N2      a read transferred on ``rreq_`` at    ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
-                                            the edge of a unit's first beat
-                                            counts as outstanding in its class
-``release_14_framing``              P1      release 1.4's reorder buffer, which   ``+test=errors +seed=5``
-                                            takes each beat's tag and ends a map
-                                            unit only at ``rret_last``
-``count_cleared_by_core_reset``     P1      a core reset restarts the beat count  ``+test=errors +seed=5``
-                                            of the arriving map unit
-``other_tag_without_generation``    P1      a later beat's tag is compared with   ``+test=errors +seed=5``
-                                            the first beat's without the
-                                            generation bit
-``other_tag_written_to_named_slot`` P1      a beat with another tag is written    ``+test=errors +seed=5``
-                                            into the slot that its tag names
-``unit_frees_without_completing``   P1      a slot's own malformed map unit frees ``+test=errors +seed=5``
-                                            its slot without completing it
-``same_edge_end_at_last_only``      P7      the port lookup's same-edge term      ``+test=errors +seed=5``
-                                            follows ``rret_last`` alone
-=================================== ======= ===================================== ==========================================================
+===================================== ======= ===================================== ==========================================================
+Fault                                 Finding Behaviour planted                     Run that fails
+===================================== ======= ===================================== ==========================================================
+``r1_old_read_no_wait``               R1      an old-contents read does not wait    ``+test=unaligned +seed=3``
+                                              for earlier map updates
+``r1_no_old_read``                    R1      no old-contents read of a partly      ``+test=unaligned +seed=3``
+                                              covered destination map unit
+``r3_pi_on_phase``                    R3      the reorder protection macro is read  ``+test=workload``
+                                              only in read cycles of the data banks
+``r5_reset_closes_gate``              R5      ``rst_n`` closes the ``clk_a`` and    ``+test=reset +seed=6``
+                                              ``clk_b`` root gates
+``r6_select_reset_by_presetn``        R6      ``presetn`` alone resets the rate     ``+test=rate +seed=8``
+                                              selection
+``r7_switch_without_idle``            R7      a rate switch is taken without the    ``+test=rate +seed=8``
+                                              core's idle check
+``r8_tag_without_generation``         R8      requests carry ``GEN`` 0 and returns  ``+test=reset +seed=6``
+                                              are not compared by generation
+``r8_generation_not_compared``        R8      returns are not compared by           ``+test=errors +seed=5``
+                                              generation
+``s1_flags_cleared_by_core_reset``    S1      the outstanding and stale flags are   ``+test=reset +seed=6``
+                                              cleared by the core reset
+``s2_range_beat_as_header``           S2      a range beat is taken as a header     ``+test=reset +seed=6``
+                                              while a header is expected
+``intake_header_before_table_free``           a header is taken while the range     ``+test=cases +seed=9``
+                                              table is still read, so its range
+                                              beats wait for the table
+``intake_interrupt_waits_for_loaded``         release 1.6's intake, in which a      ``+test=cases +seed=9``
+                                              header that interrupts a command
+                                              closes it into the one loaded-command
+                                              register and waits until the
+                                              sequencer takes it, so its range
+                                              beats wait for every read of the
+                                              commands ahead
+``s3_update_before_prog_last``        S3      map updates are released by the       every run
+                                              first beat of their program unit
+``s5_core_reset_not_synchronized``    S5      ``rst_n`` asserts the core reset      ``+test=reset +seed=6``
+                                              asynchronously
+``protocol_outstanding_only``         P1      a dropped return sets ``PROTOCOL``    ``+test=errors +seed=5``
+                                              only when its slot has no read
+                                              outstanding, as in release 1.1
+``protocol_on_stale_slot``            E4      a dropped return sets ``PROTOCOL``    ``+test=reset +seed=6``
+                                              when its slot is stale and not when
+                                              it is live
+``slot_lost_at_reset_start``          E4      a return whose last beat is in the    ``+test=reset +seed=6``
+                                              port register as a core reset starts
+                                              leaves its slot outstanding
+``release_13_last_beat``              N1, N2  release 1.3's reorder buffer, which   ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                              looks a map unit up at each beat and
+                                              takes its outcome from the slot at
+                                              the last beat
+``foreign_unit_frees_slot``           N1      the last beat of a foreign unit frees ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                              its slot
+``stale_either_generation``           N1      a stale slot takes a unit of either   ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                              generation as its old return
+``issue_counts_at_first_beat``        N2      a read transferred on ``rreq_`` at    ``+test=foreign +seed=12 +foreign=20 +resets=10 +head=1``
+                                              the edge of a unit's first beat
+                                              counts as outstanding in its class
+``release_14_framing``                P1      release 1.4's reorder buffer, which   ``+test=errors +seed=5``
+                                              takes each beat's tag and ends a map
+                                              unit only at ``rret_last``
+``count_cleared_by_core_reset``       P1      a core reset restarts the beat count  ``+test=errors +seed=5``
+                                              of the arriving map unit
+``other_tag_without_generation``      P1      a later beat's tag is compared with   ``+test=errors +seed=5``
+                                              the first beat's without the
+                                              generation bit
+``other_tag_written_to_named_slot``   P1      a beat with another tag is written    ``+test=errors +seed=5``
+                                              into the slot that its tag names
+``unit_frees_without_completing``     P1      a slot's own malformed map unit frees ``+test=errors +seed=5``
+                                              its slot without completing it
+``same_edge_end_at_last_only``        P7      the port lookup's same-edge term      ``+test=errors +seed=5``
+                                              follows ``rret_last`` alone
+===================================== ======= ===================================== ==========================================================
 
 The six faults of release 1.5 were run on the RTL of release 1.5 with the
 testbench in the working tree. Sign-off's faults check of the 1.2 GHz grade,

@@ -171,6 +171,7 @@ module heliotrope_sce_tb;
     int ranges;
     int span;
     int gaps;
+    bit interrupting;
   } intake_span_t;
 
   longint intake_header_cycle = -1;
@@ -183,6 +184,19 @@ module heliotrope_sce_tb;
   int intake_excused = 0;
   bit intake_record = 0;
   intake_span_t intake_spans[$];
+
+  // The engine keeps up to four interrupted commands apart until every read of the commands ahead of them has
+  // been issued, and holds a header that interrupts a command while four wait. The bench counts a command as
+  // waiting until three edges after the last read ahead of it is taken at rreq_, because the port reopens that
+  // much later when the read leaves with no wait for a slot.
+  localparam int INTERRUPTED_DEPTH = 4;
+  localparam int INTERRUPTED_LEAVE_EDGES = 3;
+  int waiting_commands[$];
+  longint waiting_since[$];
+  int intake_interrupted_command = -1;
+  int intake_interrupts_checked = 0;
+  int intake_queue_excused = 0;
+  int waiting_most = 0;
   bit rate_write_pending = 0;
   longint rate_access_cycle = -1000;
 
@@ -602,13 +616,39 @@ module heliotrope_sce_tb;
       fail($sformatf("map update raised before prog_last of its program unit: %s", update_text(mupd_data)));
   endfunction
 
-  // Once a header is taken, every range beat that the ftl offers is taken at that edge. A descriptor cut by a core
-  // reset or opened by a header that interrupts another is not judged. The core holds cmd_ready low for two cycles
-  // while it decides a rate switch, so a beat held back within 16 cycles of a RATE write is only counted.
+  // interrupted commands still waiting, in command order, with the edge at which the last read ahead was taken
+  function automatic void update_waiting();
+    foreach (waiting_commands[index])
+      if (waiting_since[index] < 0 && (expected_reads.size() == 0 ||
+                                       expected_reads[0].command > waiting_commands[index]))
+        waiting_since[index] = cycle;
+    while (waiting_commands.size() > 0 && waiting_since[0] >= 0 &&
+           cycle - waiting_since[0] >= INTERRUPTED_LEAVE_EDGES) begin
+      void'(waiting_commands.pop_front());
+      void'(waiting_since.pop_front());
+    end
+  endfunction
+
+  function automatic int waiting_ahead(int command);
+    int count;
+    count = 0;
+    foreach (waiting_commands[index])
+      if (waiting_commands[index] < command)
+        count++;
+    return count;
+  endfunction
+
+  // Once a header is taken, every range beat that the ftl offers is taken at that edge, also after a header that
+  // interrupts a command. A descriptor cut by a core reset is not judged. The core holds cmd_ready low for two
+  // cycles while it decides a rate switch, so a beat held back within 16 cycles of a RATE write is only counted.
+  // A header that interrupts a command while four interrupted commands wait is held with its range beats, so a
+  // beat held back then is counted too.
   function automatic void check_intake(bit rst_now, bit cmd_transfer);
     intake_span_t entry;
+    string reason;
     if (rate_write_pending)
       rate_access_cycle = cycle;
+    update_waiting();
     if (intake_header_cycle >= 0 && (!rst_now || core_in_reset))
       intake_header_cycle = -1;
     if (intake_header_cycle >= 0 && !cmd_transfer) begin
@@ -617,17 +657,27 @@ module heliotrope_sce_tb;
       end else if (!cmd_first && cycle - rate_access_cycle <= 16) begin
         intake_excused++;
         intake_judged = 0;
+      end else if (!cmd_first && intake_interrupted_command >= 0 &&
+                   waiting_ahead(intake_interrupted_command) >= INTERRUPTED_DEPTH) begin
+        intake_queue_excused++;
       end else if (!cmd_first && intake_judged) begin
-        fail($sformatf("range beat %0d of %0d of command 0x%04h offered and not taken %0d cycles after its header",
+        reason = "";
+        if (intake_interrupted_command >= 0)
+          reason = $sformatf(", which interrupts a command while %0d interrupted commands wait",
+                             waiting_ahead(intake_interrupted_command));
+        fail($sformatf("range beat %0d of %0d of command 0x%04h offered and not taken %0d cycles after its header%s",
                        intake_ranges - intake_ranges_left + 1, intake_ranges, intake_cid,
-                       cycle - intake_header_cycle));
+                       cycle - intake_header_cycle, reason));
         intake_judged = 0;
       end
     end
     if (!cmd_transfer)
       return;
     if (cmd_first) begin
-      intake_judged = intake_header_cycle < 0 && rst_now && !core_in_reset;
+      intake_judged = rst_now && !core_in_reset;
+
+      // the reference model gives the interrupted command the next number
+      intake_interrupted_command = (intake_header_cycle >= 0) ? commands_predicted : -1;
       intake_header_cycle = cycle;
       intake_cid = cmd_data[79:64];
       intake_ranges = int'(cmd_data[54:48]) + 1;
@@ -638,15 +688,19 @@ module heliotrope_sce_tb;
       if (intake_ranges_left == 0) begin
         if (intake_judged)
           intake_checked++;
+        if (intake_judged && intake_interrupted_command >= 0)
+          intake_interrupts_checked++;
         if (intake_record) begin
           entry.cid = intake_cid;
           entry.header_cycle = intake_header_cycle;
           entry.ranges = intake_ranges;
           entry.span = int'(cycle - intake_header_cycle);
           entry.gaps = intake_gaps;
+          entry.interrupting = intake_interrupted_command >= 0;
           intake_spans.push_back(entry);
         end
         intake_header_cycle = -1;
+        intake_interrupted_command = -1;
       end
     end
   endfunction
@@ -1148,6 +1202,12 @@ module heliotrope_sce_tb;
     end
     if (result.rejected && reject_state == 0)
       reject_state = 2;
+    if (result.interrupted) begin
+      waiting_commands.push_back(command);
+      waiting_since.push_back(-1);
+      if (waiting_commands.size() > waiting_most)
+        waiting_most = waiting_commands.size();
+    end
   endfunction
 
   // what a core reset does, seen from the ports
@@ -1175,6 +1235,9 @@ module heliotrope_sce_tb;
       pending[index].stale = 1;
     command_results.delete();
     record_commands.delete();
+    waiting_commands.delete();
+    waiting_since.delete();
+    intake_interrupted_command = -1;
 
     // a power-on reset clears the slots and the beat count; a core reset leaves every outstanding slot stale
     slots.core_reset(!presetn);
@@ -1670,6 +1733,15 @@ module heliotrope_sce_tb;
     next_cid++;
   endfunction
 
+  // a descriptor cut after some of its range beats, so the next header interrupts it
+  function automatic void queue_cut(longint dest, range_spec_t ranges[$], int sent);
+    queue_raw(1, header_beat(dest, ranges.size(), 3'b111, next_cid));
+    for (int index = 0; index < sent; index++)
+      queue_raw(0, range_beat(ranges[index].source, ranges[index].count, ranges[index].app_tag,
+                              ranges[index].app_mask));
+    next_cid++;
+  endfunction
+
   function automatic void queue_raw(bit first, logic [127:0] data);
     send_beat_t beat;
     beat.first = first;
@@ -2092,8 +2164,9 @@ module heliotrope_sce_tb;
     wait_quiet("largest commands", 40000);
     check_registers("after the largest commands");
 
-    // map updates held while a descriptor is open
+    // map updates held while a descriptor is open, then with every second descriptor cut
     intake_update_hold_case();
+    interrupt_update_hold_case();
   endtask
 
   task automatic run_errors();
@@ -2540,6 +2613,183 @@ module heliotrope_sce_tb;
     check_registers("map updates held while a descriptor is open");
   endtask
 
+  // spans of the descriptors that a case recorded; each must be taken in one cycle per range beat, held
+  // back only where the count allows
+  task automatic intake_spans_report(input string label, input int interrupting, input int held);
+    intake_span_t entry;
+    int seen;
+    int seen_held;
+    string kind;
+    seen = 0;
+    seen_held = 0;
+    foreach (intake_spans[index]) begin
+      entry = intake_spans[index];
+      kind = "";
+      if (entry.interrupting)
+        kind = " interrupting a command";
+      $display("%s: command 0x%04h header at cycle %0d%s, last of %0d range beats %0d cycles later", label,
+               entry.cid, entry.header_cycle, kind, entry.ranges, entry.span);
+      if (entry.interrupting)
+        seen++;
+      if (entry.span > entry.ranges)
+        seen_held++;
+      if (entry.gaps != 0)
+        fail($sformatf("%s: command 0x%04h left %0d cycles without a beat offered", label, entry.cid, entry.gaps));
+    end
+    if (seen != interrupting)
+      fail($sformatf("%s: %0d descriptors opened by a header that interrupts a command, expected %0d", label, seen,
+                     interrupting));
+    if (seen_held != held)
+      fail($sformatf("%s: %0d descriptors with a range beat held back, expected %0d", label, seen_held, held));
+    intake_spans.delete();
+    intake_record = 0;
+  endtask
+
+  // a header that interrupts a command while the command ahead still has reads to issue, with every beat offered
+  // back to back; its three range beats must follow it in three cycles
+  task automatic interrupt_bound_case();
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    hold_returns = 1;
+    intake_spans.delete();
+    intake_record = 1;
+    queue_raw(1, header_beat(64'h158_0000, 3, 3'b111, 16'h0001));
+    for (int index = 0; index < 3; index++)
+      queue_raw(0, range_data(longint'(64'h228_0000) + 4096 * index, 120));
+    queue_raw(1, header_beat(64'h159_0000, 3, 3'b111, 16'h0002));
+    queue_raw(0, range_data(64'h229_0000, 24));
+    queue_raw(1, header_beat(64'h300_0041, 3, 3'b111, 16'h0001));
+    queue_raw(0, range_data(64'h380_0010, 2));
+    queue_raw(0, range_data(64'h3C0_1040, 8));
+    queue_raw(0, range_data(64'h3C0_1080, 8));
+    wait_cycles(3000);
+    hold_returns = 0;
+    wait_quiet("header that interrupts a command");
+    intake_spans_report("header that interrupts a command", 1, 0);
+    check_registers("header that interrupts a command");
+  endtask
+
+  // A command with reads left to issue, then headers that interrupt a descriptor after two range beats, after
+  // one and right after its header, from an ftl that holds mupd_ready low inside each descriptor.
+  task automatic interrupt_pending_reads_case();
+    range_spec_t ranges[$];
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    hold_updates_in_descriptor = 1;
+    hold_returns = 1;
+    waiting_most = 0;
+    intake_spans.delete();
+    intake_record = 1;
+    queue_copy(64'h170_0000, 64'h250_0000, 128);
+    for (int index = 0; index < 4; index++)
+      ranges.push_back(make_range(longint'(64'h251_0000) + 256 * index, 40));
+    queue_cut(64'h171_0000, ranges, 2);
+    ranges.push_back(make_range(64'h251_1000, 9));
+    queue_cut(64'h172_0000, ranges, 1);
+    ranges.delete();
+    for (int index = 0; index < 3; index++)
+      ranges.push_back(make_range(longint'(64'h252_0003) + 512 * index, 30));
+    queue_command(64'h173_0005, ranges);
+    ranges.delete();
+    ranges.push_back(make_range(64'h253_0000, 16));
+    ranges.push_back(make_range(64'h253_0100, 16));
+    ranges.push_back(make_range(64'h253_0200, 16));
+    queue_cut(64'h174_0000, ranges, 0);
+    ranges.delete();
+    ranges.push_back(make_range(64'h254_0001, 20));
+    ranges.push_back(make_range(64'h254_0101, 20));
+    queue_command(64'h175_0000, ranges);
+    wait_cycles(400);
+    if (waiting_most < 2)
+      fail($sformatf("interrupts behind pending reads: at most %0d interrupted commands waited, expected 2",
+                     waiting_most));
+    hold_returns = 0;
+    wait_quiet("interrupts behind pending reads");
+    hold_updates_in_descriptor = 0;
+    intake_spans_report("interrupts behind pending reads", 2, 0);
+    check_registers("interrupts behind pending reads");
+  endtask
+
+  // Five headers in a row interrupt a command while the command ahead has reads left to issue. Four interrupted
+  // commands wait, so the fifth header is held with its range beats until the first of them leaves, and each of
+  // the five gets its rejected update in order. The reads ahead wait for slots behind held returns, or, with the
+  // slots free, for the map updates of an earlier command that the ftl holds back; then the last of them leaves
+  // the port at once and the port reopens three edges later.
+  task automatic interrupt_queue_full_case(input bit slots_free);
+    range_spec_t ranges[$];
+    int sent [5] = '{1, 0, 1, 2, 1};
+    int excused;
+    longint base;
+    string label;
+    label = slots_free ? "interrupted commands queue behind map updates" : "interrupted commands queue behind slots";
+    base = slots_free ? 64'h1_0000 : 64'h0;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    waiting_most = 0;
+    excused = intake_queue_excused;
+    intake_spans.delete();
+    intake_record = 1;
+    if (slots_free) begin
+      queue_copy(64'h190_0000, 64'h270_0000, 24);
+      wait_cycles(20);
+      mupd_stall_percent = 100;
+      queue_copy(64'h191_0003, 64'h271_0000, 19);
+    end else begin
+      hold_returns = 1;
+      queue_copy(64'h180_0000, 64'h260_0000, 128);
+    end
+    for (int command = 0; command < 5; command++) begin
+      ranges.delete();
+      for (int index = 0; index < 3 + command % 2; index++)
+        ranges.push_back(make_range(longint'(64'h261_0000) + base + 4096 * command + 256 * index, 24));
+      queue_cut(longint'(64'h181_0000) + base + 4096 * command, ranges, sent[command]);
+    end
+    ranges.delete();
+    for (int index = 0; index < 4; index++)
+      ranges.push_back(make_range(longint'(64'h262_0000) + base + 256 * index, 16));
+    queue_command(longint'(64'h186_0000) + base, ranges);
+    wait_cycles(600);
+    if (waiting_most < INTERRUPTED_DEPTH + 1 || intake_queue_excused == excused)
+      fail($sformatf("%s: at most %0d interrupted commands waited and %0d range beats were held back for them", label,
+                     waiting_most, intake_queue_excused - excused));
+    hold_returns = 0;
+    mupd_stall_percent = 0;
+    wait_quiet(label);
+    intake_spans_report(label, 1, 1);
+    check_registers(label);
+  endtask
+
+  // The same ftl, with every second command cut before its last range beat and followed by the header of a
+  // command of two to four ranges. The ftl then holds mupd_ready low from the cut command's header to the last
+  // range beat of the command that interrupts it, so a header held behind the cut command would hang the run.
+  task automatic interrupt_update_hold_case();
+    range_spec_t ranges[$];
+    longint dest;
+    int checked;
+    traffic(0, 0, 0, 0, 0, ORDER_IN);
+    hold_updates_in_descriptor = 1;
+    return_delay_max = 20;
+    checked = intake_interrupts_checked;
+    dest = 64'h330_0000 + rng.range(0, 7);
+    for (int command = 0; command < 12; command++) begin
+      ranges.delete();
+      for (int index = (command % 2 == 1) ? rng.range(2, 4) : rng.range(1, 6); index > 0; index--)
+        ranges.push_back(make_range(longint'(64'h300_0000) + rng.range(0, 60000), rng.range(8, 127)));
+      if (command % 2 == 0) begin
+        queue_cut(dest, ranges, rng.range(0, ranges.size() - 1));
+      end else begin
+        queue_command(dest, ranges);
+        foreach (ranges[index])
+          dest += ranges[index].count;
+        dest += rng.range(0, 20);
+      end
+    end
+    wait_quiet("map updates held while a cut descriptor is open");
+    hold_updates_in_descriptor = 0;
+    return_delay_max = 0;
+    if (intake_interrupts_checked - checked != 6)
+      fail($sformatf("map updates held while a cut descriptor is open: %0d of 6 descriptors opened by a header that interrupts a command were judged",
+                     intake_interrupts_checked - checked));
+    check_registers("map updates held while a cut descriptor is open");
+  endtask
+
   // the counterexamples of the protocol models
   task automatic run_cases();
     int hold_cycles [3] = '{1, 2, 10};
@@ -2547,7 +2797,11 @@ module heliotrope_sce_tb;
     longint base;
 
     // descriptor intake
+    interrupt_bound_case();
     intake_bound_case();
+    interrupt_pending_reads_case();
+    interrupt_queue_full_case(0);
+    interrupt_queue_full_case(1);
 
     // release of the head slot while the protection beats of the next return arrive
     traffic(0, 0, 0, 0, 0, ORDER_IN);
@@ -3925,8 +4179,8 @@ module heliotrope_sce_tb;
     endcase
     wait_quiet("end of test");
     check_registers("end of test");
-    $display("descriptor intake: %0d descriptors checked, %0d cycles with a range beat held back near a rate switch",
-             intake_checked, intake_excused);
+    $display("descriptor intake: %0d descriptors checked, %0d of them opened by a header that interrupts a command; %0d cycles with a range beat held back near a rate switch, %0d while four interrupted commands wait",
+             intake_checked, intake_interrupts_checked, intake_excused, intake_queue_excused);
     if (foreign_percent > 0) begin
       $display("units of the other generation: %0d ahead of a live read's own return, %0d after the return of the slot's previous read",
                foreign_before, foreign_after);

@@ -73,6 +73,7 @@ package sce_reference_model;
   // everything a command is expected to produce at the ports
   class command_result;
     bit rejected;
+    bit interrupted;
     logic [15:0] cid;
     longint dest_lba;
     read_t reads[$];
@@ -192,7 +193,7 @@ package sce_reference_model;
     function void accept_beat(bit first, logic [127:0] data);
       if (first) begin
         if (in_command)
-          done.push_back(reject(header));
+          done.push_back(interrupted_command(header));
         header = data;
         ranges.delete();
         in_command = 1;
@@ -227,6 +228,14 @@ package sce_reference_model;
       update.care = update_care(0, 0, 0, 1);
       update.program_index = 0;
       result.updates.push_back(update);
+      return result;
+    endfunction
+
+    // a header that interrupts a command rejects the interrupted one
+    function command_result interrupted_command(logic [127:0] header);
+      command_result result;
+      result = reject(header);
+      result.interrupted = 1;
       return result;
     endfunction
 
