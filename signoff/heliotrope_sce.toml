@@ -207,3 +207,8 @@ fails = "bench:run/test=errors,seed=5"
 [[fault]]
 patch = "tests/faults/intake_header_before_table_free.patch"
 fails = "bench:run/test=cases,seed=9"
+
+# a header that interrupts a command
+[[fault]]
+patch = "tests/faults/intake_interrupt_waits_for_loaded.patch"
+fails = "bench:run/test=cases,seed=9"

@@ -208,3 +208,8 @@ fails = "bench:run/test=errors,seed=5,period_ns=0.769231"
 [[fault]]
 patch = "tests/faults/intake_header_before_table_free.patch"
 fails = "bench:run/test=cases,seed=9,period_ns=0.769231"
+
+# a header that interrupts a command
+[[fault]]
+patch = "tests/faults/intake_interrupt_waits_for_loaded.patch"
+fails = "bench:run/test=cases,seed=9,period_ns=0.769231"
