@@ -61,38 +61,38 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_paddr[*] apb
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[*] mupd_valid prog_data[*] prog_first prog_last prog_valid rreq_data[*] rreq_valid rret_ready scan_out[*]}]
 
 # north edge, 45% of the core period in both grades
-# port budgets of clk_b count from the mean arrival of clk_b at its registers, 179.44 ps at FF with the hand-off
+# port budgets of clk_b count from the mean arrival of clk_b at its registers, 181.54 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which clk_b reaches 166.90 ps early and 191.99 ps late. A tool that cannot name the pin
+# nearest that mean, which clk_b reaches 167.97 ps early and 195.11 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -max 562.5 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*]}]
 
 # south edge, 40% of the core period in both grades
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_input_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
-set_output_delay -clock clk_b -reference_pin [get_pins {u_packer.u_output.entries[0].data_register[84]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_input_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -min 0 [get_ports {rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -max 500.0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
+set_output_delay -clock clk_b -reference_pin [get_pins {u_realigner.error_lba[25]$_DFF_P_/CLK}] -min 0 [get_ports {rret_ready prog_valid prog_data[*] prog_first prog_last}]
 
 # apb, 2 ns of pclk
-# port budgets of pclk count from the mean arrival of pclk at its registers, 91.02 ps at FF with the hand-off
+# port budgets of pclk count from the mean arrival of pclk at its registers, 103.43 ps at FF with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which pclk reaches 84.32 ps early and 97.72 ps late. A tool that cannot name the pin
+# nearest that mean, which pclk reaches 95.78 ps early and 111.09 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.q[0]$_DFF_P_/CLK}] -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.q[0]$_DFF_P_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.q[0]$_DFF_P_/CLK}] -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.q[0]$_DFF_P_/CLK}] -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # presetn is the APB registers' synchronous reset, sampled on pclk, so it has the APB budget and a hold check
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -max 2000 [get_ports {presetn}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.first[0]$_DFF_P_/CLK}] -min 0 [get_ports {presetn}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.q[0]$_DFF_P_/CLK}] -max 2000 [get_ports {presetn}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_control.u_apb_registers.u_sync_rate.q[0]$_DFF_P_/CLK}] -min 0 [get_ports {presetn}]
 
 # With rst_n low, presetn also forms the power-on reset, which sets the reset synchronizers asynchronously
 # and is released through their two stages. That path alone is bounded like rst_n's and has no hold check.

@@ -64,16 +64,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_paddr[*] apb
 set_load 5 [get_ports {apb_prdata[*] apb_pready apb_pslverr cmd_ready mupd_data[*] mupd_valid prog_data[*] prog_first prog_last prog_valid rreq_data[*] rreq_valid rret_ready scan_out[*]}]
 
 # every port at 4 ns of scan_clk
-# port budgets of scan_clk count from the mean arrival of scan_clk at its registers, 470.80 ps at SS with the hand-off
+# port budgets of scan_clk count from the mean arrival of scan_clk at its registers, 476.61 ps at SS with the hand-off
 # parasitics, as at_mean_arrival of the sign-off measures it. The reference pin is the register clock pin
-# nearest that mean, which scan_clk reaches 436.61 ps early and 504.98 ps late. A tool that cannot name the pin
+# nearest that mean, which scan_clk reaches 440.99 ps early and 512.22 ps late. A tool that cannot name the pin
 # may add the late arrival to a -max input delay and the early one to a -min input delay, and subtract the
 # late arrival from a -max output delay and the early one from a -min output delay. That is how the sign-off
 # timer reads the pin: on the data's own side, with no credit for the clock path shared with the launch.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_command.u_output.skid_context[82]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_reorder.u_pi_store.holding_register[121]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_reorder.u_pi_store.holding_register[121]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_valid cmd_first cmd_data[*] rreq_ready mupd_ready rret_valid rret_data[*] rret_tag[*] rret_last rret_error prog_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_in[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_reorder.u_pi_store.holding_register[121]$_DFF_P_/CLK}] -max 4000 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_reorder.u_pi_store.holding_register[121]$_DFF_P_/CLK}] -min 0 [get_ports {cmd_ready rreq_valid rreq_data[*] mupd_valid mupd_data[*] rret_ready prog_valid prog_data[*] prog_first prog_last apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 
 # static and asynchronous inputs
 set_input_delay -clock scan_clk 0 [get_ports {rst_n scan_mode presetn}]
