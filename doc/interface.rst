@@ -129,10 +129,13 @@ cycles, so a command is accepted in at most 129 cycles of the core clock,
 counted from the acceptance of its header while the FTL offers every beat
 back to back, apart from the cycles in which a rate switch holds every ready
 low (Rate switch). The bound holds also for a command whose header interrupts
-another, because the engine keeps up to four interrupted commands apart until
-it has issued every read of the commands ahead of them. A header that
-interrupts a command while four wait is taken but loaded only when one of
-them leaves, so its range beats wait until then.
+another, with up to four such headers in a row, because the engine keeps up
+to four interrupted commands apart until their map updates can follow those
+of the commands ahead. An interrupted command leaves once every read ahead of
+it has been issued and its reject token has a place among the nine reads and
+tokens that the realigner holds in order. A fifth header in a row that
+interrupts a command is taken but loaded only when the oldest interrupted
+command has left, so its range beats wait until then.
 
 Read request
 ------------

@@ -475,7 +475,13 @@ Not checked
   port takes range beats again if that read left without waiting for a slot.
   A range beat held back in those three edges, or held back earlier than the
   engine needs, passes. Only range beats are judged, so a header held back
-  while a descriptor is open is not judged.
+  while a descriptor is open is not judged. The count leaves out the
+  realigner's queue of nine reads and tokens, where each interrupted command's
+  reject token needs a place before the command leaves. With eight reads
+  outstanding behind held returns, a ninth header in a row that interrupts a
+  command was held in a trial run while the count showed no command waiting,
+  so the bench would fail such a case that the engine meets. No run sends
+  more than five such headers in a row.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.
@@ -525,17 +531,16 @@ inside the bench's 120 us limit. Run outside sign-off at 0.769231 ns, it
 passes and ends at 105 us.
 
 With the cases of a header that interrupts a command added, sign-off's bench
-check passes every run in both grades, with 997 beats per 1,000 cycles and
-6.4 s of simulation for the twelve runs of the 1.2 GHz grade. The largest run
-ends at 112 us at 0.833334 ns and at 110 us at 0.769231 ns, 8 us inside the
-bench's 120 us limit, and the cases run ends at 85 us. The coverage check of
-the 1.2 GHz grade gives 100% of lines (1,115 of 1,115) and 99.8% of branches
-(475 of 476), and the mutants check catches 27 of 30 drawn mutants and 20 of
-20 in control logic, with the three survivors below. None of the drawn
-mutants lies in the intake's queue of interrupted commands. Sign-off's faults
-check of the 1.2 GHz grade catches all 27 faults, and that of the 1.3 GHz
-grade was not run. The changed runs also pass in the simulator at both
-periods.
+check passes every run in both grades, with 997 beats per 1,000 cycles and 6.4
+s of simulation for the twelve runs of the 1.2 GHz grade. The largest run ends
+at 112 us at 0.833334 ns and at 110 us at 0.769231 ns, 8 us inside the bench's
+120 us limit, and the cases run ends at 85 us. The coverage check of the 1.2
+GHz grade gives 100% of lines (1,115 of 1,115) and 99.8% of branches (475 of
+476), and the mutants check catches 27 of 30 drawn mutants and 20 of 20 in
+control logic, with the three survivors below. None of the drawn mutants lies
+in the intake's queue of interrupted commands. Sign-off's faults check catches
+all 27 faults in both grades. The changed runs also pass in the simulator at
+both periods. Coverage and mutants of the 1.3 GHz grade were not run.
 
 Three mutants survive, and no test at the ports can see them:
 
