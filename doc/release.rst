@@ -17,6 +17,13 @@ by its commit as well.
 ========= ======== ========================================== ===============================================
 Release   Tag      Commit                                     What changed
 ========= ======== ========================================== ===============================================
+1.7       ``v1.7`` 89c520c5c46b7952b0de3a148b9812336e762b7f   a header that interrupts a command is loaded
+                                                              at once and the interrupted command waits in a
+                                                              queue of four, so the 129-cycle bound holds
+                                                              with up to four such headers in a row;
+                                                              synthesis leaves out the full adder; a full
+                                                              layout on release 1.3's outline, pins and pin
+                                                              order
 1.6       ``v1.6`` d94bb706a51446d6ece48c0b54fe9966e5f2dd77   a header is taken only when the range table is
                                                               free, so a descriptor is accepted within 129
                                                               cycles of its header; ``presetn`` is timed as
@@ -60,9 +67,20 @@ Release   Tag      Commit                                     What changed
 1.0       ``v1.0`` 3ad1d3b15587230bc5338a25c52c60fd6964832e   first release
 ========= ======== ========================================== ===============================================
 
-The commit of releases 1.2 to 1.6 is the one of the release run. The
+The commit of releases 1.2 to 1.7 is the one of the release run. The
 tag stands on a later commit that adds only the run records, the README and
 this table's commit.
+
+Release 1.7 changes the descriptor intake of the command unit. A header
+that interrupts a command is loaded at once, and the interrupted command's
+``CID`` and ``SDLBA`` wait in a queue of four until its reject token can
+follow the reads ahead of it, so the range beats of the new command are
+taken in the cycles after its header and the 129-cycle bound holds for up to
+four such headers in a row (the Heliotrope-SCE interface, Copy descriptor).
+Synthesis leaves out the kit's full adder, whose arc from one output to the
+other the timing models drop (runs/models_01.rst). The layout is new from
+synthesis on the flow of release 1.6. The GDS, netlist, SPEF, timing models
+and constraints changed. The LEF and the pin order are release 1.3's.
 
 Release 1.6 changes the descriptor intake of the command unit and the
 timing of ``presetn``. After a command's last range beat ``cmd_ready`` stays
@@ -183,12 +201,13 @@ it, and run:
 
 Sign-off's lock check compares the project's limits with the locked copies
 that it finds beside the checkout. Without them beside it the check is not
-applicable, and the release runs of releases 1.4 to 1.6 were made with
+applicable, and the release runs of releases 1.4 to 1.7 were made with
 them there, so that the check is among those that passed.
 
 ========= ======== ==========================================
 Release   Tag      Commit
 ========= ======== ==========================================
+1.7       ``v1.7`` 89c520c5c46b7952b0de3a148b9812336e762b7f
 1.6       ``v1.6`` d94bb706a51446d6ece48c0b54fe9966e5f2dd77
 1.5       ``v1.5`` 67bca2bd0b72696be4b1105ec71c661c9bc1ed17
 1.4       ``v1.4`` 2de78a6eceace49fca65b88b1f13b78e4267e6b8

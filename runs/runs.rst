@@ -69,6 +69,9 @@ Run                         RTL         Stage reached                           
 ``neighbours_02``           1.6         root buffer resized, means met, extracted +25.0 ps   0          +291.8 ps +7.1 ps  0        0   n/a
 ``neighbours_02`` sign.     1.6         sign-off of both grades, record run, PASS +25.6 ps   0          +291.9 ps +7.2 ps  n/a      0   6,980.8 um2 of cells
 ``release_1_6``             1.6         both grades, release bars, PASS           +25.6 ps   0          +291.9 ps +7.2 ps  n/a      0   6,980.8 um2 of cells
+``models_01`` (a)           1.7         first layout, timing models optimistic    +25.0 ps   0          +291.8 ps +7.1 ps  0        0   n/a
+``models_01``               1.7         full adder left out, models met           +30.4 ps   0          +281.4 ps +7.2 ps  0        0   n/a
+``models_01`` sign.         1.7         sign-off of both grades, record run, PASS +28.1 ps   0          +278.6 ps +7.2 ps  n/a      0   7,121.2 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's
@@ -95,4 +98,6 @@ with the framing of map units; its rows are the metal-only change on
 release 1.4's block, and the trial row gives the worst touched net on
 placement estimates before routing. RTL "1.6" is the RTL whose descriptor
 intake takes a header only when the range table is free, laid out afresh
-with ``presetn`` timed on ``pclk``; its rows give FULL slack at 1.3 GHz.
+with ``presetn`` timed on ``pclk``; its rows give FULL slack at 1.3 GHz. RTL "1.7" is the RTL whose intake keeps up to four interrupted commands
+in a reject queue, synthesized without the kit's full adder; its rows give
+FULL slack at 1.3 GHz.

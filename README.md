@@ -14,7 +14,7 @@ macros, closed at 1.2 GHz or 1.3 GHz (FULL, two speed grades) and 800 MHz
 The picture shows the routed block with its cells coloured by unit, the clock
 tree between its buffers, the spare cells along the logic band and the pins;
 the wires by layer are in runs/layout_routing.png. Both are drawn by
-flow/picture_placed.py from the DEF of release 1.6's routed block.
+flow/picture_placed.py from the DEF of release 1.7's routed block.
 
 One layout signs off in two pin-compatible speed grades: `heliotrope_sce` at
 1.2 GHz and `heliotrope_sce_1300`, with clk_a at 769.231 ps in every mode (16
@@ -22,86 +22,84 @@ channels x 2600 MT/s over 32 bytes). Both grades share the GDS, netlist and
 SPEF, and each has its own constraints and timing models
 (doc/integration.rst).
 
-Release 1.6 mends two faults and is a new layout from synthesis. The
-command port now takes a header only when the range table is free: after a
-command's last range beat `cmd_ready` stays low until every range of it has
-been read out of the table, so a descriptor offered back to back is accepted
-within 129 cycles of its header, and an FTL that holds `mupd_ready` low
-inside a descriptor can no longer stall the engine (doc/interface.rst, Copy
-descriptor). `presetn`, the synchronous reset of the APB registers, is timed
-as an APB input on `pclk` (2.0 ns, hold checked) in FULL and LOW, and the
-timing models carry its setup and hold arcs (doc/integration.rst, Timing
-models). The layout keeps release 1.3's outline, pins and pin order: the LEF
-and the three pin order files are unchanged, and the tree step resizes its
-root buffer so that the mean clock arrival at the port registers stays within
-2.1 ps of release 1.3's, to which both neighbors are balanced
-(runs/neighbours_02.rst). Release 1.5's metal-only change, its scripts and
-patches (eco/framing.*, `make flow-eco-metal`) stay in the tree outside the
-build and CI, and run at commit 6e823e3 (tag `v1.5`).
+Release 1.7 mends the descriptor intake for a header that interrupts a
+command and is a new layout from synthesis. Such a header is now loaded at
+once, and the interrupted command waits for its reject token in a queue of
+four, so the new command's range beats are taken in the cycles after its
+header. A descriptor offered back to back is therefore accepted within 129
+cycles of its header, also when its header interrupts a command, with up to
+four such headers in a row, and an FTL that holds `mupd_ready` low inside a
+descriptor and keeps to that limit cannot stall the engine
+(doc/interface.rst, Copy descriptor; doc/integration.rst, Obligations of the
+neighbors). Synthesis leaves out the kit's full adder, whose arc between its
+two outputs the timing models drop (runs/models_01.rst). The layout keeps
+release 1.3's outline, pins and pin order: the LEF and the three pin order
+files are unchanged, and the mean clock arrival at the port registers stays
+within 5 ps of release 1.3's, to which both neighbors are balanced. Release
+1.5's metal-only change, its scripts and patches (eco/framing.*, `make
+flow-eco-metal`) stay in the tree outside the build and CI, and run at commit
+6e823e3 (tag `v1.5`).
 
-Release 1.6 (tag `v1.6`, release run at commit d94bb70) signs off in both
-grades. `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both
-grades in the project checkout at commit 9d56032. In a shallow clone with no
-tags or history, an empty build folder, an empty HOME and the locked limits
-beside it, `make signoff SIGNOFF_ARGS=--release` at commit d94bb70, which
-adds that record, built the layout from synthesis, with a GDS equal bit for
-bit to the project checkout's, and gave
+Release 1.7 signs off in both grades in the project checkout:
+`make signoff SIGNOFF_ARGS=--record` at commit 1dced8f gave
 
-    SIGNOFF PASS heliotrope_sce: 31 passed; not applicable: frozen, antenna, levels
-    SIGNOFF PASS heliotrope_sce_1300: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS heliotrope_sce: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS heliotrope_sce_1300: 30 passed; not applicable: frozen, antenna, levels, record
 
-with the lock and record checks among the passed checks and every project
-check passing. `make handoff handoff-checks` then built and checked every
-hand-off view of both grades in the same clone (runs/release_1_6.rst,
-doc/release.rst). The locked limits give their APB budget to the `apb_`
-ports alone, so the common sign-off configuration gives `presetn` the same
-2.0 ns in FULL and LOW. `signoff/pending` is empty, and `signoff lock`
-passes in the project checkout.
+with 27 of 27 planted faults caught in each grade and every project check
+passing, and commit 89c520c adds that record. The release run of commit
+89c520c in a clean clone, `make signoff SIGNOFF_ARGS=--release` followed by
+`make handoff handoff-checks`, is not yet recorded here; `make
+handoff-checks` passed in the project checkout (runs/models_01.rst). The
+locked limits give their APB budget to the `apb_` ports alone, so the common
+sign-off configuration gives `presetn` the same 2.0 ns in FULL and LOW.
+`signoff/pending` is empty, and `signoff lock` passes in the project
+checkout. Release 1.6 (tag `v1.6`, commit d94bb70) is the last release whose
+release run is recorded (runs/release_1_6.rst).
 
 Earlier releases, their commits and how to rebuild each are in
 doc/release.rst.
 
 ## Targets and results
 
-Figures of release 1.6 from the record run at commit 9d56032 and its layout,
-which the release run at commit d94bb70 rebuilt bit for bit, unless another
-run is named, with release 1.5's (commit 67bca2b) beside each
+Figures of release 1.7 from the record run at commit 1dced8f and its layout,
+unless another run is named, with release 1.6's (commit d94bb70) beside each
 row that moved. Both grades are judged on the same layout, so a row with one
 figure holds for both.
 
-| Target | Limit | 1.3 GHz grade | 1.2 GHz grade | Release 1.5 | Run |
+| Target | Limit | 1.3 GHz grade | 1.2 GHz grade | Release 1.6 | Run |
 |---|---|---|---|---|---|
-| Setup at SS with 5% OCV, FULL | no violation; at least +10 ps kept at 1.3 GHz and +40 ps at 1.2 GHz | +25.6 ps, on `rret_tag[3]` into the port stage's other-tag register | +63.1 ps, on the same path | +45.4 ps, +91.7 ps | sign-off |
-| Setup at SS with 5% OCV, LOW | no violation; at least +200 ps kept | +291.9 ps | the same | +309.7 ps | sign-off |
-| Setup in SHIFT | no violation | +607.4 ps | +671.5 ps | +584.2 ps, +648.3 ps | sign-off |
-| Hold at SS and FF, every mode | no violation; at least +6 ps at FF | +7.2 ps at FF in every mode, +30.4 ps at SS (SHIFT) | the same | +7.2 ps at FF, +25.6 ps at SS | sign-off |
-| `presetn` against `pclk` | the APB budget of 2.0 ns with a hold check in FULL and LOW, arcs in the timing models | setup and hold checked at the 43 APB register inputs that it reaches, in FULL and LOW of both grades; setup and hold arcs to `pclk` in all 8 models | the same | bounded to one core period on the core clock, no hold check, no arcs | `make presetn-check`, hand-off checks, sign-off's sdc |
-| Descriptor acceptance | within 129 cycles of the header, beats offered back to back | every range beat of a descriptor taken at its first offer after the header, in every run; 3 cycles for 3 ranges with every return held for 3,000 cycles; no stall with `mupd_ready` held low inside each descriptor | the same | 3,511 cycles in the bench's case, and a stall | bench |
+| Setup at SS with 5% OCV, FULL | no violation; at least +10 ps kept at 1.3 GHz and +40 ps at 1.2 GHz | +28.1 ps, on `mupd_ready` into the map update queue's released count | +62.4 ps, on the same path | +25.6 ps, +63.1 ps | sign-off |
+| Setup at SS with 5% OCV, LOW | no violation; at least +200 ps kept | +278.6 ps | the same | +291.9 ps | sign-off |
+| Setup in SHIFT | no violation | +454.6 ps | +518.7 ps | +607.4 ps, +671.5 ps | sign-off |
+| Hold at SS and FF, every mode | no violation; at least +6 ps at FF | +7.2 ps at FF in every mode, +22.4 ps at SS (SHIFT) | the same | +7.2 ps at FF, +30.4 ps at SS | sign-off |
+| `presetn` against `pclk` | the APB budget of 2.0 ns with a hold check in FULL and LOW, arcs in the timing models | setup and hold checked at the APB register inputs that it reaches, in FULL and LOW of both grades; setup and hold arcs to `pclk` in all 8 models | the same | | `make presetn-check` in CI, hand-off checks, sign-off's sdc |
+| Descriptor acceptance | within 129 cycles of the header, beats offered back to back | every range beat of a descriptor taken at its first offer after the header, in every run, also after a header that interrupts a command, with up to four such headers in a row; 3 cycles for 3 ranges after a header that interrupts a command, with every return held for 3,000 cycles; no stall with `mupd_ready` held low inside each descriptor and every second descriptor cut | the same | 3,903 cycles after an interrupting header, and a stall | bench |
 | Equivalence of the netlists with the RTL | proved | proved | proved | | sign-off's equiv and rtl, CI |
-| Hold cells, all repair steps | at most 3,000 and 300 um2 | 2,315, 174.6 um2 (1,764 behind the tree, 525 at global route, 26 in the ECO) | the same | 1,583, 123.4 um2 | `make hold-buffers` |
-| Standard-cell area, taps and fill left out | growth over the previous release given by cause | 6,980.8 um2: the new layout's repair and hold cells (hold on `presetn`'s paths among them), and the port count of the descriptor intake | the same | 6,941.9 um2 | sign-off |
-| Power on the sign-off workload | recorded, against release 1.5's | 181.4 mW (181.410, estimate) | 167.8 mW (167.760, estimate) | 181.904 mW, 168.216 mW | sign-off |
-| Clock skew, FULL and LOW, macros counted | 80 ps | 52.0 ps at SS, 33.0 ps at FF | the same | 57.9 ps, 35.6 ps | clock report |
-| Insertion delay, FULL and LOW | 350 ps | 326.6 ps (FULL) and 326.5 ps (LOW) at SS | the same | 327.2 ps, 327.5 ps | clock report |
-| Port registers about their mean | 30 ps | 19.2 ps at SS, 17.6 ps at FF (sign-off's port skew 23.1 ps) | the same | 22.1 ps, 11.0 ps (22.3 ps) | clock report and sign-off |
-| Mean clock arrival at the port registers | within 5 ps of release 1.3's, to which the neighbors are balanced | FULL 280.6 ps at SS (-0.7), 181.3 ps at FF (+0.7); LOW 280.7 ps (-2.1), 181.5 ps (-0.1) | the same | 280.5, 181.3, 280.9, 181.9 ps | clock report, runs/neighbours_02.rst |
+| Hold cells, all repair steps | at most 3,000 and 300 um2 | 1,992, 148.1 um2 (1,184 behind the tree, 773 at global route, 35 in the ECO) | the same | 2,315, 174.6 um2 | `make hold-buffers` |
+| Standard-cell area, taps and fill left out | growth over the previous release given by cause | 7,121.2 um2: the reject queue of the descriptor intake (251 flops: four commands' `CID` and `SDLBA[47:3]`, and its pointers), adders built without the full adder and the new layout's repair cells, with 323 fewer hold cells | the same | 6,980.8 um2 | sign-off |
+| Power on the sign-off workload | recorded, against release 1.6's | 182.0 mW (181.951, estimate) | 168.3 mW (168.260, estimate) | 181.410 mW, 167.760 mW | sign-off |
+| Clock skew, FULL and LOW, macros counted | 80 ps | 54.1 ps at SS, 36.1 ps at FF | the same | 52.0 ps, 33.0 ps | clock report |
+| Insertion delay, FULL and LOW | 350 ps | 322.2 ps (FULL) and 322.6 ps (LOW) at SS | the same | 326.6 ps, 326.5 ps | clock report |
+| Port registers about their mean | 30 ps | 13.6 ps at SS, 15.7 ps at FF (sign-off's port skew 28.0 ps) | the same | 19.2 ps, 17.6 ps (23.1 ps) | clock report and sign-off |
+| Mean clock arrival at the port registers | within 5 ps of release 1.3's, to which the neighbors are balanced | FULL 281.4 ps at SS (+0.1), 180.0 ps at FF (-0.6); LOW 281.9 ps (-0.9), 180.7 ps (-0.9) | the same | 280.6, 181.3, 280.7, 181.5 ps | clock report |
 | Throughput | at least 990 beats per 1,000 cycles | 997 (bench run `test=workload` at 0.769231 ns) | 997 | | sign-off |
 | Rate switch | within 10 clk_b cycles | 8.811 cycles, worst of seeds 1 to 40 | 8.972 cycles | | clock-root bench |
 | Narrowest pulse at the clock root | at least half the generated clk_a period (384.616 ps at 1.3 GHz, 416.667 ps at 1.2 GHz) | 384.616 ps | 416.667 ps | | clock-root bench |
 | Release of the head slot | within 9 cycles | 6 cycles (assertion on every uncontended release) | the same | | reorder buffer, commit b0567dd |
 | Outline and pins | 501.390 x 125.280 um; release 1.3's pins and pin order | 501.390 x 125.280 um (62,814 um2); LEF and three pin order files unchanged since release 1.3 | the same | | sign-off's rebuilt check, `make handoff-check-pins` |
-| Placed instances | about 50,000 | 39,805 cells (480 spare cells among them, all unused), 9,717 taps, 20 macros; the reorder depth sets the size (specification, Floorplan) | the same | 38,853 | sign-off |
-| SLVT share | at most 35% of instances | 10.8% of 39,805 placed cells | the same | 9.7% | targets check |
-| Scan | 16 chains of at most 800 flops | 16 chains, longest 774; shift simulation through every chain of the final netlist, 0 mismatches; every spare flop outside the chains (doc/scan.rst) | the same | longest 773, 4 spare registers in use outside the chains | scan report, scan shift simulation |
-| Static IR drop | 3% per rail (estimate) | 2.28% (15.9 mV) | 2.11% (14.7 mV) | 2.28%, 2.11% | sign-off |
+| Placed instances | about 50,000 | 40,269 cells (480 spare cells among them, all unused), 9,717 taps, 20 macros; the reorder depth sets the size (specification, Floorplan) | the same | 39,805 | sign-off |
+| SLVT share | at most 35% of instances | 9.9% of 40,269 placed cells | the same | 10.8% | targets check |
+| Scan | 16 chains of at most 800 flops | 16 chains, longest 791; shift simulation through every chain of the final netlist, 0 mismatches; every spare flop outside the chains (doc/scan.rst) | the same | longest 774 | scan report, scan shift simulation |
+| Static IR drop | 3% per rail (estimate) | 2.27% (15.9 mV) | 2.10% (14.7 mV) | 2.28%, 2.11% | sign-off |
 | DRC, LVS | clean | pass (the kit's stock markers aside) | the same | | sign-off |
 | Testbench | every run passes | 12 of 12 runs at 0.769231 ns, on the RTL and both netlists | 12 of 12 runs at 0.833334 ns | | sign-off |
-| Coincident clock edges at 1.3 GHz | each run that reaches one passes and counts it once | 6 runs reach the first common rising edge at 30,048.125 ns, all pass | n/a | | `make coincident-edge` on commit 9d56032 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches at 0.769231 ns | the same at 0.833334 ns | | sign-off |
+| Coincident clock edges at 1.3 GHz | each run that reaches one passes and counts it once | not yet run on release 1.7 | n/a | 6 runs | `make coincident-edge` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches at 0.769231 ns | the same at 0.833334 ns | 99.7%, 99.6% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | the same | | sign-off |
-| Planted faults of the review findings | each caught | 26 of 26, each failing its run at 0.769231 ns | 26 of 26 | 25 of 25 | sign-off |
+| Planted faults of the review findings | each caught | 27 of 27, each failing its run at 0.769231 ns | 27 of 27 | 26 of 26 | sign-off |
 | Message model | no error, deadlock or liveness failure; each changed copy fails its check | 1,554,137 and 63,972 states, both pass; the eight changed copies fail | the same | | `make model`, `make model-faults` at commit 664b466 |
-| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | 12 plain SDC files pass the check against the project's constraints, `presetn`'s rules among them; 8 models within 1.38 ps of the block, with `presetn`'s arcs; LEF and pin order unchanged; 28 views equal to the manifest | the same | | `make handoff-checks` in the release run's clone, sign-off's rebuilt |
+| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | in the project checkout: 12 plain SDC files pass the check against the project's constraints, `presetn`'s rules among them; 8 models within 1.44 ps of the block, with `presetn`'s arcs; LEF and pin order unchanged; 28 views equal to the manifest | the same | | `make handoff-checks`, sign-off's rebuilt |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` and
 `bench_max_release_latency` in runs/signoff.csv measure other spans than the
@@ -111,11 +109,26 @@ verification description gives both.
 
 ## What is open
 
+- A header that interrupts a command while four interrupted commands still
+  wait for their reject tokens, that is a fifth such header in a row, is
+  taken but loaded only when the oldest of them leaves, so its range beats
+  can wait beyond the 129-cycle bound. The queue of four holds every case
+  that an FTL sends with at most four such headers in a row. A queue that
+  holds any number of them would need room for every interrupted command's
+  `CID` and `SDLBA` while the reads ahead wait, and a port that refuses such
+  a header instead would need `cmd_ready` to depend on `cmd_first` within
+  the cycle, an input-to-output path that the port budgets leave about 10% of
+  the period for. An FTL that holds `mupd_ready` low inside a descriptor and
+  sends a fifth such header can stall the engine; the integration notes
+  limit it to four (doc/integration.rst, Obligations of the neighbors).
 - The descriptor bound of 129 cycles leaves out the cycles in which a rate
   switch holds every ready low; the bench counts a range beat held back
   within 16 cycles of a `RATE` write and does not check that the hold lasts
-  two cycles, and it does not judge a descriptor opened by a header that
-  interrupts a command or cut by a core reset (doc/verification.rst).
+  two cycles, and it does not judge a descriptor cut by a core reset. Its
+  count of waiting interrupted commands is taken from the ports and leaves
+  out the realigner's queue of nine, so it would fail a run of more than
+  eight such headers in a row behind held returns, which the engine meets;
+  no run sends more than five (doc/verification.rst).
 - Power and IR drop rest on the specification's macro power figures, scaled
   by the clock rate for the 1.3 GHz grade, and every path through a macro on
   the macros' typical timing views with a 10% derate, so those results are
@@ -145,9 +158,9 @@ verification description gives both.
   `PROTOCOL` as a fault of the channel and applies the power-on reset
   (doc/integration.rst). Ending a map unit at a beat with another tag, which
   closes both and costs an abandoned read alone, needs a compare on the
-  `rret_tag` path; release 1.6 mends only the descriptor intake and
-  `presetn`, so it is still open.
-- The metal-only stage, which release 1.6 does not use, times touched nets
+  `rret_tag` path; release 1.7 mends only the descriptor intake, so it is
+  still open.
+- The metal-only stage, which release 1.7 does not use, times touched nets
   on placement estimates, and a net that was already below a target and gets
   no worse passes. A new clock sink on a leaf net is timed only after
   routing (runs/eco_metal_04.rst).
@@ -162,8 +175,8 @@ verification description gives both.
   draws them. Four other draws passed on release 1.3's layout
   (runs/drc_draws_01.rst), but the command does not say which windows a draw
   takes, so the share of the die that was judged is not known. The same four
-  draws passed on release 1.5's layout; they were not made on release 1.4's
-  or 1.6's.
+  draws passed on release 1.5's layout; they were not made on release 1.4's,
+  1.6's or 1.7's.
 - The clock-root bench applies the power-on reset to running clocks, so it
   no longer simulates a power-up with the reset held from time zero, and its
   reset check covers the selection flop alone (doc/verification.rst).
@@ -220,7 +233,7 @@ the kept views.
 - doc/integration.rst: views, constraints, timing models, pins, clocks,
   power, scan, the neighbors' obligations and the procedure for metal-only
   changes
-- doc/release.rst: what releases 1.0 to 1.6 hold, their commits, and how to rebuild and check each
+- doc/release.rst: what releases 1.0 to 1.7 hold, their commits, and how to rebuild and check each
 - doc/verification.rst and doc/scan.rst: the testbench, the project's own
   checks and the scan chains
 - doc/design_review.rst: the review findings and what covers each
