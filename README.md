@@ -47,10 +47,18 @@ Release 1.7 signs off in both grades in the project checkout:
     SIGNOFF PASS heliotrope_sce_1300: 30 passed; not applicable: frozen, antenna, levels, record
 
 with 27 of 27 planted faults caught in each grade and every project check
-passing, and commit 89c520c adds that record. The release run of commit
-89c520c in a clean clone, `make signoff SIGNOFF_ARGS=--release` followed by
-`make handoff handoff-checks`, is not yet recorded here; `make
-handoff-checks` passed in the project checkout (runs/models_01.rst). The
+passing, and commit 89c520c adds that record. CI (`.ci/run` in a fresh
+clone with an empty HOME) passed at commit 89c520c in 25 min 29 s. The
+release run of commit 89c520c in a shallow clone with an empty build folder,
+an empty HOME and the locked limits beside it, `make signoff
+SIGNOFF_ARGS=--release`, is not closed: in the 1.2 GHz grade 30 checks
+passed, the lock and record checks among them, and the faults check stopped
+when the disk of the build folders ran full (sign-off's own traceback:
+`FileNotFoundError` on a fault copy's report), so that grade's verdict is
+SIGNOFF FAIL; the 1.3 GHz grade was still running when this was written.
+The 1.2 GHz grade is to be run again alone with the release bars in the same
+clone. `make handoff-checks` passed in the project checkout
+(runs/models_01.rst). The
 locked limits give their APB budget to the `apb_` ports alone, so the common
 sign-off configuration gives `presetn` the same 2.0 ns in FULL and LOW.
 `signoff/pending` is empty, and `signoff lock` passes in the project
@@ -94,7 +102,7 @@ figure holds for both.
 | Static IR drop | 3% per rail (estimate) | 2.27% (15.9 mV) | 2.10% (14.7 mV) | 2.28%, 2.11% | sign-off |
 | DRC, LVS | clean | pass (the kit's stock markers aside) | the same | | sign-off |
 | Testbench | every run passes | 12 of 12 runs at 0.769231 ns, on the RTL and both netlists | 12 of 12 runs at 0.833334 ns | | sign-off |
-| Coincident clock edges at 1.3 GHz | each run that reaches one passes and counts it once | not yet run on release 1.7 | n/a | 6 runs | `make coincident-edge` |
+| Coincident clock edges at 1.3 GHz | each run that reaches one passes and counts it once | 6 runs reach the first common rising edge at 30,048.125 ns, all pass | n/a | 6 runs | `make coincident-edge` in CI at commit 89c520c |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches at 0.769231 ns | the same at 0.833334 ns | 99.7%, 99.6% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | the same | | sign-off |
 | Planted faults of the review findings | each caught | 27 of 27, each failing its run at 0.769231 ns | 27 of 27 | 26 of 26 | sign-off |
