@@ -72,6 +72,7 @@ Run                         RTL         Stage reached                           
 ``models_01`` (a)           1.7         first layout, timing models optimistic    +25.0 ps   0          +291.8 ps +7.1 ps  0        0   n/a
 ``models_01``               1.7         full adder left out, models met           +30.4 ps   0          +281.4 ps +7.2 ps  0        0   n/a
 ``models_01`` sign.         1.7         sign-off of both grades, record run, PASS +28.1 ps   0          +278.6 ps +7.2 ps  n/a      0   7,121.2 um2 of cells
+``release_1_7``             1.7         both grades, release bars, PASS           +28.1 ps   0          +278.6 ps +7.2 ps  n/a      0   7,121.2 um2 of cells
 =========================== =========== ========================================= ========== ========== ========= ======== ======== === ======================
 
 The figures of ``sdc_presetn`` are the synthesis estimate with the flow's

@@ -40,30 +40,28 @@ within 5 ps of release 1.3's, to which both neighbors are balanced. Release
 flow-eco-metal`) stay in the tree outside the build and CI, and run at commit
 6e823e3 (tag `v1.5`).
 
-Release 1.7 signs off in both grades in the project checkout:
-`make signoff SIGNOFF_ARGS=--record` at commit 1dced8f gave
+Release 1.7 (tag `v1.7`, release run at commit 89c520c) signs off in both
+grades. `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both
+grades in the project checkout at commit 1dced8f, and commit 89c520c adds
+that record. In a shallow clone with no tags or history, an empty build
+folder, an empty HOME and the locked limits beside it, `make signoff
+SIGNOFF_ARGS=--release` at commit 89c520c built the layout from synthesis,
+with a GDS equal bit for bit to the project checkout's, and every project
+check passed. Its 1.3 GHz grade passed, and its 1.2 GHz grade failed only its
+faults check, which stopped when the disk of the build folders ran full. With
+the disk cleared, that grade was run again alone with the release bars in
+the same clone, on the same layout:
 
-    SIGNOFF PASS heliotrope_sce: 30 passed; not applicable: frozen, antenna, levels, record
-    SIGNOFF PASS heliotrope_sce_1300: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS heliotrope_sce: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS heliotrope_sce_1300: 31 passed; not applicable: frozen, antenna, levels
 
-with 27 of 27 planted faults caught in each grade and every project check
-passing, and commit 89c520c adds that record. CI (`.ci/run` in a fresh
-clone with an empty HOME) passed at commit 89c520c in 25 min 29 s. The
-release run of commit 89c520c in a shallow clone with an empty build folder,
-an empty HOME and the locked limits beside it, `make signoff
-SIGNOFF_ARGS=--release`, is not closed: in the 1.2 GHz grade 30 checks
-passed, the lock and record checks among them, and the faults check stopped
-when the disk of the build folders ran full (sign-off's own traceback:
-`FileNotFoundError` on a fault copy's report), so that grade's verdict is
-SIGNOFF FAIL; the 1.3 GHz grade was still running when this was written.
-The 1.2 GHz grade is to be run again alone with the release bars in the same
-clone. `make handoff-checks` passed in the project checkout
-(runs/models_01.rst). The
-locked limits give their APB budget to the `apb_` ports alone, so the common
-sign-off configuration gives `presetn` the same 2.0 ns in FULL and LOW.
-`signoff/pending` is empty, and `signoff lock` passes in the project
-checkout. Release 1.6 (tag `v1.6`, commit d94bb70) is the last release whose
-release run is recorded (runs/release_1_6.rst).
+with the lock and record checks among the passed checks. `make handoff-checks`
+and `make handoff` then checked and built every hand-off view of both grades
+in the same clone, and CI passed at commit 89c520c (runs/release_1_7.rst,
+doc/release.rst). The locked limits give their APB budget to the `apb_`
+ports alone, so the common sign-off configuration gives `presetn` the same
+2.0 ns in FULL and LOW. `signoff/pending` is empty, and `signoff lock`
+passes in the project checkout.
 
 Earlier releases, their commits and how to rebuild each are in
 doc/release.rst.
@@ -71,7 +69,8 @@ doc/release.rst.
 ## Targets and results
 
 Figures of release 1.7 from the record run at commit 1dced8f and its layout,
-unless another run is named, with release 1.6's (commit d94bb70) beside each
+which the release run at commit 89c520c rebuilt bit for bit, unless another
+run is named, with release 1.6's (commit d94bb70) beside each
 row that moved. Both grades are judged on the same layout, so a row with one
 figure holds for both.
 
@@ -107,7 +106,7 @@ figure holds for both.
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | the same | | sign-off |
 | Planted faults of the review findings | each caught | 27 of 27, each failing its run at 0.769231 ns | 27 of 27 | 26 of 26 | sign-off |
 | Message model | no error, deadlock or liveness failure; each changed copy fails its check | 1,554,137 and 63,972 states, both pass; the eight changed copies fail | the same | | `make model`, `make model-faults` at commit 664b466 |
-| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | in the project checkout: 12 plain SDC files pass the check against the project's constraints, `presetn`'s rules among them; 8 models within 1.44 ps of the block, with `presetn`'s arcs; LEF and pin order unchanged; 28 views equal to the manifest | the same | | `make handoff-checks`, sign-off's rebuilt |
+| Hand-off views | read alone, equal to the block; LEF and pin order of release 1.3 | 12 plain SDC files pass the check against the project's constraints, `presetn`'s rules among them; 8 models within 1.44 ps of the block, with `presetn`'s arcs; LEF and pin order unchanged; 28 views equal to the manifest | the same | | `make handoff-checks` in the release run's clone, sign-off's rebuilt |
 
 The bench figures `bench_rate_switch_apb_clkb_cycles` and
 `bench_max_release_latency` in runs/signoff.csv measure other spans than the
