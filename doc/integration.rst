@@ -264,10 +264,10 @@ Obligations of the neighbors
 * The FTL holds a command whose sources overlap the destination of an earlier
   command until that command has retired.
 * An FTL that holds ``mupd_ready`` low inside a descriptor sends at most four
-  headers in a row that interrupt a command. The range beats after a fifth
-  wait until an interrupted command leaves the engine, which can need the map
-  updates that the FTL holds back (Heliotrope-SCE interface, Copy
-  descriptor).
+  headers in a row that interrupt a command. The range beats after a fifth,
+  from its second, wait until the oldest interrupted command has left, which
+  can need the map updates that the FTL holds back (Heliotrope-SCE interface,
+  Copy descriptor).
 * The backend returns each accepted read request exactly once, whole, with
   its beats contiguous, and also across a core reset.
 * ``rst_n`` and ``presetn`` are low together only in a power-on reset of the

@@ -131,11 +131,18 @@ back to back, apart from the cycles in which a rate switch holds every ready
 low (Rate switch). The bound holds also for a command whose header interrupts
 another, with up to four such headers in a row, because the engine keeps up
 to four interrupted commands apart until their map updates can follow those
-of the commands ahead. An interrupted command leaves once every read ahead of
-it has been issued and its reject token has a place among the nine reads and
-tokens that the realigner holds in order. A fifth header in a row that
-interrupts a command is taken but loaded only when the oldest interrupted
-command has left, so its range beats wait until then.
+of the commands ahead. An interrupted command leaves once every read and
+reject token ahead of it has entered the command unit's output stage, so up to
+two of them can still be there. The stage takes the next read or token only
+once the one before has moved on to its port register. That register takes a
+token once it is free, and a read once it is free and the read may be issued:
+a reorder slot is free, the realigner, which holds nine reads and tokens in
+order, has a place, and a read with ``OLD`` = 1 also waits as Read request
+says. The port register holds a read until it is issued and a token until the
+realigner takes it. A fifth header in a row that interrupts a command is
+taken, and so is the beat after it, but the header is loaded only when the
+oldest interrupted command has left, so its range beats from the second wait
+until then.
 
 Read request
 ------------

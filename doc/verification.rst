@@ -469,19 +469,20 @@ Not checked
   held back within 16 cycles of a ``RATE`` write and does not fail it, so it
   does not check that the hold lasts two cycles. The rate run has two such
   cycles.
-* The bench cannot see when an interrupted command leaves the engine's
-  queue, so it counts the command as waiting until three core clock edges
-  after the last read ahead of it is taken at ``rreq_``, which is when the
-  port takes range beats again if that read left without waiting for a slot.
-  A range beat held back in those three edges, or held back earlier than the
-  engine needs, passes. Only range beats are judged, so a header held back
-  while a descriptor is open is not judged. The count leaves out the
-  realigner's queue of nine reads and tokens, where each interrupted command's
-  reject token needs a place before the command leaves. With eight reads
-  outstanding behind held returns, a ninth header in a row that interrupts a
-  command was held in a trial run while the count showed no command waiting,
-  so the bench would fail such a case that the engine meets. No run sends
-  more than five such headers in a row.
+* The bench cannot see when an interrupted command leaves the engine's queue,
+  so it counts the command as waiting until three core clock edges after the
+  last read ahead of it is taken at ``rreq_``. The engine lets it leave once
+  the reads and reject tokens ahead of it have entered the command unit's
+  output stage, where up to two of them can still wait (Heliotrope-SCE
+  interface, Copy descriptor), so a range beat held back from then until three
+  edges after the last read ahead is issued passes. Only range beats are
+  judged, so a header held back while a descriptor is open is not judged. The
+  count leaves out the reject tokens ahead, which stay in the command unit
+  until the realigner, which holds nine reads and tokens in order, takes them.
+  With eight reads outstanding behind held returns, a ninth header in a row
+  that interrupts a command was held in a trial run while the count showed no
+  command waiting, so the bench would fail such a case that the engine meets.
+  No run sends more than five such headers in a row.
 * Shifting in SHIFT is left to the scan shift simulation. The bench checks
   only that ``scan_out`` is low at every core edge outside scan mode and holds
   still while ``scan_mode`` stops the clocks.

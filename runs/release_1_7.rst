@@ -81,11 +81,10 @@ five in a row          fails                            the fifth waits for the 
 ====================== ================================ ================================
 
 A trial run with eight reads outstanding behind held returns and nine
-interrupting headers in a row showed that an interrupted command leaves the
-queue only when its reject token has a place among the nine reads and tokens
-that the realigner holds in order. The interface and the integration notes
-were written to that, and the bench's count of waiting commands, which leaves
-that queue out, is listed as a weakness (doc/verification.rst). The trial is
+interrupting headers in a row held the ninth header while the reject tokens
+ahead waited for a place among the nine reads and tokens that the realigner
+holds in order. The bench's count of waiting commands, which leaves those
+tokens out, is listed as a weakness (doc/verification.rst). The trial is
 not among the bench's runs. A second trial, with a command of six 128-block
 ranges, five interrupting headers in a row and an FTL that holds
 ``mupd_ready`` low inside each descriptor, stopped making progress at cycle

@@ -185,10 +185,10 @@ module heliotrope_sce_tb;
   bit intake_record = 0;
   intake_span_t intake_spans[$];
 
-  // The engine keeps up to four interrupted commands apart until every read of the commands ahead of them has
-  // been issued, and holds a header that interrupts a command while four wait. The bench counts a command as
-  // waiting until three edges after the last read ahead of it is taken at rreq_, because the port reopens that
-  // much later when the read leaves with no wait for a slot.
+  // The engine keeps up to four interrupted commands apart and holds a header that interrupts a command while four
+  // wait. The bench cannot see when one leaves, so it counts a command as waiting until three edges after the last
+  // read ahead of it is taken at rreq_. The engine can let it leave earlier, with up to two reads ahead still
+  // unissued, and later when reject tokens ahead wait for the realigner (the verification description, Not checked).
   localparam int INTERRUPTED_DEPTH = 4;
   localparam int INTERRUPTED_LEAVE_EDGES = 3;
   int waiting_commands[$];

@@ -117,25 +117,29 @@ verification description gives both.
 ## What is open
 
 - A header that interrupts a command while four interrupted commands still
-  wait for their reject tokens, that is a fifth such header in a row, is
-  taken but loaded only when the oldest of them leaves, so its range beats
-  can wait beyond the 129-cycle bound. The queue of four holds every case
-  that an FTL sends with at most four such headers in a row. A queue that
-  holds any number of them would need room for every interrupted command's
-  `CID` and `SDLBA` while the reads ahead wait, and a port that refuses such
-  a header instead would need `cmd_ready` to depend on `cmd_first` within
-  the cycle, an input-to-output path that the port budgets leave about 10% of
-  the period for. An FTL that holds `mupd_ready` low inside a descriptor and
-  sends a fifth such header can stall the engine; the integration notes
-  limit it to four (doc/integration.rst, Obligations of the neighbors).
+  wait in the engine's queue, that is a fifth such header in a row, is taken
+  with the beat after it but loaded only when the oldest of them leaves, so
+  its range beats from the second can wait beyond the 129-cycle bound. The
+  queue of four holds every case that an FTL sends with at most four such
+  headers in a row. A queue that holds any number of them would need room
+  for every interrupted command's `CID` and `SDLBA` while the reads ahead
+  wait, and a port that refuses such a header instead would need `cmd_ready`
+  to depend on `cmd_first` within the cycle, an input-to-output path that
+  the port budgets leave about 10% of the period for. An FTL that holds
+  `mupd_ready` low inside a descriptor and sends a fifth such header can
+  stall the engine; the integration notes limit it to four
+  (doc/integration.rst, Obligations of the neighbors).
 - The descriptor bound of 129 cycles leaves out the cycles in which a rate
   switch holds every ready low; the bench counts a range beat held back
   within 16 cycles of a `RATE` write and does not check that the hold lasts
   two cycles, and it does not judge a descriptor cut by a core reset. Its
-  count of waiting interrupted commands is taken from the ports and leaves
-  out the realigner's queue of nine, so it would fail a run of more than
-  eight such headers in a row behind held returns, which the engine meets;
-  no run sends more than five (doc/verification.rst).
+  count of waiting interrupted commands is taken from the ports: it keeps a
+  command waiting until three edges after the last read ahead of it is
+  issued, while the engine can let it go with up to two reads ahead still
+  unissued, so a range beat held back in between passes; and it leaves out
+  the reject tokens that wait for the realigner's queue of nine, so it would
+  fail a run of more than eight such headers in a row behind held returns,
+  which the engine meets; no run sends more than five (doc/verification.rst).
 - Power and IR drop rest on the specification's macro power figures, scaled
   by the clock rate for the 1.3 GHz grade, and every path through a macro on
   the macros' typical timing views with a 10% derate, so those results are
