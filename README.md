@@ -63,6 +63,14 @@ ports alone, so the common sign-off configuration gives `presetn` the same
 2.0 ns in FULL and LOW. `signoff/pending` is empty, and `signoff lock`
 passes in the project checkout.
 
+Commit a8d2e57 corrects the interface's account of when an interrupted
+command leaves the queue of four and of which beats wait after a fifth
+interrupting header, with the same correction in the integration notes, the
+verification description and a bench comment. It changes no RTL, constraint
+or layout file, so the release 1.7 figures below still stand; sign-off's
+bench group passed in the project checkout (18 of 18, figures unchanged) and
+CI passed at that commit in a fresh clone with an empty HOME (21 min 16 s).
+
 Earlier releases, their commits and how to rebuild each are in
 doc/release.rst.
 
